@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan of the row updater was reviewed before design work began, by working concrete
+cases through it and recomputing its budgets. R1 to R9 are the findings of that review.
+S1 to S6 were found by a second reading of the plan. Every finding was held, and the
+specification was fixed as the table states. A covering test is a run of the top-level
+testbench, named by its ``test`` plusarg.
+
+Work that changes the architecture later is reviewed in the same way, and its findings are
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The queue ahead of ingest was missing from the latency budget. With beats offered
+       every cycle and ingest taking one every four cycles, the registers and buffer ahead
+       of ingest fill, and a row's last beat waits 8 to 19 cycles more. Latency comes to 33
+       to 42 cycles against 32.
+     - serious
+     - Credits from ingest back to the south input register keep at most two data beats
+       between them. The budget carries 4 cycles of wait for ingest, 29 cycles in all.
+     - ``test=workload`` (``FIGURE latency_cycles`` with back-to-back beats on every
+       channel, and a single row alone)
+   * - R2
+     - A commit changed the global values while an earlier row was still in row scalar or
+       apply. An Adam row formed ``c`` and ``P`` with the old ``beta2`` and then used the new
+       ``epsilon`` and ``beta1``, and matched neither reference result.
+     - serious
+     - Each partition keeps two configuration sets. A row carries the set that was current
+       when its header was sent, and a new configuration beat is sent only when no row of
+       the older set is left in the partition.
+     - ``test=commits`` (commits between back-to-back Adam rows, each row checked with the
+       set current at its header)
+   * - R3
+     - A back-to-back hit read the row state before its previous row had written it, since
+       the slot's row-state register was written at the end of apply. The hit formed
+       ``S x c + P`` at t0 + 132, and the previous row's state arrived at t0 + 145.
+     - moderate
+     - Row scalar writes ``v'`` into the slot's register as soon as it is formed (about
+       t0 + 8), and a hit row forms ``P`` only after that write.
+     - ``test=hits`` (chains of three back-to-back hits with both optimizers)
+   * - R4
+     - ``LANES`` = 2 could not reach two elements a cycle. The running-sum loop took four
+       cycles a beat, and hits updated in place shared the bank's write port with the
+       previous row's write-back.
+     - moderate
+     - Two running sums take alternate beats. A hit's gradient word goes into the previous
+       row's write-back of that word, in one write with the combined bit mask.
+     - Murphi pipeline model (``make model``), and ``test=workload`` at two lanes if the
+       first synthesis sets ``LANES`` to 2
+   * - R5
+     - The register crossing deadlocked after a reset of one domain. A fabric reset while
+       the core's status request was high left each side waiting for the other, and a core
+       reset during a commit blocked the resend.
+     - serious
+     - After its own reset the receiving side answers a request that is already high, and
+       only the sender waits for the acknowledge to fall. A synchronized core-ready level
+       lets the fabric side drop a pending request and send the holding set again.
+     - ``test=core_reset`` and ``test=fabric_reset`` (each reset in each cycle of a commit
+       and of a status transfer, then traffic both ways), ``test=resets_min``
+   * - R6
+     - Ports took transfers while the logic behind them was in reset. An AHB write in the
+       first cycle after fabric reset was acknowledged and lost, and ``rin<c>_ready``
+       stayed high for the edge after core reset fell, so that beat was cleared.
+     - serious
+     - ``rin<c>_ready`` is gated by the asynchronously cleared output of the core reset
+       synchronizer. The AHB slave captures the address phase outside its synchronized
+       reset and holds ``ahb_hreadyout`` low until the release, and the interface
+       description gives the outcome.
+     - ``test=core_reset`` and ``test=fabric_reset`` (an access in the first cycle after
+       each reset, and a reset with valid high in the middle of a beat)
+   * - R7
+     - Rows taken right after a core reset used the reset configuration for 10 cycles or
+       more, depending on clock phase, which the model cannot predict.
+     - serious
+     - A configuration-valid flag, cleared by core reset and set by the first captured set,
+       holds every ``rin<c>_ready`` low until it is set.
+     - ``test=core_reset`` (rows after the release match the model with the committed set)
+   * - R8
+     - A register write right after ``CTRL.COMMIT`` changed a value while the core was
+       sampling it, and tore the rate of a table.
+     - moderate
+     - A commit copies the software registers into a separate holding set, and a commit
+       that arrives while a transfer is busy is sent after it.
+     - ``test=commits`` (register writes in the cycles right after a commit)
+   * - R9
+     - Hold at the macro inputs. A partition has 1,152 of them, each with 50 ps of hold and
+       no clock offset, needing two or more buffers apiece. With scan and port hold that
+       came to 8 to 15% of the cell area against the limit of 10%, and a leaf buffer driving
+       two 25 fF clock pins broke the 60 ps clock slew limit.
+     - moderate
+     - Each macro has its own clock buffer one level above the register leaves, which
+       clocks it about 30 ps early. The partition's area budget keeps 3% of its cell area
+       for hold buffers.
+     - first routed partition run (runs/), with hold at FF, the hold-buffer share of cell
+       area and the slew at the macro clock pins
+   * - S1
+     - A staged copy could be evicted while the gather engine still held stale data for that
+       row. A miss took the oldest entry with count 0, the row's next header then missed,
+       and the partition used a gathered row read before the previous write-back completed.
+     - serious
+     - A miss takes only an invalid entry or one with count 0 and age 7, so an entry
+       survives the next eight headers of its channel. The gather engine may read a row
+       only if the previous header of that row is at most eight headers back or its
+       write-back has completed.
+     - ``test=eviction``, ``test=flush``
+   * - S2
+     - At power-up the holding set, which has no reset, held random values. When the core
+       left reset the fabric side sent them, and rows ran with a random configuration.
+     - serious
+     - A holding-valid flag, cleared by fabric reset and set by the first copy. The fabric
+       side sends the holding set only while the flag is set.
+     - ``test=power_up``
+   * - S3
+     - A hit arrived after its previous row had already written back some of its words.
+       Those gradient words would have waited in the delay buffer for a write-back that had
+       passed.
+     - serious
+     - Ingest writes such a word directly. At one lane it uses ingest's own cycle of the
+       write port and costs nothing. At two lanes apply has priority and ingest waits, which
+       remains a rate limit at two lanes.
+     - ``test=hits``, ``test=backpressure``
+   * - S4
+     - A row could combine the rate of a new commit with the decays of the previous one,
+       when its header took the new rate before its channel had sent the configuration beat
+       of the new set.
+     - serious
+     - A channel holds its next header until it has sent its configuration beat for the new
+       set, and the core captures no further set until all four channels have sent theirs.
+       The dispatcher keeps two complete sets as the partitions do.
+     - ``test=commits``
+   * - S5
+     - A commit written while a transfer was busy changed the holding set while the core
+       could be sampling it.
+     - moderate
+     - The data phase of that commit is extended (``ahb_hreadyout`` low) until the transfer
+       ends, and the copy is made then.
+     - ``test=commits``
+   * - S6
+     - ``STEP`` took no part in the arithmetic, so Adam ran without bias correction and
+       differed from the usual optimizer in its early steps.
+     - moderate
+     - The host folds the correction into ``BIAS`` and ``EPSILON``, and the step of each
+       row's set is carried into its output header.
+     - ``test=workload``, ``test=commits``

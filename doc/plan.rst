@@ -1,0 +1,860 @@
+Row updater specification
+=========================
+
+The row updater applies one optimizer step to embedding rows while they stream from the
+gather engine to write-back. It is built in ASAP7 for a 900 MHz core clock. Four hardened
+``update_partition`` instances, one per row channel, stage and update rows. A spine down
+the middle of the die holds the south input stage, the dispatcher with its in-flight row
+table, the output merge, the north output stage and the AHB-Lite register slave.
+
+Channel ``c`` enters on ``rin<c>``, is updated in ``u_partition_c`` and leaves on
+``rout<c>``. The gather engine shards rows by row ID, so one row ID always meets the same
+partition. Ports and registers are listed in the interface description. This document
+defines the behaviour exactly enough to build a bit-exact model.
+
+Levels, clocks and parameters
+-----------------------------
+
+=====================  ==============================================================
+Item                   Value
+=====================  ==============================================================
+Top level              ``row_updater``
+Partition              ``update_partition``, instances ``u_partition_0`` to ``_3``
+Core clock             ``core_clk``, 1.111 ns (partition port ``clk``)
+Fabric clock           ``fabric_clk``, 2.000 ns, asynchronous, AHB only
+Resets                 ``core_rst_n``, ``fabric_rst_n``, active low (partition ``rst_n``)
+Modes                  ``func`` and ``shift`` (both clocks at 10 ns in ``shift``)
+``LANES``              elements per cycle per partition, 1 or 2, module default
+=====================  ==============================================================
+
+Number formats
+--------------
+
+FP32 is IEEE 754 binary32. BF16 is the upper half of a binary32 word (sign, 8 exponent
+bits, 7 fraction bits). A BF16 value is widened to FP32 by appending 16 zero bits.
+
+Every arithmetic operation below is an FP32 operation with these rules.
+
+* An input whose exponent field is zero is read as a zero of the same sign (flush to zero).
+* The exact result is rounded to 24 significant bits with round to nearest, ties to even,
+  as if the exponent range were unbounded. If the rounded magnitude is below 2^-126 the
+  result is a zero with the sign of the exact result. If it is 2^128 or more the result is
+  an infinity of that sign.
+* An exact zero sum of operands of opposite sign is +0. The sum of two zeros of the same
+  sign keeps that sign.
+* Infinities follow IEEE 754. Any NaN input, inf - inf and 0 x inf give the canonical NaN
+  ``0x7FC00000``.
+
+``bf16(x)`` rounds an FP32 value to BF16 with round to nearest, ties to even on bit 16. A
+result that overflows becomes an infinity of the same sign. A NaN becomes ``0x7FC0``.
+Because inputs are already flushed, a normal value never rounds to a subnormal.
+
+The operations are ``mul(a, b)``, ``add(a, b)`` and ``sub(a, b) = add(a, -b)``, where
+``-b`` flips the sign bit (a NaN stays canonical). ``ldexp(x, n)`` multiplies by 2^n
+exactly and is used only where the result stays normal.
+
+Row formats
+-----------
+
+A row is a header beat followed by 32 data beats of four elements. Element ``i`` of a row
+(0 to 127) is in data beat ``i / 4``, position ``i mod 4``.
+
+Input header beat (``rin<c>_head`` = 1, 256 bits):
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+31:0       row ID
+63:32      row state (FP32)
+95:64      batch tag
+99:96      table (0 to 15)
+255:100    reserved, ignored
+=========  ==============================================
+
+Input data beat: element ``e`` (0 to 3) takes bits ``64e+63 : 64e``, with the gradient
+(BF16) in bits 15:0, the weight (FP32) in bits 47:16 and the first moment (BF16) in bits
+63:48 of that field.
+
+Output header beat (``rout<c>_head`` = 1, 192 bits):
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+31:0       row ID
+63:32      new row state (FP32)
+95:64      batch tag
+99:96      table
+100        optimizer (0 Adagrad, 1 Adam)
+101        hit
+104:102    slot
+105        configuration set
+127:106    zero
+159:128    step of the configuration the row used
+191:160    zero
+=========  ==============================================
+
+Output data beat: element ``e`` takes bits ``48e+47 : 48e``, with the new weight (FP32)
+in bits 31:0 and the new moment (BF16) in bits 47:32.
+
+Both channels are valid/ready streams. A beat moves on a rising edge where valid and ready
+are both high. Once valid is high, valid, head and data hold until the beat moves. A
+stream carries whole rows, header first, and rows may follow each other without gaps.
+
+Partition beats
+---------------
+
+The dispatcher sends each partition a rewritten header and, between rows, configuration
+beats. Both have ``row_head`` = 1 and are told apart by bit 255. Data beats pass unchanged.
+Bits that the tables below do not list are zero.
+
+Partition header beat (bit 255 = 0):
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+31:0       row ID
+63:32      row state (FP32)
+95:64      batch tag
+99:96      table
+100        optimizer (0 Adagrad, 1 Adam)
+101        hit
+104:102    slot
+105        configuration set
+159:128    rate (FP32)
+=========  ==============================================
+
+Configuration beat (bit 255 = 1):
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+31:0       ``beta1``
+63:32      ``beta2``
+95:64      ``beta1_c``
+127:96     ``beta2_c``
+159:128    ``epsilon``
+191:160    ``step``
+223:192    ``bias``
+224        configuration set to load
+=========  ==============================================
+
+The partition's output header and data beats on ``upd`` have the block's output formats,
+and the merge passes them unchanged. The merge takes a row's slot from its header and
+returns the slot's completion to the dispatcher when the row's last data beat passes.
+
+Arithmetic of one row
+---------------------
+
+Let ``g_i``, ``w_i``, ``m_i`` be element ``i``'s gradient, weight and moment as the
+partition uses them (see Staged rows for where they come from), ``v`` the old row state,
+``rate`` and ``adam`` the table's learning rate and optimizer, and ``beta1``, ``beta2``,
+``beta1_c``, ``beta2_c``, ``epsilon``, ``bias`` the values of the row's configuration set.
+``beta1_c`` and ``beta2_c`` are the complements that software writes (normally
+1 - beta1 and 1 - beta2); the block never computes them.
+
+Reduction:
+
+1. ``q_i = mul(g_i, g_i)``.
+2. For data beat ``b``: ``t_b = add(add(q_4b, q_4b+1), add(q_4b+2, q_4b+3))``.
+3. Two running sums, each starting at +0: ``E = add(E, t_b)`` for even ``b`` and
+   ``O = add(O, t_b)`` for odd ``b``, in beat order.
+4. ``S = add(E, O)``.
+
+The two running sums are used at every lane count, so the result does not depend on
+``LANES``.
+
+Row scalar:
+
+5. Adagrad: ``c = 2^-7`` and ``P = v``. Adam: ``c = ldexp(beta2_c, -7)`` and
+   ``P = mul(beta2, v)``. ``c`` is flushed to zero by the rule above if it falls below
+   2^-126.
+6. ``v' = add(mul(S, c), P)`` is the new row state.
+7. ``u = add(v', epsilon)``.
+8. ``r = rsqrt(u)`` as defined below.
+9. Adagrad: ``k = rate``. Adam: ``k = mul(rate, bias)``.
+10. ``scale = mul(k, r)``.
+
+Apply, for each element:
+
+11. Adam: ``n_i = bf16(add(mul(beta1, m_i), mul(beta1_c, g_i)))`` and ``x_i = n_i``.
+    Adagrad: ``n_i = m_i`` and ``x_i = g_i``.
+12. ``w'_i = sub(w_i, mul(scale, x_i))``.
+
+The row leaves with ``v'`` in its header and ``w'_i``, ``n_i`` in its data beats.
+
+Bias correction of Adam is applied through ``bias`` and ``epsilon``. For step ``t`` the
+host writes ``bias = sqrt(1 - beta2^t) / (1 - beta1^t)`` and
+``epsilon = eps x (1 - beta2^t)``, which gives the usual corrected step
+``rate x m_hat / sqrt(v_hat + eps)`` with the correction folded outside the row's latency
+path. The block computes neither. ``step`` itself takes no part in the arithmetic. It is
+carried with the configuration set into every output header, so that write-back can tag
+each row with the step that updated it.
+
+Reciprocal square root
+^^^^^^^^^^^^^^^^^^^^^^
+
+``rsqrt(u)`` is defined for an FP32 ``u`` after flushing:
+
+* NaN, or a negative non-zero value: the canonical NaN.
+* +0 or -0: +infinity.
+* +infinity: +0.
+* Otherwise ``u = 2^e x f`` with ``f`` in [1, 2) and ``e`` the unbiased exponent.
+  If ``e`` is even, ``p = 0``, ``a = f`` and ``h = e``. If ``e`` is odd, ``p = 1``,
+  ``a = 2f`` and ``h = e - 1``. Then:
+
+  1. ``y = seed(p, top seven fraction bits of u)``.
+  2. ``yy = y x y``, which is exact because ``y`` has at most nine significant bits.
+  3. ``z = sub(1.5, mul(ldexp(a, -1), yy))``.
+  4. ``r = ldexp(mul(y, z), -h / 2)``.
+
+The seed table has 256 entries. Entry ``(p, j)`` covers ``a`` in
+``[1 + j/128, 1 + (j+1)/128)`` for ``p = 0`` and ``[2 + j/64, 2 + (j+1)/64)`` for
+``p = 1``. Its value is ``1 / sqrt(mid)``, where ``mid`` is the midpoint of that interval,
+rounded to nine significant bits (round to nearest; the exact value is never a tie). The
+generator in the reference model writes the table. With one Newton-Raphson step the result
+is within about 2^-17 of the exact reciprocal square root, which is far finer than the
+BF16 gradient that it scales.
+
+Staged rows and the in-flight table
+-----------------------------------
+
+Each partition has eight row slots in four banks. Bank ``k`` is the pair of macros
+``weight_k`` and ``grad_moment_k``. Slot ``s`` lives in bank ``s / 2`` at word offset
+``64 x (s mod 2)``. Word ``j`` of a slot holds elements ``2j`` and ``2j + 1``:
+
+=================  ======================================================
+Macro word          Contents
+=================  ======================================================
+``weight_k``        bits 31:0 weight of element 2j, 63:32 of element 2j+1
+``grad_moment_k``   15:0 gradient and 31:16 moment of element 2j,
+                    47:32 gradient and 63:48 moment of element 2j+1
+=================  ======================================================
+
+Each partition also has eight row-state registers, one per slot.
+
+The dispatcher keeps eight table entries per channel, one for each slot of that channel's
+partition. An entry holds a valid bit, the table and row ID, a count of its rows still in
+the partition, and an age.
+
+* The count rises when a header is sent to the partition and falls when the merge passes
+  that row's last output beat.
+* The age counts the headers sent on the channel since the entry was last used (allocated
+  or hit), saturating at 7.
+* A header whose table and row ID match a valid entry is a hit. It goes to that entry's
+  slot and resets the age.
+* A miss may take only an entry that is invalid, or whose count is 0 and whose age is 7.
+  Among those it takes, in this order of preference, an entry in a bank where no entry has
+  a count above 0, then the oldest, then the lowest slot number. If no entry qualifies, the
+  channel is held until one does.
+
+Because at most seven entries can have been used by the last seven headers, an entry that
+qualifies always exists once the counts have drained. An entry survives at least the next
+eight headers of its channel after its last use, so a header always hits when the previous
+header of the same table and row ID on that channel is at most eight headers earlier.
+
+The gather engine must follow one rule. It may read a row from the embedding table for a
+header only if the previous header of that row on the channel is at most eight headers
+earlier, or if the last output beat of that previous row has left the block and its
+write-back has completed. In the first case the block ignores the gathered weight, moment
+and row state and uses its staged copy. A hit beyond eight headers, which happens when the
+entry has not been reused, also uses the staged copy, which then equals the written-back row.
+
+Within the partition a row is either a miss, which takes its weight, moment and row state
+from the input, or a hit, which takes them from its slot and the slot's row-state register
+as its predecessor (the previous row of that slot) left them. Its gradient always comes
+from the input.
+
+* Ingest writes a miss row's weight, gradient and moment. For a hit row it writes only the
+  gradient fields.
+* If the predecessor is still in the partition and has not yet written back word ``j``, the
+  hit row's gradient word ``j`` waits in the delay buffer and goes into the predecessor's
+  write-back of word ``j``, in one write with the combined bit mask. If the predecessor has
+  already written back word ``j``, or has left apply, ingest writes the gradient word in its
+  own write cycle.
+* Apply writes back the weight and moment fields, and the gradient field where it carries a
+  merged gradient.
+* Row scalar writes ``v'`` into the slot's row-state register as soon as it is formed. A
+  hit row reads its ``v`` there.
+
+Rows of one ID are therefore updated in arrival order, and each reads its predecessor's
+result. Ingest, row scalar and apply each take rows in arrival order.
+
+``CTRL.FLUSH`` clears the staged copies. It travels with a commit (see Configuration). When
+a channel takes a commit that carries a flush, its headers are held until every count of
+the channel is 0, and then every entry of the channel is invalidated. The host flushes
+before it rewrites a table outside the block.
+
+Partition pipeline
+------------------
+
+The row channel into a partition runs on credits. The partition's input buffer holds two
+data beats and one header or configuration beat. ``row_ready`` is high for one cycle for
+each beat that leaves the buffer, in arrival order. After reset the sender holds two data
+credits and one header credit, and it knows which kind each returned credit is from the
+order in which it sent the beats. The south input register therefore accepts a data beat
+only when ingest has room for it, and at most two data beats wait between that register and
+ingest.
+
+The output channel ``upd`` runs on credits too. The merge's input buffer holds four beats of
+any kind, ``upd_ready`` is high for one cycle for each beat that leaves it, and the
+partition starts with four credits.
+
+Ingest takes ``LANES`` elements a cycle. At one lane a data beat takes four cycles and the
+header of the next row is taken in a free cycle, so rows follow each other with no gap.
+Each running sum of the reduction is a loop of eight cycles a beat at one lane and four at
+two lanes.
+
+A bank's read port serves apply. Its write port is shared by ingest and apply. At one lane
+each needs it every second cycle, and a fixed even and odd alternation serves both when they
+meet in one bank. At two lanes both need it every cycle. Apply then has priority and ingest
+waits, which lowers the rate only when a miss finds no slot in an idle bank or a hit
+follows its predecessor closely.
+
+The delay buffer holds 16 gradient words at one lane and 32 at two. Ingest stalls only when
+it is full, which happens only while apply is stalled by the output.
+
+Apply of a row starts when its row scalar is done and the previous row has left apply. At
+one lane apply takes exactly 128 cycles a row, so that a channel sustains a row every 128
+cycles.
+
+Configuration
+-------------
+
+Software writes the registers (see the interface description) and then ``CTRL.COMMIT``.
+A commit copies the software registers into a holding set and sends the holding set to the
+core by a four-phase request and acknowledge. The core keeps two complete configuration
+sets, each with the 16 rates, the 16 optimizer selects, ``beta1``, ``beta2``, ``beta1_c``,
+``beta2_c``, ``epsilon``, ``step``, ``bias`` and the flush flag. Each partition keeps two
+sets of the global values.
+
+* A commit written while a transfer is busy extends its data phase (``ahb_hreadyout`` low)
+  until the transfer has ended, then copies and completes. The holding set therefore holds
+  exactly the values present when each commit is written, and never changes while the core
+  may sample it.
+* The holding set is not reset. A holding-valid flag, cleared by fabric reset, is set by
+  the first copy. The fabric side sends the holding set only while this flag is set.
+* The core captures a set into its set that is not current, and only when every channel has
+  sent the configuration beat of the previous capture. It then makes the captured set
+  current.
+* After a capture, each channel holds its next header until it has sent its configuration
+  beat for the new set. It sends that beat only when no row of the channel that uses the
+  partition set it overwrites is still in the partition (and, for a flush, when all its
+  counts are 0).
+* Each header carries the set of its channel at that moment, and the rate and optimizer of
+  its table from that set. Every stage of the row uses that set only, so each row uses one
+  complete commit.
+* The core's configuration-valid flag is cleared by core reset and set by the first
+  capture. No ``rin<c>_ready`` rises before it is set.
+
+Status and counters return to the fabric side by a second four-phase transfer, which the
+core repeats continuously. Each transfer carries a snapshot of the counters and of the
+configuration-valid flag.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its
+own domain. ``test_mode`` bypasses the synchronizers. Other registers reset synchronously.
+
+================  ===========================  ==================================================
+Reset             Minimum length               Effect
+================  ===========================  ==================================================
+``core_rst_n``    16 ``core_clk`` cycles       Clears the south stage, the table, every partition,
+                                               the merge, the north stage, the counters, the core
+                                               sets and the configuration-valid flag. Rows in the
+                                               block are lost.
+``fabric_rst_n``  8 ``fabric_clk`` cycles      Clears the software registers, the holding-valid
+                                               flag and the fabric side of both transfers. The core
+                                               keeps its configuration and rows keep flowing.
+================  ===========================  ==================================================
+
+Both clocks must run during a reset. Either reset may be asserted alone at any time, or
+both together.
+
+* ``rin<c>_ready`` is the registered ready gated by the asynchronously cleared output of
+  the core reset synchronizer, so it falls as soon as ``core_rst_n`` falls.
+* ``rout<c>_valid`` is low from the first ``core_clk`` edge after ``core_rst_n`` falls.
+* The AHB slave captures each address phase in registers outside its synchronized reset.
+  During reset and until its synchronized reset has been released it holds
+  ``ahb_hreadyout`` low in any data phase. The access then completes normally: a write takes
+  effect and a read returns the register's value after reset.
+* A synchronized core-ready level tells the fabric side whether the core is in reset. While
+  it is low the fabric side drops a pending request. When it rises again and the holding set
+  is valid, the fabric side sends the holding set again. After its own reset the receiving
+  side of either transfer answers a request that is already high, and only the sender waits
+  for the acknowledge to fall.
+
+Latency and throughput
+----------------------
+
+Latency counts from the edge that captures a row's last data beat in the south input
+register to the edge that launches its first data beat from the north output register.
+
+==========================================================================  ======
+Step                                                                        Cycles
+==========================================================================  ======
+south input register to dispatcher register to partition input register          2
+wait for ingest (at most two data beats ahead)                                   4
+squares of the last beat, sums with the running totals                           4
+``S x c``, then ``+ P`` (``c`` and ``P`` prepared during the row)                4
+rsqrt and rate                                                                   6
+first element: multiply and subtract (operands already read)                     4
+rest of the first output beat at one lane                                        3
+partition output register to merge register to north output register             2
+total (limit 32)                                                                29
+==========================================================================  ======
+
+At one lane each partition ingests one row while it applies the previous one, so each
+channel sustains a row every 128 cycles and the block a row every 32 cycles.
+
+Floorplan
+---------
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+The partition outline follows from its cells and macros at the 53% utilization of the
+requirements (Requirements, Floorplan). The cell count and the mean cell area are estimates
+until the first synthesis. The mean comes from the kit's Liberty areas for a netlist in
+which one cell in five is a scan flop (the register count is under Scan and test).
+
+=================================================  ======  ===========  ===========
+Item                                               Count   Each (um^2)  Area (um^2)
+=================================================  ======  ===========  ===========
+Scan flops (``SDFHx1``)                             5,000        0.365        1,823
+Other cells                                        19,000        0.080        1,520
+Tap cells, 25 um apart in every row                 2,400        0.029           70
+Macros (``fakeregfile_128x64``, 8.36 x 33.6 um)         8        280.9        2,247
+Total                                                                         5,660
+=================================================  ======  ===========  ===========
+
+The other cells are mostly inverters and buffers (0.044 to 0.073 um^2) and two-input gates
+(0.058 to 0.087 um^2), with AOI, XOR and full-adder cells (0.087 to 0.204 um^2) in the
+arithmetic, which puts their mean near 0.080 um^2. Over all cells the mean is 0.14 um^2.
+
+At 53% the core needs 5,660 / 0.53 = 10,680 um^2. The outline is 98.01 x 109.08 um, which
+is 1,815 sites of 0.054 um by 404 rows of 0.27 um, or 10,691 um^2 at 52.9%. The core fills
+the outline, because the partition has no ring and its pins sit on the edge. The aspect
+ratio is 1.11. The height is set by the pin edge and the macro array, the width by the
+array and the strip of standard cells beside it. The outline joins the sign-off limits at
+RTL freeze and does not change after that. If the first synthesis moves the cell area by
+more than a few percent, recompute the outline from this table before the freeze.
+
+Macro array
+^^^^^^^^^^^
+
+The eight macros stand in a 2 x 4 array against the west edge, centred in height. Bank
+``k`` is column ``k``, counted from the west, with ``weight_k`` above ``grad_moment_k``.
+Every macro is placed MY, which turns its pin edge to the east, and a 5 um channel east of
+each column carries the pin wiring.
+
+=================  ===========  =========================
+Macro              Orientation  Lower-left corner (um)
+=================  ===========  =========================
+``grad_moment_k``  MY           (13.36 k, 20.94)
+``weight_k``       MY           (13.36 k, 54.54)
+=================  ===========  =========================
+
+The array takes 53.44 x 67.2 um, and its middle is at the height of the clock pin. It leaves
+a strip 44.57 um wide along the east edge and a band 20.94 um high above and below it for
+the standard cells, about 7,100 um^2 in all, which cells and taps fill to about 48%. Ingest
+sits beside the input pins in the south-east, apply beside the output pins in the
+north-east, and the row-scalar unit between them.
+
+The macros block M1 to M4, so the wiring of banks 0 to 2 crosses the columns east of it on
+M5 and M6. A bank has about 276 signal nets (a 64-bit read bus and a 64-bit write bus for
+each macro, the addresses and enables, and three mask groups). Over column 3 that makes
+about 830 nets against about 900 M6 tracks left between the supply straps over the height
+of the array, so part of that wiring has to go round the array through the bands. Check the
+M6 use over the array at the first global route.
+
+Partition pins
+^^^^^^^^^^^^^^
+
+Every pin is on the east edge, which faces the spine in R0, on M4 or M6. Inputs take the
+south half and outputs the north half. ``clk`` is on M6 at the edge midpoint, 54.54 um from
+the south corner, so that it lies at the same height in every instance and meets an M6 bar
+of the H-tree. Every port except ``clk`` is registered next to its pin.
+
+=====================================  =====  ====
+Port                                   Dir    Bits
+=====================================  =====  ====
+``clk``, ``rst_n``                     in        2
+``row_valid``, ``row_head``            in        2
+``row_data[255:0]``                    in      256
+``row_ready``                          out       1
+``upd_valid``, ``upd_head``            out       2
+``upd_data[191:0]``                    out     192
+``upd_ready``                          in        1
+``scan_en``, ``test_mode``             in        2
+``scan_in[1:0]``                       in        2
+``scan_out[1:0]``                      out       2
+total                                         462
+=====================================  =====  ====
+
+Pins keep 2 um from each corner and 1 um from ``clk``, which leaves 51.5 um for each half.
+M4 pins are on every fifth track (0.240 um) and M6 pins on every sixth (0.384 um), so both
+pitches are whole multiples of the track pitch (0.048 um on M4, 0.064 um on M6). The M6
+supply straps, which are also the supply pins, take 0.77 um of every 5.4 um, and M6 pins
+use only the rest.
+
+===============  ====  =========  =========  ====
+Half             Pins  M4 places  M6 places  Use
+===============  ====  =========  =========  ====
+south, inputs     264        214        115   80%
+north, outputs    197        214        115   60%
+===============  ====  =========  =========  ====
+
+Top level
+^^^^^^^^^
+
+The die is 270.0 x 232.0 um. The spine runs the full height between x = 100 and x = 170, and
+the partitions stand on either side of it, 1.99 um from the west and east edges. The channel
+between the north and south partitions is 9.96 um, within the 12 um of the requirements.
+It is 0.04 um short of 10 um so that the north partitions' origin falls on a multiple of
+0.192 um, the common step of the M4 and M6 track pitches. Every partition origin is on that
+step, so every partition pin lands on a top-level track.
+
+=================  =====  ===========  =====================
+Instance           Place  Orientation  Lower-left (um)
+=================  =====  ===========  =====================
+``u_partition_0``  SW     R0           (1.99, 1.92)
+``u_partition_1``  NW     R0           (1.99, 120.96)
+``u_partition_2``  SE     MY           (170.00, 1.92)
+``u_partition_3``  NE     MY           (170.00, 120.96)
+=================  =====  ===========  =====================
+
+In R0 the spine is east of a partition. MY mirrors the east pair about the spine and turns
+their pins to face west at the same heights. The spine holds the south input registers and
+the dispatcher at its south end, the register slave and the crossings in the middle at the
+channel, and the merge and the north output registers at its north end. It has about 12,000
+registers (see Scan and test) and, with their logic, about 5,500 um^2 of cells, a third of
+its 16,240 um^2. With that many registers the top will come to about 22,000 cells
+(estimate) rather than the 14,000 first estimated.
+
+The row pins must lie within the 70 um of the spine, because the top cannot route east or
+west above a partition. A partition uses M1 to M6, and above it the top has only M7, which
+runs north and south, and the supply layers. The west pins lie within the channel for the
+same reason. Pins on the south and north edges are on M5 and M7, pins on the west edge on
+M4 and M6, and each layer carries a pin on every second track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 8 8 14 10 7
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span
+     - Places
+     - Use
+   * - south
+     - ``rin0`` to ``rin3`` (4 x 259), ``core_clk``
+     - 1,037
+     - M5, M7
+     - spine, 70 um
+     - 1,226
+     - 85%
+   * - north
+     - ``rout0`` to ``rout3`` (4 x 195)
+     - 780
+     - M5, M7
+     - spine, 70 um
+     - 1,226
+     - 64%
+   * - west
+     - AHB (86), ``fabric_clk``, both resets, ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out`` (24)
+     - 115
+     - M4, M6
+     - channel, 9.96 um
+     - 170
+     - 68%
+
+On the south and north edges the channels run west to east by ``c``, each in about a
+quarter of the spine's width, and ``core_clk`` is on M7 at x = 135, between ``rin1`` and
+``rin2``. The places allow for the supply straps on M5 and M6. The south edge is the densest
+and has 15% of its places spare.
+
+Partitions route on M1 to M6. The top routes on M1 to M7, with the H-tree on M7 and on M6
+only inside the spine, and routes nothing across a partition but its supply stacks. M8 and
+M9 carry power only.
+
+Clock tree
+----------
+
+H-tree
+^^^^^^
+
+``core_clk`` enters at the middle of the south edge. The H-tree script places a root buffer
+there and a trunk on M7 up the centre of the spine to the centre point at y = 115.98,
+midway between the partitions' clock pins. A buffer at the centre point drives two M7
+branches, north and south, each 59.52 um long, to the heights of the clock pins
+(y = 56.46 and y = 175.50). A buffer at the end of each branch drives two M6 bars, west and
+east, each 35 um long, to the clock pins of the two partitions at that height. Every tap
+therefore sees the same wire lengths, layers and buffers. The mirrored instances see the
+same tree as the others, since MY keeps the clock pin at its height and the partition's own
+tree is built once. The south branch runs beside the upper half of the trunk and keeps
+three M7 tracks away from it. Each bar runs between two of the spine's M6 supply straps.
+
+The figures below are an estimate from the kit's Liberty tables and the flow's layer RC,
+with star-shaped wires of the planned lengths, not from a placed design.
+
+======================  ==========  ==========================  ===================
+Stage                   Cell        Wire                        Arrival at SS (ps)
+======================  ==========  ==========================  ===================
+root                    BUFx16f     trunk, 115 um of M7         55 at centre point
+centre point            BUFx16f     two branches of 59.52 um    107 at branch point
+branch point            BUFx12f     two bars of 35 um of M6     150 at the taps
+partition, five levels  to BUFx4    leaves of about 20 flops    383 at the registers
+======================  ==========  ==========================  ===================
+
+The H-tree's slew stays under 35 ps at SS. Insertion delay comes to about 380 ps at SS and
+205 ps at FF, against the limit of 600 ps. By symmetry the taps differ by under 2 ps in the
+estimate, which leaves the 15 ps of the requirements for coupling and extraction.
+
+Local trees and skew
+^^^^^^^^^^^^^^^^^^^^
+
+The spine's registers hang on local trees rooted at the centre point and at the two branch
+points. CTS builds each one with the arrival time of the partitions' registers as its
+target (about 380 ps from ``core_clk`` at SS), so a tree rooted at the centre point gets
+about 45 ps more delay than one at a branch point. The registers on the spine's side of the
+partition ports meet that target within 20 ps at FF (see Hold between levels).
+
+Skew is at most 100 ps over all registers of all levels, and it is shared out as follows.
+
+======================================================  =================
+Part                                                    Spread
+======================================================  =================
+four taps                                               15 ps
+inside a partition                                      40 ps
+spine local trees against the partitions' mean arrival  20 ps either way
+inside a spine local tree                               30 ps
+all registers of all levels                             70 ps
+======================================================  =================
+
+``fabric_clk`` enters on the west edge at the channel, runs through the channel on M6 and
+has its own small tree in the middle of the spine for the register slave and the fabric
+side of the crossings (about 1,800 registers). It has no latency target, because it is
+asynchronous to ``core_clk``.
+
+Partition tree and macros
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Inside a partition CTS builds the tree from ``clk``. The 60 ps clock slew limit is met at
+SS. A BUFx4 leaf with 22 registers already reaches 57 ps at SS, so leaves drive about 20
+registers each.
+
+The macros' clock pins are joined after CTS. Each macro gets its own BUFx16f, driven from
+the level above the register leaves, which drives both 25 fF clock pins (``rclk`` and
+``wclk``). In the estimate the macro clock pins see 45 ps of slew at SS and 30 ps at the
+typical corner, and a macro is clocked about 35 ps ahead of the registers at SS and 17 ps
+ahead at FF. The advance helps to meet the macro's hold of 50 ps on every input. A register
+that drives a macro input directly keeps about 10 ps of hold slack at FF with 5% OCV, so
+hold buffers are needed only where placement adds skew. A BUFx12f would give 55 ps of slew
+at SS, too close to the limit.
+
+Hold between levels
+^^^^^^^^^^^^^^^^^^^
+
+Each of the 461 port bits of a partition besides ``clk`` is a hold path between two
+branches of the tree, with a partition register at one end and a spine register at the
+other. Their clocks share the path down to the branch point. Below it each clock path takes
+about 110 ps at FF, and 5% OCV on both costs 0.05 x (110 + 110) = 11 ps.
+
+===========================================================================  ======
+Item at FF                                                                   ps
+===========================================================================  ======
+shortest crossing, clock to output of SDFHx1 (36) and the pin buffer (18)    54
+OCV on the two uncommon clock paths                                          -11
+hold uncertainty                                                             -10
+hold time of the capturing SDFHx1, at most                                   -9
+left for the nominal skew between the two registers                          24
+===========================================================================  ======
+
+The minimum delay of 0 at both ends of the port budget makes each level meet hold at its own
+ports against the mean arrival, so neither level relies on hold buffers at the other. A port
+register whose clock arrives more than 20 ps from the mean at FF gets a hold buffer on its
+own side, from the 3% of cell area that is kept for them.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6 straps
+0.288 um wide, both every 5.4 um for each supply, and a macro grid over each macro. The M6
+straps are the partition's supply pins. The top has the same rails and straps in the spine
+and the channel, and an M8 and M9 mesh fed from the bump positions, which reaches the
+partitions' M6 pins and the spine's M6 straps through stacked vias.
+
+Static IR drop may be 1.0% inside a partition and 2.0% at the top, 3% in all, since the two
+add. At the typical corner (0.70 V) that is 7.0 mV and 14.0 mV. Each macro is taken at
+2 mW. The logic is taken at 0.5 uW a cell at 900 MHz. A clocked scan flop takes about
+0.9 uW and the other cells far less, so the figure keeps a margin for the clock tree and
+for activity. A partition therefore draws 12 mW + 8 x 2 mW = 28 mW, or 40 mA at 0.70 V,
+and its standard cells 2.4 uA per square um.
+
+The drops below use the flow's layer and via resistances, with one cut per via. The macro
+draws its 2.9 mA through 44 M4 bars for each supply.
+
+================================  ==============  ===================  =====================
+Drop (mV)                         Standard cells  Macro, one M5 strap  Macro, four M5 straps
+================================  ==============  ===================  =====================
+M1 and M2 rails, or M4 bars       0.13            1.36                 0.02
+vias from the rails or bars       0.33            0.77                 0.19
+M5 strap                          0.18            1.20                 0.30
+V5 to the M6 strap                0.83            5.42                 1.35
+total                             1.5             8.7                  1.9
+================================  ==============  ===================  =====================
+
+Over the standard cells the 5.4 um pitch gives 1.5 mV, and the pitch could grow to about
+11.5 um before the drop reached 7.0 mV. The macros set the grid. With the core straps alone
+a single M5 strap can cross a macro and carry all of its current, and its V5 cuts would then
+drop 5.4 mV. The macro grid therefore adds four M5 straps for each supply across every
+macro, about 2 um apart, which brings the worst macro to 1.9 mV (0.27%). The core grid
+stays at 5.4 um, since a wider pitch would save little and the straps take under 15% of the
+M5 and M6 tracks.
+
+The whole block draws about 176 mA, four partitions and about 11 mW in the spine. The mesh
+has M8 and M9 straps 1.6 um wide every 10.8 um for each supply, with VDD and VSS alternating
+every 5.4 um. Until the package is known, the plan takes VDD bumps on a 45 um square grid
+and VSS bumps on the same grid moved by half a pitch in both directions. The flow gives no
+RC for M8 and M9, so they are taken at the 0.40 ohm per square of M7.
+
+========================================================  ========
+Top-level drop                                            mV
+========================================================  ========
+mesh, midway between bumps                                4.0
+along a partition's M6 straps between stacks (macro)      1.1
+stacked vias from M9 to M6                                0.1
+total, against 14.0                                       5.2
+========================================================  ========
+
+Added to the worst macro's 1.9 mV, the deepest point of a partition sits about 7 mV (1.0%)
+below its bump. The stacks in the spine keep clear of the M7 tracks of the trunk and the
+branches.
+
+Scan and test
+-------------
+
+The design has full scan with clock gating. Registers use synchronous resets, since no
+ASAP7 scan flop has an asynchronous reset. Only the reset synchronizers clear
+asynchronously. They use ``DFFASRHQNx1``, which has no scan input, and ``test_mode``
+bypasses them, so that the tester drives the resets directly. Each clock gate is an ICG
+whose test enable is ``scan_en``, so every gated register shifts. Clock gates,
+synchronizers and macros sit behind wrappers.
+
+Each partition has two chains and the top four of its own, three in ``core_clk`` and one in
+``fabric_clk``. Every chain stays in one clock domain. The two stages of a synchronizer are
+stitched in order, so that the first stage drives nothing but its second stage, and no
+chain ends on a first stage. Shift runs at 100 MHz (both clocks at 10 ns in ``shift``), and
+``scan_en`` is a timed input in that mode.
+
+The chain lengths follow from the register counts, which are estimates until the first
+synthesis.
+
+================================================================  =========
+Partition registers at one lane                                   Registers
+================================================================  =========
+input buffer (two data beats and one header or configuration)          740
+ingest (squares and sums, running sums, write staging)                 500
+delay buffer (16 words of 32 gradient bits and a word index)           610
+headers of the rows in the partition (three of 138 bits)               410
+row-state registers (8 x 32)                                           256
+configuration sets (2 x 7 x 32)                                        450
+row-scalar pipeline                                                    800
+apply (read data, moment and weight pipelines, write-back)             700
+output beat and partition output register                              390
+control and credits                                                    150
+total                                                                5,000
+================================================================  =========
+
+================================================================  =========
+Spine registers                                                   Registers
+================================================================  =========
+south input registers (4 x 258)                                      1,032
+dispatcher registers (4 x 258)                                       1,032
+in-flight table (32 entries of 43 bits)                              1,376
+core configuration sets (2 x 753)                                    1,506
+merge input buffers (4 channels x 4 beats x 194)                     3,104
+merge and north output registers (4 x 2 x 194)                       1,552
+counters, status and crossings, core side                              600
+total in ``core_clk``                                               10,200
+software registers, holding set, status and AHB (``fabric_clk``)     1,800
+================================================================  =========
+
+==============================  ==============  ================  =============  ==========
+Chain                           Clock           ``scan_in`` bit   Registers      Shift load
+==============================  ==============  ================  =============  ==========
+``u_partition_c``, two chains   ``core_clk``    2c and 2c + 1     2,500 each     25 us
+top, three chains               ``core_clk``    8, 9 and 10       3,400 each     34 us
+top, one chain                  ``fabric_clk``  11                1,800          18 us
+==============================  ==============  ================  =============  ==========
+
+Each chain's ``scan_out`` bit has the number of its ``scan_in`` bit. A full load takes
+34 us, set by the top's ``core_clk`` chains.
+
+The partition's area budget keeps about 3% of its cell area for hold buffers, about
+100 um^2 or 1,400 BUFx2, mostly at the 1,152 macro inputs and on the scan paths. The limit
+is 10%.
+
+Timing budgets
+--------------
+
+Every partition port is registered inside the partition. Its budget is 0.667 ns outside and
+the rest, 0.444 ns, inside, with a minimum delay of 0 at both ends. Budgets count from the
+mean clock arrival at the registers on port paths. That takes the insertion delay out of
+them, which is right because the spine's registers are clocked at the partitions' arrival
+time.
+
+The split comes from the spine's wiring. A 70 um hop of M4 driven by a BUFx4 takes about
+68 ps at SS (estimate). The longest runs in the spine, from the dispatcher to the input pins
+of a north partition and from the output pins of a south partition to the merge, are about
+190 um, or three hops. Inside, every port register sits next to its pin. The table gives
+each side at SS, with the 35 ps setup uncertainty taken off what is available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 12
+
+   * - Path at SS
+     - Needed (ps)
+     - Available (ps)
+     - Margin (ps)
+   * - input, outside (spine register clock to output 85, three hops 205, OCV 12)
+     - 302
+     - 632
+     - 330
+   * - input, inside (pin buffer and wire 40, setup 40, OCV 12)
+     - 92
+     - 409
+     - 317
+   * - output, inside (clock to output 85, pin buffer 40, OCV 12)
+     - 137
+     - 409
+     - 272
+   * - output, outside (three hops 205, setup 40, OCV 12)
+     - 257
+     - 632
+     - 375
+
+Both sides keep about 300 ps. An even split would leave the outside about 210 ps and the
+inside about 380 ps. The minimum of 0 at both ends is set for hold, as derived under Hold
+between levels.
+
+The top's own ports have the budgets of the requirements (Requirements, Targets).
+
+===========  =============  ===============  ===========  ==========================================
+Ports        Outside (ps)   Available (ps)   Needed (ps)  Inside path
+===========  =============  ===============  ===========  ==========================================
+``rin<c>``   445 in         631              80           input buffer and south input register
+``rout<c>``  500 out        576              125          north output register and output buffer
+AHB          1,000 in, out  965              250          about 120 um to or from the register slave
+===========  =============  ===============  ===========  ==========================================
+
+The request, acknowledge and core-ready level each cross through a two-flop synchronizer.
+The holding set and the status snapshot stay unchanged from before their request rises
+until the acknowledge, so their paths are bounded at one period of the receiving clock
+(1.111 ns into the core, 2.000 ns into the fabric side). Every bit has then settled before
+the receiver can see the synchronized request.
