@@ -244,8 +244,9 @@ the partition, and an age.
   slot and resets the age.
 * A miss may take only an entry that is invalid, or whose count is 0 and whose age is 7.
   Among those it takes, in this order of preference, an entry in a bank where no entry has
-  a count above 0, then the oldest, then the lowest slot number. If no entry qualifies, the
-  channel is held until one does.
+  a count above 0, then the oldest, then the lowest slot number. An invalid entry counts as
+  age 7. If no entry qualifies, the channel is held until one does. Configuration beats do
+  not age the entries.
 
 Because at most seven entries can have been used by the last seven headers, an entry that
 qualifies always exists once the counts have drained. An entry survives at least the next
@@ -270,7 +271,9 @@ from the input.
   hit row's gradient word ``j`` waits in the delay buffer and goes into the predecessor's
   write-back of word ``j``, in one write with the combined bit mask. If the predecessor has
   already written back word ``j``, or has left apply, ingest writes the gradient word in its
-  own write cycle.
+  own write cycle. A write-back of word ``j`` also takes the hit's gradient word ``j`` that
+  ingest offers in the same cycle, so that a word is never left waiting for a write-back that
+  has just passed (this case arises only at two lanes).
 * Apply writes back the weight and moment fields, and the gradient field where it carries a
   merged gradient.
 * Row scalar writes ``v'`` into the slot's row-state register as soon as it is formed. A
@@ -283,6 +286,13 @@ result. Ingest, row scalar and apply each take rows in arrival order.
 a channel takes a commit that carries a flush, its headers are held until every count of
 the channel is 0, and then every entry of the channel is invalidated. The host flushes
 before it rewrites a table outside the block.
+
+A flush breaks the eight-header window, so the host must also follow a rule around it.
+Before it writes ``CTRL.FLUSH`` it stops the gather engine and waits until every gathered
+header has been sent to a partition (``ROWS<c>`` has counted it). From the flush on, the
+gather engine treats every row as having no previous header within eight headers, so it
+waits for the last write-back of a row before it reads that row again. The slot-protocol
+model fails when either half of this rule is left out.
 
 Partition pipeline
 ------------------
