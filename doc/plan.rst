@@ -154,31 +154,44 @@ partition uses them (see Staged rows for where they come from), ``v`` the old ro
 
 Reduction:
 
-1. ``q_i = mul(g_i, g_i)``.
-2. For data beat ``b``: ``t_b = add(add(q_4b, q_4b+1), add(q_4b+2, q_4b+3))``.
-3. Two running sums, each starting at +0: ``E = add(E, t_b)`` for even ``b`` and
-   ``O = add(O, t_b)`` for odd ``b``, in beat order.
-4. ``S = add(E, O)``.
+1. ``q_i = mul(g_i, g_i)``. These values are never negative.
+2. Two running sums, ``E`` for even data beats and ``O`` for odd ones, each start at +0.
+   For data beats 0 to 30, in order, the running sum of the beat's parity becomes
+   ``fsum(R, q_4b, q_4b+1, q_4b+2, q_4b+3)``, where ``R`` is its old value.
+3. For the last data beat (31), ``S = fsum(E, O, q_124, q_125, q_126, q_127)``.
 
 The two running sums are used at every lane count, so the result does not depend on
 ``LANES``.
 
+``fsum`` is the fused multi-operand adder of the reduction. Its operands are never
+negative, and it rounds once.
+
+* A NaN operand gives the canonical NaN. Otherwise an infinite operand gives +infinity.
+* If every operand is zero the result is +0.
+* Otherwise let ``emax`` be the largest exponent field of the non-zero operands. Each
+  non-zero operand with exponent field ``e`` and 24-bit significand ``M`` (hidden bit
+  included) is aligned as ``A = floor(M x 2^8 / 2^(emax - e))``. Bits shifted out below
+  the eight extra bits are dropped. The exact integer sum ``T`` of the aligned operands
+  stands for ``T x 2^(emax - 158)``, which is rounded to 24 significant bits with round to
+  nearest, ties to even, and then takes the overflow rule of the other operations.
+
 Row scalar:
 
-5. Adagrad: ``c = 2^-7`` and ``P = v``. Adam: ``c = ldexp(beta2_c, -7)`` and
+4. Adagrad: ``c = 2^-7`` and ``P = v``. Adam: ``c = ldexp(beta2_c, -7)`` and
    ``P = mul(beta2, v)``. ``c`` is flushed to zero by the rule above if it falls below
-   2^-126.
+   2^-126, keeping its sign.
+5. ``Pe = add(P, epsilon)``, prepared with ``c`` and ``P`` while the row arrives.
 6. ``v' = add(mul(S, c), P)`` is the new row state.
-7. ``u = add(v', epsilon)``.
-8. ``r = rsqrt(u)`` as defined below.
-9. Adagrad: ``k = rate``. Adam: ``k = mul(rate, bias)``.
-10. ``scale = mul(k, r)``.
+7. ``u = add(mul(S, c), Pe)``, formed beside ``v'`` rather than from it, so that the
+   epsilon add is not in the latency path.
+8. Adagrad: ``k = rate``. Adam: ``k = mul(rate, bias)``.
+9. ``scale`` is formed from ``u`` and ``k`` as given under Reciprocal square root.
 
 Apply, for each element:
 
-11. Adam: ``n_i = bf16(add(mul(beta1, m_i), mul(beta1_c, g_i)))`` and ``x_i = n_i``.
+10. Adam: ``n_i = bf16(add(mul(beta1, m_i), mul(beta1_c, g_i)))`` and ``x_i = n_i``.
     Adagrad: ``n_i = m_i`` and ``x_i = g_i``.
-12. ``w'_i = sub(w_i, mul(scale, x_i))``.
+11. ``w'_i = sub(w_i, mul(scale, x_i))``.
 
 The row leaves with ``v'`` in its header and ``w'_i``, ``n_i`` in its data beats.
 
@@ -193,11 +206,12 @@ each row with the step that updated it.
 Reciprocal square root
 ^^^^^^^^^^^^^^^^^^^^^^
 
-``rsqrt(u)`` is defined for an FP32 ``u`` after flushing:
+``scale`` is ``k`` times the reciprocal square root of ``u``, formed as follows for an
+FP32 ``u`` after flushing:
 
-* NaN, or a negative non-zero value: the canonical NaN.
-* +0 or -0: +infinity.
-* +infinity: +0.
+* NaN, or a negative non-zero value: ``scale = mul(k, NaN)``, the canonical NaN.
+* +0 or -0: ``scale = mul(k, +infinity)``.
+* +infinity: ``scale = mul(k, +0)``.
 * Otherwise ``u = 2^e x f`` with ``f`` in [1, 2) and ``e`` the unbiased exponent.
   If ``e`` is even, ``p = 0``, ``a = f`` and ``h = e``. If ``e`` is odd, ``p = 1``,
   ``a = 2f`` and ``h = e - 1``. Then:
@@ -205,14 +219,16 @@ Reciprocal square root
   1. ``y = seed(p, top seven fraction bits of u)``.
   2. ``yy = y x y``, which is exact because ``y`` has at most nine significant bits.
   3. ``z = sub(1.5, mul(ldexp(a, -1), yy))``.
-  4. ``r = ldexp(mul(y, z), -h / 2)``.
+  4. ``ky = mul(k, ldexp(y, -h / 2))``, formed beside ``z``. The ``ldexp`` is exact,
+     because ``|h / 2|`` is at most 63.
+  5. ``scale = mul(ky, z)``.
 
 The seed table has 256 entries. Entry ``(p, j)`` covers ``a`` in
 ``[1 + j/128, 1 + (j+1)/128)`` for ``p = 0`` and ``[2 + j/64, 2 + (j+1)/64)`` for
 ``p = 1``. Its value is ``1 / sqrt(mid)``, where ``mid`` is the midpoint of that interval,
 rounded to nine significant bits (round to nearest; the exact value is never a tie). The
 generator in the reference model writes the table. With one Newton-Raphson step the result
-is within about 2^-17 of the exact reciprocal square root, which is far finer than the
+is within about 2^-16 of the exact reciprocal square root, which is far finer than the
 BF16 gradient that it scales.
 
 Staged rows and the in-flight table
