@@ -76,7 +76,8 @@
       "+test=reset_min",
       "+test=powerup",
       "+test=eviction",
-      "+test=flush"
+      "+test=flush",
+      "+test=arith"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_0"

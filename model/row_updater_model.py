@@ -203,14 +203,35 @@ def seed_entry(parity, index):
 SEED_TABLE = [[seed_entry(p, j) for j in range(128)] for p in range(2)]
 
 
-def rsqrt(u):
+def fsum(*operands):
+    """Fused sum of non-negative operands, with eight guard bits and one rounding."""
+    operands = [flush(x) for x in operands]
+    if any(is_nan(x) for x in operands):
+        return CANONICAL_NAN
+    if any(is_inf(x) for x in operands):
+        return POS_INF
+    present = [x for x in operands if not is_zero(x)]
+    if not present:
+        return POS_ZERO
+    if any(sign_of(x) for x in present):
+        raise ValueError("fsum of a negative operand")
+    top = max(exponent_field(x) for x in present)
+    total = 0
+    for x in present:
+        mantissa = (x & FRAC32) | 0x800000
+        total += (mantissa << 8) >> (top - exponent_field(x))
+    return round_pack(0, total, top - 158)
+
+
+def scaled_rsqrt(u, gain):
+    """gain times the reciprocal square root of u, by seed and one Newton-Raphson step."""
     u = flush(u)
     if is_nan(u) or (sign_of(u) and not is_zero(u)):
-        return CANONICAL_NAN
+        return mul(gain, CANONICAL_NAN)
     if is_zero(u):
-        return POS_INF
+        return mul(gain, POS_INF)
     if is_inf(u):
-        return POS_ZERO
+        return mul(gain, POS_ZERO)
 
     unbiased = exponent_field(u) - 127
     fraction = u & FRAC32
@@ -223,10 +244,15 @@ def rsqrt(u):
         reduced = (128 << 23) | fraction
         half_exponent = unbiased - 1
 
-    # one Newton-Raphson step
     seed_squared = mul(seed, seed)
     correction = sub(ONE_AND_HALF, mul(ldexp(reduced, -1), seed_squared))
-    return ldexp(mul(seed, correction), -(half_exponent // 2))
+    scaled_seed = mul(gain, ldexp(seed, -(half_exponent // 2)))
+    return mul(scaled_seed, correction)
+
+
+def rsqrt(u):
+    """The reciprocal square root alone, which is the scale for a gain of 1."""
+    return scaled_rsqrt(u, 0x3F800000)
 
 
 # configuration
@@ -285,14 +311,13 @@ def reduce_squares(gradients):
     squares = [mul(widen(g), widen(g)) for g in gradients]
     even = POS_ZERO
     odd = POS_ZERO
-    for beat in range(DATA_BEATS):
+    for beat in range(DATA_BEATS - 1):
         quad = squares[4 * beat:4 * beat + 4]
-        total = add(add(quad[0], quad[1]), add(quad[2], quad[3]))
         if beat % 2 == 0:
-            even = add(even, total)
+            even = fsum(even, *quad)
         else:
-            odd = add(odd, total)
-    return add(even, odd)
+            odd = fsum(odd, *quad)
+    return fsum(even, odd, *squares[-4:])
 
 
 def row_scalar(config, table, square_sum, state):
@@ -305,9 +330,10 @@ def row_scalar(config, table, square_sum, state):
         factor = ADAGRAD_C
         carried = state
         gain = config.rates[table]
-    new_state = add(mul(square_sum, factor), carried)
-    root = rsqrt(add(new_state, config.epsilon))
-    return new_state, mul(gain, root)
+    carried_epsilon = add(carried, config.epsilon)
+    product = mul(square_sum, factor)
+    new_state = add(product, carried)
+    return new_state, scaled_rsqrt(add(product, carried_epsilon), gain)
 
 
 def update_row(config, row):

@@ -5,22 +5,22 @@ package fp_pkg;
   // operator depths in cycles, operands to registered result
   localparam int MUL_LATENCY = 2;
   localparam int ADD_LATENCY = 2;
-  localparam int RSQRT_LATENCY = 7;
 
-  // rsqrt reads its rate this many cycles after u
-  localparam int RSQRT_RATE_DELAY = 5;
+  // rsqrt: u to ky and z, and k read this many cycles after u
+  localparam int RSQRT_LATENCY = 3;
+  localparam int RSQRT_RATE_DELAY = 1;
 
-  // last beat of a row to sum_valid
-  localparam int SQUARE_SUM_LATENCY = 9;
+  // last beat of a row to sum_valid, one more when the beat before it came two cycles earlier
+  localparam int SQUARE_SUM_LATENCY = 4;
 
   // sum_valid to state_valid and to done
-  localparam int ROW_SCALAR_STATE_LATENCY = 5;
-  localparam int ROW_SCALAR_LATENCY = 13;
+  localparam int ROW_SCALAR_STATE_LATENCY = 6;
+  localparam int ROW_SCALAR_LATENCY = 9;
 
-  // fewest cycles between two sum_valid, between two preps, and from prep to sum_valid
-  localparam int ROW_SCALAR_INTERVAL = 9;
-  localparam int PREP_INTERVAL = 2;
-  localparam int PREP_LEAD = 2;
+  // fewest cycles from prep to sum_valid, from sum_valid to the next prep, and between two sum_valid
+  localparam int PREP_LEAD = 4;
+  localparam int PREP_AFTER_SUM = 7;
+  localparam int ROW_SCALAR_INTERVAL = PREP_AFTER_SUM + PREP_LEAD;
 
   // apply_lane reads scale this many cycles after in_valid, in_valid to out_valid
   localparam int APPLY_SCALE_DELAY = 4;

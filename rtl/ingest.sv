@@ -66,6 +66,9 @@ module ingest
   logic [2:0] beat_slot_q;
   logic beat_hit_q;
   logic [1:0] beat_row_q;
+  logic beat_valid_q;
+  logic beat_first_q;
+  logic beat_last_q;
   logic head_is_config;
   logic [5:0] word;
   logic [63:0] element_low;
@@ -151,6 +154,7 @@ module ingest
     if (!rst_n) begin
       beat_full_q <= 1'b0;
       beat_word_q <= 1'b0;
+      beat_valid_q <= 1'b0;
     end else begin
       if (data_take) begin
         beat_full_q <= 1'b1;
@@ -159,6 +163,7 @@ module ingest
         beat_full_q <= !beat_word_q;
         beat_word_q <= 1'b1;
       end
+      beat_valid_q <= data_take;
     end
   end
 
@@ -169,16 +174,18 @@ module ingest
       beat_slot_q <= row_slot_q;
       beat_hit_q <= row_hit_q;
       beat_row_q <= row_index_q;
+      beat_first_q <= next_beat_q == 5'd0;
+      beat_last_q <= next_beat_q == 5'(DATA_BEATS - 1);
     end
   end
 
-  // Send the four gradients to the reduction as the beat is taken. The reduction squares
-  // them into its first register, so this saves a cycle of latency.
-  assign beat_valid = data_take;
-  assign beat_first = next_beat_q == 5'd0;
-  assign beat_last = next_beat_q == 5'(DATA_BEATS - 1);
+  // Send the four gradients to the reduction from the beat register. The reduction squares
+  // them before its first register, which leaves no room for the buffer multiplexers.
+  assign beat_valid = beat_valid_q;
+  assign beat_first = beat_first_q;
+  assign beat_last = beat_last_q;
   for (genvar e = 0; e < BEAT_ELEMENTS; e++) begin : g_grad
-    assign beat_grad[16*e +: 16] = data_beat[64*e + IE_GRAD +: 16];
+    assign beat_grad[16*e +: 16] = beat_q[64*e + IE_GRAD +: 16];
   end
 
   // A hit word waits for the predecessor's write-back of that word unless the predecessor

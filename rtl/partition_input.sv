@@ -28,14 +28,16 @@ module partition_input
   logic head_write;
   logic data_bypass;
   logic head_bypass;
-  logic data_store;
   logic head_store;
   logic data_pop;
   logic [1:0] data_count_q;
-  logic data_write_q;
-  logic data_read_q;
-  logic [IN_BITS-1:0] data_entry [ROW_DATA_CREDITS];
-  logic [ROW_DATA_CREDITS-1:0] data_clock;
+  logic [1:0] data_count_next;
+  logic first_load;
+  logic second_load;
+  logic first_clock;
+  logic second_clock;
+  logic [IN_BITS-1:0] first_q;
+  logic [IN_BITS-1:0] second_q;
   logic head_clock;
   logic head_valid_q;
   logic [IN_BITS-1:0] head_entry_q;
@@ -60,26 +62,36 @@ module partition_input
   // credits need at two lanes.
   assign data_bypass = data_take & (data_count_q == 2'd0);
   assign head_bypass = head_take & !head_valid_q;
-  assign data_store = data_write & !data_bypass;
   assign head_store = head_write & !head_bypass;
   assign data_pop = data_take & !data_bypass;
+  assign data_count_next = data_count_q + 2'(data_write & !data_bypass) - 2'(data_pop);
 
-  // store data beats
-  for (genvar i = 0; i < ROW_DATA_CREDITS; i++) begin : g_data
-    clock_gate u_data_gate (
-      .clk(clk),
-      .enable(data_store & (data_write_q == 1'(i))),
-      .scan_en(scan_en),
-      .gclk(data_clock[i])
-    );
+  // keep the oldest waiting data beat in a fixed register
+  assign first_load = ((data_count_q == 2'd0) & data_write & !data_bypass)
+                    | ((data_count_q == 2'd1) & data_pop & data_write)
+                    | ((data_count_q == 2'd2) & data_pop);
+  assign second_load = (data_count_q == 2'd1) & data_write & !data_pop;
 
-    logic [IN_BITS-1:0] entry_q;
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_load),
+    .scan_en(scan_en),
+    .gclk(first_clock)
+  );
 
-    always_ff @(posedge data_clock[i]) begin
-      entry_q <= in_data_q;
-    end
+  always_ff @(posedge first_clock) begin
+    first_q <= (data_count_q == 2'd2) ? second_q : in_data_q;
+  end
 
-    assign data_entry[i] = entry_q;
+  clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .scan_en(scan_en),
+    .gclk(second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_q <= in_data_q;
   end
 
   // store the header or configuration beat
@@ -98,18 +110,10 @@ module partition_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_count_q <= 2'd0;
-      data_write_q <= 1'b0;
-      data_read_q <= 1'b0;
       head_valid_q <= 1'b0;
       row_ready_q <= 1'b0;
     end else begin
-      if (data_store) begin
-        data_write_q <= !data_write_q;
-      end
-      if (data_pop) begin
-        data_read_q <= !data_read_q;
-      end
-      data_count_q <= data_count_q + 2'(data_store) - 2'(data_pop);
+      data_count_q <= data_count_next;
       if (head_store) begin
         head_valid_q <= 1'b1;
       end else if (head_take) begin
@@ -123,7 +127,7 @@ module partition_input
   assign head_valid = head_valid_q | head_write;
   assign head_beat = head_valid_q ? head_entry_q : in_data_q;
   assign data_valid = (data_count_q != 2'd0) | data_write;
-  assign data_beat = (data_count_q != 2'd0) ? data_entry[data_read_q] : in_data_q;
+  assign data_beat = (data_count_q != 2'd0) ? first_q : in_data_q;
 
   // the sender keeps to its credits, and beats leave one at a time
   always_ff @(posedge clk) begin

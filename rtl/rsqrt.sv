@@ -1,12 +1,23 @@
-// Reciprocal square root and rate product
+// Reciprocal square root factors
 
+// scale = ky * z is formed by the multiplier of the row scalar. z leaves as an FP32 word and
+// an increment of one unit in its last place, which that multiplier adds as one more
+// partial product row. For NaN, zero and infinite u, ky is k * 1 and z is the special value.
+// The outputs are zero except in the cycle after load, so that the multiplier can take them
+// through an OR with its other operands.
 module rsqrt (
   input  logic        clk,
   input  logic [31:0] u,
-  // rate, read fp_pkg::RSQRT_RATE_DELAY cycles after u
-  input  logic [31:0] rate,
-  output logic [31:0] scale
+  // k, read fp_pkg::RSQRT_RATE_DELAY cycles after u
+  input  logic [31:0] k,
+  // load, fp_pkg::RSQRT_LATENCY - 1 cycles after u
+  input  logic        load,
+  output logic [31:0] ky,
+  output logic [31:0] z,
+  output logic        z_increment
 );
+
+  localparam logic [31:0] ONE = 32'h3F80_0000;
 
   // 1.5 in units of 2^-42, plus 2 to complete the negation of both product rows
   localparam logic [43:0] THREE_HALVES = (44'd3 << 41) + 44'd2;
@@ -17,16 +28,37 @@ module rsqrt (
   logic [8:0]        seed;
   logic [17:0]       seed_square;
   logic signed [9:0] even_exponent;
+  logic [7:0]        seed_exponent;
+  logic              nan;
+  logic              inf;
+  logic              zero;
 
   // seed registers
   logic              parity_1;
   logic [23:0]       significand_1;
-  logic [8:0]        seed_1;
   logic [17:0]       seed_square_1;
-  logic signed [7:0] half_exponent_1;
+  logic [31:0]       seed_scaled_1;
   logic              nan_1;
   logic              inf_1;
   logic              zero_1;
+
+  // ky product
+  logic [7:0]        k_exponent;
+  logic              k_zero;
+  logic              k_inf;
+  logic              k_nan;
+  logic [23:0]       k_significand;
+  logic [8:0]        y_significand;
+  logic [48:0]       ky_rows [9];
+  logic [48:0]       ky_tree [2];
+  logic [48:0]       ky_sum_2;
+  logic [48:0]       ky_carry_2;
+  logic              ky_sign_2;
+  logic signed [9:0] ky_exponent_2;
+  logic              ky_nan_2;
+  logic              ky_inf_2;
+  logic              ky_zero_2;
+  logic [31:0]       ky_rounded;
 
   // product of a / 2 and the seed square
   logic [43:0]       square_rows [18];
@@ -34,8 +66,6 @@ module rsqrt (
   logic              parity_2;
   logic [43:0]       square_sum_2;
   logic [43:0]       square_carry_2;
-  logic [8:0]        seed_2;
-  logic signed [7:0] half_exponent_2;
   logic              nan_2;
   logic              inf_2;
   logic              zero_2;
@@ -52,58 +82,13 @@ module rsqrt (
   logic [1:0]        first_low;
   logic              first_carry;
   logic              round_double;
-  logic [24:0]       correction_base;
-  logic [24:0]       correction_base_3;
-  logic              add_one_3;
-  logic              add_two_3;
-  logic [8:0]        seed_3;
-  logic signed [7:0] half_exponent_3;
-  logic              nan_3;
-  logic              inf_3;
-  logic              zero_3;
-
-  // w = y * z
-  logic [33:0]       newton_rows [10];
-  logic [33:0]       newton_tree [2];
-  logic [33:0]       newton_sum_4;
-  logic [33:0]       newton_carry_4;
-  logic signed [7:0] half_exponent_4;
-  logic              nan_4;
-  logic              inf_4;
-  logic              zero_4;
-  logic [32:0]       root;
-  logic [23:0]       root_significand;
-  logic              root_guard;
-  logic              root_sticky;
-  logic              root_round;
-  logic signed [9:0] root_exponent;
-  logic [23:0]       root_significand_5;
-  logic              root_round_5;
-  logic signed [9:0] root_exponent_5;
-  logic              nan_5;
-  logic              inf_5;
-  logic              zero_5;
-
-  // scale = rate * w
-  logic [23:0]       rate_significand;
-  logic              rate_zero;
-  logic              rate_inf;
-  logic              rate_nan;
-  logic [48:0]       scale_rows [25];
-  logic [48:0]       scale_tree [2];
-  logic [48:0]       scale_sum_6;
-  logic [48:0]       scale_carry_6;
-  logic              sign_6;
-  logic signed [9:0] exponent_6;
-  logic              nan_6;
-  logic              inf_6;
-  logic              zero_6;
-  logic [31:0]       rounded;
+  logic [31:0]       z_base;
 
   // look up the seed by exponent parity and leading fraction bits
   assign u_exponent = u[30:23];
   assign parity = ~u_exponent[0];
   assign even_exponent = 10'sd127 + 10'(parity) - 10'(u_exponent);
+  assign seed_exponent = 8'(10'sd126 + (even_exponent >>> 1));
 
   rsqrt_seed u_seed (
     .index({parity, u[22:16]}),
@@ -112,16 +97,60 @@ module rsqrt (
   );
 
   // NaN and negative values give NaN, zeros give infinity, infinity gives zero
+  assign nan = ((u_exponent == 8'hFF) && (u[22:0] != 23'd0)) || (u[31] && (u_exponent != 8'd0));
+  assign inf = u_exponent == 8'd0;
+  assign zero = u_exponent == 8'hFF;
+
   always_ff @(posedge clk) begin
     parity_1 <= parity;
     significand_1 <= {1'b1, u[22:0]};
-    seed_1 <= seed;
     seed_square_1 <= seed_square;
-    half_exponent_1 <= 8'(even_exponent >>> 1);
-    nan_1 <= ((u_exponent == 8'hFF) && (u[22:0] != 23'd0)) || (u[31] && (u_exponent != 8'd0));
-    inf_1 <= u_exponent == 8'd0;
-    zero_1 <= u_exponent == 8'hFF;
+    seed_scaled_1 <= (nan || inf || zero) ? ONE : {1'b0, seed_exponent, seed[7:0], 15'd0};
+    nan_1 <= nan;
+    inf_1 <= inf;
+    zero_1 <= zero;
   end
+
+  // ky = k * ldexp(y, -h / 2), where the scaled seed has nine significant bits
+  assign k_exponent = k[30:23];
+  assign k_zero = k_exponent == 8'd0;
+  assign k_inf = (k_exponent == 8'hFF) && (k[22:0] == 23'd0);
+  assign k_nan = (k_exponent == 8'hFF) && (k[22:0] != 23'd0);
+  assign k_significand = {1'b1, k[22:0]};
+  assign y_significand = {1'b1, seed_scaled_1[22:15]};
+
+  for (genvar i = 0; i < 9; i++) begin : g_ky
+    assign ky_rows[i] = y_significand[i] ? (49'(k_significand) << (15 + i)) : 49'd0;
+  end
+
+  csa_tree #(
+    .ROWS(9),
+    .WIDTH(49)
+  ) u_ky_tree (
+    .rows(ky_rows),
+    .sums(ky_tree)
+  );
+
+  always_ff @(posedge clk) begin
+    ky_sum_2 <= ky_tree[0];
+    ky_carry_2 <= ky_tree[1];
+    ky_sign_2 <= k[31];
+    ky_exponent_2 <= 10'(k_exponent) + 10'(seed_scaled_1[30:23]) - 10'sd127;
+    ky_nan_2 <= k_nan;
+    ky_inf_2 <= k_inf;
+    ky_zero_2 <= k_zero;
+  end
+
+  fp32_mul_round u_ky_round (
+    .product_sum(ky_sum_2),
+    .product_carry(ky_carry_2),
+    .sign(ky_sign_2),
+    .exponent(ky_exponent_2),
+    .nan(ky_nan_2),
+    .inf(ky_inf_2),
+    .zero(ky_zero_2),
+    .result(ky_rounded)
+  );
 
   // multiply the significand by the seed square
   for (genvar i = 0; i < 18; i++) begin : g_square
@@ -140,8 +169,6 @@ module rsqrt (
     parity_2 <= parity_1;
     square_sum_2 <= square_tree[0];
     square_carry_2 <= square_tree[1];
-    seed_2 <= seed_1;
-    half_exponent_2 <= half_exponent_1;
     nan_2 <= nan_1;
     inf_2 <= inf_1;
     zero_2 <= zero_1;
@@ -161,102 +188,28 @@ module rsqrt (
   assign first_low = difference[18:17] + 2'(round_first);
   assign first_carry = difference[18] & difference[17] & round_first;
   assign round_double = first_carry | (first_low[1] & (first_low[0] | difference[19]));
-  assign correction_base = {difference[42:19], single_rounding & difference[18]};
+
+  // z lies in [0.5, 2), so its exponent field is 126 or 127
+  assign z_base = single_rounding ? {9'd126, difference[40:18]} : {9'd127, difference[41:19]};
 
   always_ff @(posedge clk) begin
-    correction_base_3 <= correction_base;
-    add_one_3 <= single_rounding & round_single;
-    add_two_3 <= ~single_rounding & round_double;
-    seed_3 <= seed_2;
-    half_exponent_3 <= half_exponent_2;
-    nan_3 <= nan_2;
-    inf_3 <= inf_2;
-    zero_3 <= zero_2;
-  end
-
-  // multiply the seed by z, with the rounding increment of z as one more row
-  for (genvar i = 0; i < 9; i++) begin : g_newton
-    assign newton_rows[i] = seed_3[i] ? (34'(correction_base_3) << i) : 34'd0;
-  end
-  assign newton_rows[9] = add_two_3 ? (34'(seed_3) << 1) : (add_one_3 ? 34'(seed_3) : 34'd0);
-
-  csa_tree #(
-    .ROWS(10),
-    .WIDTH(34)
-  ) u_newton_tree (
-    .rows(newton_rows),
-    .sums(newton_tree)
-  );
-
-  always_ff @(posedge clk) begin
-    newton_sum_4 <= newton_tree[0];
-    newton_carry_4 <= newton_tree[1];
-    half_exponent_4 <= half_exponent_3;
-    nan_4 <= nan_3;
-    inf_4 <= inf_3;
-    zero_4 <= zero_3;
-  end
-
-  assign root = 33'(newton_sum_4 + newton_carry_4);
-
-  // w = y * z lies in [0.5, 1) for every seed entry and fraction, so it needs no normalization
-  assign root_significand = root[32:9];
-  assign root_guard = root[8];
-  assign root_sticky = root[7:0] != 8'd0;
-  assign root_exponent = 10'(half_exponent_4) - 10'sd1;
-  assign root_round = root_guard & (root_sticky | root_significand[0]);
-
-  always_ff @(posedge clk) begin
-    root_significand_5 <= root_significand;
-    root_round_5 <= root_round;
-    root_exponent_5 <= root_exponent;
-    nan_5 <= nan_4;
-    inf_5 <= inf_4;
-    zero_5 <= zero_4;
-  end
-
-  // multiply the rate by w, with the rounding increment of w as one more row
-  assign rate_significand = {1'b1, rate[22:0]};
-  assign rate_zero = rate[30:23] == 8'd0;
-  assign rate_inf = (rate[30:23] == 8'hFF) && (rate[22:0] == 23'd0);
-  assign rate_nan = (rate[30:23] == 8'hFF) && (rate[22:0] != 23'd0);
-
-  for (genvar i = 0; i < 24; i++) begin : g_scale
-    assign scale_rows[i] = root_significand_5[i] ? (49'(rate_significand) << i) : 49'd0;
-  end
-  assign scale_rows[24] = root_round_5 ? 49'(rate_significand) : 49'd0;
-
-  csa_tree #(
-    .ROWS(25),
-    .WIDTH(49)
-  ) u_scale_tree (
-    .rows(scale_rows),
-    .sums(scale_tree)
-  );
-
-  always_ff @(posedge clk) begin
-    scale_sum_6 <= scale_tree[0];
-    scale_carry_6 <= scale_tree[1];
-    sign_6 <= rate[31];
-    exponent_6 <= 10'(rate[30:23]) + root_exponent_5;
-    nan_6 <= rate_nan || nan_5 || (rate_zero && inf_5) || (rate_inf && zero_5);
-    inf_6 <= rate_inf || inf_5;
-    zero_6 <= rate_zero || zero_5;
-  end
-
-  fp32_mul_round u_round (
-    .product_sum(scale_sum_6),
-    .product_carry(scale_carry_6),
-    .sign(sign_6),
-    .exponent(exponent_6),
-    .nan(nan_6),
-    .inf(inf_6),
-    .zero(zero_6),
-    .result(rounded)
-  );
-
-  always_ff @(posedge clk) begin
-    scale <= rounded;
+    if (!load) begin
+      z <= 32'd0;
+    end
+    else if (nan_2) begin
+      z <= fp_pkg::CANONICAL_NAN;
+    end
+    else if (inf_2) begin
+      z <= 32'h7F80_0000;
+    end
+    else if (zero_2) begin
+      z <= 32'd0;
+    end
+    else begin
+      z <= z_base;
+    end
+    z_increment <= load && !(nan_2 || inf_2 || zero_2) && (single_rounding ? round_single : round_double);
+    ky <= load ? ky_rounded : 32'd0;
   end
 
 endmodule

@@ -54,7 +54,7 @@ module scalar_control
   logic prep_set_q;
   logic [SOON:1] sum_stage_q;
   logic soon_q;
-  logic [1:0] prep_age_q;
+  logic [2:0] prep_age_q;
 
   // Prepare one row at a time, after the previous row's done, so that a hit reads the
   // row state that its predecessor has just written.
@@ -96,7 +96,7 @@ module scalar_control
     if (!rst_n) begin
       sum_stage_q <= '0;
       soon_q <= 1'b0;
-      prep_age_q <= 2'd0;
+      prep_age_q <= 3'd0;
     end else begin
       sum_stage_q <= {sum_stage_q[SOON-1:1], sum_valid};
       if (done) begin
@@ -105,9 +105,9 @@ module scalar_control
         soon_q <= 1'b1;
       end
       if (prep_valid_q) begin
-        prep_age_q <= 2'd1;
-      end else if (prep_age_q != 2'd3) begin
-        prep_age_q <= prep_age_q + 2'd1;
+        prep_age_q <= 3'd1;
+      end else if (prep_age_q != 3'd7) begin
+        prep_age_q <= prep_age_q + 3'd1;
       end
     end
   end
@@ -133,7 +133,7 @@ module scalar_control
   // a row's sum never arrives before its operands
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!sum_valid | (busy_q & !prep_valid_q & (prep_age_q >= 2'(fp_pkg::PREP_LEAD))));
+      assert (!sum_valid | (busy_q & !prep_valid_q & (prep_age_q >= 3'(fp_pkg::PREP_LEAD))));
       assert (!done | soon_q);
       assert (!done | busy_q);
       assert (!state_valid | busy_q);

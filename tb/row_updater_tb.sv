@@ -50,6 +50,7 @@ module row_updater_tb;
   localparam int RESET_ACCESS_DURING = 'h20;
   localparam int RESET_STATUS_DURING = 'h40;
   localparam int RESET_MID_BEAT = 'h80;
+  localparam int RESET_COMMIT_DURING = 'h100;
 
   // registers
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -440,6 +441,9 @@ module row_updater_tb;
         end
         if (beat_index[c] == DATA_BEATS) begin
           capture_cycle[channel_row[c][next_row[c]]] = cycle;
+          if (verbose) begin
+            $display("channel %0d row %0d sent at cycle %0d", c, next_row[c], cycle);
+          end
           next_row[c] = next_row[c] + 1;
           sent_count[c] = next_row[c];
           row_active[c] = 1'b0;
@@ -816,13 +820,31 @@ module row_updater_tb;
     end
   endtask
 
-  task automatic fabric_access_after(input int flags);
+  // The fabric side is not reset by a core reset, so an access then takes no wait state.
+  task automatic fabric_access_after(input int flags, input logic core_only);
     if ((flags & RESET_WRITE_AFTER) != 0) begin
       ahb_write(REG_BETA1, 32'h3F12_3456);
+      if (core_only && xfer_waits[0] != 0) begin
+        fail($sformatf("AHB write after core reset waited %0d cycles", xfer_waits[0]));
+      end
+      $display("AHB write in the first cycle after reset: %0d wait cycles", xfer_waits[0]);
       read_shadow(REG_BETA1);
+    end
+    if ((flags & RESET_READ_AFTER) != 0 && !core_only) begin
+      logic [31:0] value;
+      ahb_read(REG_ROWS, value);
+      if (value != 0 && value > 32'(headers_since_reset[0])) begin
+        fail($sformatf("ROWS0 reads %0d after fabric reset, only %0d headers were accepted", value,
+                       headers_since_reset[0]));
+      end
+      $display("ROWS0 in the first cycle after fabric reset: %0d (%0d wait cycles)", value, xfer_waits[0]);
     end
     if ((flags & RESET_READ_AFTER) != 0) begin
       read_shadow(REG_BETA2);
+      if (core_only && xfer_waits[0] != 0) begin
+        fail($sformatf("AHB read after core reset waited %0d cycles", xfer_waits[0]));
+      end
+      $display("AHB read in the first cycle after reset: %0d wait cycles", xfer_waits[0]);
     end
   endtask
 
@@ -885,11 +907,18 @@ module row_updater_tb;
                 if (status[1] !== 1'b0) begin
                   fail($sformatf("STATUS.CORE_READY is set during core reset (STATUS %08x)", status));
                 end
+                if ((flags & RESET_COMMIT_DURING) != 0) begin
+                  ahb_write(REG_CTRL, 32'h1);
+                  $display("commit during core reset: %0d wait cycles", xfer_waits[0]);
+                  if (xfer_waits[0] != 0) begin
+                    fail("a commit while the core is in reset had wait states");
+                  end
+                end
               end
             end
           join
           if (!fabric) begin
-            fabric_access_after(flags);
+            fabric_access_after(flags, 1'b1);
           end
         end
       end
@@ -909,12 +938,12 @@ module row_updater_tb;
               end
             join
             read_shadow(REG_BETA2);
-            fabric_access_after(flags);
+            fabric_access_after(flags, 1'b0);
           end else begin
             repeat (fabric_cycles) @(posedge fabric_clk);
             #0.3;
             fabric_rst_n = 1'b1;
-            fabric_access_after(flags);
+            fabric_access_after(flags, 1'b0);
           end
         end
       end
@@ -922,10 +951,6 @@ module row_updater_tb;
   endtask
 
   // script
-
-  task automatic wait_core_condition_timeout(input string what);
-    fail($sformatf("timeout waiting for %s", what));
-  endtask
 
   task automatic wait_quiet();
     for (int k = 0; k < WAIT_LIMIT; k++) begin
@@ -1124,7 +1149,7 @@ module row_updater_tb;
           end
         end
         OP_RESET: begin
-          run_reset(a, b, value & 'hFFFF, value >>> 16);
+          run_reset(a | ((value >>> 28) & 'hF) << 8, b, value & 'hFFFF, (value >>> 16) & 'hFFF);
         end
         OP_COUNTERS: begin
           check_counters();
@@ -1278,6 +1303,14 @@ module row_updater_tb;
     $display("%0d rows (%0d %0d %0d %0d by channel), %0d commands, %0d configurations, watchdog %0d cycles",
              row_count, channel_count[0], channel_count[1], channel_count[2], channel_count[3],
              command_count, config_count, watchdog_cycles);
+    // hold test_mode during the first reset, where the bypass and the synchronizers agree
+    fork
+      begin
+        test_mode = 1'b1;
+        #5.0;
+        test_mode = 1'b0;
+      end
+    join_none
     run_script();
   end
 

@@ -174,6 +174,24 @@ def test_seed_table():
         assert 0x3F000000 <= word <= 0x3F800000
 
 
+def test_fsum():
+    assert m.fsum(0, 0, 0x80000000) == 0
+    assert m.fsum(ONE, 0x7F812345) == NAN
+    assert m.fsum(INF, NAN) == NAN
+    assert m.fsum(INF, ONE, 0) == INF
+    assert m.fsum(0x7F7FFFFF, 0x7F7FFFFF) == INF
+    assert m.fsum(0x00012345, ONE) == ONE
+    # 2^24 + 1 is a tie that stays on the even 2^24, and 2^24 + 2 is exact
+    assert m.fsum(0x4B800000, ONE) == 0x4B800000
+    assert m.fsum(0x4B800000, ONE, ONE) == 0x4B800001
+    # (1 + 2^-23) 2^-26 aligns to 32 units of the eight guard bits and drops the rest,
+    # so four of them make an exact tie on 1 + 2^-24, which rounds to 1; the exact sum
+    # 1 + 2^-24 + 2^-47 would round up
+    assert m.fsum(ONE, 0x32800001, 0x32800001, 0x32800001, 0x32800001) == ONE
+    assert m.fsum(ONE, 0x32800002, 0x32800001, 0x32800001, 0x32800001) == ONE
+    assert m.fsum(ONE, 0x33000001, 0x32800001, 0x32800001, 0x32800001) == 0x3F800001
+
+
 def test_rsqrt_specials():
     assert m.rsqrt(0x00000000) == INF
     assert m.rsqrt(0x80000000) == INF
@@ -196,6 +214,28 @@ def test_rsqrt_worked_values():
     assert m.rsqrt(0x3F000000) == 0x3FB50461
 
 
+def test_scale_specials_and_gain():
+    # scale is mul(k, NaN), mul(k, +inf) or mul(k, +0) for the special inputs
+    assert m.scaled_rsqrt(0x00000000, 0) == NAN
+    assert m.scaled_rsqrt(0x80000000, 0xBF800000) == NEG_INF
+    assert m.scaled_rsqrt(INF, INF) == NAN
+    assert m.scaled_rsqrt(INF, 0xC0000000) == 0x80000000
+    assert m.scaled_rsqrt(0xBF800000, 0) == NAN
+    # k y = 1533/512 is exact, and 1533/512 x 525311/524288 = 805301763/2^28 rounds down
+    assert m.scaled_rsqrt(ONE, 0x40400000) == 0x403FFFB8
+    assert m.scaled_rsqrt(0x40800000, 0x40400000) == 0x3FBFFFB8
+
+
+def test_epsilon_joins_the_carried_state():
+    # S c = 2^-24, P = 1, epsilon = 1.125 x 2^-24: v' = 1 by a tie, Pe = 1 + 2^-23 and
+    # u = 1 + 2^-23 + 2^-24, a tie that rounds to 1 + 2^-22 (v' + epsilon would be 1 + 2^-23)
+    config = m.Config(epsilon=0x33900000, optimizer=0, rates=[ONE] * 16)
+    state, scale = m.row_scalar(config, 0, 0x37000000, ONE)
+    assert state == ONE
+    assert scale == m.scaled_rsqrt(0x3F800002, ONE)
+    assert scale != m.scaled_rsqrt(0x3F800001, ONE)
+
+
 def test_rsqrt_accuracy():
     import math
     rng = random.Random(3)
@@ -206,6 +246,7 @@ def test_rsqrt_accuracy():
         got = float(exact_value(m.rsqrt(u)))
         worst = max(worst, abs(got - exact) / exact)
     assert worst < 2.0 ** -15.5
+    print("worst relative error 2^%.2f" % math.log2(worst))
 
 
 def row_of(gradients, weights, moments, state, table=0):
@@ -248,7 +289,8 @@ def test_adam_moment_tie():
 
 
 def test_reduction_uses_two_running_sums():
-    # E = add(2^24, 1) = 2^24 (tie to even), O = 1 + 1, S = 2^24 + 2
+    # E = fsum(2^24, 1) = 2^24 (tie to even), O = fsum(1, 1) = 2, S = fsum(E, O) = 2^24 + 2,
+    # where one sum over all four squares would give 2^24 + 4
     gradients = [0] * 128
     gradients[0] = 0x4580
     gradients[4] = 0x3F80
@@ -335,3 +377,13 @@ def test_wrong_input_is_caught():
     check_row_output(good, m.update_row(config, row))
     with pytest.raises(AssertionError):
         check_row_output(good, wrong)
+
+
+def test_generator_is_deterministic(tmp_path):
+    import gen_cases
+    first = gen_cases.case_powerup()
+    second = gen_cases.case_powerup()
+    first.write(str(tmp_path / "a"))
+    second.write(str(tmp_path / "b"))
+    for name in ("meta.hex", "script.hex", "config.hex", "rows.hex", "in.hex", "exp.hex"):
+        assert (tmp_path / "a" / name).read_text() == (tmp_path / "b" / name).read_text()
