@@ -8,12 +8,12 @@ include tests/cases.mk
 include model/murphi/model.mk
 include flow/flow.mk
 
-.PHONY: all test test-function test-mutants test-early views signoff
+.PHONY: all test test-function test-mutants test-early test-check-fails
 
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function cases-check model-test partition-gpl test-early test-mutants
+test: test-function cases-check model-test partition-gpl test-early test-check-fails test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels
@@ -28,7 +28,22 @@ test-mutants:
 	@echo "test: mutants"
 	$(SIGNOFF) run signoff/row_updater.toml --only mutants
 
-# constraints and taps of each level before routing
-test-early: partition-gpl
+# constraints and taps of each level before routing: the partition on its placed database,
+# the top on its netlist with the partitions as black boxes
+test-early: partition-gpl top-synth-early
 	@echo "test: early sign-off of update_partition on its placed database"
 	$(SIGNOFF) run signoff/update_partition.toml --early $(call FLOW_RESULTS,update_partition)/3_3_place_gp.odb
+	@echo "test: early sign-off of row_updater on its netlist"
+	$(SIGNOFF) run signoff/row_updater.toml --early $(TOP_EARLY_HOME)/row_updater_early.v
+
+# the floorplan check must fail on a database that breaks the plan: the floorplan before
+# macro placement, with every macro at the origin and no scan chain
+test-check-fails: partition-gpl
+	@echo "test: the floorplan check on a bad database"
+	if $(call flow_script,update_partition,$(FLOW_ROOT)/flow/check_placed.tcl,check_bad_input, \
+	    CHECK_ODB=$(call FLOW_RESULTS,update_partition)/2_1_floorplan.odb CHECK_LEVEL=partition \
+	    CHECK_LEGAL=0 CHECK_CONSTRAINTS_ONLY=0 \
+	    CHECK_SDC=$(FLOW_ROOT)/constraints/update_partition.func.sdc) > $(FLOW_BUILD)/check_bad_input.log 2>&1; then \
+	  echo "test: the floorplan check passed a bad database"; exit 1; fi
+	grep "^FAIL" $(FLOW_BUILD)/check_bad_input.log
+	@echo "test: the floorplan check failed the bad database, as it must"

@@ -65,7 +65,7 @@ added here.
        only the sender waits for the acknowledge to fall. A synchronized core-ready level
        lets the fabric side drop a pending request and send the holding set again.
      - ``test=core_reset`` and ``test=fabric_reset`` (each reset in each cycle of a commit
-       and of a status transfer, then traffic both ways), ``test=resets_min``
+       and of a status transfer, then traffic both ways), ``test=reset_min``
    * - R6
      - Ports took transfers while the logic behind them was in reset. An AHB write in the
        first cycle after fabric reset was acknowledged and lost, and ``rin<c>_ready``
@@ -118,7 +118,7 @@ added here.
      - serious
      - A holding-valid flag, cleared by fabric reset and set by the first copy. The fabric
        side sends the holding set only while the flag is set.
-     - ``test=power_up``
+     - ``test=powerup``
    * - S3
      - A hit arrived after its previous row had already written back some of its words.
        Those gradient words would have waited in the delay buffer for a write-back that had

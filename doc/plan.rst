@@ -336,8 +336,11 @@ meet in one bank. At two lanes both need it every cycle. Apply then has priority
 waits, which lowers the rate only when a miss finds no slot in an idle bank or a hit
 follows its predecessor closely.
 
-The delay buffer holds 16 gradient words at one lane and 32 at two. Ingest stalls only when
-it is full, which happens only while apply is stalled by the output.
+The delay buffer holds 16 gradient words at one lane and 32 at two. A partition holds at most
+four rows between ingest and the end of apply. Ingest waits for a gradient word while the
+delay buffer is full, and for a header while four rows are in the partition. At one lane
+neither happens while the output takes every beat, because a row leaves apply every 128
+cycles and a new one needs 128 cycles to be ingested.
 
 Apply of a row starts when its row scalar is done and the previous row has left apply. At
 one lane apply takes exactly 128 cycles a row, so that a channel sustains a row every 128
@@ -404,6 +407,11 @@ both together.
   During reset and until its synchronized reset has been released it holds
   ``ahb_hreadyout`` low in any data phase. The access then completes normally: a write takes
   effect and a read returns the register's value after reset.
+  These registers have no reset of their own. AHB-Lite requires the master to drive
+  ``ahb_htrans`` IDLE and the interconnect to drive ``ahb_hready`` high while the bus is in
+  reset, so they load an idle phase at the first ``fabric_clk`` edge of a fabric reset, and
+  no data phase is pending after power-up. A bus that breaks this rule can start a data
+  phase from the random state of power-up.
 * A synchronized core-ready level tells the fabric side whether the core is in reset. While
   it is low the fabric side drops a pending request. When it rises again and the holding set
   is valid, the fabric side sends the holding set again. After its own reset the receiving
@@ -430,8 +438,13 @@ partition output register to merge register to north output register            
 total (limit 32)                                                                29
 ==========================================================================  ======
 
+The workload run of the testbench measures 30 cycles (``FIGURE latency_cycles``), one more
+than this budget and two under the limit. The extra cycle has not yet been traced to its
+stage.
+
 At one lane each partition ingests one row while it applies the previous one, so each
-channel sustains a row every 128 cycles and the block a row every 32 cycles.
+channel sustains a row every 128 cycles and the block a row every 32 cycles. The workload
+run measures a row every 32 cycles across the block (``FIGURE row_interval_cycles``).
 
 Floorplan
 ---------

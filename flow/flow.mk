@@ -1,0 +1,160 @@
+# Physical design flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_PYTHON ?= python3
+FLOW_CORES ?= 8
+
+# Flow settings given on make's command line, because the platform overwrites them.
+# DFFHQx4 has no scan twin, so synthesis must use DFFHQN flops only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# Extra ORFS settings for one run, as NAME=VALUE words; empty for the project's runs.
+FLOW_SETTINGS ?=
+
+# ORFS for one level: $(1) is the level, $(2) the ORFS target
+FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+FLOW_LOGS = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+FLOW_COMMAND_LINE = NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_SETTINGS)
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+	PROJECT_ROOT=$(FLOW_ROOT) $(FLOW_COMMAND_LINE) $(2)
+FLOW_STAMP = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/stage_stamp.py $(1) --level $(2) \
+	--root $(FLOW_ROOT) --config $(FLOW_ROOT)/flow/$(2)/config.mk \
+	--results $(call FLOW_RESULTS,$(2)) --stamps $(FLOW_BUILD)/$(2)/stamps \
+	--setting "DONT_USE_CELLS=$(FLOW_DONT_USE)" $(foreach word,$(FLOW_SETTINGS),--setting "$(word)") $(3)
+
+# Run ORFS up to one result, restarting from the first step whose inputs changed
+# $(1) level, $(2) ORFS target, $(3) more stamp arguments
+define flow_run
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	$(call FLOW_STAMP,check,$(1),$(3))
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,$(1),$(2)) 2>&1 | tee $(FLOW_BUILD)/$(1)/make_$(notdir $(2)).log; \
+	status=$${PIPESTATUS[0]}; $(call FLOW_STAMP,record,$(1),$(3)); exit $$status
+endef
+
+# Run a script in the level's ORFS environment: $(1) level, $(2) script, $(3) log name, $(4) settings
+define flow_script
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,$(1),run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) $(4))
+endef
+
+# Record a placed database: figures in both modes, report excerpts and a layout picture
+# $(1) level, $(2) database stem
+define flow_record
+	@mkdir -p $(FLOW_BUILD)/$(1)/record
+	for mode in func shift; do \
+	  $(call flow_script,$(1),$(FLOW_ROOT)/flow/scripts/report_place.tcl,report_$(2)_$$mode, \
+	    REPORT_ODB=$(call FLOW_RESULTS,$(1))/$(2).odb \
+	    REPORT_SDC=$(FLOW_ROOT)/constraints/$(1).$$mode.sdc \
+	    REPORT_SUMMARY=$(FLOW_BUILD)/$(1)/record/$(2)_$$mode.txt) \
+	    > $(FLOW_BUILD)/$(1)/record/$(2)_$$mode.log 2>&1 || exit 1; \
+	done
+	LAYOUT_ODB=$(call FLOW_RESULTS,$(1))/$(2).odb LAYOUT_DUMP=$(FLOW_BUILD)/$(1)/record/$(2).layout \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/dump_layout.tcl
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/save_layout.py $(FLOW_BUILD)/$(1)/record/$(2).layout \
+	  $(FLOW_BUILD)/$(1)/record/$(2).png --without strap_M5,strap_M6,strap_M7
+endef
+
+# Check a placed database against the plan: $(1) level, $(2) plan level, $(3) database stem, $(4) legal
+define flow_check
+	$(call flow_script,$(1),$(FLOW_ROOT)/flow/check_placed.tcl,check_$(3)_func, \
+	  CHECK_ODB=$(call FLOW_RESULTS,$(1))/$(3).odb CHECK_LEVEL=$(2) CHECK_LEGAL=$(4) \
+	  CHECK_CONSTRAINTS_ONLY=0 CHECK_SDC=$(FLOW_ROOT)/constraints/$(1).func.sdc)
+	$(call flow_script,$(1),$(FLOW_ROOT)/flow/check_placed.tcl,check_$(3)_shift, \
+	  CHECK_ODB=$(call FLOW_RESULTS,$(1))/$(3).odb CHECK_LEVEL=$(2) CHECK_LEGAL=$(4) \
+	  CHECK_CONSTRAINTS_ONLY=1 CHECK_SDC=$(FLOW_ROOT)/constraints/$(1).shift.sdc)
+endef
+
+FLOW_TARGETS := partition-synth partition-gpl partition-place partition-cts partition-grt partition-final \
+	partition-record partition-abstract \
+	top-synth top-place top-record
+.PHONY: $(FLOW_TARGETS)
+$(FLOW_TARGETS): SHELL := /bin/bash
+
+# Partition
+partition-synth:
+	$(call flow_run,update_partition,synth)
+
+partition-gpl:
+	$(call flow_run,update_partition,$(call FLOW_RESULTS,update_partition)/3_3_place_gp.odb)
+	$(call flow_check,update_partition,partition,3_3_place_gp,0)
+
+partition-place:
+	$(call flow_run,update_partition,place)
+	$(call flow_check,update_partition,partition,3_place,1)
+
+partition-cts: partition-place
+	$(call flow_run,update_partition,cts)
+
+partition-grt: partition-cts
+	$(call flow_run,update_partition,$(call FLOW_RESULTS,update_partition)/5_1_grt.odb)
+
+partition-final: partition-grt
+	$(call flow_run,update_partition,finish)
+
+partition-record: partition-place
+	$(call flow_record,update_partition,3_place)
+
+# Timing views and abstract of the placed partition, one corner per session; written again
+# only when the placed database's stamp changes, so that the top restarts only then
+PARTITION_VIEWS := $(FLOW_BUILD)/update_partition/views
+PARTITION_PLACED_STAMP := $(FLOW_BUILD)/update_partition/stamps/detail_place.sha256
+partition-abstract: partition-place
+	@mkdir -p $(PARTITION_VIEWS)
+	if cmp -s $(PARTITION_PLACED_STAMP) $(PARTITION_VIEWS)/source.sha256 && \
+	  ls $(foreach corner,WC BC TC,$(PARTITION_VIEWS)/update_partition_$(corner).lib) >/dev/null 2>&1; then \
+	  echo "partition-abstract: views are up to date"; exit 0; fi; \
+	rm -f $(PARTITION_VIEWS)/source.sha256; \
+	for corner in WC BC TC; do \
+	  $(call flow_script,update_partition,$(FLOW_ROOT)/flow/scripts/write_views.tcl,views_$$corner, \
+	    VIEW_ODB=$(call FLOW_RESULTS,update_partition)/3_place.odb VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(FLOW_ROOT)/flow/update_partition/flow.sdc VIEW_DIR=$(PARTITION_VIEWS)) \
+	    > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done; \
+	cp $(PARTITION_PLACED_STAMP) $(PARTITION_VIEWS)/source.sha256
+
+# Port stub of the partition for the top's synthesis, written again when its header changes
+PARTITION_STUB := $(FLOW_BUILD)/update_partition_stub.sv
+.PHONY: partition-stub
+partition-stub:
+	@mkdir -p $(FLOW_BUILD)
+	# Leave out the parameters too, since the views are built for the planned LANES only.
+	{ echo "// Update partition ports, generated by flow/flow.mk from rtl/update_partition.sv"; \
+	  awk '/^module update_partition/ { keep = 1 } /^#\($$/ { skip = 1 } \
+	    keep && !skip { print } /^\) \($$/ { skip = 0; print "(" } keep && /^\);/ { exit }' \
+	    $(FLOW_ROOT)/rtl/update_partition.sv; echo "endmodule"; } > $(PARTITION_STUB).new
+	grep -q '^module update_partition' $(PARTITION_STUB).new
+	if cmp -s $(PARTITION_STUB).new $(PARTITION_STUB); then rm $(PARTITION_STUB).new; \
+	  else mv $(PARTITION_STUB).new $(PARTITION_STUB); fi
+
+# Top level, placed from the partition's views; SKIP_PARTITION=1 takes the views as they stand
+TOP_VIEW_FILES = --file $(PARTITION_VIEWS)/update_partition.lef \
+	--file $(PARTITION_VIEWS)/update_partition_WC.lib --file $(PARTITION_VIEWS)/update_partition_BC.lib
+top-synth: $(if $(SKIP_PARTITION),,partition-abstract) partition-stub
+	$(call flow_run,row_updater,synth,$(TOP_VIEW_FILES))
+
+top-place: $(if $(SKIP_PARTITION),,partition-abstract) partition-stub
+	$(call flow_run,row_updater,place,$(TOP_VIEW_FILES))
+	$(call flow_check,row_updater,top,3_place,1)
+
+top-record: top-place
+	$(call flow_record,row_updater,3_place)
+
+# Top netlist with the partition as a black box, for the early check in CI, which places no
+# partition and so has no views
+TOP_EARLY_HOME := $(FLOW_BUILD)/row_updater_early
+TOP_EARLY_NETLIST := $(TOP_EARLY_HOME)/results/asap7/row_updater/base/1_2_yosys.v
+.PHONY: top-synth-early
+top-synth-early: SHELL := /bin/bash
+top-synth-early: partition-stub
+	@mkdir -p $(TOP_EARLY_HOME)
+	PROJECT_ROOT=$(FLOW_ROOT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/row_updater/config.mk WORK_HOME=$(TOP_EARLY_HOME) \
+	  PROJECT_ROOT=$(FLOW_ROOT) $(FLOW_COMMAND_LINE) SYNTH_BLACKBOXES=update_partition \
+	  ADDITIONAL_LEFS= ADDITIONAL_LIBS= 'WC_LIB_FILES=$$(WC_NLDM_LIB_FILES)' \
+	  'BC_LIB_FILES=$$(BC_NLDM_LIB_FILES)' $(TOP_EARLY_NETLIST) \
+	  2>&1 | tee $(TOP_EARLY_HOME)/make_synth.log; exit $${PIPESTATUS[0]}
+	# Drop the black box's parameter overrides, which OpenSTA's reader does not take.
+	perl -0pe 's/update_partition #\((?:[^()]|\([^()]*\))*\) /update_partition /g' \
+	  $(TOP_EARLY_NETLIST) > $(TOP_EARLY_HOME)/row_updater_early.v
+	@test $$(grep -c '^  update_partition u_partition_' $(TOP_EARLY_HOME)/row_updater_early.v) -eq 4

@@ -1,0 +1,56 @@
+# Row updater top level
+
+export PLATFORM = asap7
+export DESIGN_NAME = row_updater
+export DESIGN_NICKNAME = row_updater
+
+# Sources: the partition is a hardened block, read from the views of the placed partition.
+# Synthesis reads a stub with the partition's ports in place of its RTL, because slang keeps
+# the genvar of the partition's generate loop as a parameter of the black box, which the
+# partition's Liberty view does not have.
+export VERILOG_FILES ?= $(filter-out %/update_partition.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))) \
+  $(PROJECT_ROOT)/build/flow/update_partition_stub.sv
+export SDC_FILE = $(PROJECT_ROOT)/flow/row_updater/flow.sdc
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/update_partition/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/update_partition.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/update_partition_WC.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/update_partition_WC.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/update_partition_BC.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# Until the outline is frozen, top_outline.tcl builds it around the partitions.
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_partitions.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+
+# Placement
+export SCAN_CHAINS = core_clk:8,9,10 fabric_clk:11
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,59 @@
+# Layout outline dump
+
+# Write die, core, rows of cells, macros, supply straps and pins of LAYOUT_ODB as boxes in
+# microns, one per line, for save_layout.py to draw.
+read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
+set out [open $::env(LAYOUT_DUMP) w]
+
+proc ::box_um {box} {
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+puts $out "die [::box_um [$block getDieArea]]"
+puts $out "core [::box_um [$block getCoreArea]]"
+
+# Sort the instances by kind.
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set kind tap
+  } elseif {[$master isSequential]} {
+    set kind register
+  } elseif {[string match {BUF*} $name] || [string match {HB*} $name]} {
+    set kind buffer
+  } else {
+    set kind logic
+  }
+  puts $out "$kind [::box_um [$inst getBBox]]"
+}
+
+# Draw the supply straps above M4.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer in {M1 M2 M3 M4}} continue
+      puts $out "strap_$layer [::box_um $sbox]"
+    }
+  }
+}
+
+# Draw the signal pins.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $out "pin [::box_um $box]"
+    }
+  }
+}
+close $out
+puts "Layout dump: $::env(LAYOUT_DUMP)"
