@@ -14,6 +14,8 @@ module row_updater_tb;
   localparam int MAX_IN_BEATS = MAX_ROWS * ROW_BEATS;
   localparam int MAX_EXP_BEATS = 2 * MAX_ROWS * ROW_BEATS;
   localparam int WAIT_LIMIT = 40000;
+  localparam int LATENCY_LIMIT = 32;
+  localparam int ROW_INTERVAL_LIMIT = 32;
 
   // script operations
   localparam int OP_END = 'h00;
@@ -561,6 +563,9 @@ module row_updater_tb;
     slot = int'(got[104:102]);
     set = int'(got[105]);
     slot_of_row[row] = slot;
+    if (verbose) begin
+      $display("channel %0d row %0d: hit %0d, slot %0d, set %0d", c, position, hit, slot, set);
+    end
     if (hit != 0) begin
       hits_since_reset[c] = hits_since_reset[c] + 1;
     end
@@ -1028,6 +1033,14 @@ module row_updater_tb;
     $display("block: %0.2f cycles a row", 1.0 / rate);
     $display("FIGURE row_interval_cycles %0d", $rtoi(1.0 / rate + 0.5));
     $display("FIGURE latency_cycles %0d", worst);
+
+    // hold both figures to the specification's limits
+    if (worst > LATENCY_LIMIT) begin
+      fail($sformatf("latency of %0d cycles is over the limit of %0d", worst, LATENCY_LIMIT));
+    end
+    if ($rtoi(1.0 / rate + 0.5) > ROW_INTERVAL_LIMIT) begin
+      fail($sformatf("row interval of %0.2f cycles is over the limit of %0d", 1.0 / rate, ROW_INTERVAL_LIMIT));
+    end
   endtask
 
   task automatic finish_run();
