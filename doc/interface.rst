@@ -17,7 +17,7 @@ Port                       Dir    Clock     Function
 ``rin<c>_data[255:0]``     in     core      beat
 ``rin<c>_ready``           out    core      channel ``c`` takes a beat
 ``rout<c>_valid``          out    core      output row channel ``c``
-``rout<c>_head``           out    core      beat is a header
+``rout<c>_head``           out    core      beat is a header, 0 while ``rout<c>_valid`` is 0
 ``rout<c>_data[191:0]``    out    core      beat
 ``rout<c>_ready``          in     core      write-back takes a beat
 ``fabric_clk``             in               AHB clock, 500 MHz

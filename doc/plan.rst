@@ -479,6 +479,15 @@ array and the strip of standard cells beside it. The outline joins the sign-off 
 RTL freeze and does not change after that. If the first synthesis moves the cell area by
 more than a few percent, recompute the outline from this table before the freeze.
 
+The first synthesis of the full RTL moved it well beyond that. The partition came to 48,835
+cells with 8,493 registers (runs, partition synthesis and placement), against the 24,000
+cells and 5,000 registers estimated here, and the scan netlist with its macros to
+9,401 um^2. Until the freeze the flow therefore sizes the outline from the scan netlist at
+53% with the same aspect ratio: the core is 126.25 x 140.67 um and the outline 128.41 x
+142.83 um, with 1.08 um between core and pins. The macro array keeps its place against the
+west edge and is centred in the taller core, so its lower-left corners move up by the
+difference in height.
+
 Macro array
 ^^^^^^^^^^^
 
@@ -547,8 +556,14 @@ north, outputs    197        214        115   60%
 Top level
 ^^^^^^^^^
 
-The die is 270.0 x 232.0 um. The spine runs the full height between x = 100 and x = 170, and
-the partitions stand on either side of it, 1.99 um from the west and east edges. The channel
+With the outline of the first synthesis (see Partition outline), the die is 331.24 x
+300.24 um, and the spine runs the full height between x = 130.57 and x = 200.66. The
+figures below are those of the planned 98.01 x 109.08 um outline. The flow builds the same
+arrangement around the partitions as they are: 2.16 um between die and core, a 70.09 um
+spine, each partition origin on the 0.192 um step, and a 10.00 um channel.
+
+The die was planned at 270.0 x 232.0 um. The spine runs the full height between x = 100 and
+x = 170, and the partitions stand on either side of it, 1.99 um from the west and east edges. The channel
 between the north and south partitions is 9.96 um, within the 12 um of the requirements.
 It is 0.04 um short of 10 um so that the north partitions' origin falls on a multiple of
 0.192 um, the common step of the M4 and M6 track pitches. Every partition origin is on that

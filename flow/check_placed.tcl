@@ -190,8 +190,14 @@ if {$::env(CHECK_LEGAL)} {
     "[llength $intruders] cells within $halo um of a macro [lrange $intruders 0 4]"
 }
 
-# Utilization of the core by cells and macros
-set utilization [expr {100 * ($cell_area + $macro_area) / ([::um [$core dx]] * [::um [$core dy]])}]
+# Utilization: of the core by cells and macros in a partition, and of the spine and channel
+# (the core outside the partitions) by cells at the top
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+if {$level eq "partition"} {
+  set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+} else {
+  set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
+}
 ::result utilization [expr {$utilization >= [dict get $plan utilization_min] && \
   $utilization <= [dict get $plan utilization_max]}] \
   "[format %.1f $utilization]%, plan [dict get $plan utilization_min] to [dict get $plan utilization_max]%"

@@ -52,7 +52,7 @@ define flow_record
 	LAYOUT_ODB=$(call FLOW_RESULTS,$(1))/$(2).odb LAYOUT_DUMP=$(FLOW_BUILD)/$(1)/record/$(2).layout \
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/dump_layout.tcl
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/save_layout.py $(FLOW_BUILD)/$(1)/record/$(2).layout \
-	  $(FLOW_BUILD)/$(1)/record/$(2).png --without strap_M5,strap_M6,strap_M7
+	  $(FLOW_BUILD)/$(1)/record/$(2).png --without strap_M5,strap_M6,strap_M7,strap_M8,strap_M9
 endef
 
 # Check a placed database against the plan: $(1) level, $(2) plan level, $(3) database stem, $(4) legal
@@ -67,7 +67,7 @@ endef
 
 FLOW_TARGETS := partition-synth partition-gpl partition-place partition-cts partition-grt partition-final \
 	partition-record partition-abstract \
-	top-synth top-place top-record
+	top-synth top-place top-cts top-grt top-final top-record
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS): SHELL := /bin/bash
 
@@ -95,23 +95,28 @@ partition-final: partition-grt
 partition-record: partition-place
 	$(call flow_record,update_partition,3_place)
 
-# Timing views and abstract of the placed partition, one corner per session; written again
-# only when the placed database's stamp changes, so that the top restarts only then
+# Timing views and abstract of the partition, one corner per session, from the database of
+# PARTITION_VIEW_STAGE (3_place, 4_cts or 6_final); written again only when that stage's
+# stamp changes, so that the top restarts only then
+PARTITION_VIEW_STAGE ?= 6_final
 PARTITION_VIEWS := $(FLOW_BUILD)/update_partition/views
-PARTITION_PLACED_STAMP := $(FLOW_BUILD)/update_partition/stamps/detail_place.sha256
-partition-abstract: partition-place
+PARTITION_VIEW_STEP := $(if $(filter 3_place,$(PARTITION_VIEW_STAGE)),detail_place,$(if $(filter 4_cts,$(PARTITION_VIEW_STAGE)),cts,final))
+PARTITION_VIEW_TARGET := $(if $(filter 3_place,$(PARTITION_VIEW_STAGE)),partition-place,$(if $(filter 4_cts,$(PARTITION_VIEW_STAGE)),partition-cts,partition-final))
+PARTITION_VIEW_STAMP := $(FLOW_BUILD)/update_partition/stamps/$(PARTITION_VIEW_STEP).sha256
+partition-abstract: $(if $(SKIP_PARTITION),,$(PARTITION_VIEW_TARGET))
 	@mkdir -p $(PARTITION_VIEWS)
-	if cmp -s $(PARTITION_PLACED_STAMP) $(PARTITION_VIEWS)/source.sha256 && \
+	echo "$(PARTITION_VIEW_STAGE) $$(cat $(PARTITION_VIEW_STAMP))" > $(PARTITION_VIEWS)/source.new
+	if cmp -s $(PARTITION_VIEWS)/source.new $(PARTITION_VIEWS)/source.sha256 && \
 	  ls $(foreach corner,WC BC TC,$(PARTITION_VIEWS)/update_partition_$(corner).lib) >/dev/null 2>&1; then \
 	  echo "partition-abstract: views are up to date"; exit 0; fi; \
 	rm -f $(PARTITION_VIEWS)/source.sha256; \
 	for corner in WC BC TC; do \
 	  $(call flow_script,update_partition,$(FLOW_ROOT)/flow/scripts/write_views.tcl,views_$$corner, \
-	    VIEW_ODB=$(call FLOW_RESULTS,update_partition)/3_place.odb VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(call FLOW_RESULTS,update_partition)/$(PARTITION_VIEW_STAGE).odb VIEW_CORNER=$$corner \
 	    VIEW_SDC=$(FLOW_ROOT)/flow/update_partition/flow.sdc VIEW_DIR=$(PARTITION_VIEWS)) \
 	    > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done; \
-	cp $(PARTITION_PLACED_STAMP) $(PARTITION_VIEWS)/source.sha256
+	mv $(PARTITION_VIEWS)/source.new $(PARTITION_VIEWS)/source.sha256
 
 # Port stub of the partition for the top's synthesis, written again when its header changes
 PARTITION_STUB := $(FLOW_BUILD)/update_partition_stub.sv
@@ -136,6 +141,15 @@ top-synth: $(if $(SKIP_PARTITION),,partition-abstract) partition-stub
 top-place: $(if $(SKIP_PARTITION),,partition-abstract) partition-stub
 	$(call flow_run,row_updater,place,$(TOP_VIEW_FILES))
 	$(call flow_check,row_updater,top,3_place,1)
+
+top-cts: top-place
+	$(call flow_run,row_updater,cts,$(TOP_VIEW_FILES))
+
+top-grt: top-cts
+	$(call flow_run,row_updater,$(call FLOW_RESULTS,row_updater)/5_1_grt.odb,$(TOP_VIEW_FILES))
+
+top-final: top-grt
+	$(call flow_run,row_updater,finish,$(TOP_VIEW_FILES))
 
 top-record: top-place
 	$(call flow_record,row_updater,3_place)

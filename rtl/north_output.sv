@@ -76,8 +76,9 @@ module north_output
     skid_data_q <= in_data;
   end
 
+  // The head register has no reset, so qualify it with the reset valid bit.
   assign rout_valid = out_valid_q;
-  assign rout_head = out_head_q;
+  assign rout_head = out_head_q & out_valid_q;
   assign rout_data = out_data_q;
 
 endmodule

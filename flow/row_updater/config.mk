@@ -54,3 +54,18 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# top_htree.tcl builds the core clock's H-tree and roots the spine's local trees, which the
+# tree builder completes. The SDC is read again once the tree is built, and timing is
+# repaired only after that.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_htree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
+export FLOW_SDC = $(PROJECT_ROOT)/flow/row_updater/cts.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+# The partition's registers are clocked 282 ps after its clock pin at SS on average (run
+# partition-cts-2, flow/scripts/report_clock.tcl), so the spine's local trees are padded
+# to meet them.
+export TOP_PARTITION_LATENCY_PS = 282

@@ -28,8 +28,9 @@ if {![llength $leaves]} {
 }
 puts "Clock tree: [llength $leaves] leaf buffers"
 
-# Give each macro its own buffer, fed from the net above the leaf buffer nearest to its clock
-# pins, so that the macro is clocked one buffer ahead of the registers (design review R9).
+# Give each macro its own buffer, fed from the net two levels above the leaf buffer nearest to
+# its clock pins. The macro is then clocked about one buffer ahead of the registers, which
+# gives its 50 ps input hold time back (design review R9).
 set index 0
 dict for {name pins} $macro_clock_nets {
   set macro [$block findInst $name]
@@ -47,6 +48,13 @@ dict for {name pins} $macro_clock_nets {
     }
   }
   set parent [lindex $nearest 1]
+  set upper [$parent getFirstOutput]
+  if {$upper ne "NULL"} {
+    set upper_input [[$upper getInst] findITerm A]
+    if {$upper_input ne "NULL" && [$upper_input getNet] ne "NULL"} {
+      set parent [$upper_input getNet]
+    }
+  }
 
   # Place the buffer just outside the keep-out, on the side of the macro's pins.
   set macro_box [$macro getBBox]
@@ -66,8 +74,8 @@ dict for {name pins} $macro_clock_nets {
   foreach pin {rclk wclk} {
     [$macro findITerm $pin] connect $net
   }
-  puts [format "Clock tree: %s on %s, fed from %s (%.1f um from leaf %s)" $name \
-    [$buffer getName] [$parent getName] [ord::dbu_to_microns $best] [[lindex $nearest 0] getName]]
+  puts [format "Clock tree: %s on %s, fed from %s (leaf %s %.1f um away)" $name \
+    [$buffer getName] [$parent getName] [[lindex $nearest 0] getName] [ord::dbu_to_microns $best]]
   incr index
 }
 

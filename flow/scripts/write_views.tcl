@@ -9,15 +9,25 @@ foreach library $::env(${corner}_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Once the tree is built, the clock is propagated and the port budgets follow it.
+set stage [file rootname [file tail $::env(VIEW_ODB)]]
+set ::clock_tree_built [expr {$stage ni {3_place 3_5_place_dp}}]
+read_sdc $::env(VIEW_SDC)
+
+# Extract a routed database; estimate the others from placement.
+if {[string match {[56]_*} $stage]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # Name each corner's library apart, so that the top can read both into one session.
 set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEW_DIR)/${design}_$corner.lib
-puts "Timing view: $::env(VIEW_DIR)/${design}_$corner.lib"
+puts "Timing view: $::env(VIEW_DIR)/${design}_$corner.lib from $stage"
 
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef

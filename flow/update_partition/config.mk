@@ -63,11 +63,11 @@ export MAX_ROUTING_LAYER = M6
 # timing is repaired only after that.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/partition_pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/partition_post_cts.tcl
-export FLOW_SDC = $(PROJECT_ROOT)/flow/update_partition/flow.sdc
+export FLOW_SDC = $(PROJECT_ROOT)/flow/update_partition/cts.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so keep 5 ps.
+export HOLD_SLACK_MARGIN = 5
 
 # Routing and finishing
 # The kit's fakeregfile has no layout, so the merge gets an empty cell for it.
