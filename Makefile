@@ -7,13 +7,15 @@ SIGNOFF ?= signoff
 include tests/cases.mk
 include model/murphi/model.mk
 include flow/flow.mk
+include flow/targets.mk
+include tests/netlist/netlist.mk
 
-.PHONY: all test test-function test-mutants test-early test-check-fails
+.PHONY: all test test-function test-mutants test-early test-check-fails test-netlist signoff
 
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function cases-check model-test partition-gpl test-early test-check-fails test-mutants
+test: test-function cases-check model-test partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels
@@ -47,3 +49,27 @@ test-check-fails: partition-gpl
 	  echo "test: the floorplan check passed a bad database"; exit 1; fi
 	grep "^FAIL" $(FLOW_BUILD)/check_bad_input.log
 	@echo "test: the floorplan check failed the bad database, as it must"
+
+# scan shift and four-state reset on the partition's placed netlist, each also seen to fail
+# on a broken copy
+test-netlist: partition-gpl
+	@echo "test: scan shift and four-state reset on the partition's netlist"
+	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad
+
+# Every level from its sources to GDS, the sign-off command on each, and the project's own
+# scripts. Each step runs even when an earlier one fails, and the target fails at the end.
+SIGNOFF_STEPS := signoff-partition signoff-top targets-partition targets-top targets-bad \
+	flat-timing scan-shift-partition scan-shift-top scan-shift-bad reset-x-partition reset-x-top reset-x-bad
+signoff: partition-final top-final
+	failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
+	    TOP_NETLIST=$(call FLOW_RESULTS,row_updater)/6_final.v || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-partition:
+	$(SIGNOFF) run signoff/update_partition.toml --record
+
+signoff-top:
+	$(SIGNOFF) run signoff/row_updater.toml --record

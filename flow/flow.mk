@@ -66,7 +66,7 @@ define flow_check
 endef
 
 FLOW_TARGETS := partition-synth partition-gpl partition-place partition-cts partition-grt partition-final \
-	partition-record partition-abstract \
+	partition-eco partition-record partition-abstract \
 	top-synth top-place top-cts top-grt top-final top-record
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS): SHELL := /bin/bash
@@ -91,6 +91,18 @@ partition-grt: partition-cts
 
 partition-final: partition-grt
 	$(call flow_run,update_partition,finish)
+
+# ECO on the routed partition: repair on its extraction, route the touched nets, and finish
+# it as the flow variant eco, which sign-off reads
+PARTITION_ECO := $(FLOW_BUILD)/update_partition/results/asap7/update_partition/eco
+partition-eco: partition-final
+	@mkdir -p $(PARTITION_ECO)
+	$(call flow_script,update_partition,$(FLOW_ROOT)/flow/scripts/partition_eco.tcl,eco, \
+	  ECO_INPUT_ODB=$(call FLOW_RESULTS,update_partition)/6_final.odb ECO_HOLD_MARGIN_PS=5 \
+	  ECO_OUTPUT_ODB=$(PARTITION_ECO)/5_route.odb) 2>&1 | tee $(FLOW_BUILD)/update_partition/eco.log; \
+	  exit $${PIPESTATUS[0]}
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,update_partition,FLOW_VARIANT=eco do-finish do-gds) \
+	  2>&1 | tee -a $(FLOW_BUILD)/update_partition/eco.log; exit $${PIPESTATUS[0]}
 
 partition-record: partition-place
 	$(call flow_record,update_partition,3_place)
@@ -172,3 +184,20 @@ top-synth-early: partition-stub
 	perl -0pe 's/update_partition #\((?:[^()]|\([^()]*\))*\) /update_partition /g' \
 	  $(TOP_EARLY_NETLIST) > $(TOP_EARLY_HOME)/row_updater_early.v
 	@test $$(grep -c '^  update_partition u_partition_' $(TOP_EARLY_HOME)/row_updater_early.v) -eq 4
+
+# Hand-off views of both levels: GDS, netlists, SPEF and SDC, and the partition's LEF and Liberty
+HANDOFF_DIR := $(FLOW_ROOT)/build/handoff
+.PHONY: handoff
+handoff: SHELL := /bin/bash
+handoff: top-final partition-abstract
+	@mkdir -p $(HANDOFF_DIR)
+	for level in update_partition row_updater; do \
+	  $(call flow_script,$$level,$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \
+	    HANDOFF_ODB=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
+	    HANDOFF_DIR=$(HANDOFF_DIR)) > $(HANDOFF_DIR)/$$level.log 2>&1 || exit 1; \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.gds $(HANDOFF_DIR)/$$level.gds; \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF_DIR)/$$level.v; \
+	  cp $(FLOW_ROOT)/constraints/$$level.*.sdc $(HANDOFF_DIR)/; \
+	done
+	cp $(PARTITION_VIEWS)/update_partition.lef $(PARTITION_VIEWS)/update_partition_*.lib $(HANDOFF_DIR)/
+	@echo "handoff: views in $(HANDOFF_DIR)"

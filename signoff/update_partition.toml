@@ -36,6 +36,13 @@ output_ns = [0.0, 0.667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# test_mode reaches the partition for the scan plan, but the partition has no reset
+# synchronizer to bypass and no other use for it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets are synchronous and need no test bypass"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -47,7 +47,9 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
-export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+# No setup repair before the tree: with an ideal clock, OpenSTA counts the partitions'
+# internal clock latency into no launch and against every capture, so paths into the
+# partitions read hundreds of picoseconds worse than they are. Repair follows the tree.
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 
 # Routing layers

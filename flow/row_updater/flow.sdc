@@ -2,5 +2,8 @@
 
 source $::env(PROJECT_ROOT)/constraints/row_updater.func.sdc
 
-# Free the test inputs in the flow, so that repair also sees the shift and bypass paths.
+# Free the test inputs in the flow, so that repair also sees the hold of the shift and
+# bypass paths. They switch only in test, where sign-off times their setup in shift at
+# 10 ns, so their setup is not repaired against the functional periods here.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -1,5 +1,9 @@
 # Top clock tree, after the tree
 
+# The tree builder balances each local tree and each gated net on its own, so the groups of
+# registers below them end at different latencies. Pad each group's root with buffers until
+# its mean meets the latest group's, with the partitions' registers as one more group, so
+# that the whole core clock tree is balanced across the spine and the partitions.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::clock_tree_built 1
@@ -7,7 +11,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 proc ::tree_registers {net} {
-  # Register clock pins below a net, through clock buffers and clock gates.
+  # Register clock pins below a net, through clock buffers but not through clock gates.
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -15,19 +19,33 @@ proc ::tree_registers {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set output [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      if {$output ne "NULL"} {
+        lappend pins {*}[::tree_registers $output]
+      }
+    } elseif {![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend pins "[$inst getName]/CLK"
-      continue
-    } else {
-      continue
-    }
-    if {$output ne "NULL"} {
-      lappend pins {*}[::tree_registers $output]
     }
   }
   return $pins
+}
+
+proc ::gates_below {net} {
+  # Clock gates below a net, through clock buffers.
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend gates {*}[::gates_below $output]
+      }
+    } elseif {[string match ICG* $master]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
 }
 
 proc ::late_arrival {pin_name} {
@@ -37,57 +55,111 @@ proc ::late_arrival {pin_name} {
   return [expr {[dict get $found core_clk WC] * 1e12}]
 }
 
-proc ::mean_arrival {pins} {
+proc ::group_means {groups} {
+  # Mean late arrival of each group's registers, with the partitions' internal latency.
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [::late_arrival $pin]}]
+  set means {}
+  dict for {name group} $groups {
+    set total 0.0
+    foreach pin [dict get $group pins] {
+      set total [expr {$total + [::late_arrival $pin]}]
+    }
+    dict set means $name [expr {$total / [llength [dict get $group pins]] + [dict get $group offset]}]
   }
-  return [expr {$total / [llength $pins]}]
+  return $means
 }
 
-# The partitions' registers are clocked TOP_PARTITION_LATENCY_PS after their clock pins.
-sta::worst_slack_cmd max
-set pin_arrivals [lmap name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
-  ::late_arrival $name/clk
-}]
-set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / 4.0 + $::env(TOP_PARTITION_LATENCY_PS)}]
-puts [format "Clock tree: partition pins at %s ps, their registers at about %.1f ps" \
-  [join [lmap arrival $pin_arrivals {format %.1f $arrival}] ", "] $target]
-
-# Pad each local tree's root with buffers until its registers are clocked with the
-# partitions' registers, within half a buffer's delay.
-foreach point {centre south north} {
-  set root [$block findInst spine_root_$point]
-  set pins [::tree_registers [[$root findITerm Y] getNet]]
-  set mean [::mean_arrival $pins]
-  set added 0
-  set step 0.0
-  while {$added < 16} {
-    if {$added == 0 && $target - $mean < 8.0} break
-    if {$added > 0 && $target - $mean < $step / 2} break
-    set input [[$root findITerm A] getNet]
-    set net [odb::dbNet_create $block spine_delay_${point}_$added]
+proc ::pad_pin {block master iterm count tag} {
+  # Put a chain of count buffers in front of an input pin, at the pin.
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set index 0} {$index < $count} {incr index} {
+    set input [$iterm getNet]
+    set name clock_pad_${tag}_[incr ::pad_count]
+    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $delay_master spine_delay_${point}_$added]
-    $buffer setLocation {*}[$root getLocation]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $net
     [$buffer findITerm Y] connect $net
-    incr added
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [::mean_arrival $pins]
-    set step [expr {$mean - $previous}]
   }
-  puts [format "Clock tree: spine_clk_%s, %d registers at %.1f ps after %d delay buffers (target %.1f ps)" \
-    $point [llength $pins] $mean $added $target]
 }
 
-# Repair setup and hold with the built tree.
+# Groups of the core clock: each local tree's ungated registers, each clock gate's registers
+# and the four partitions, each with the pin to pad in front of.
+set ::pad_count 0
+set groups {}
+foreach point {centre south north} {
+  set regs_net [$block findNet spine_clk_${point}_regs]
+  set root_net [$block findNet spine_clk_$point]
+  if {$regs_net eq "NULL"} {
+    set regs_net $root_net
+    set pad [[$block findInst spine_root_$point] findITerm A]
+  } else {
+    set pad [[[$regs_net getFirstOutput] getInst] findITerm A]
+  }
+  set pins [::tree_registers $regs_net]
+  if {[llength $pins]} {
+    dict set groups $point [dict create pins $pins pads [list $pad] offset 0.0]
+  }
+  foreach gate [::gates_below $root_net] {
+    set pins [::tree_registers [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins]} {
+      dict set groups [$gate getName] [dict create pins $pins pads [list [$gate findITerm CLK]] offset 0.0]
+    }
+  }
+}
+set partition_pads {}
+set partition_pins {}
+foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
+  lappend partition_pads [[$block findInst $name] findITerm clk]
+  lappend partition_pins $name/clk
+}
+dict set groups partitions [dict create pins $partition_pins pads $partition_pads \
+  offset $::env(TOP_PARTITION_LATENCY_PS)]
+
+# Pad in rounds. The first counts a buffer at 30 ps, more than any buffer here gives, so that
+# no group passes the target; later rounds use the delay that each group's buffers gave.
+set means [::group_means $groups]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "Clock tree: %d groups, means %.1f to %.1f ps, target %.1f ps" [dict size $groups] \
+  [tcl::mathfunc::min {*}[dict values $means]] $target $target]
+set steps [dict map {name group} $groups {expr {30.0}}]
+for {set round 1} {$round <= 3} {incr round} {
+  set added {}
+  dict for {name group} $groups {
+    set count [expr {int(floor(($target - [dict get $means $name]) / [dict get $steps $name] + 0.25))}]
+    if {$count <= 0} continue
+    foreach pad [dict get $group pads] {
+      ::pad_pin $block $delay_master $pad $count $round
+    }
+    dict set added $name $count
+  }
+  if {![dict size $added]} break
+  set previous $means
+  set means [::group_means $groups]
+  dict for {name count} $added {
+    dict set steps $name [expr {max(8.0, ([dict get $means $name] - [dict get $previous $name]) / $count)}]
+  }
+  set values [dict values $means]
+  puts [format "Clock tree: round %d padded %d groups with %d buffers; means %.1f to %.1f ps" \
+    $round [dict size $added] [tcl::mathop::+ 0 {*}[dict values $added]] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+dict for {name mean} $means {
+  puts [format "Clock tree: group %s, %d sinks, mean %.1f ps" $name [llength [dict get $groups $name pins]] $mean]
+}
+
+# Legalize the pads and save the balanced tree before repair.
 detailed_placement
+write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
+
+# Repair setup and hold with the built tree.
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -12,7 +12,7 @@ NETLIST_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # Databases to write netlists from, the latest stage that exists
 PARTITION_ODB ?= $(firstword $(wildcard $(addprefix $(call NETLIST_RESULTS,update_partition)/, \
-	6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
+	6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 TOP_ODB ?= $(firstword $(wildcard $(addprefix $(call NETLIST_RESULTS,row_updater)/, \
 	6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 

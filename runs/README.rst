@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is a run of the flow on this machine (15 cores), with the thread count given to
+the flow. Slack is at SS in ``func`` unless a note says otherwise; before the clock tree it
+is with ideal clocks and placement parasitics. Overflow is global routing's, DRC the
+detailed router's own count. A record in this folder gives the details of each run that
+decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 9 9 9 8 7 10 20
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um^2)
+     - Record
+   * - ``partition-place-1`` (8 threads)
+     - placed
+     - 0 (+0.105)
+     - 0
+     - -0.015 (no tree)
+     - not routed
+     - not routed
+     - 7,195
+     - partition_place.rst
+   * - ``partition-cts-1`` (8)
+     - stopped in repair after the tree
+     - -0.165 before repair
+     - not read
+     - -0.011 after 10,689 buffers
+     - not routed
+     - not routed
+     - not read
+     - partition_cts_1.rst
+   * - ``partition-route-1`` (8)
+     - GDS, whole sign-off
+     - 0 (+0.028)
+     - 0
+     - -0.0018 at FF (7 endpoints)
+     - 0
+     - 0
+     - 7,971
+     - partition_route.rst
+   * - ``partition-eco-1`` (4)
+     - stopped in incremental global routing
+     - not read
+     - not read
+     - not read
+     - congestion (GRT-0116)
+     - not routed
+     - not read
+     - partition_eco.rst
+   * - ``top-place-1`` (6)
+     - placed (placed partition's views)
+     - 0 (+0.099)
+     - 0
+     - +0.007
+     - not routed
+     - not routed
+     - 7,593
+     - top_place.rst
+   * - ``top-place-2`` (6)
+     - placed, partitions on the track step
+     - 0 (+0.094)
+     - 0
+     - +0.008
+     - not routed
+     - not routed
+     - 7,587
+     - top_place.rst
+   * - ``top-cts-1`` (8)
+     - stopped in hold repair after the H-tree
+     - -0.213 (``rin2_ready``)
+     - -8.49
+     - -0.221 after 9,590 buffers
+     - not routed
+     - not routed
+     - not read
+     - top_cts.rst
+
+The sign-off figures of the whole runs are in runs/signoff.csv, written by
+``signoff run --record``.

@@ -1,0 +1,82 @@
+Partition clock tree, routing and first whole sign-off
+=====================================================
+
+Run ``partition-route-1``: ``make partition-final FLOW_CORES=8`` from the placed database of
+``partition-place-1``, with the fixes of runs/partition_cts_1.rst, commit bc48c91. Then
+``signoff run signoff/update_partition.toml`` on its GDS and routed database.
+
+Flow
+----
+
+===============================  ===============================================
+Step                             Result
+===============================  ===============================================
+clock tree and repair (4:28)     7,325 hold buffers, setup +7.3 ps, hold +5.0 ps
+                                 (placement parasitics, hold margin 5 ps)
+global route (6:06)              no overflow, 375,602 um, 164 more hold buffers,
+                                 no antenna violation
+detailed route (47:03)           16,395 violations after the first pass, 0 after
+                                 the 6th, 282,194 um and 557,434 vias, 20 GB
+fill, report and GDS (4:07)      57,238 cells, 7,971 um^2 of cells
+===============================  ===============================================
+
+The macros' clock buffers hang two levels above the leaf buffers:
+
+.. code-block:: text
+
+   Clock tree: u_slot_store.u_weight_3.u_macro on macro_clock_buffer_7, fed from clknet_5_22_0_clk_regs (leaf clkbuf_leaf_178_clk_regs 1.6 um away)
+
+Sign-off
+--------
+
+The run ended in FAIL, but only because most pending rows named checks that now pass; the
+real misses are few. Figures from the run's report:
+
+==============================  ===================================  ==================
+Item                            Figure                               Limit
+==============================  ===================================  ==================
+setup, func, SS / TT / FF       +0.028 / +0.232 / +0.279 ns          at least 0
+hold, func, SS / TT / FF        +0.0029 / -0.0002 / -0.0018 ns       at least 0
+slew, func, SS                  40 pins over, worst 0.360 ns         0.32 ns
+clock-pin slew at TT            39.7 ps                              60 ps
+clock latency / skew at SS      0.304 ns / 0.073 ns
+port-register skew at SS        0.020 ns                             0.056 ns
+static IR drop                  0.41% (2.84 mV at a weight macro)    1%
+DRC                             0 judged (15,249 markers in rules
+                                that stock blocks break too)
+LVS (traced metal and vias)     pass, macros taken as LEF pins
+routing, antenna, grid,         pass
+placement, macros, equiv,
+crossings, gatesim
+coverage                        100% lines, 100% branches            90%
+mutants                         93.3% (28 of 30), control 100%
+power                           72.6 mW, 55.8 mW of it in macros
+utilisation (final)             58.1% of the core
+==============================  ===================================  ==================
+
+The misses are the hold of 7 scan-path endpoints at FF (by at most 1.8 ps), 1 at TT (0.2 ps),
+40 slew pins at SS, an input (``test_mode``) that the partition does not read and that had
+no ``[[allow]]`` entry, and the project checks that need a committed view (``rebuilt``), a
+freeze (``frozen``), a planted fault (``faults``) and a recorded row (``record``).
+
+The project's own scripts on this database:
+
+.. code-block:: text
+
+   PASS utilization: 53.2% of 17759.9 um2 core (scan netlist, taps and macros; ...), target 53 +- 3 points
+   PASS hold_buffers: 7489 hold buffers, 546.7 of 7970.9 um2 (6.86%), limit under 10%
+   PASS slvt_share: 4994 of 57238 cells SLVT (8.72%), limit 25%
+   PASS insertion_delay_core_clk: mean 254.5 ps, max 275.3 ps over 8493 registers, limit 600 ps
+   PASS skew_core_clk: 71.5 ps (8493 registers, 203.8 to 275.3 ps), limit 100 ps
+   PASS scan shift of update_partition: 2 chains, 8493 scan flops, 8558 cycles
+   PASS reset of update_partition: 3 control outputs known for 40 cycles after release
+
+The target script reads the clock with the flow's constraints, without the clock port's
+driver, so its latency is lower than sign-off's by that driver's delay.
+
+Next
+----
+
+An ECO on the routed database (flow/scripts/partition_eco.tcl, ``make partition-eco``)
+repairs the slew and hold misses with the flow's own extraction and routes only the nets
+that it touched.
