@@ -56,6 +56,15 @@ decided something.
      - not routed
      - not read
      - partition_eco.rst
+   * - ``partition-eco-2`` (4)
+     - stopped in detailed routing
+     - not read
+     - not read
+     - not read
+     - over capacity allowed
+     - 556,095 at 30% of the first pass
+     - not read
+     - partition_eco.rst
    * - ``top-place-1`` (6)
      - placed (placed partition's views)
      - 0 (+0.099)
@@ -75,6 +84,15 @@ decided something.
      - 7,587
      - top_place.rst
    * - ``top-cts-1`` (8)
+     - stopped after the H-tree (ODB-0373)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - top_cts.rst
+   * - ``top-cts-2`` (8)
      - stopped in hold repair after the H-tree
      - -0.213 (``rin2_ready``)
      - -8.49
@@ -82,6 +100,24 @@ decided something.
      - not routed
      - not routed
      - not read
+     - top_cts.rst
+   * - ``top-cts-4`` (8)
+     - stopped in hold repair after padding
+     - -0.213 or worse (``rin2_ready``)
+     - not read
+     - -0.091 after 9,667 buffers
+     - not routed
+     - not routed
+     - not read
+     - top_cts.rst
+   * - ``top-cts-5`` (8)
+     - clock tree built; global routing stopped (DRT-0073)
+     - -0.282 (``rin2_ready``)
+     - not read
+     - -0.091 after 18,203 buffers
+     - not routed
+     - not routed
+     - 9,297
      - top_cts.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by

@@ -37,3 +37,17 @@ the detailed router:
    [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
    ECO: 3341 nets to route again
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The detailed router then took every net's guide, not only the touched nets', and assigned
+tracks to 412,700 wires. Its first iteration passed 556,095 violations at 30% and was
+stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 241901 vertical wires in 5 frboxes and 170799 horizontal wires in 5 frboxes.
+       Completing 30% with 556095 violations.
+
+Neither attempt changed the routed partition; sign-off still reads ``partition-route-1``.
+The next attempt keeps only the touched nets' guides for the router (or destroys every wire
+and keeps the guides, which the flow's notes report as 20 minutes on a block of this size),
+and repairs slew on the nets that sign-off reports rather than on an estimate.

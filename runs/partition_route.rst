@@ -74,6 +74,24 @@ The project's own scripts on this database:
 The target script reads the clock with the flow's constraints, without the clock port's
 driver, so its latency is lower than sign-off's by that driver's delay.
 
+A second whole run (``signoff run signoff/update_partition.toml --record``), after the
+pending rows of the checks that had passed were removed and ``test_mode`` was listed under
+``[[allow]]``, gave 25 checks passed, ``slack`` and ``electrical`` open on their pending
+rows, and ``frozen``, ``rebuilt``, ``faults`` and ``record`` failing only on pending rows
+that named nothing failing. Those rows are gone, and runs/signoff.csv holds the recorded
+figures.
+
+Design review R9
+----------------
+
+The figures that the review asked of the first routed partition: hold at FF misses by at
+most 1.8 ps on 7 endpoints, all scan inputs and none at a macro input; the hold buffers are
+6.86% of the cell area, against the 3% that the plan's area budget kept for them and the
+limit of 10%; sign-off's clock-pin slew at TT is at most 39.7 ps over 8,501 clock pins.
+Whether the macros' ``rclk`` and ``wclk`` pins are among those 8,501 was not read from the
+report. An estimate with placement parasitics at SS gave 122 ps at a macro's ``rclk``,
+driven by its ``BUFx4``, so the macro buffers remain to be checked on the routed layout.
+
 Next
 ----
 

@@ -77,8 +77,9 @@ proc ::pad_pin {block master iterm count tag} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set index 0} {$index < $count} {incr index} {
     set input [$iterm getNet]
+    # A Verilog netlist can't give a net and an instance one name.
     set name clock_pad_${tag}_[incr ::pad_count]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
@@ -161,7 +162,9 @@ write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # Repair setup and hold with the built tree.
 estimate_parasitics -placement
-repair_timing_helper
+# The spine has 13,000 scan flops whose chains cross the gated groups, so hold repair may
+# need more buffers than the default share of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
