@@ -61,11 +61,13 @@ instances, and the stage completed with 18,203 hold buffers:
    worst slack max -281.54
    worst slack min -91.13
 
-The setup miss is a path that no repair can meet: ``core_rst_n`` reaches ``rin<c>_ready``
-through the reset synchronizer's asynchronous clear, and the reset's bound of one period,
-less the output budget of 0.445 ns and the reference register's latency of about 0.58 ns,
-leaves under 0.1 ns. That path needs an exception of its own, with its reason, in the top's
-constraints. The hold misses left are on scan inputs whose chains run across groups.
+The setup miss is a path that no repair can meet: with ``test_mode`` free in the flow,
+``core_rst_n`` reaches ``rin<c>_ready`` through the reset synchronizer's test bypass, and
+the reset's bound of one period, less the output budget of 0.445 ns and the reference
+register's latency of about 0.58 ns, leaves under 0.1 ns. Sign-off holds ``test_mode`` at 0
+in ``func``, where the path does not exist (an exception on it in the sign-off constraints
+matched no path in the early check), and times it in ``shift`` at 10 ns. The flow's
+constraints now leave its setup out. The hold misses left are on scan inputs whose chains run across groups.
 
 The project's target script on this database (SS, placement parasitics):
 
@@ -97,7 +99,8 @@ one pin of the two south partitions was not found in this run.
 Next
 ----
 
-* An exception for the asynchronous assertion path from ``core_rst_n`` to ``rin<c>_ready``.
+* Run the tree again with the flow's exception for the bypass path from ``core_rst_n`` to
+  ``rin<c>_ready``.
 * Stitch the spine's scan chains within clock groups, or order them by clock arrival, so
   that shift paths do not cross gated trees with different latencies.
 * Pad to a target under the insertion limit and shorten the latest gated trees, which
