@@ -119,6 +119,15 @@ decided something.
      - not routed
      - 9,297
      - top_cts.rst
+   * - ``top-cts-6`` (12)
+     - clock tree built; global routing stopped (DRT-0073)
+     - +0.006
+     - 0
+     - -0.087 after 18,864 buffers
+     - not routed
+     - not routed
+     - not read
+     - top_cts.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -96,11 +96,29 @@ Every other partition pin has access. The partition's abstract covers its core o
 layer with one obstruction that reaches 0.024 um past the pin edge, and the cause at this
 one pin of the two south partitions was not found in this run.
 
+``top-cts-6``
+-------------
+
+``make top-grt FLOW_CORES=12 SKIP_PARTITION=1`` from synthesis, with the flow's exception
+for the test-bypass path and the pad nets renamed (commit 4e9b1e0):
+
+.. code-block:: text
+
+   Clock tree: 75 groups, means 330.8 to 587.4 ps, target 587.4 ps
+   Clock tree: round 1 padded 73 groups with 286 buffers; means 523.7 to 581.5 ps
+   Clock tree: round 2 padded 74 groups with 104 buffers; means 571.9 to 599.8 ps
+   [INFO RSZ-0032] Inserted 18864 hold buffers.
+   worst slack max 5.85
+   worst slack min -86.83
+
+Setup is now met after the tree (+0.006 ns at SS with placement parasitics). Hold still
+misses on scan paths across groups, and global routing stops at the same two pins
+(DRT-0073 on ``row_data[100]`` of ``u_partition_0`` and ``u_partition_2``). The target script
+was not run on this database.
+
 Next
 ----
 
-* Run the tree again with the flow's exception for the bypass path from ``core_rst_n`` to
-  ``rin<c>_ready``.
 * Stitch the spine's scan chains within clock groups, or order them by clock arrival, so
   that shift paths do not cross gated trees with different latencies.
 * Pad to a target under the insertion limit and shorten the latest gated trees, which
