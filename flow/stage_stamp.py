@@ -54,7 +54,7 @@ FIRST_READ = {
     "GPL_TIMING_DRIVEN": "global_place", "GPL_ROUTABILITY_DRIVEN": "global_place",
     "GLOBAL_PLACEMENT_ARGS": "global_place", "BUFFER_PORTS_ARGS": "global_place",
     "POST_GLOBAL_PLACE_TCL": "global_place",
-    "POST_RESIZE_TCL": "resize",
+    "POST_RESIZE_TCL": "resize", "SLEW_MARGIN": "resize", "CAP_MARGIN": "resize",
     "DETAIL_PLACEMENT_ARGS": "detail_place", "POST_DETAIL_PLACE_TCL": "detail_place",
     "PRE_CTS_TCL": "cts", "POST_CTS_TCL": "cts", "CTS_ARGS": "cts", "CTS_BUF_LIST": "cts",
     "CTS_BUF_DISTANCE": "cts", "CTS_CLUSTER_SIZE": "cts", "CTS_CLUSTER_DIAMETER": "cts",

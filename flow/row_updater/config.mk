@@ -46,6 +46,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
+# Repair slew and capacitance with 20% in hand, as the partition does.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 # No setup repair before the tree: with an ideal clock, OpenSTA counts the partitions'
 # internal clock latency into no launch and against every capture, so paths into the
@@ -66,7 +69,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/flow/row_updater/cts.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+# Repair hold with 10 ps in hand for the difference between the flow's parasitics and
+# sign-off's extraction (the partition missed by 1.8 ps with 5 ps in run partition-route-1).
+export HOLD_SLACK_MARGIN = 10
 # The partition's registers are clocked 282 ps after its clock pin at SS on average (run
 # partition-cts-2, flow/scripts/report_clock.tcl), so the spine's local trees are padded
 # to meet them.

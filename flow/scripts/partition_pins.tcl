@@ -10,11 +10,15 @@ set die_y [ord::dbu_to_microns [$die yMin]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set middle_y [expr {$die_y + $die_height / 2}]
 
-# Place the clock pin on the M4 track nearest the midpoint.
+# Place the clock pin on the M4 track nearest the midpoint, inside the edge. A pin centred on
+# the edge stood 0.024 um out of the outline; the abstract's obstructions then reached past
+# the edge too, which left the router no access point on row_data[100] at the top (DRT-0073).
 set m4_pitch 0.048
 set m4_offset 0.012
+set clock_width 0.048
 set clock_y [expr {$m4_offset + round(($middle_y - $m4_offset) / $m4_pitch) * $m4_pitch}]
-place_pin -pin_name clk -layer M4 -location [list $east_x $clock_y] -pin_size {0.048 0.024}
+place_pin -pin_name clk -layer M4 -location [list [expr {$east_x - $clock_width / 2}] $clock_y] \
+  -pin_size [list $clock_width 0.024]
 
 # Keep 1 um clear on either side of the clock pin.
 set inputs {}

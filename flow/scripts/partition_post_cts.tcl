@@ -2,7 +2,9 @@
 
 global macro_clock_nets
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# A BUFx4 gave an estimated 122 ps of slew at a macro's rclk at SS (run partition-route-1),
+# so each macro gets a BUFx12f.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Find the leaf buffers: drivers of the clock nets that reach register clock pins.
 set leaves {}

@@ -1,8 +1,11 @@
 # Scan chain stitching
 
 # SCAN_CHAINS lists each clock with the scan port bits of its chains, for example
-# "core_clk:8,9,10 fabric_clk:11". Each clock's scan flops are ordered along a serpentine
-# through the placed design and cut into that many chains of equal length.
+# "core_clk:8,9,10 fabric_clk:11". Each clock's scan flops are grouped by the clock gate
+# that drives them (the ungated ones form one group), since each group gets a subtree of its
+# own and shift paths between subtrees need hold repair. The groups are taken in the order
+# of their centres along a serpentine, each group's flops along a serpentine of their own,
+# and the whole order is cut into that many chains of equal length.
 set block [ord::get_db_block]
 set band_height 10.0
 set core [$block getCoreArea]
@@ -22,12 +25,41 @@ proc ::is_first_stage {cell clock} {
   set d [sta::find_pin "[get_full_name $cell]/D"]
   if {$d eq "NULL" || $d eq ""} { return 0 }
   foreach start [get_fanin -to $d -startpoints_only -flat] {
-    if {[catch {get_full_name [get_cells -of_objects $start]} name]} continue
-    if {[dict exists $::clock_registers $name] && [dict get $::clock_registers $name] ne $clock} {
-      return 1
+    # A start point may be a port, which has no cell.
+    if {[catch {get_cells -of_objects $start} cells]} continue
+    foreach start_cell $cells {
+      set name [get_full_name $start_cell]
+      if {[dict exists $::clock_registers $name] && [dict get $::clock_registers $name] ne $clock} {
+        return 1
+      }
     }
   }
   return 0
+}
+
+proc ::clock_gate_of {inst} {
+  # The clock gate whose output drives the flop's clock pin, or "" for the clock's own net.
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc ::serpentine {items x_index y_index core_y band_height} {
+  # Sort items by bands of band_height um from the south, alternating direction in x.
+  set keyed {}
+  foreach item $items {
+    set x [lindex $item $x_index]
+    set band [expr {int(([lindex $item $y_index] - $core_y) / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? $x : -$x}] $item]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
 }
 
 proc ::scan_net_of {block iterm name} {
@@ -43,25 +75,40 @@ foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock bits
   set bits [split $bits ,]
 
-  # Collect the clock's scan flops with their locations.
-  set flops {}
+  # Collect the clock's scan flops with their locations, by the gate that drives their clock.
+  set groups {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    set band [expr {int(($y - $core_y) / $band_height)}]
-    set key [expr {$band % 2 ? $x : -$x}]
-    lappend flops [list $band $key $inst $cell]
+    dict lappend groups [::clock_gate_of $inst] [list [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] $inst $cell]
   }
-  if {[llength $flops] < [llength $bits]} {
-    utl::error FLW 920 "Clock $clock has [llength $flops] scan flops for [llength $bits] chains."
+  set count 0
+  dict for {gate members} $groups { incr count [llength $members] }
+  if {$count < [llength $bits]} {
+    utl::error FLW 920 "Clock $clock has $count scan flops for [llength $bits] chains."
   }
 
-  # Order them band by band from the south, east to west in even bands, west to east in odd ones.
-  set flops [lsort -real -index 1 $flops]
-  set flops [lsort -integer -index 0 $flops]
+  # Order the groups by their centres, and each group's flops, band by band from the south,
+  # east to west in even bands and west to east in odd ones.
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set n [llength $members]
+    lappend centres [list $gate [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+  }
+  set flops {}
+  foreach centre [::serpentine $centres 1 2 $core_y $band_height] {
+    set members [dict get $groups [lindex $centre 0]]
+    lappend flops {*}[::serpentine $members 0 1 $core_y $band_height]
+  }
+  puts "Scan chains of $clock: $count flops in [dict size $groups] clock groups"
 
   # Cut the order into chains of equal length and connect each from scan_in to scan_out.
   set count [llength $flops]

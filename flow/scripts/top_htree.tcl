@@ -33,6 +33,35 @@ proc ::clock_net {block name} {
   return $net
 }
 
+# Estimate clock wires on M5, as the partition does, and not at the platform's default, which
+# overstates their resistance more than twofold and so inflates the spread of long subtrees.
+set_wire_rc -clock -layer M5
+
+# Move each clock gate to the centre of the registers that it drives. Placement leaves a gate
+# near its enable logic, up to 100 um from its registers (run top-cts-6), and the tree below
+# it then spreads the registers' arrivals by up to 85 ps. The gates are legalized below.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  incr moved_gates
+}
+detailed_placement
+puts "H-tree: $moved_gates clock gates moved to the centres of their registers"
+
 # Find the root net and the four partition clock pins.
 set root_net [[$block findBTerm core_clk] getNet]
 set taps {}

@@ -50,6 +50,10 @@ export PLACE_DENSITY = 0.60
 # stalled at 1.08 for six rounds of a minute each and inflated no cell.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.10
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+# Repair slew and capacitance with 20% in hand: run partition-route-1 met the 320 ps limit
+# on global-route parasitics and read 360 ps on one 105-pin net after detailed routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 
@@ -66,8 +70,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/partition_post_cts.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/flow/update_partition/cts.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so keep 5 ps.
-export HOLD_SLACK_MARGIN = 5
+# Run partition-route-1 repaired hold with a margin of 5 ps at global route and missed by
+# 1.8 ps at FF in sign-off's extraction; hold inside a partition also reads 4 to 6 ps worse
+# in flat timing than alone. 12 ps covers both.
+export HOLD_SLACK_MARGIN = 12
 
 # Routing and finishing
 # The kit's fakeregfile has no layout, so the merge gets an empty cell for it.
