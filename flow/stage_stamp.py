@@ -59,7 +59,7 @@ FIRST_READ = {
     "PRE_CTS_TCL": "cts", "POST_CTS_TCL": "cts", "CTS_ARGS": "cts", "CTS_BUF_LIST": "cts",
     "CTS_BUF_DISTANCE": "cts", "CTS_CLUSTER_SIZE": "cts", "CTS_CLUSTER_DIAMETER": "cts",
     "SKIP_CTS_REPAIR_TIMING": "cts", "HOLD_SLACK_MARGIN": "cts", "SETUP_SLACK_MARGIN": "cts",
-    "FLOW_SDC": "cts", "CLOCK_TREE_TCL": "cts",
+    "FLOW_SDC": "cts", "CLOCK_TREE_TCL": "cts", "TOP_PARTITION_LATENCY_PS": "cts",
     "PRE_GLOBAL_ROUTE_TCL": "global_route", "POST_GLOBAL_ROUTE_TCL": "global_route",
     "FASTROUTE_TCL": "global_route", "GLOBAL_ROUTE_ARGS": "global_route",
     "SKIP_INCREMENTAL_REPAIR": "global_route", "SKIP_ANTENNA_REPAIR": "global_route",

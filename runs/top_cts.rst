@@ -116,14 +116,94 @@ misses on scan paths across groups, and global routing stops at the same two pin
 (DRT-0073 on ``row_data[100]`` of ``u_partition_0`` and ``u_partition_2``). The target script
 was not run on this database.
 
+``top-cts-7``
+-------------
+
+``make top-cts FLOW_CORES=6 SKIP_PARTITION=1`` from global placement (views of
+``partition-route-1``, commit 8331ce1), with three changes:
+
+* the scan flops are grouped by the clock gate that drives them and each group is stitched
+  along its own serpentine (flow/scripts/scan_stitch.tcl), so that a shift path leaves a
+  gated subtree only at a group's end;
+* each clock gate is moved to the centre of its registers before the tree. In ``top-cts-6``
+  the gate of ``u_dispatcher_1``'s row registers stood at y = 126 um with its registers
+  between 17 and 137 um, and their arrivals spread from 576 to 661 ps;
+* clock wires are estimated on M5, as in the partition, and not at the platform's default
+  resistance, which is 2.7 times M5's.
+
+.. code-block:: text
+
+   Scan chains of core_clk: 11444 flops in 72 clock groups
+   H-tree: 97 clock gates moved to the centres of their registers
+   Clock tree: 75 groups, means 290.6 to 467.3 ps, target 467.3 ps
+   Clock tree: round 3 padded 2 groups with 2 buffers; means 448.0 to 474.8 ps
+   [INFO RSZ-0046] Found 6037 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8735 hold buffers.
+   worst slack max 1.07
+   worst slack min 5.00
+
+The project's target script on this database (SS, placement parasitics at the platform's
+clock-wire resistance):
+
+.. code-block:: text
+
+   PASS hold_buffers: 8735 hold buffers, 636.8 of 8470.5 um2 (7.52%), limit under 10%
+   PASS slvt_share: 2938 of 52944 cells SLVT (5.55%), limit 25%
+   PASS insertion_delay_core_clk: mean 487.9 ps, max 539.0 ps over 45418 registers, limit 600 ps
+   FAIL skew_core_clk: 112.1 ps (spine 11446 registers, 495.1 to 539.0 ps, partition pins at u_partition_0 223.4 ps, ... plus 203.8 to 275.3 ps inside), limit 100 ps
+   PASS insertion_delay_fabric_clk: mean 360.4 ps, max 396.1 ps over 1791 registers, limit 600 ps
+   PASS skew_fabric_clk: 74.5 ps (1791 registers, 321.6 to 396.1 ps), limit 100 ps
+   PASS tap_spread: 0.3 ps (u_partition_0 223.4, u_partition_1 223.2, u_partition_2 223.2, u_partition_3 223.1), limit 15 ps
+
+Hold buffers fell from 18,864 to 8,735 and hold is met with the flow's margin. The spine's
+registers now lie within 44 ps of each other. Skew over all levels misses because the
+padding counted the partition's registers at 282 ps after its pin, the figure of the placed
+partition, while the routed partition clocks them 255 ps after it on average: the spine was
+padded about 27 ps too late. The top now takes 255 ps.
+
+Pin access (DRT-0073)
+---------------------
+
+The missing access point was reproduced in a scratch session that places the partition's
+abstract alone on the platform's tracks and runs ``pin_access``: it fails there at every
+offset tried, so it comes from the abstract and not from the top. The router reports one
+pin of each unique instance only, which is why it named the two south partitions (the
+representatives of the R0 and MY instances) and ``row_data[100]`` (with that pin left
+unconnected it names ``row_data[101]``). With the obstructions cut back to the outline the
+same session found access for every pin. They reached 0.024 um past the outline because the
+partition's clock pin was centred on the edge (flow/scripts/partition_pins.tcl); it now
+lies inside it, and the abstract's obstructions end at the edge.
+
+``top-grt-1``
+-------------
+
+``make top-grt FLOW_CORES=6 SKIP_PARTITION=1`` from synthesis, on views written from the
+clock-tree database of ``partition-route-2`` (whose clock pin now lies inside the outline),
+with the partition latency at 255 ps and the top's hold margin at 10 ps (commit 8331ce1 and
+the change after it):
+
+.. code-block:: text
+
+   Clock tree: 75 groups, means 291.5 to 480.4 ps, target 480.4 ps
+   Clock tree: round 1 padded 70 groups with 154 buffers; means 429.3 to 470.3 ps
+   Clock tree: round 2 padded 71 groups with 120 buffers; means 463.6 to 516.9 ps
+   [INFO RSZ-0032] Inserted 9414 hold buffers.
+   [INFO GRT-0018] Total wirelength: 597383 um
+   Total          4025579        879551           21.85%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 401 hold buffers.
+   [INFO ANT-0002] Found 0 net violations.
+
+Pin access now passes at every partition pin, and global routing ends with no overflow
+(M3 the fullest layer at 37%). After global routing, the flow's report reads setup +0.5 ps,
+no hold, slew or capacitance violation. The second round of padding overshot: a group whose
+first pad had moved its mean by only 8 ps (other groups' pads load the nets above it) got
+several more, and the group means spread over 53 ps. The padding now counts no buffer under
+18 ps and rounds down after the first round.
+
 Next
 ----
 
-* Stitch the spine's scan chains within clock groups, or order them by clock arrival, so
-  that shift paths do not cross gated trees with different latencies.
-* Pad to a target under the insertion limit and shorten the latest gated trees, which
-  hold up to 193 registers on one gate.
-* Find what blocks access to ``row_data[100]`` of the south partitions.
+* Route the top on the views of the partition re-run (``partition-route-2``).
 * The four-state reset simulation could not compile the netlist of ``top-cts-5``: the
   padding script named each pad's net as its instance, which Icarus refuses. The script now
   gives the nets a suffix.

@@ -1,5 +1,8 @@
 include = "signoff/row_updater.limits.toml"
 design = "design.json"
+# The top holds about 110,000 placed cells with its partitions: give every tool three times
+# its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/row_updater/results/asap7/row_updater/base/1_2_yosys.v"

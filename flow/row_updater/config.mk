@@ -72,7 +72,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Repair hold with 10 ps in hand for the difference between the flow's parasitics and
 # sign-off's extraction (the partition missed by 1.8 ps with 5 ps in run partition-route-1).
 export HOLD_SLACK_MARGIN = 10
-# The partition's registers are clocked 282 ps after its clock pin at SS on average (run
-# partition-cts-2, flow/scripts/report_clock.tcl), so the spine's local trees are padded
-# to meet them.
-export TOP_PARTITION_LATENCY_PS = 282
+# The partition's registers are clocked 255 ps after its clock pin at SS on average (mean
+# over its registers with its routed parasitics, run partition-route-1, flow/targets.mk), so
+# the spine's groups are padded to meet them.
+export TOP_PARTITION_LATENCY_PS = 255

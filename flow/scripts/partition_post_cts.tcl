@@ -6,29 +6,30 @@ set block [ord::get_db_block]
 # so each macro gets a BUFx12f.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-# Find the leaf buffers: drivers of the clock nets that reach register clock pins.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set registers 0
+proc ::leaf_buffers {net} {
+  # Leaf buffers below a clock net, through buffers and inverters but not through clock gates:
+  # {buffer input_net} of each buffer whose output reaches register clock pins.
+  set leaves {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && \
-              [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set registers 0
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && \
+          [regexp {^(SDF|DFF|ICG)} [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
     }
+    if {$registers} {
+      lappend leaves [list $inst $net]
+    }
+    lappend leaves {*}[::leaf_buffers $output]
   }
-  if {$driver eq "" || !$registers} continue
-  set input [$driver findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-  lappend leaves [list $driver [$input getNet]]
+  return $leaves
 }
-if {![llength $leaves]} {
-  utl::error FLW 941 "No leaf buffer of the register clock tree was found."
-}
-puts "Clock tree: [llength $leaves] leaf buffers"
 
 # Give each macro its own buffer, fed from the net two levels above the leaf buffer nearest to
 # its clock pins. The macro is then clocked about one buffer ahead of the registers, which
@@ -36,6 +37,16 @@ puts "Clock tree: [llength $leaves] leaf buffers"
 set index 0
 dict for {name pins} $macro_clock_nets {
   set macro [$block findInst $name]
+  # Only the leaves of the tree that the macro was taken off, never those of a gated clock:
+  # in one run the nearest leaf lay below a clock gate.
+  set source_net [$block findNet [dict get $pins rclk]]
+  if {$source_net eq "NULL"} {
+    utl::error FLW 942 "The clock net [dict get $pins rclk] of $name is gone after the tree."
+  }
+  set leaves [::leaf_buffers $source_net]
+  if {![llength $leaves]} {
+    utl::error FLW 941 "No leaf buffer of the register clock tree below [$source_net getName] was found."
+  }
   set pin_box [[$macro findITerm rclk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -76,8 +87,9 @@ dict for {name pins} $macro_clock_nets {
   foreach pin {rclk wclk} {
     [$macro findITerm $pin] connect $net
   }
-  puts [format "Clock tree: %s on %s, fed from %s (leaf %s %.1f um away)" $name \
-    [$buffer getName] [$parent getName] [[lindex $nearest 0] getName] [ord::dbu_to_microns $best]]
+  puts [format "Clock tree: %s on %s, fed from %s (leaf %s %.1f um away, %d leaves below %s)" $name \
+    [$buffer getName] [$parent getName] [[lindex $nearest 0] getName] [ord::dbu_to_microns $best] [llength $leaves] \
+    [$source_net getName]]
   incr index
 }
 

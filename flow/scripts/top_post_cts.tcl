@@ -131,10 +131,12 @@ set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "Clock tree: %d groups, means %.1f to %.1f ps, target %.1f ps" [dict size $groups] \
   [tcl::mathfunc::min {*}[dict values $means]] $target $target]
 set steps [dict map {name group} $groups {expr {30.0}}]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set added {}
   dict for {name group} $groups {
-    set count [expr {int(floor(($target - [dict get $means $name]) / [dict get $steps $name] + 0.25))}]
+    # The first round rounds a quarter up; later ones round down, so that no group passes.
+    set slack_ps [expr {$target - [dict get $means $name]}]
+    set count [expr {int(floor($slack_ps / [dict get $steps $name] + ($round == 1 ? 0.25 : 0.0)))}]
     if {$count <= 0} continue
     foreach pad [dict get $group pads] {
       ::pad_pin $block $delay_master $pad $count $round
@@ -145,7 +147,10 @@ for {set round 1} {$round <= 3} {incr round} {
   set previous $means
   set means [::group_means $groups]
   dict for {name count} $added {
-    dict set steps $name [expr {max(8.0, ([dict get $means $name] - [dict get $previous $name]) / $count)}]
+    # A BUFx4 pad gives 18 to 27 ps. A group's measured change per buffer can read lower,
+    # since other groups' pads load the nets above it, and a low step overshot by up to
+    # 37 ps in the next round (run top-grt-1), so no step counts under 18 ps.
+    dict set steps $name [expr {max(18.0, ([dict get $means $name] - [dict get $previous $name]) / $count)}]
   }
   set values [dict values $means]
   puts [format "Clock tree: round %d padded %d groups with %d buffers; means %.1f to %.1f ps" \
