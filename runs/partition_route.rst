@@ -92,9 +92,70 @@ Whether the macros' ``rclk`` and ``wclk`` pins are among those 8,501 was not rea
 report. An estimate with placement parasitics at SS gave 122 ps at a macro's ``rclk``,
 driven by its ``BUFx4``, so the macro buffers remain to be checked on the routed layout.
 
+``partition-route-2``
+---------------------
+
+``make partition-final FLOW_CORES=8`` from global placement, commit 9574803, then
+``signoff run signoff/update_partition.toml --record -j 6``. Changes against
+``partition-route-1``: the clock pin inside the outline, scan stitched by clock group
+(45 groups), each macro's clock buffer a BUFx12f found only below the ungated register tree
+(a first attempt of this run had put ``u_weight_2`` below a clock gate and was stopped at
+detailed routing), hold margin 12 ps, slew and capacitance margins 20%.
+
+![Partition after routing, run partition-route-2](images/partition_routing.png)
+
+===============================  ===============================================
+Step                             Result
+===============================  ===============================================
+clock tree and repair (2:31)     4,314 hold buffers (2,943 endpoints), setup +10.4 ps,
+                                 hold +12.0 ps (placement parasitics)
+global route (5:22)              no overflow, 364,389 um, 9 slew nets and 60 hold
+                                 buffers repaired, no antenna violation
+detailed route (38:35)           15,992 violations after the first pass, 0 after
+                                 the 6th, 273,419 um and 538,417 vias, 19 GB
+fill, report and GDS             54,116 cells, 7,749 um^2 of cells; the flow's report
+                                 has no setup, hold, slew or capacitance violation
+===============================  ===============================================
+
+Sign-off ended in ``SIGNOFF PASS update_partition: 27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record`` (the ``record`` figures written to
+runs/signoff.csv). A first whole run of this database failed only on the pending rows of
+``slack`` and ``electrical``, under which nothing failed any more; they were removed.
+
+==============================  ===================================  ==================
+Item                            Figure                               Limit
+==============================  ===================================  ==================
+setup, func, SS / TT / FF       +0.037 / +0.243 / +0.288 ns          at least 0
+hold, func, SS / TT / FF        +0.0119 / +0.0082 / +0.0068 ns       at least 0
+slew, capacitance, fanout       no violation                         0.32 ns
+clock-pin slew                  26.7 ps                              60 ps
+clock latency / skew at SS      0.288 ns / 0.046 ns
+port-register skew at SS        0.030 ns                             0.056 ns
+static IR drop                  0.41% (2.84 mV)                      1%
+DRC                             0 judged (16,172 markers in rules
+                                that stock blocks break too)
+power                           72.5 mW, 55.8 mW of it in macros
+utilisation (final)             56.9% of the core
+==============================  ===================================  ==================
+
+The project's target script (``make targets-partition``) on this database:
+
+.. code-block:: text
+
+   PASS utilization: 53.2% of 17759.9 um2 core (scan netlist, taps and macros; ...), target 53 +- 3 points
+   PASS hold_buffers: 4374 hold buffers, 319.0 of 7748.7 um2 (4.12%), limit under 10%
+   PASS slvt_share: 4971 of 54116 cells SLVT (9.19%), limit 25%
+   PASS insertion_delay_core_clk: mean 239.7 ps, max 270.5 ps over 8493 registers, limit 600 ps
+   PASS skew_core_clk: 46.7 ps (8493 registers, 223.8 to 270.5 ps), limit 100 ps
+
+Hold at FF is 6.8 ps; the flow's notes report hold inside a block 4 to 6 ps worse in flat
+timing than alone, which the flat timing run of the top is to show. Design review R9: the
+macros' clock buffers are now BUFx12f, and sign-off's clock-pin slew over all clock pins is
+26.7 ps at TT.
+
 Next
 ----
 
-An ECO on the routed database (flow/scripts/partition_eco.tcl, ``make partition-eco``)
-repairs the slew and hold misses with the flow's own extraction and routes only the nets
-that it touched.
+The partition is signed off on ``partition-route-2``. The ECO script
+(flow/scripts/partition_eco.tcl) is not needed for it and stays as recorded in
+runs/partition_eco.rst.

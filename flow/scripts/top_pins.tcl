@@ -31,10 +31,15 @@ foreach inst [$block getInsts] {
 set middle_x [expr {($spine_x0 + $spine_x1) / 2}]
 puts "Top pins: spine $spine_x0 to $spine_x1 um, channel $channel_y0 to $channel_y1 um"
 
-# Place the core clock on the M5 track nearest the middle of the south edge.
+# Place the core clock on the M5 track nearest the middle of the south edge, inside the
+# outline. In run top-route-1 the pin lay 12 nm off the track and half outside the edge, and
+# the detailed router found no path from it to the root buffer (DRT-0255).
 set m5_pitch 0.048
-set clock_x [expr {round($middle_x / $m5_pitch) * $m5_pitch}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_y0] -pin_size {0.024 0.048}
+set m5_offset 0.012
+set clock_length 0.048
+set clock_x [expr {$m5_offset + round(($middle_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_y0 + $clock_length / 2}]] \
+  -pin_size [list 0.024 $clock_length]
 
 # Sort the other pins by interface.
 set south {}
