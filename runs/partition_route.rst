@@ -102,7 +102,9 @@ driven by its ``BUFx4``, so the macro buffers remain to be checked on the routed
 (a first attempt of this run had put ``u_weight_2`` below a clock gate and was stopped at
 detailed routing), hold margin 12 ps, slew and capacitance margins 20%.
 
-![Partition after routing, run partition-route-2](images/partition_routing.png)
+.. figure:: images/partition_routing.png
+
+   The partition after routing, run ``partition-route-2`` (the flow's routing picture).
 
 ===============================  ===============================================
 Step                             Result
