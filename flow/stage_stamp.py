@@ -65,7 +65,7 @@ FIRST_READ = {
     "SKIP_INCREMENTAL_REPAIR": "global_route", "SKIP_ANTENNA_REPAIR": "global_route",
     "PRE_DETAIL_ROUTE_TCL": "detail_route", "POST_DETAIL_ROUTE_TCL": "detail_route",
     "DETAILED_ROUTE_ARGS": "detail_route", "DETAILED_ROUTE_END_ITERATION": "detail_route",
-    "FILL_CELLS": "fill_cells", "GDS_ALLOW_EMPTY": "final", "PRE_FINAL_REPORT_TCL": "final",
+    "FILL_CELLS": "fill_cells", "GDS_ALLOW_EMPTY": "final", "ADDITIONAL_GDS": "final", "PRE_FINAL_REPORT_TCL": "final",
     "PRE_DENSITY_FILL_TCL": "final", "USE_FILL": "final",
 }
 
@@ -109,6 +109,8 @@ def expand(value, root):
 def sourced_files(path, root):
     """Return the file and every file that it sources, as Tcl 'source' lines name them."""
     found = [path]
+    if not path.endswith((".tcl", ".sdc")):
+        return found
     for line in open(path):
         match = re.match(r"\s*source\s+(\S+)", line)
         if match:

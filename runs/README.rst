@@ -128,6 +128,42 @@ decided something.
      - not routed
      - not read
      - top_cts.rst
+   * - ``top-cts-7`` (6)
+     - clock tree built (old abstract)
+     - +0.001
+     - 0
+     - +0.005 after 8,735 buffers
+     - not routed
+     - not routed
+     - 8,471
+     - top_cts.rst
+   * - ``partition-route-2`` (8)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 0 (+0.037)
+     - 0
+     - +0.0068 at FF
+     - 0
+     - 0
+     - 7,749
+     - partition_route.rst
+   * - ``top-grt-1`` (6)
+     - global route (partition views of its tree stage)
+     - 0 (+0.0005)
+     - 0
+     - no violation
+     - 0
+     - not routed
+     - not read
+     - top_cts.rst
+   * - ``top-route-1`` (7)
+     - stopped in detailed routing (DRT-0255 on ``core_clk``)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 7,387 at 60% of the first pass
+     - not read
+     - top_route.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

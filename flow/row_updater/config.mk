@@ -76,3 +76,9 @@ export HOLD_SLACK_MARGIN = 10
 # over its registers with its routed parasitics, run partition-route-1, flow/targets.mk), so
 # the spine's groups are padded to meet them.
 export TOP_PARTITION_LATENCY_PS = 255
+
+# Final report and GDS: the partitions' layout comes from the routed partition.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/update_partition/results/asap7/update_partition/base/6_final.gds
+# The partitions' GDS holds the kit's fakeregfile as an empty cell, since it has no layout.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_report_rc.tcl
