@@ -114,3 +114,52 @@ reason = "helper of the assertion below it, true only if two valid entries hold 
 module = "event_counter"
 text = ["if (increment & low_full_q) begin"]
 reason = "the upper half first counts after 65,536 events of one counter, over 8 million core_clk cycles of rows on one channel, far beyond a bench run"
+
+# Ports that the register slave leaves unread or holds constant (the interface, AHB-Lite slave)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a word access, so the two low address bits and the size are not decoded, and NONSEQ and SEQ both start a transfer, so only htrans[1] is read"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never signals an error: every response is OKAY (0)"
+
+# Clock-domain crossings between core_clk and fabric_clk (the plan, Clocking)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.acknowledge_q", "u_config_crossing.core_ready_q", "u_config_crossing.request_q", "u_status_crossing.acknowledge_q", "u_status_crossing.request_q"]
+reason = "four-phase request and acknowledge flags of the configuration and status crossings, each through a two-stage synchronizer (sync_2ff)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.holding_q"]
+to = ["u_config_crossing.set0_q", "u_config_crossing.set1_q"]
+reason = "the fabric-side holding set stays stable from the request until the acknowledge; the core sets load it through clock gates enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.snapshot_q"]
+to = ["u_status_crossing.status_q"]
+reason = "the core-side snapshot stays stable from the request until the acknowledge; the fabric status register loads it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1_q", "u_fabric_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on fabric_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so the tester drives the registers' resets directly and holds them inactive while it shifts"
