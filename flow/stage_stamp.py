@@ -34,7 +34,8 @@ STEPS = [
     ("global_route", ["5_1_grt.odb"]),
     ("detail_route", ["5_2_route.odb"]),
     ("fill_cells", ["5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
-    ("final", ["6_1_fill.odb", "6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"]),
+    ("final", ["6_1_fill.odb", "6_1_merged.gds", "6_final.odb", "6_final.gds", "6_final.v",
+               "6_final.sdc"]),
 ]
 STEP_NAMES = [name for name, _ in STEPS]
 

@@ -164,6 +164,15 @@ decided something.
      - 7,387 at 60% of the first pass
      - not read
      - top_route.rst
+   * - ``top-route-2`` (8)
+     - GDS, whole sign-off: hold, slew and gate-level runs open
+     - 0 (+0.025)
+     - 0
+     - -0.0034 at FF (1 endpoint)
+     - 0
+     - 0
+     - 8,656
+     - top_route.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

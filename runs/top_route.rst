@@ -20,3 +20,56 @@ of it lay outside the die, and its centre stood 12 nm off the M5 track (the trac
 starts at 12 nm; the script rounded to a multiple of the pitch). The pin now lies on the
 nearest M5 track and inside the outline.
 
+``top-route-2``
+---------------
+
+``make top-final FLOW_CORES=8`` from synthesis, on the views of the routed partition
+(``partition-route-2``, written one corner a session), with the core clock pin on its track
+(commit 1bab1d6 and the two after it, which add the final report's M8 and M9 resistance and
+merge the partition's GDS).
+
+.. figure:: images/top_routing.png
+
+   The top after routing, run ``top-route-2`` (the flow's routing picture).
+
+===============================  ===============================================
+Step                             Result
+===============================  ===============================================
+clock tree and repair (3:49)     75 groups padded to means of 444.2 to 471.5 ps;
+                                 10,156 hold buffers (6,915 endpoints), setup
+                                 +1.7 ps, hold +10.0 ps (placement parasitics)
+global route (7:36)              no overflow, 607,573 um, setup -0.5 ps on one
+                                 endpoint, no hold violation, no antenna violation
+detailed route (1:08:53)         21,533 violations after the first pass, 0 after
+                                 the 8th, 516,957 um and 568,032 vias, 25 GB
+fill, report and GDS             the flow's report: setup +21.8 ps, 56 slew pins
+                                 and 176 hold endpoints over (the flow's own
+                                 constraints and extraction)
+===============================  ===============================================
+
+The project's scripts on this database:
+
+.. code-block:: text
+
+   PASS hold_buffers: 10794 hold buffers, 786.9 of 8655.9 um2 (9.09%), limit under 10%
+   PASS slvt_share: 2941 of 55194 cells SLVT (5.33%), limit 25%
+   PASS insertion_delay_core_clk: mean 416.9 ps, max 458.1 ps over 45418 registers, limit 600 ps
+   PASS skew_core_clk: 71.1 ps (spine 11446 registers, 401.0 to 458.1 ps, partition pins at u_partition_0 180.5 ps, u_partition_1 163.3 ps, u_partition_2 179.9 ps, u_partition_3 163.1 ps, plus 223.8 to 270.5 ps inside), limit 100 ps
+   PASS insertion_delay_fabric_clk: mean 315.6 ps, max 350.4 ps over 1791 registers, limit 600 ps
+   PASS skew_fabric_clk: 74.5 ps (1791 registers, 275.9 to 350.4 ps), limit 100 ps
+   FAIL tap_spread: 17.4 ps (u_partition_0 180.5, u_partition_1 163.3, u_partition_2 179.9, u_partition_3 163.1), limit 15 ps
+   PASS scan shift of row_updater: 12 chains, 47205 scan flops, 8558 cycles
+   PASS reset of row_updater: 14 control outputs known for 40 cycles after release
+   PASS scan shift of update_partition: 2 chains, 8493 scan flops, 8558 cycles
+   PASS reset of update_partition: 3 control outputs known for 40 cycles after release
+   PASS setup_WC: worst slack 24.6 ps, TNS 0.0 ps
+   FAIL hold_BC: worst slack -3.4 ps, TNS -3.4 ps
+
+The last two lines are the flat timing of both final netlists with each level's extracted
+parasitics (``make flat-timing``); the boundary paths between the spine and the partitions
+have +103.6 ps of setup and +44.3 ps of hold, and the one hold miss is the top-level scan
+path that sign-off reports too. The run names 4,657 drivers without parasitics, which
+were not traced. The taps miss their 15 ps because the south bar arrives 17 ps after the
+north one: a single branch net from the centre buffer feeds both branch buffers, and its
+routed halves differ. Two centre buffers, one for each branch, are the next change.
+

@@ -603,6 +603,11 @@ module row_updater_tb;
           fail($sformatf("rout%0d changed valid, head or data while ready was low", c));
         end
       end
+      // the head flag is 0 while valid is 0 (the interface, rout<c>_head)
+      if (!rout_valid[c] && rout_head[c]) begin
+        fail($sformatf("rout%0d_head is high while rout%0d_valid is low", c, c));
+      end
+
       held[c] = rout_valid[c] && !rout_ready[c];
       held_head[c] = rout_head[c];
       held_data[c] = rout_data[c];

@@ -9,7 +9,7 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level after placement](runs/images/top_place.png)
+![Top level after routing, run top-route-2](runs/images/top_routing.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and
 doc/design_review.rst keeps the review findings with the test or run that covers each.
@@ -18,33 +18,38 @@ doc/design_review.rst keeps the review findings with the test or run that covers
 
 Figures are from the runs named in the last column, recorded in runs/ (commit of the
 figures: the one that adds this README). Sign-off is the machine's `signoff` command. The
-partition has had a whole sign-off run; the top has not. Nothing here is signed off.
+partition is signed off (SIGNOFF PASS, run `partition-route-2`). The top is routed to GDS
+and has had whole sign-off runs; it is not signed off: one hold endpoint, 56 slew pins and
+the gate-level runs are open (signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Latency, last element in to first element out | 32 cycles | 30 cycles | bench `workload` in sign-off |
 | Throughput at 1 lane | a row every 32 cycles | a row every 32 cycles | bench `workload` in sign-off |
-| Setup, partition, routed, SS / TT / FF | at least 0 | +0.028 / +0.232 / +0.279 ns | `partition-route-1`, sign-off |
-| Hold, partition, routed, FF | at least 0 | -0.0018 ns, 7 scan-path endpoints (open) | `partition-route-1`, sign-off |
-| Slew, partition | 0.32 ns | 40 pins over, worst 0.360 ns (open) | `partition-route-1`, sign-off |
-| Setup at SS, top, placed | WNS at least -0.056 ns | WNS 0 (+0.094 ns, ideal clock) | `top-place-2` |
-| Top clock tree, routing, sign-off | met | tree built, setup +0.006 ns, hold -0.087 ns (placement parasitics); global routing stops at a partition pin | `top-cts-6` |
-| Partition utilization | 53% | 53.2% of the scan netlist and macros (58.1% with the tree and repair) | `partition-route-1` |
+| Setup, partition, routed, SS / TT / FF | at least 0 | +0.037 / +0.243 / +0.288 ns | `partition-route-2`, sign-off |
+| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0119 / +0.0082 / +0.0068 ns | `partition-route-2`, sign-off |
+| Slew, partition | 0.32 ns | no pin over | `partition-route-2`, sign-off |
+| Setup, top, routed (worst corner) | at least 0 | +0.025 ns | `top-route-2`, sign-off |
+| Hold, top, routed, FF | at least 0 | -0.0034 ns on 1 scan endpoint (open) | `top-route-2`, sign-off |
+| Slew, top | 0.32 ns | 56 pins over, worst 0.384 ns (open) | `top-route-2`, sign-off |
+| Flat timing over both levels, SS setup / FF hold | at least 0 | +24.6 ps / -3.4 ps (the top's scan path above) | `top-route-2`, flow/flat_timing.tcl |
+| Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `partition-route-2` |
 | Channel between partitions | at most 12 um | 10.0 um | `top-place-2` |
-| SLVT share of cells | at most 25% per level | partition 8.7% (routed), top 8.1% (placed) | `partition-route-1`, `top-place-2` |
-| Insertion delay at SS | at most 600 ps | partition 304 ps (sign-off); all levels 645 ps (placement parasitics) | `partition-route-1`, `top-cts-5` |
-| Skew at SS | at most 100 ps over all levels | partition alone 73 ps; all levels 141 ps (placement parasitics) | `partition-route-1`, `top-cts-5` |
-| Tap arrivals at SS | within 15 ps | 300.1 to 301.1 ps (placement parasitics) | `top-cts-5` |
-| Clock-pin slew at TT | 60 ps | partition 39.7 ps | `partition-route-1`, sign-off |
-| Hold buffers | under 10% of cell area | partition 6.9%, top 14.3% | `partition-route-1`, `top-cts-5` |
-| Static IR drop | 3% per rail (partition share 1%) | partition 0.41% | `partition-route-1`, sign-off |
-| DRC, LVS, antenna | clean | partition clean (DRC 0 judged) | `partition-route-1`, sign-off |
+| SLVT share of cells | at most 25% per level | partition 9.2%, top 5.3% | `partition-route-2`, `top-route-2` |
+| Insertion delay at SS | at most 600 ps | 458 ps over all levels (partition alone 271 ps) | `top-route-2`, `partition-route-2` |
+| Skew at SS | at most 100 ps over all levels | 71.1 ps (partition alone 46.7 ps) | `top-route-2`, `partition-route-2` |
+| Tap arrivals at SS | within 15 ps | 17.4 ps (open) | `top-route-2` |
+| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top passes sign-off's clocks check | `partition-route-2`, `top-route-2` |
+| Hold buffers | under 10% of cell area | partition 4.1%, top 9.1% | `partition-route-2`, `top-route-2` |
+| Static IR drop | 3% per rail (partition share 1%) | partition 0.41%; top passes sign-off's ir check | `partition-route-2`, `top-route-2` |
+| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `partition-route-2`, `top-route-2` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels, exclusions in signoff/ | sign-off `coverage` |
-| Mutants caught | the bars of `signoff` | top 29/30 and 19/20, partition 28/30 and 20/20 | sign-off `mutants` |
+| Mutants caught | the bars of `signoff` | pass at both levels; survivors listed in signoff/pending | sign-off `mutants` |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels | `top-route-2`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
-allowed, a partition has 48,835 cells against 24,000 estimated and the top's own logic
-40,738 against 14,000 (runs/partition_place.rst gives the reasons). Both are within 1.5
+allowed, a partition has 48,827 cells against 24,000 estimated and the top's own logic
+40,729 against 14,000 (runs/partition_place.rst gives the reasons). Both are within 1.5
 times the specification's cell settings.
 
 ## Status
@@ -52,25 +57,25 @@ times the specification's cell settings.
 Closed:
 - Specification, interface, review table, Murphi models of the slot protocol and of the
   partition pipeline (`make model`), bit-exact reference model and expected vectors.
-- Full RTL at `LANES` = 1, and the self-checking testbench with 11 runs. The lock, design,
-  bench, coverage and mutant checks of `signoff` pass on both levels.
-- Constraints for func and shift at both levels, the flow with the project's hooks, both
-  levels placed with timing met at SS, and the early sign-off of both levels.
-- The partition routed to GDS, with a whole sign-off run (runs/partition_route.rst), and
-  the scan shift and four-state reset simulations passing on its final netlist.
+- Full RTL at `LANES` = 1, and the self-checking testbench with 11 runs.
+- Constraints for func and shift at both levels, the flow with the project's hooks (scan
+  stitched by clock group, partition clock tree with each macro on its own buffer, the top's
+  H-tree with padded groups), and CI through the partition's global placement.
+- The partition: routed to GDS and signed off (runs/partition_route.rst).
+- The top: routed to GDS with no router violation; a whole sign-off run in which DRC, LVS,
+  IR drop, clocks, equivalence, the RTL and bench checks pass (runs/top_route.rst); scan
+  shift and four-state reset pass on both final netlists; skew and insertion delay over all
+  levels and the hold-buffer share meet their targets.
 
 Open (each listed in signoff/pending with its figure):
-- The partition's 7 hold endpoints at FF (at most 1.8 ps) and 40 slew pins. Two ECO
-  attempts on the routed database did not finish (runs/partition_eco.rst).
-- The top's clock tree: the H-tree holds the four taps within 1 ps, but skew over all
-  levels (141 ps), insertion delay (645 ps) and the hold-buffer share (14.3%) miss (run
-  `top-cts-5`), hold misses by 0.087 ns on scan paths after repair, and global routing
-  stops at one pin of the south partitions (runs/top_cts.rst). Routing, GDS and a
-  whole sign-off run of the top follow.
-- Flat timing across both levels (flow/flat_timing.tcl, written and run only on estimated
-  parasitics), skew over all levels, and the project checks `rebuilt`, `frozen` and
-  `faults`.
-- The outline freeze and RTL freeze.
+- The top's hold miss at FF (3.4 ps, one scan path) and 56 slew pins: the ECO on the routed
+  database that is to repair them has not been run (two attempts on the partition failed
+  earlier, runs/partition_eco.rst).
+- The top's gate-level runs: a partition assertion is live at the first clock edge, before
+  the partition's reset reaches it.
+- The tap arrivals (17.4 ps against 15 ps): the branch net feeds both branch buffers.
+- The project checks `rebuilt`, `frozen` and `faults` have no entries yet, and the outline
+  and RTL freeze have not been declared.
 
 ## Use
 
