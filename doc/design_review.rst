@@ -100,8 +100,10 @@ added here.
      - Each macro has its own clock buffer one level above the register leaves, which
        clocks it about 30 ps early. The partition's area budget keeps 3% of its cell area
        for hold buffers.
-     - first routed partition run (runs/), with hold at FF, the hold-buffer share of cell
-       area and the slew at the macro clock pins
+     - routed partition runs (runs, partition routing): in ``partition-route-2``, with a
+       BUFx12f for each macro, hold at FF +6.8 ps, hold buffers 4.1% of the cell area,
+       clock-pin slew at most 26.7 ps at TT (sign-off, SIGNOFF PASS). The share is over
+       the 3% that the area budget kept, and within the limit of 10%
    * - S1
      - A staged copy could be evicted while the gather engine still held stale data for that
        row. A miss took the oldest entry with count 0, the row's next header then missed,
