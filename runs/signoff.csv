@@ -9,7 +9,7 @@ row_updater,exceptions,16
 row_updater,hold_slack_ns,-0.003394
 row_updater,max_delays_ns,13.111
 row_updater,period_ns,1.111
-row_updater,power_mw,7.72204
+row_updater,power_mw,297.588
 row_updater,setup_slack_ns,0.024603
 row_updater,synth_cells,40729
 row_updater,timed_endpoints,70220

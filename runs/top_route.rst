@@ -73,3 +73,32 @@ were not traced. The taps miss their 15 ps because the south bar arrives 17 ps a
 north one: a single branch net from the centre buffer feeds both branch buffers, and its
 routed halves differ. Two centre buffers, one for each branch, are the next change.
 
+Sign-off of ``top-route-2``
+---------------------------
+
+Three whole runs of ``signoff run signoff/row_updater.toml --record`` on the same database:
+
+* The first failed on ``structure`` (the register slave's unread address, size and
+  transfer-type bits and its constant ``ahb_hresp``, which had no ``[[allow]]`` entry) and
+  ``crossings`` (no ``[[crossing]]`` entry); both entries were written and pass. It also
+  failed ``levels``: a make run had rebuilt the partition's GDS after the partition's own
+  sign-off run, so a new partition run was started.
+* The second started while that partition run was still writing its report. It passed 25
+  checks, DRC (0 judged markers on 211 windows of the deck), LVS, IR drop, clocks, equiv, rtl
+  and mutants among them, and failed ``levels`` again, which it judged at its start. A
+  ``--only levels`` run after the partition's run had ended passes.
+* The third, with the partition's report in place, counted the partitions' own power and
+  failed ``ir``: 4.94% on VDD and 5.33% on VSS at ``u_partition_1``, against sign-off's bar of
+  2%. The first two had read no partition power. This is the top's real drop.
+
+Open in every run, each on its pending row: hold at FF misses by 3.4 ps on one scan path,
+56 pins over the slew limit (worst 0.384 ns at SS), and all 22 gate-level runs stop at the
+first clock edge on an assertion inside a partition, whose reset comes from
+``partition_reset_n_q`` at the spine edge one edge later.
+
+Next
+----
+
+* Top power grid over the partitions (IR drop), an ECO on the routed top for the hold
+  endpoint and the slew pins, a reset-seen guard on the partition's assertions, and two
+  centre buffers in the H-tree for the tap spread.

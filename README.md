@@ -19,8 +19,8 @@ doc/design_review.rst keeps the review findings with the test or run that covers
 Figures are from the runs named in the last column, recorded in runs/ (commit of the
 figures: the one that adds this README). Sign-off is the machine's `signoff` command. The
 partition is signed off (SIGNOFF PASS, run `partition-route-2`). The top is routed to GDS
-and has had whole sign-off runs; it is not signed off: one hold endpoint, 56 slew pins and
-the gate-level runs are open (signoff/pending).
+and has had whole sign-off runs; it is not signed off: static IR drop, one hold endpoint, 56
+slew pins and the gate-level runs are open (signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ the gate-level runs are open (signoff/pending).
 | Tap arrivals at SS | within 15 ps | 17.4 ps (open) | `top-route-2` |
 | Clock-pin slew at TT | 60 ps | partition 26.7 ps; top passes sign-off's clocks check | `partition-route-2`, `top-route-2` |
 | Hold buffers | under 10% of cell area | partition 4.1%, top 9.1% | `partition-route-2`, `top-route-2` |
-| Static IR drop | 3% per rail (partition share 1%) | partition 0.41%; top passes sign-off's ir check | `partition-route-2`, `top-route-2` |
+| Static IR drop | sign-off's bar of 2% at the top (partition share 1%) | partition 0.41%; top 4.94% VDD, 5.33% VSS at `u_partition_1` (open) | `partition-route-2`, `top-route-2` |
 | DRC, LVS | clean | both levels pass sign-off's drc and lvs | `partition-route-2`, `top-route-2` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels, exclusions in signoff/ | sign-off `coverage` |
 | Mutants caught | the bars of `signoff` | pass at both levels; survivors listed in signoff/pending | sign-off `mutants` |
@@ -62,12 +62,15 @@ Closed:
   stitched by clock group, partition clock tree with each macro on its own buffer, the top's
   H-tree with padded groups), and CI through the partition's global placement.
 - The partition: routed to GDS and signed off (runs/partition_route.rst).
-- The top: routed to GDS with no router violation; a whole sign-off run in which DRC, LVS,
-  IR drop, clocks, equivalence, the RTL and bench checks pass (runs/top_route.rst); scan
+- The top: routed to GDS with no router violation; whole sign-off runs in which DRC, LVS,
+  clocks, equivalence, the RTL and bench checks pass (runs/top_route.rst); scan
   shift and four-state reset pass on both final netlists; skew and insertion delay over all
   levels and the hold-buffer share meet their targets.
 
 Open (each listed in signoff/pending with its figure):
+- The top's static IR drop: 4.9% on VDD and 5.3% on VSS at a partition, against 2%, once the
+  partitions' own power is counted; the top's M8/M9 mesh over the partitions needs to be
+  denser or fed at more points.
 - The top's hold miss at FF (3.4 ps, one scan path) and 56 slew pins: the ECO on the routed
   database that is to repair them has not been run (two attempts on the partition failed
   earlier, runs/partition_eco.rst).
