@@ -87,7 +87,7 @@ Three whole runs of ``signoff run signoff/row_updater.toml --record`` on the sam
   checks, DRC (0 judged markers on 211 windows of the deck), LVS, IR drop, clocks, equiv, rtl
   and mutants among them, and failed ``levels`` again, which it judged at its start. A
   ``--only levels`` run after the partition's run had ended passes.
-* The third, with the partition's report in place, passed `levels`, counted the partitions' own power and
+* The third, with the partition's report in place, passed ``levels``, counted the partitions' own power and
   failed ``ir``: 4.94% on VDD and 5.33% on VSS at ``u_partition_1``, against sign-off's bar of
   2%. The first two had read no partition power. This is the top's real drop. Its verdict:
   ``SIGNOFF FAIL row_updater (not signed off): 25 passed; failed: ir; open: gatesim, slack,
