@@ -18,7 +18,13 @@ TARGETS_TAP_SPREAD_PS ?= 15
 TARGETS_HOLD_BUFFER_PCT ?= 10
 TARGETS_SLVT_PCT ?= 25
 TARGETS_CLOCK_SLEW_PS ?=
+TARGETS_ASPECT_MAX ?= 1.5
+TARGETS_CHANNEL_UM ?= 12
+# Outlines frozen at RTL freeze (Plan, Outline freeze)
+TARGETS_OUTLINE_UM_update_partition ?= 128.412 142.83
+TARGETS_OUTLINE_UM_row_updater ?= 331.236 300.24
 TARGETS_LIMITS = TARGETS_UTILIZATION_PCT=$(TARGETS_UTILIZATION_PCT) \
+	TARGETS_ASPECT_MAX=$(TARGETS_ASPECT_MAX) TARGETS_CHANNEL_UM=$(TARGETS_CHANNEL_UM) \
 	TARGETS_UTILIZATION_TOLERANCE_PCT=$(TARGETS_UTILIZATION_TOLERANCE_PCT) \
 	TARGETS_INSERTION_PS=$(TARGETS_INSERTION_PS) TARGETS_SKEW_PS=$(TARGETS_SKEW_PS) \
 	TARGETS_TAP_SPREAD_PS=$(TARGETS_TAP_SPREAD_PS) TARGETS_HOLD_BUFFER_PCT=$(TARGETS_HOLD_BUFFER_PCT) \
@@ -35,6 +41,7 @@ TARGETS_SDC_row_updater = $(FLOW_ROOT)/constraints/row_updater.func.sdc
 targets_check = $(call flow_script,$(1),$(FLOW_ROOT)/flow/scripts/check_targets.tcl,$(5), \
 	WORK_HOME=$(TARGETS_HOME)/$(1) TARGETS_LEVEL=$(2) TARGETS_ODB=$(3) TARGETS_SPEF=$(4) \
 	'TARGETS_SDC=$(TARGETS_SDC_$(1))' TARGETS_SUMMARY=$(TARGETS_HOME)/$(5).txt \
+	'TARGETS_OUTLINE_UM=$(TARGETS_OUTLINE_UM_$(1))' \
 	TARGETS_PARTITION_SUMMARY=$(TARGETS_PARTITION_SUMMARY) $(TARGETS_LIMITS) $(6))
 
 .PHONY: targets-partition targets-top targets-bad flat-timing
@@ -49,13 +56,16 @@ targets-top:
 	@mkdir -p $(TARGETS_HOME)
 	$(call targets_check,row_updater,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),targets_top)
 
-# Every check must fail on a bad input: each limit tightened on the partition, the tap limit
-# on the top, and the partition before its clock tree, where no clock figure can be measured.
+# Every check must fail on a bad input: each limit tightened on the partition, the tap,
+# channel and outline limits on the top, and the partition before its clock tree, where no
+# clock figure can be measured.
 TARGETS_TIGHT = TARGETS_UTILIZATION_PCT=40 TARGETS_UTILIZATION_TOLERANCE_PCT=1 TARGETS_INSERTION_PS=50 \
-	TARGETS_SKEW_PS=10 TARGETS_HOLD_BUFFER_PCT=0.1 TARGETS_SLVT_PCT=0.1 TARGETS_CLOCK_SLEW_PS=1
+	TARGETS_SKEW_PS=10 TARGETS_HOLD_BUFFER_PCT=0.1 TARGETS_SLVT_PCT=0.1 TARGETS_CLOCK_SLEW_PS=1 \
+	TARGETS_ASPECT_MAX=1.05 'TARGETS_OUTLINE_UM=128.412 142.776'
 TARGETS_BAD_RUNS = bad_limits bad_taps bad_unbuilt
-TARGETS_BAD_FAILS_bad_limits = utilization insertion_delay_core_clk skew_core_clk hold_buffers slvt_share clock_slew
-TARGETS_BAD_FAILS_bad_taps = tap_spread
+TARGETS_BAD_FAILS_bad_limits = outline aspect utilization insertion_delay_core_clk skew_core_clk hold_buffers \
+	slvt_share clock_slew
+TARGETS_BAD_FAILS_bad_taps = outline channel tap_spread
 TARGETS_BAD_FAILS_bad_unbuilt = insertion_delay_core_clk skew_core_clk
 targets-bad:
 	@mkdir -p $(TARGETS_HOME)
@@ -63,9 +73,10 @@ targets-bad:
 	$(call targets_check,update_partition,partition,$(TARGETS_PARTITION_ODB),$(TARGETS_PARTITION_SPEF),targets_bad_limits, \
 	  $(TARGETS_TIGHT)) > $(TARGETS_HOME)/bad_limits.log 2>&1; \
 	  echo $$? > $(TARGETS_HOME)/bad_limits.status
-	@echo "targets-bad: top with the tap limit tightened"
+	@echo "targets-bad: top with the tap, channel and outline limits tightened"
 	$(call targets_check,row_updater,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),targets_bad_taps, \
-	  TARGETS_TAP_SPREAD_PS=0.01) > $(TARGETS_HOME)/bad_taps.log 2>&1; \
+	  TARGETS_TAP_SPREAD_PS=0.01 TARGETS_CHANNEL_UM=9 'TARGETS_OUTLINE_UM=331.29 300.24') \
+	  > $(TARGETS_HOME)/bad_taps.log 2>&1; \
 	  echo $$? > $(TARGETS_HOME)/bad_taps.status
 	@echo "targets-bad: partition before its clock tree"
 	$(call targets_check,update_partition,partition,$(call FLOW_RESULTS,update_partition)/3_place.odb,,targets_bad_unbuilt) \

@@ -351,6 +351,16 @@ module row_updater_tb;
     end
   end
 
+  // Hold the design's assertions off for the first four core_clk edges in reset. Each
+  // partition's reset comes from a register at the spine edge, so at power-up a partition
+  // runs from its random start until that register carries the reset.
+  initial begin
+    $assertoff(0, dut);
+    repeat (4) @(posedge core_clk iff !core_rst_n);
+    @(negedge core_clk);
+    $asserton(0, dut);
+  end
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin

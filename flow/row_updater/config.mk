@@ -46,8 +46,10 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
-# Repair slew and capacitance with 20% in hand, as the partition does.
-export SLEW_MARGIN = 20
+# Repair slew with 40% in hand and capacitance with 20%. At 20% the long nets from the
+# spine's south end to the north partitions' pins came out up to 20% over the slew limit
+# at SS once extracted, against their estimate after global routing (run top-route-2).
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 # No setup repair before the tree: with an ideal clock, OpenSTA counts the partitions'
@@ -72,10 +74,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Repair hold with 10 ps in hand for the difference between the flow's parasitics and
 # sign-off's extraction (the partition missed by 1.8 ps with 5 ps in run partition-route-1).
 export HOLD_SLACK_MARGIN = 10
-# The partition's registers are clocked 255 ps after its clock pin at SS on average (mean
-# over its registers with its routed parasitics, run partition-route-1, flow/targets.mk), so
+# The partition's registers are clocked 240 ps after its clock pin at SS on average (mean
+# over its registers with its routed parasitics, run partition-route-2, flow/targets.mk), so
 # the spine's groups are padded to meet them.
-export TOP_PARTITION_LATENCY_PS = 255
+export TOP_PARTITION_LATENCY_PS = 240
 
 # Final report and GDS: the partitions' layout comes from the routed partition.
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/update_partition/results/asap7/update_partition/base/6_final.gds

@@ -81,6 +81,41 @@ if {$level eq "partition"} {
       $utilization $core_area $target $tolerance]
 }
 
+# Check the outline against the frozen one
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+figure die_um [format "%.3f x %.3f" $die_width $die_height]
+set frozen $::env(TARGETS_OUTLINE_UM)
+::result outline [expr {abs($die_width - [lindex $frozen 0]) < 0.001 && abs($die_height - [lindex $frozen 1]) < 0.001}] \
+  [format "die %.3f x %.3f um, frozen %s x %s um" $die_width $die_height {*}$frozen]
+if {$level eq "partition"} {
+  set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+  figure aspect [format %.3f $aspect]
+  ::result aspect [expr {$aspect >= 1.0 && $aspect <= $::env(TARGETS_ASPECT_MAX)}] \
+    [format "aspect ratio %.3f, limit 1 to %s" $aspect $::env(TARGETS_ASPECT_MAX)]
+} else {
+  # Measure the channel between the north and south partitions of each column.
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "update_partition"} continue
+    set box [$inst getBBox]
+    dict lappend columns [$box xMin] [list [$box yMin] [$box yMax]]
+  }
+  set channel_max 0.0
+  set column_count 0
+  dict for {x boxes} $columns {
+    if {[llength $boxes] != 2} continue
+    incr column_count
+    set boxes [lsort -integer -index 0 $boxes]
+    set gap [ord::dbu_to_microns [expr {[lindex $boxes 1 0] - [lindex $boxes 0 1]}]]
+    set channel_max [expr {max($channel_max, $gap)}]
+  }
+  figure channel_um [format %.2f $channel_max]
+  ::result channel [expr {$column_count == 2 && $channel_max <= $::env(TARGETS_CHANNEL_UM)}] \
+    [format "%d partition columns, widest channel %.2f um, limit %s um" $column_count $channel_max $::env(TARGETS_CHANNEL_UM)]
+}
+
 # Check the hold buffers' share of cell area
 set hold_pct [expr {$cell_area > 0 ? 100 * $hold_area / $cell_area : 0.0}]
 figure hold_buffers $hold_buffers

@@ -1,11 +1,11 @@
 # Core clock H-tree
 
 # The trunk runs from a root buffer at the middle of the south edge up the spine to its
-# centre. There it splits north and south to two branch buffers level with the partitions'
-# clock pins, and each branch buffer drives a bar across the spine to the two pins at its
-# height. The spine's own registers hang on three local trees, rooted at the centre and at
-# the two branch points, which the tree builder then completes. fabric_clk gets a tree of its
-# own from its port.
+# centre. There three buffers split it: one drives the south branch, one the north branch,
+# each to a branch buffer level with the partitions' clock pins, and one the spine's centre.
+# Each branch buffer drives a bar across the spine to the two pins at its height. The spine's
+# own registers hang on three local trees, rooted at the centre and at the two branch points,
+# which the tree builder then completes. fabric_clk gets a tree of its own from its port.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
@@ -110,25 +110,31 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
 }
 
-# Build the trunk, the branches and the bars.
+# Build the trunk, the branches and the bars. Each branch has a centre buffer of its own, so
+# that the two branches are equal two-pin nets: with one net for both, its route fed the
+# south branch buffer 7 ps after the north one (run top-route-2).
 set trunk [::clock_net $block htree_trunk]
-set branch [::clock_net $block htree_branch]
+set south_branch [::clock_net $block htree_branch_south]
+set north_branch [::clock_net $block htree_branch_north]
+set centre_branch [::clock_net $block htree_branch_centre]
 set south_bar [::clock_net $block htree_bar_south]
 set north_bar [::clock_net $block htree_bar_north]
 ::place_buffer $block $trunk_master htree_root $spine_x $root_y $root_net $trunk
-::place_buffer $block $trunk_master htree_centre $spine_x $centre_y $trunk $branch
-::place_buffer $block $trunk_master htree_south $spine_x $south_y $branch $south_bar
-::place_buffer $block $trunk_master htree_north $spine_x $north_y $branch $north_bar
+::place_buffer $block $trunk_master htree_centre_south $spine_x [expr {$centre_y - 1.0}] $trunk $south_branch
+::place_buffer $block $trunk_master htree_centre_north $spine_x [expr {$centre_y + 1.0}] $trunk $north_branch
+::place_buffer $block $trunk_master htree_centre_spine [expr {$spine_x - 4.0}] $centre_y $trunk $centre_branch
+::place_buffer $block $trunk_master htree_south $spine_x $south_y $south_branch $south_bar
+::place_buffer $block $trunk_master htree_north $spine_x $north_y $north_branch $north_bar
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
   set y [lindex [dict get $taps $name] 1]
   $iterm connect [expr {$y < $centre_y ? $south_bar : $north_bar}]
 }
 
-# Root the spine's local trees: the centre one on the branch net, the other two on the bars,
+# Root the spine's local trees: the centre one on its own branch, the other two on the bars,
 # each one buffer below its point like the partitions' pins.
 set local_nets {}
-foreach {point input y} [list centre $branch $centre_y south $south_bar $south_y north $north_bar $north_y] {
+foreach {point input y} [list centre $centre_branch $centre_y south $south_bar $south_y north $north_bar $north_y] {
   set net [::clock_net $block spine_clk_$point]
   ::place_buffer $block $local_master spine_root_$point [expr {$spine_x + 2.0}] $y $input $net
   foreach iterm [dict get $spine_sinks $point] {
