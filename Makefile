@@ -18,14 +18,15 @@ all: partition-record top-record
 test: test-function cases-check model-test partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
-# lock, design.json and the bench on both levels. Runs with --only write to folders of their
-# own, so that they leave a whole run's reports in build/signoff/NAME alone.
+# lock, design.json and the bench on both levels, and RTL coverage at the top, whose bench
+# runs the whole RTL (frozen RTL). Runs with --only write to folders of their own, so that
+# they leave a whole run's reports in build/signoff/NAME alone.
 test-function:
 	@echo "test: signoff function checks of update_partition"
 	$(SIGNOFF) run signoff/update_partition.toml --only lock,design,bench \
 	  --out build/signoff/update_partition.function
-	@echo "test: signoff function checks of row_updater"
-	$(SIGNOFF) run signoff/row_updater.toml --only lock,design,bench \
+	@echo "test: signoff function checks and coverage of row_updater"
+	$(SIGNOFF) run signoff/row_updater.toml --only lock,design,bench,coverage \
 	  --out build/signoff/row_updater.function
 
 # mutants of the whole RTL, judged by the bench at the top

@@ -488,6 +488,18 @@ cells and 5,000 registers estimated here, and the scan netlist with its macros t
 west edge and is centred in the taller core, so its lower-left corners move up by the
 difference in height.
 
+Outline freeze
+^^^^^^^^^^^^^^
+
+The outline is frozen with the RTL (see the README). The partition's die is 128.412 x
+142.83 um, with its core 1.08 um inside on every side, an aspect ratio of 1.11, and the scan
+netlist, taps and macros fill 53.2% of the core (run partition-route-2). The top's die is
+331.236 x 300.24 um, with a 10.00 um channel between the north and south partitions of each
+side. The outline scripts of both levels still derive the outline from the netlist, and
+from the frozen netlist they give exactly these figures. The target scripts of
+``make signoff`` fail if a routed database has another outline, if the partition's aspect
+ratio leaves 1 to 1.5, or if a channel is wider than 12 um.
+
 Macro array
 ^^^^^^^^^^^
 
@@ -668,6 +680,16 @@ The H-tree's slew stays under 35 ps at SS. Insertion delay comes to about 380 ps
 205 ps at FF, against the limit of 600 ps. By symmetry the taps differ by under 2 ps in the
 estimate, which leaves the 15 ps of the requirements for coupling and extraction.
 
+As built, three buffers at the centre point split the trunk: one drives the south branch,
+one the north branch and one the spine's centre local tree, each on a net of its own. With
+a single centre buffer the one branch net fed both branch buffers, its route reached the
+south one 7 ps after the north one, and the taps spread by 17.4 ps at SS (run top-route-2).
+The router lays the H-tree on M4 and M5, not on M7 and M6. OpenROAD's global router gives
+every clock net one layer range, M4 to M7 here. In a trial with M6 to M7 for all 1,935
+clock nets of the top, global routing still had overflow when it was stopped, so the range
+stays at M4. Routing guides of the H-tree's own nets on M6 and M7 have not been tried, and
+the H-tree's layers stay open.
+
 Local trees and skew
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -788,6 +810,30 @@ total, against 14.0                                       5.2
 Added to the worst macro's 1.9 mV, the deepest point of a partition sits about 7 mV (1.0%)
 below its bump. The stacks in the spine keep clear of the M7 tracks of the trunk and the
 branches.
+
+As built, a partition draws 72 mW at the typical corner on the workload (its own sign-off
+run), not 28 mW, and the whole block about 300 mW. Sign-off feeds each supply over the
+block's M9 pins, the 15 or 30 straps of each net, since the block is one of many under the
+embedding unit's grid. It loads each of a partition's supply pins at a single point on the
+partition's vertical centre line, with the partition's power. Over each partition the top
+therefore has M7 straps 0.576 um wide every 5.4 um for each supply, placed so that a VDD
+and a VSS strap lie either side of that line, and the M8 and M9 mesh is at the planned
+10.8 um pitch. With M7 straps every 10.8 um and the mesh every 21.6 um the drop read 4.9%
+on VDD and 5.3% on VSS (top-route-2). The new grid was analysed on that routed database in
+a scratch run before the top was built again.
+
+=======================================================  =========  =========
+Drop analysis on the top-route-2 database                VDD (%)    VSS (%)
+=======================================================  =========  =========
+grid of top-route-2, fed over the M9 pins                4.94       5.33
+M8 and M9 every 10.8 um, M7 0.288 um every 5.4 um        1.78       2.27
+the same with M7 0.576 um wide (the built grid)          1.19       1.03
+the built grid, fed by 16 um pads on 45 um bumps         3.09       2.96
+=======================================================  =========  =========
+
+Fed from bumps on the 45 um grid that this plan assumed, the built grid drops 3.1%, over the
+top's 2% share. The package is not known, and sign-off judges the block at its pins, so this
+stays a note for integration. M8 at a 5.4 um pitch brought it to 2.2% in the same analysis.
 
 Scan and test
 -------------

@@ -67,7 +67,7 @@ endef
 
 FLOW_TARGETS := partition-synth partition-gpl partition-place partition-cts partition-grt partition-final \
 	partition-eco partition-record partition-abstract \
-	top-synth top-place top-cts top-grt top-final top-record
+	top-synth top-place top-cts top-grt top-final top-eco top-record
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS): SHELL := /bin/bash
 
@@ -92,17 +92,18 @@ partition-grt: partition-cts
 partition-final: partition-grt
 	$(call flow_run,update_partition,finish)
 
-# ECO on the routed partition: repair on its extraction, route the touched nets, and finish
-# it as the flow variant eco, which sign-off reads
-PARTITION_ECO := $(FLOW_BUILD)/update_partition/results/asap7/update_partition/eco
+# ECO on a routed level: repair hold and slew on its extraction, route the touched nets, and
+# finish it as the flow variant eco. $(1) level, $(2) hold margin in ps
+flow_eco = @mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco; \
+	$(call flow_script,$(1),$(FLOW_ROOT)/flow/scripts/eco.tcl,eco, \
+	  ECO_INPUT_ODB=$(call FLOW_RESULTS,$(1))/6_final.odb ECO_HOLD_MARGIN_PS=$(2) \
+	  ECO_OUTPUT_ODB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco/5_route.odb) \
+	  2>&1 | tee $(FLOW_BUILD)/$(1)/eco.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,$(1),FLOW_VARIANT=eco do-finish do-gds) \
+	  2>&1 | tee -a $(FLOW_BUILD)/$(1)/eco.log; exit $${PIPESTATUS[0]}
+
 partition-eco: partition-final
-	@mkdir -p $(PARTITION_ECO)
-	$(call flow_script,update_partition,$(FLOW_ROOT)/flow/scripts/partition_eco.tcl,eco, \
-	  ECO_INPUT_ODB=$(call FLOW_RESULTS,update_partition)/6_final.odb ECO_HOLD_MARGIN_PS=5 \
-	  ECO_OUTPUT_ODB=$(PARTITION_ECO)/5_route.odb) 2>&1 | tee $(FLOW_BUILD)/update_partition/eco.log; \
-	  exit $${PIPESTATUS[0]}
-	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,update_partition,FLOW_VARIANT=eco do-finish do-gds) \
-	  2>&1 | tee -a $(FLOW_BUILD)/update_partition/eco.log; exit $${PIPESTATUS[0]}
+	$(call flow_eco,update_partition,5)
 
 partition-record: partition-place
 	$(call flow_record,update_partition,3_place)
@@ -162,6 +163,9 @@ top-grt: top-cts
 
 top-final: top-grt
 	$(call flow_run,row_updater,finish,$(TOP_VIEW_FILES))
+
+top-eco: top-final
+	$(call flow_eco,row_updater,5)
 
 top-record: top-place
 	$(call flow_record,row_updater,3_place)

@@ -1,10 +1,11 @@
 Partition ECO on the routed database
 ====================================
 
-``make partition-eco FLOW_CORES=4`` runs flow/scripts/partition_eco.tcl on the routed
-partition of ``partition-route-1`` and finishes the result as the flow variant ``eco``.
-The script extracts the database with the platform's rules, repairs, legalizes, takes the
-wires off every net that touches a new, resized or moved instance, and routes those nets
+``make partition-eco FLOW_CORES=4`` ran the partition ECO script (since replaced by
+flow/scripts/eco.tcl, which serves both levels) on the routed
+partition of ``partition-route-1`` and finished the result as the flow variant ``eco``.
+The script extracted the database with the platform's rules, repaired, legalized, took the
+wires off every net that touched a new, resized or moved instance, and routed those nets
 again.
 
 ``partition-eco-1``
