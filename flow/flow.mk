@@ -93,17 +93,25 @@ partition-final: partition-grt
 	$(call flow_run,update_partition,finish)
 
 # ECO on a routed level: repair hold and slew on its extraction, route the touched nets, and
-# finish it as the flow variant eco. $(1) level, $(2) hold margin in ps
-flow_eco = @mkdir -p $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco; \
+# finish it as the flow variant eco. It runs again only when the routed database, the script
+# or the settings change. $(1) level, $(2) hold margin in ps, $(3) constraints, or empty for
+# the flow's
+FLOW_ECO_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
+flow_eco = @mkdir -p $(FLOW_ECO_RESULTS); \
+	source="$$(cat $(call FLOW_RESULTS,$(1))/6_final.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(3) | sha256sum) $(2)"; \
+	if [ -f $(FLOW_ECO_RESULTS)/6_final.gds ] && [ "$$source" = "$$(cat $(FLOW_ECO_RESULTS)/source.sha256 2>/dev/null)" ]; then \
+	  echo "$(1) ECO is up to date"; exit 0; fi; \
+	rm -f $(FLOW_ECO_RESULTS)/*; \
 	$(call flow_script,$(1),$(FLOW_ROOT)/flow/scripts/eco.tcl,eco, \
-	  ECO_INPUT_ODB=$(call FLOW_RESULTS,$(1))/6_final.odb ECO_HOLD_MARGIN_PS=$(2) \
-	  ECO_OUTPUT_ODB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco/5_route.odb) \
+	  ECO_INPUT_ODB=$(call FLOW_RESULTS,$(1))/6_final.odb ECO_HOLD_MARGIN_PS=$(2) 'ECO_SDC=$(3)' \
+	  ECO_OUTPUT_ODB=$(FLOW_ECO_RESULTS)/5_route.odb) \
 	  2>&1 | tee $(FLOW_BUILD)/$(1)/eco.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
 	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,$(1),FLOW_VARIANT=eco do-finish do-gds) \
-	  2>&1 | tee -a $(FLOW_BUILD)/$(1)/eco.log; exit $${PIPESTATUS[0]}
+	  2>&1 | tee -a $(FLOW_BUILD)/$(1)/eco.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
+	echo "$$source" > $(FLOW_ECO_RESULTS)/source.sha256
 
 partition-eco: partition-final
-	$(call flow_eco,update_partition,5)
+	$(call flow_eco,update_partition,5,)
 
 partition-record: partition-place
 	$(call flow_record,update_partition,3_place)
@@ -164,8 +172,10 @@ top-grt: top-cts
 top-final: top-grt
 	$(call flow_run,row_updater,finish,$(TOP_VIEW_FILES))
 
+# The top's sign-off database is its ECO.
+TOP_SIGNOFF_RESULTS = $(FLOW_BUILD)/row_updater/results/asap7/row_updater/eco
 top-eco: top-final
-	$(call flow_eco,row_updater,5)
+	$(call flow_eco,row_updater,5,$(FLOW_ROOT)/constraints/row_updater.func.sdc)
 
 top-record: top-place
 	$(call flow_record,row_updater,3_place)
@@ -189,19 +199,21 @@ top-synth-early: partition-stub
 	  $(TOP_EARLY_NETLIST) > $(TOP_EARLY_HOME)/row_updater_early.v
 	@test $$(grep -c '^  update_partition u_partition_' $(TOP_EARLY_HOME)/row_updater_early.v) -eq 4
 
-# Hand-off views of both levels: GDS, netlists, SPEF and SDC, and the partition's LEF and Liberty
+# Hand-off views of both levels: GDS, netlists, SPEF and SDC, and the partition's LEF and Liberty.
+# The top is handed off from its ECO, the partition from its routed database.
 HANDOFF_DIR := $(FLOW_ROOT)/build/handoff
+HANDOFF_RESULTS_update_partition = $(call FLOW_RESULTS,update_partition)
+HANDOFF_RESULTS_row_updater = $(TOP_SIGNOFF_RESULTS)
 .PHONY: handoff
 handoff: SHELL := /bin/bash
-handoff: top-final partition-abstract
+handoff: top-eco partition-abstract
 	@mkdir -p $(HANDOFF_DIR)
-	for level in update_partition row_updater; do \
-	  $(call flow_script,$$level,$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \
-	    HANDOFF_ODB=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
-	    HANDOFF_DIR=$(HANDOFF_DIR)) > $(HANDOFF_DIR)/$$level.log 2>&1 || exit 1; \
-	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.gds $(HANDOFF_DIR)/$$level.gds; \
-	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF_DIR)/$$level.v; \
-	  cp $(FLOW_ROOT)/constraints/$$level.*.sdc $(HANDOFF_DIR)/; \
-	done
+	$(foreach level,update_partition row_updater, \
+	  $(call flow_script,$(level),$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \
+	    HANDOFF_ODB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
+	    HANDOFF_DIR=$(HANDOFF_DIR)) > $(HANDOFF_DIR)/$(level).log 2>&1 || exit 1; \
+	  cp $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_DIR)/$(level).gds; \
+	  cp $(HANDOFF_RESULTS_$(level))/6_final.v $(HANDOFF_DIR)/$(level).v; \
+	  cp $(FLOW_ROOT)/constraints/$(level).*.sdc $(HANDOFF_DIR)/;)
 	cp $(PARTITION_VIEWS)/update_partition.lef $(PARTITION_VIEWS)/update_partition_*.lib $(HANDOFF_DIR)/
 	@echo "handoff: views in $(HANDOFF_DIR)"

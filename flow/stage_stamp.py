@@ -34,8 +34,8 @@ STEPS = [
     ("global_route", ["5_1_grt.odb"]),
     ("detail_route", ["5_2_route.odb"]),
     ("fill_cells", ["5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
-    ("final", ["6_1_fill.odb", "6_1_merged.gds", "6_final.odb", "6_final.gds", "6_final.v",
-               "6_final.sdc"]),
+    ("final", ["6_1_fill.odb", "6_1_fill.sdc", "log:6_report.log", "6_1_merged.gds", "6_final.odb",
+               "6_final.gds", "6_final.v", "6_final.sdc"]),
 ]
 STEP_NAMES = [name for name, _ in STEPS]
 
@@ -161,12 +161,19 @@ def stamp_path(args, step):
     return os.path.join(args.stamps, step + ".sha256")
 
 
+def result_path(args, result):
+    """Return the path of a step's result; 'log:' names a log that ORFS makes a target."""
+    if result.startswith("log:"):
+        return os.path.join(args.results.replace("/results/", "/logs/"), result[4:])
+    return os.path.join(args.results, result)
+
+
 def check(args):
     hashes = step_hashes(args)
     valid = True
     now = time.time()
     for index, (step, results) in enumerate(STEPS):
-        paths = [os.path.join(args.results, result) for result in results]
+        paths = [result_path(args, result) for result in results]
         stamp = stamp_path(args, step)
         recorded = open(stamp).read().strip() if os.path.isfile(stamp) else ""
         if valid and recorded == hashes[step] and all(os.path.isfile(path) for path in paths):
@@ -192,7 +199,7 @@ def record(args):
     os.makedirs(args.stamps, exist_ok=True)
     last = None
     for step, results in STEPS:
-        if not all(os.path.isfile(os.path.join(args.results, result)) for result in results):
+        if not all(os.path.isfile(result_path(args, result)) for result in results):
             break
         with open(stamp_path(args, step), "w") as stream:
             stream.write(hashes[step] + "\n")

@@ -4,7 +4,7 @@ TARGETS_HOME := $(FLOW_BUILD)/targets
 
 # Databases and parasitics; the flow's own extraction lies beside a routed database
 TARGETS_PARTITION_ODB ?= $(call FLOW_RESULTS,update_partition)/6_final.odb
-TARGETS_TOP_ODB ?= $(call FLOW_RESULTS,row_updater)/6_final.odb
+TARGETS_TOP_ODB ?= $(TOP_SIGNOFF_RESULTS)/6_final.odb
 TARGETS_PARTITION_SPEF ?= $(wildcard $(basename $(TARGETS_PARTITION_ODB)).spef)
 TARGETS_TOP_SPEF ?= $(wildcard $(basename $(TARGETS_TOP_ODB)).spef)
 TARGETS_PARTITION_SUMMARY ?= $(TARGETS_HOME)/targets_partition.txt
@@ -89,9 +89,9 @@ targets-bad:
 	@echo "targets-bad: every check failed its bad input, as it must"
 
 # Flat timing of the final netlists, one corner a run: setup at SS, hold at FF
-FLAT_TOP_NETLIST ?= $(call FLOW_RESULTS,row_updater)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST ?= $(call FLOW_RESULTS,update_partition)/6_final.v
-FLAT_TOP_SPEF ?= $(call FLOW_RESULTS,row_updater)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_SIGNOFF_RESULTS)/6_final.spef
 FLAT_PARTITION_SPEF ?= $(call FLOW_RESULTS,update_partition)/6_final.spef
 # ideal only for a top that has no clock tree yet
 FLAT_CLOCKS ?= propagated

@@ -52,3 +52,9 @@ Neither attempt changed the routed partition; sign-off still reads ``partition-r
 The next attempt keeps only the touched nets' guides for the router (or destroys every wire
 and keeps the guides, which the flow's notes report as 20 minutes on a block of this size),
 and repairs slew on the nets that sign-off reports rather than on an estimate.
+
+The script of both attempts called ``extract_parasitics`` without writing the extraction to
+SPEF and reading it back, so its timer had pin loads only and no wire parasitics. That, and
+not only the free ``scan_en``, explains its hold figure. The first run of the top's ECO
+(``top-eco-1``) showed it: a 150 um net read 0.00 fF of wire. flow/scripts/eco.tcl now
+writes and reads the SPEF after each extraction.

@@ -6,8 +6,9 @@ patience = 3
 
 [files]
 synth = "build/flow/row_updater/results/asap7/row_updater/base/1_2_yosys.v"
-odb = "build/flow/row_updater/results/asap7/row_updater/base/6_final.odb"
-gds = "build/flow/row_updater/results/asap7/row_updater/base/6_final.gds"
+# The routed top after its ECO (make top-eco)
+odb = "build/flow/row_updater/results/asap7/row_updater/eco/6_final.odb"
+gds = "build/flow/row_updater/results/asap7/row_updater/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -7,14 +7,25 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# The top repairs against its functional constraints, since the flow's own leave port
+# paths that sign-off does not time; the partition uses the flow's.
+foreach sdc [expr {[env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : $::env(FLOW_SDC)}] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed database with the platform's rules.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed database with the platform's rules. The timer sees the extraction only
+# once it is read back as SPEF.
+proc ::eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join [file dirname $::env(ECO_OUTPUT_ODB)] $name.spef]
+  write_spef $spef
+  read_spef $spef
+}
+::eco_extract eco_before
 proc ::eco_report {when} {
-  puts "ECO $when: setup [sta::format_time [sta::worst_slack_cmd max] 4] ns, hold [sta::format_time [sta::worst_slack_cmd min] 4] ns"
+  puts "ECO $when: setup [sta::format_time [sta::worst_slack_cmd max] 4], hold [sta::format_time [sta::worst_slack_cmd min] 4] (ps)"
   report_check_types -max_slew -violators -digits 3
 }
 ::eco_report before
@@ -62,7 +73,7 @@ foreach line [split $slew_report "\n"] {
     puts "ECO: $name ($master) has no larger cell"
     continue
   }
-  replace_cell $inst $target
+  replace_cell [get_cells $name] $target
   puts "ECO: $name $master -> $target"
   incr upsized
 }
@@ -99,7 +110,7 @@ global_connect
 check_placement -verbose
 
 # Extract again and report.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+::eco_extract eco_after
 ::eco_report after
 
 write_db $::env(ECO_OUTPUT_ODB)
