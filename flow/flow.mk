@@ -175,7 +175,7 @@ top-final: top-grt
 # The top's sign-off database is its ECO.
 TOP_SIGNOFF_RESULTS = $(FLOW_BUILD)/row_updater/results/asap7/row_updater/eco
 top-eco: top-final
-	$(call flow_eco,row_updater,5,$(FLOW_ROOT)/constraints/row_updater.func.sdc)
+	$(call flow_eco,row_updater,2,$(FLOW_ROOT)/constraints/row_updater.func.sdc)
 
 top-record: top-place
 	$(call flow_record,row_updater,3_place)

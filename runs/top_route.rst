@@ -98,9 +98,56 @@ Open in every run, each on its pending row: hold at FF misses by 3.4 ps on one s
 first clock edge on an assertion inside a partition, whose reset comes from
 ``partition_reset_n_q`` at the spine edge one edge later.
 
-Next
-----
+``top-route-3``
+---------------
 
-* Top power grid over the partitions (IR drop), an ECO on the routed top for the hold
-  endpoint and the slew pins, a reset-seen guard on the partition's assertions, and two
-  centre buffers in the H-tree for the tap spread.
+``make top-final SKIP_PARTITION=1 FLOW_CORES=8``, restarting at the power grid (commit
+3b3e718): the M8 and M9 mesh at 10.8 um and M7 straps 0.576 um wide every 5.4 um over the
+partitions, straddling each partition's centre line (Plan, Power grid); one centre buffer
+for each branch of the H-tree; a slew margin of 40% in repair at the top; the partition
+latency for the padding at 240 ps (``partition-route-2``). The views and GDS of the
+partition are those of ``partition-route-2``.
+
+===============================  ===============================================
+Step                             Result
+===============================  ===============================================
+global placement (8:01)          as before
+clock tree and repair (3:47)     71 and 41 groups padded in two rounds to means of
+                                 444.5 to 471.4 ps; 10,667 hold buffers; setup
+                                 +0.45 ps, hold +10.0 ps (placement parasitics)
+global route (11:31)             no overflow, 617,559 um
+detailed route (1:10:18)         21,073 violations after the first pass, 0 after
+                                 the last, 582,148 vias, 26.2 GB
+fill, report and GDS             the flow's report: 20 slew pins over (worst
+                                 0.366 ns at SS)
+===============================  ===============================================
+
+``signoff run signoff/row_updater.toml --only slack,electrical`` on this database: setup
++2.47 ps; hold -17.0 ps at SS on one endpoint, a scan input
+(``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]/SI``), and two at
+FF; 20 pins over the slew limit at SS (worst ``_55025_/Y`` 0.366 ns), each an ``INVx2`` at
+the spine's south end that drives a partition input at the north end over about 150 um.
+
+ECO of ``top-route-3``
+----------------------
+
+``make top-eco SKIP_PARTITION=1 FLOW_CORES=8`` runs flow/scripts/eco.tcl on the routed top
+and finishes the result as the flow variant ``eco``, which sign-off reads. The script times
+the database with the top's functional constraints, repairs hold with 5 ps in hand,
+upsizes each driver over the slew limit, takes the wires off the nets of every new, resized
+or moved instance and routes those nets again.
+
+* ``top-eco-1`` timed with a net of 150 um at 0.00 fF of wire: the script extracted but did
+  not read the result back, so the timer had pin loads only (hold -69 ps, 703 endpoints
+  within the margin, no slew miss). Stopped.
+* ``top-eco-2`` read the extraction back and then matched sign-off (hold -17.04 ps, the same
+  20 slew pins), inserted 7 hold buffers and stopped in ``replace_cell``, which takes a
+  timer instance, not a database one.
+* ``top-eco-3`` upsized the 20 drivers (``INVx2`` to ``INVx4``) and gave 89 nets to route
+  again, but the detailed router took every net's guide and passed 806,572 violations in its
+  first pass. Stopped.
+* ``top-eco-4`` kept only the touched nets' guides (track assignment on 737 wires) and still
+  passed 806,843 violations in the first pass. Both runs had extracted in the session, which
+  drops the router's patches from the database. Stopped.
+* ``top-eco-5`` times the database with the flow's own SPEF of it, extracts only after the
+  database is written, and gives the hold margin in ps (the earlier runs gave 5e-12).

@@ -15,15 +15,10 @@ foreach sdc [expr {[env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : $:
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed database with the platform's rules. The timer sees the extraction only
-# once it is read back as SPEF.
-proc ::eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join [file dirname $::env(ECO_OUTPUT_ODB)] $name.spef]
-  write_spef $spef
-  read_spef $spef
-}
-::eco_extract eco_before
+# Time the routed database with the flow's own extraction of it. Extraction drops the
+# router's patches from the database: top-eco-3 and top-eco-4, which extracted here, passed
+# the detailed router 806,572 violations in its first pass.
+read_spef [file rootname $::env(ECO_INPUT_ODB)].spef
 proc ::eco_report {when} {
   puts "ECO $when: setup [sta::format_time [sta::worst_slack_cmd max] 4], hold [sta::format_time [sta::worst_slack_cmd min] 4] (ps)"
   report_check_types -max_slew -violators -digits 3
@@ -39,7 +34,8 @@ remove_fillers
 global_route -start_incremental
 
 # Repair hold on the extraction.
-repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}] -verbose
+# The margin is in the constraints' unit, ps.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 
 # Upsize each driver whose output slew is over the limit, two steps of drive at a time.
 # repair_design has no estimate for extracted nets (EST-0027), and on its own estimate it
@@ -78,7 +74,21 @@ foreach line [split $slew_report "\n"] {
   incr upsized
 }
 puts "ECO: $upsized drivers upsized"
+
+# Legalize with every unchanged instance locked, so that only new and resized cells move:
+# unlocked, legalization moved cells on 1,947 nets in top-eco-5.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net that touches a new, resized or moved instance.
@@ -103,16 +113,63 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Route the touched nets, fill and connect the supplies.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Keep only the touched nets' guides, so that the detailed router lays out those nets alone.
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+  $net clearGuides
+  incr cleared
+}
+puts "ECO: guides cleared on $cleared untouched nets"
+
+# Route the touched nets. The router can stop on a pin that has lost its access point
+# (DRT-1231, top-eco-5): route that pin's net again too, and start over.
+proc ::access_error_pin {block} {
+  # Return the instance terminal of the last DRT-1231 in this run's log, or NULL.
+  set stream [open [file join $::env(LOG_DIR) eco.log]]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $found]} { return NULL }
+  set name [lindex $found end]
+  set slash [string last / $name]
+  foreach inst_name [list [string range $name 0 [expr {$slash - 1}]] \
+      [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} { return [$inst findITerm [string range $name [expr {$slash + 1}] end]] }
+  }
+  return NULL
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} break
+  set iterm [::access_error_pin $block]
+  if {$attempt == 3 || $iterm eq "NULL"} {
+    error $message
+  }
+  set net [$iterm getNet]
+  puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point; routing [$net getName] again"
+  global_route -start_incremental
+  $iterm disconnect
+  $iterm connect $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+}
+
+# Fill and connect the supplies.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Extract again and report.
-::eco_extract eco_after
-::eco_report after
-
 write_db $::env(ECO_OUTPUT_ODB)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT_ODB)].sdc
 puts "ECO: $::env(ECO_OUTPUT_ODB)"
+
+# Extract the written database and report. The timer sees the extraction only once it is
+# read back as SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(ECO_OUTPUT_ODB)]_eco.spef
+write_spef $spef
+read_spef $spef
+::eco_report after
