@@ -60,12 +60,12 @@ test-netlist: partition-gpl
 	@echo "test: scan shift and four-state reset on the partition's netlist"
 	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad
 
-# Every level from its sources to GDS (the top through its ECO), the sign-off command on each,
-# and the project's own scripts. Each step runs even when an earlier one fails, and the
+# Every level from its sources to GDS, the sign-off command on each, and the project's own
+# scripts. Each step runs even when an earlier one fails, and the
 # target fails at the end.
 SIGNOFF_STEPS := signoff-partition signoff-top targets-partition targets-top targets-bad \
 	flat-timing scan-shift-partition scan-shift-top scan-shift-bad reset-x-partition reset-x-top reset-x-bad
-signoff: partition-final top-eco
+signoff: partition-final top-final
 	failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
 	    TOP_NETLIST=$(TOP_SIGNOFF_RESULTS)/6_final.v || failed="$$failed $$step"; \

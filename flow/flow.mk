@@ -172,8 +172,8 @@ top-grt: top-cts
 top-final: top-grt
 	$(call flow_run,row_updater,finish,$(TOP_VIEW_FILES))
 
-# The top's sign-off database is its ECO.
-TOP_SIGNOFF_RESULTS = $(FLOW_BUILD)/row_updater/results/asap7/row_updater/eco
+# The top's sign-off database is the routed one: its ECO does not yet give a routed database.
+TOP_SIGNOFF_RESULTS = $(call FLOW_RESULTS,row_updater)
 top-eco: top-final
 	$(call flow_eco,row_updater,2,$(FLOW_ROOT)/constraints/row_updater.func.sdc)
 
@@ -199,14 +199,14 @@ top-synth-early: partition-stub
 	  $(TOP_EARLY_NETLIST) > $(TOP_EARLY_HOME)/row_updater_early.v
 	@test $$(grep -c '^  update_partition u_partition_' $(TOP_EARLY_HOME)/row_updater_early.v) -eq 4
 
-# Hand-off views of both levels: GDS, netlists, SPEF and SDC, and the partition's LEF and Liberty.
-# The top is handed off from its ECO, the partition from its routed database.
+# Hand-off views of both levels: GDS, netlists, SPEF and SDC, and the partition's LEF and Liberty,
+# each from its sign-off database
 HANDOFF_DIR := $(FLOW_ROOT)/build/handoff
 HANDOFF_RESULTS_update_partition = $(call FLOW_RESULTS,update_partition)
 HANDOFF_RESULTS_row_updater = $(TOP_SIGNOFF_RESULTS)
 .PHONY: handoff
 handoff: SHELL := /bin/bash
-handoff: top-eco partition-abstract
+handoff: top-final partition-abstract
 	@mkdir -p $(HANDOFF_DIR)
 	$(foreach level,update_partition row_updater, \
 	  $(call flow_script,$(level),$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \

@@ -149,5 +149,19 @@ or moved instance and routes those nets again.
 * ``top-eco-4`` kept only the touched nets' guides (track assignment on 737 wires) and still
   passed 806,843 violations in the first pass. Both runs had extracted in the session, which
   drops the router's patches from the database. Stopped.
-* ``top-eco-5`` times the database with the flow's own SPEF of it, extracts only after the
-  database is written, and gives the hold margin in ps (the earlier runs gave 5e-12).
+* ``top-eco-5`` timed the database with the flow's own SPEF of it and gave the hold margin in
+  ps (the earlier runs gave 5e-12). With 5 ps in hand it inserted 65 hold buffers (126
+  endpoints); legalization then moved cells on 1,947 nets, and the router, with every net's
+  guide, went from 11,350 violations after its first pass to 932 after the second and then
+  stopped on a pin without an access point (DRT-1231), 50 minutes in.
+* ``top-eco-6`` locked every unchanged cell while legalizing, kept 2 ps in hand (13 hold
+  buffers, the 20 upsized drivers, 66 nets to route again) and kept only those nets' guides.
+  The router stayed at 699 violations from its 5th to its 64th pass, and it wrote back only
+  the wires of nets that had guides: the result's database is 75.8 MB against 119.7 MB and
+  its SPEF 4.7 MB against 95 MB. It is not routed, and was deleted.
+
+The ECO therefore does not yet give a routed database, and sign-off reads ``top-route-3``
+itself. The next attempt keeps every net's guide (as ``top-eco-5``), locks the unchanged
+cells (as ``top-eco-6``), and routes again any net whose pin loses its access point, which
+the script now does; at about 12 minutes a router pass on this top it needs about
+an hour and a half.

@@ -4,11 +4,15 @@ design = "design.json"
 # its usual time.
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/row_updater/results/asap7/row_updater/base/1_2_yosys.v"
-# The routed top after its ECO (make top-eco)
-odb = "build/flow/row_updater/results/asap7/row_updater/eco/6_final.odb"
-gds = "build/flow/row_updater/results/asap7/row_updater/eco/6_final.gds"
+# The routed top; -D variant=eco reads it after its ECO (make top-eco), which does not yet
+# give a routed database (runs/top_route.rst).
+odb = "build/flow/row_updater/results/asap7/row_updater/$variant/6_final.odb"
+gds = "build/flow/row_updater/results/asap7/row_updater/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

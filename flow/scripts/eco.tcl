@@ -113,14 +113,8 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Keep only the touched nets' guides, so that the detailed router lays out those nets alone.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
-  $net clearGuides
-  incr cleared
-}
-puts "ECO: guides cleared on $cleared untouched nets"
+# Every net keeps its guide: without one, the detailed router writes back no wire for a net
+# (top-eco-6).
 
 # Route the touched nets. The router can stop on a pin that has lost its access point
 # (DRT-1231, top-eco-5): route that pin's net again too, and start over.
