@@ -684,6 +684,9 @@ As built, three buffers at the centre point split the trunk: one drives the sout
 one the north branch and one the spine's centre local tree, each on a net of its own. With
 a single centre buffer the one branch net fed both branch buffers, its route reached the
 south one 7 ps after the north one, and the taps spread by 17.4 ps at SS (run top-route-2).
+With one centre buffer for each branch they spread by 15.4 ps (run top-route-3), still over
+the 15 ps: the south branch and the south bar route longer than the north ones through the
+crowded south end of the spine, with 10.4 against 6.2 fF and 14.8 against 8.2 fF of wire.
 The router lays the H-tree on M4 and M5, not on M7 and M6. OpenROAD's global router gives
 every clock net one layer range, M4 to M7 here. In a trial with M6 to M7 for all 1,935
 clock nets of the top, global routing still had overflow when it was stopped, so the range

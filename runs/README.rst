@@ -173,6 +173,42 @@ decided something.
      - 0
      - 8,656
      - top_route.rst
+   * - ``top-route-3`` (8)
+     - GDS, whole sign-off: SIGNOFF OPEN (hold and slew on pending rows)
+     - 0 (+0.0025)
+     - 0
+     - -0.0170 at SS (1 endpoint)
+     - 0
+     - 0
+     - 8,885
+     - top_route.rst
+   * - ``top-eco-1`` to ``-4`` (8)
+     - stopped: no wire parasitics, ``replace_cell``, 806,572 router violations
+     - not read
+     - not read
+     - -0.0170 before
+     - not read
+     - not routed
+     - not read
+     - top_route.rst
+   * - ``top-eco-5`` (8)
+     - stopped in detailed routing (DRT-1231)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 932 after the second pass
+     - not read
+     - top_route.rst
+   * - ``top-eco-6`` (8)
+     - detailed routing ended, wires of unguided nets lost; deleted
+     - not read
+     - not read
+     - not read
+     - not read
+     - 699 after 64 passes
+     - not read
+     - top_route.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

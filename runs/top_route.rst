@@ -161,7 +161,63 @@ or moved instance and routes those nets again.
   its SPEF 4.7 MB against 95 MB. It is not routed, and was deleted.
 
 The ECO therefore does not yet give a routed database, and sign-off reads ``top-route-3``
-itself. The next attempt keeps every net's guide (as ``top-eco-5``), locks the unchanged
-cells (as ``top-eco-6``), and routes again any net whose pin loses its access point, which
-the script now does; at about 12 minutes a router pass on this top it needs about
-an hour and a half.
+itself.
+
+Sign-off of ``top-route-3``
+---------------------------
+
+``signoff run signoff/row_updater.toml -D variant=base --record`` (the routed database
+before the ECO), after the partition's own whole run with the current bench (SIGNOFF PASS,
+27 checks):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 245 s
+   OPEN  slack        30 of 36 items passed, 257 s
+   PASS  gatesim      22 of 22 items passed, 508 s
+   PASS  ir           2 of 2 items passed, 696 s
+   PASS  drc          3 of 3 items passed, 1485 s
+   SIGNOFF OPEN row_updater (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static drop is 1.19% on VDD and 1.03% on VSS (4.94% and 5.33% in ``top-route-2``), as the
+scratch analysis of the new grid gave. All 22 gate-level runs pass. Setup is +10.3 ps at SS
+in func (``rout0_ready`` to the clock gate of ``u_north_output_0``) and +2.5 ps in all. The
+open items are the hold endpoints and slew pins above.
+
+The project's scripts on this database (``make targets-top targets-bad flat-timing`` and the
+scan and reset simulations):
+
+.. code-block:: text
+
+   PASS outline: die 331.236 x 300.240 um, frozen 331.236 x 300.24 um
+   PASS channel: 2 partition columns, widest channel 10.00 um, limit 12 um
+   PASS hold_buffers: 11492 hold buffers, 837.8 of 8884.6 um2 (9.43%), limit under 10%
+   PASS slvt_share: 3047 of 56545 cells SLVT (5.39%), limit 25%
+   PASS insertion_delay_core_clk: mean 439.1 ps, max 477.8 ps over 45418 registers, limit 600 ps
+   PASS skew_core_clk: 77.7 ps (spine 11446 registers, 400.1 to 464.9 ps, partition pins at u_partition_0 207.3 ps, u_partition_1 192.4 ps, u_partition_2 206.7 ps, u_partition_3 191.9 ps, plus 223.8 to 270.5 ps inside), limit 100 ps
+   PASS insertion_delay_fabric_clk: mean 316.5 ps, max 357.4 ps over 1791 registers, limit 600 ps
+   PASS skew_fabric_clk: 81.5 ps (1791 registers, 275.8 to 357.4 ps), limit 100 ps
+   FAIL tap_spread: 15.4 ps (u_partition_0 207.3, u_partition_1 192.4, u_partition_2 206.7, u_partition_3 191.9), limit 15 ps
+   targets-bad: every check failed its bad input, as it must
+   FAIL setup_WC: worst slack -2.8 ps, TNS -2.8 ps
+   FAIL hold_BC: worst slack -11.0 ps, TNS -17.9 ps
+   PASS scan shift of row_updater: 12 chains, 47205 scan flops, 8558 cycles
+   PASS reset of row_updater: 14 control outputs known for 40 cycles after release
+
+The taps still miss by 0.4 ps. The two branches are now nets of their own, but the south
+branch and the south bar route longer through the crowded south end of the spine (10.4
+against 6.2 fF and 14.8 against 8.2 fF of wire), so the south taps arrive 15 ps after the
+north ones. Flat timing misses setup by 2.8 ps on the ``rout0_ready`` path, whose budget is
+referred to the register at the mean arrival: in the flat netlist that is a register inside
+``u_partition_2`` at 484.7 ps, later than in sign-off's view of the top. Its hold misses are
+the two top-level paths that sign-off reports.
+
+Next
+----
+
+* The ECO's next attempt keeps every net's guide (as ``top-eco-5``), locks the unchanged
+  cells (as ``top-eco-6``) and routes again any net whose pin loses its access point, all of
+  which the script now does. At about 12 minutes a router pass on this top, it needs about
+  an hour and a half.
+* The H-tree's own nets routed on fixed guides (M7 and M6, as planned), which would also
+  even out the south and north branches for the tap spread.
