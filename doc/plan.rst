@@ -834,6 +834,9 @@ the same with M7 0.576 um wide (the built grid)          1.19       1.03
 the built grid, fed by 16 um pads on 45 um bumps         3.09       2.96
 =======================================================  =========  =========
 
+Sign-off of the top built with this grid (run top-route-3) reads 1.19% on VDD and 1.03% on
+VSS, as the analysis gave.
+
 Fed from bumps on the 45 um grid that this plan assumed, the built grid drops 3.1%, over the
 top's 2% share. The package is not known, and sign-off judges the block at its pins, so this
 stays a note for integration. M8 at a 5.4 um pitch brought it to 2.2% in the same analysis.
