@@ -79,6 +79,14 @@ export HOLD_SLACK_MARGIN = 10
 # the spine's groups are padded to meet them.
 export TOP_PARTITION_LATENCY_PS = 240
 
+# Routing
+# Global routing estimates wires with RC fitted to the extraction. The H-tree gets its own
+# guides on M7 and M6 before detailed routing, since the global router gives every clock
+# net one layer range.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_htree_route.tcl
+
 # Final report and GDS: the partitions' layout comes from the routed partition.
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/update_partition/results/asap7/update_partition/base/6_final.gds
 # The partitions' GDS holds the kit's fakeregfile as an empty cell, since it has no layout.

@@ -119,7 +119,9 @@ set north_branch [::clock_net $block htree_branch_north]
 set centre_branch [::clock_net $block htree_branch_centre]
 set south_bar [::clock_net $block htree_bar_south]
 set north_bar [::clock_net $block htree_bar_north]
-::place_buffer $block $trunk_master htree_root $spine_x $root_y $root_net $trunk
+# The trunk runs 2.3 um west of the branches, so that the south branch, which runs back
+# beside it, is not coupled to it (top_htree_route.tcl guides each on its buffer's column).
+::place_buffer $block $trunk_master htree_root [expr {$spine_x - 2.3}] $root_y $root_net $trunk
 ::place_buffer $block $trunk_master htree_centre_south $spine_x [expr {$centre_y - 1.0}] $trunk $south_branch
 ::place_buffer $block $trunk_master htree_centre_north $spine_x [expr {$centre_y + 1.0}] $trunk $north_branch
 ::place_buffer $block $trunk_master htree_centre_spine [expr {$spine_x - 4.0}] $centre_y $trunk $centre_branch

@@ -95,6 +95,7 @@ proc ::pad_pin {block master iterm count tag} {
 # and the four partitions, each with the pin to pad in front of.
 set ::pad_count 0
 set groups {}
+set point_groups {}
 foreach point {centre south north} {
   set regs_net [$block findNet spine_clk_${point}_regs]
   set root_net [$block findNet spine_clk_$point]
@@ -107,11 +108,13 @@ foreach point {centre south north} {
   set pins [::tree_registers $regs_net]
   if {[llength $pins]} {
     dict set groups $point [dict create pins $pins pads [list $pad] offset 0.0]
+    dict lappend point_groups $point $point
   }
   foreach gate [::gates_below $root_net] {
     set pins [::tree_registers [[$gate findITerm GCLK] getNet]]
     if {[llength $pins]} {
       dict set groups [$gate getName] [dict create pins $pins pads [list [$gate findITerm CLK]] offset 0.0]
+      dict lappend point_groups $point [$gate getName]
     }
   }
 }
@@ -132,16 +135,34 @@ puts [format "Clock tree: %d groups, means %.1f to %.1f ps, target %.1f ps" [dic
   [tcl::mathfunc::min {*}[dict values $means]] $target $target]
 set steps [dict map {name group} $groups {expr {30.0}}]
 for {set round 1} {$round <= 4} {incr round} {
-  set added {}
+  set counts {}
   dict for {name group} $groups {
     # The first round rounds a quarter up; later ones round down, so that no group passes.
     set slack_ps [expr {$target - [dict get $means $name]}]
-    set count [expr {int(floor($slack_ps / [dict get $steps $name] + ($round == 1 ? 0.25 : 0.0)))}]
+    dict set counts $name [expr {int(floor($slack_ps / [dict get $steps $name] + ($round == 1 ? 0.25 : 0.0)))}]
+  }
+
+  # Put the pads that every group of a local tree needs ahead of its root. A pad below the
+  # root is uncommon to the other groups, and the 5% derate on uncommon latency costs hold
+  # on every path between groups.
+  set added {}
+  dict for {point members} $point_groups {
+    set common [tcl::mathfunc::min {*}[lmap member $members {dict get $counts $member}]]
+    if {$common <= 0} continue
+    ::pad_pin $block $delay_master [[$block findInst spine_root_$point] findITerm A] $common common$round
+    foreach member $members {
+      dict set counts $member [expr {[dict get $counts $member] - $common}]
+      dict set added $member $common
+    }
+    puts "Clock tree: round $round put $common pads ahead of spine_root_$point"
+  }
+  dict for {name group} $groups {
+    set count [dict get $counts $name]
     if {$count <= 0} continue
     foreach pad [dict get $group pads] {
       ::pad_pin $block $delay_master $pad $count $round
     }
-    dict set added $name $count
+    dict incr added $name $count
   }
   if {![dict size $added]} break
   set previous $means
@@ -153,7 +174,7 @@ for {set round 1} {$round <= 4} {incr round} {
     dict set steps $name [expr {max(18.0, ([dict get $means $name] - [dict get $previous $name]) / $count)}]
   }
   set values [dict values $means]
-  puts [format "Clock tree: round %d padded %d groups with %d buffers; means %.1f to %.1f ps" \
+  puts [format "Clock tree: round %d padded %d groups by %d buffer stages in all; means %.1f to %.1f ps" \
     $round [dict size $added] [tcl::mathop::+ 0 {*}[dict values $added]] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
@@ -165,7 +186,18 @@ dict for {name mean} $means {
 detailed_placement
 write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
-# Repair setup and hold with the built tree.
+# Keep repair off the H-tree's own nets. A repeater that repair put on the trunk (run
+# top-route-3) made it a chain that the three branches no longer share alike.
+foreach net [$block getNets] {
+  if {[string match htree_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Repair setup and hold with the built tree. The kit's hold buffers (HB*xp67) give more
+# delay for their area than the BUFx2 that repair takes otherwise, and the platform's list of
+# unused cells bars them with the other weak cells.
+unset_dont_use [get_lib_cells */HB*xp67_*]
 estimate_parasitics -placement
 # The spine has 13,000 scan flops whose chains cross the gated groups, so hold repair may
 # need more buffers than the default share of the instances.
