@@ -20,6 +20,12 @@ TARGETS_SLVT_PCT ?= 25
 TARGETS_CLOCK_SLEW_PS ?=
 TARGETS_ASPECT_MAX ?= 1.5
 TARGETS_CHANNEL_UM ?= 12
+# H-tree layers (Requirements, Floorplan), and the reach from a pin within which other layers
+# may be used. A reach of 2 um holds every via stack and pin jog of run top-route-3, while the
+# shortest H-tree run, the centre branch, is about 10 um long.
+TARGETS_HTREE_LAYER ?= M7
+TARGETS_HTREE_SPINE_LAYER ?= M6
+TARGETS_HTREE_PIN_UM ?= 2
 # Outlines frozen at RTL freeze (Plan, Outline freeze)
 TARGETS_OUTLINE_UM_update_partition ?= 128.412 142.83
 TARGETS_OUTLINE_UM_row_updater ?= 331.236 300.24
@@ -28,7 +34,9 @@ TARGETS_LIMITS = TARGETS_UTILIZATION_PCT=$(TARGETS_UTILIZATION_PCT) \
 	TARGETS_UTILIZATION_TOLERANCE_PCT=$(TARGETS_UTILIZATION_TOLERANCE_PCT) \
 	TARGETS_INSERTION_PS=$(TARGETS_INSERTION_PS) TARGETS_SKEW_PS=$(TARGETS_SKEW_PS) \
 	TARGETS_TAP_SPREAD_PS=$(TARGETS_TAP_SPREAD_PS) TARGETS_HOLD_BUFFER_PCT=$(TARGETS_HOLD_BUFFER_PCT) \
-	TARGETS_SLVT_PCT=$(TARGETS_SLVT_PCT) TARGETS_CLOCK_SLEW_PS=$(TARGETS_CLOCK_SLEW_PS)
+	TARGETS_SLVT_PCT=$(TARGETS_SLVT_PCT) TARGETS_CLOCK_SLEW_PS=$(TARGETS_CLOCK_SLEW_PS) \
+	TARGETS_HTREE_LAYER=$(TARGETS_HTREE_LAYER) TARGETS_HTREE_SPINE_LAYER=$(TARGETS_HTREE_SPINE_LAYER) \
+	TARGETS_HTREE_PIN_UM=$(TARGETS_HTREE_PIN_UM)
 
 # The partition's clock port driver (update_partition.clock.sdc) is left out. At the top the
 # H-tree drives that pin, and the partition's latency is counted from the pin's arrival there.
@@ -57,16 +65,32 @@ targets-top:
 	$(call targets_check,row_updater,top,$(TARGETS_TOP_ODB),$(TARGETS_TOP_SPEF),targets_top)
 
 # Every check must fail on a bad input: each limit tightened on the partition, the tap,
-# channel and outline limits on the top, and the partition before its clock tree, where no
-# clock figure can be measured.
+# channel and outline limits on the top, the partition before its clock tree, where no
+# clock figure can be measured, and faults planted in the top's H-tree.
 TARGETS_TIGHT = TARGETS_UTILIZATION_PCT=40 TARGETS_UTILIZATION_TOLERANCE_PCT=1 TARGETS_INSERTION_PS=50 \
 	TARGETS_SKEW_PS=10 TARGETS_HOLD_BUFFER_PCT=0.1 TARGETS_SLVT_PCT=0.1 TARGETS_CLOCK_SLEW_PS=1 \
 	TARGETS_ASPECT_MAX=1.05 'TARGETS_OUTLINE_UM=128.412 142.776'
-TARGETS_BAD_RUNS = bad_limits bad_taps bad_unbuilt
+TARGETS_BAD_RUNS = bad_limits bad_taps bad_unbuilt bad_htree bad_moved
 TARGETS_BAD_FAILS_bad_limits = outline aspect utilization insertion_delay_core_clk skew_core_clk hold_buffers \
 	slvt_share clock_slew
 TARGETS_BAD_FAILS_bad_taps = outline channel tap_spread
 TARGETS_BAD_FAILS_bad_unbuilt = insertion_delay_core_clk skew_core_clk
+TARGETS_BAD_FAILS_bad_htree = htree_layers htree_spef
+TARGETS_BAD_FAILS_bad_moved = tap_spread
+
+# Faults are planted in copies of the routed top under TARGETS_HOME/db. The H-tree is first
+# laid on M7 and the spine's M6, since the routed one fails the layer check on every long net
+# (run top-route-3), and that copy is kept as a control that must pass it.
+TARGETS_FAULT_HOME = $(TARGETS_HOME)/db
+TARGETS_FAULT_NET = htree_bar_south
+TARGETS_FAULT_SPINE_NET = htree_bar_north
+TARGETS_FAULT_OVERSHOOT_UM = 10
+TARGETS_FAULT_SPEF_NET = htree_trunk
+TARGETS_FAULT_SPEF = $(TARGETS_FAULT_HOME)/top_no_$(TARGETS_FAULT_SPEF_NET).spef
+TARGETS_FAULT_INST = htree_north
+TARGETS_FAULT_MOVE_UM = 40
+targets_fault = $(call targets_check,row_updater,top,$(TARGETS_TOP_ODB),,fault_$(1), \
+	TARGETS_FAULT=$(2) TARGETS_FAULT_ODB=$(TARGETS_FAULT_HOME)/top_$(1).odb $(3)) > $(TARGETS_HOME)/fault_$(1).log 2>&1
 targets-bad:
 	@mkdir -p $(TARGETS_HOME)
 	@echo "targets-bad: partition with every limit tightened"
@@ -81,31 +105,94 @@ targets-bad:
 	@echo "targets-bad: partition before its clock tree"
 	$(call targets_check,update_partition,partition,$(call FLOW_RESULTS,update_partition)/3_place.odb,,targets_bad_unbuilt) \
 	  > $(TARGETS_HOME)/bad_unbuilt.log 2>&1; echo $$? > $(TARGETS_HOME)/bad_unbuilt.status
+	@echo "targets-bad: top with its H-tree on M7 and M6 (control)"
+	@mkdir -p $(TARGETS_FAULT_HOME)
+	$(call targets_fault,htree_control,htree_rerouted,TARGETS_FAULT_NET= TARGETS_FAULT_SPINE_NET= TARGETS_FAULT_OVERSHOOT_UM=0)
+	$(call targets_check,row_updater,top,$(TARGETS_FAULT_HOME)/top_htree_control.odb,,targets_htree_control) \
+	  > $(TARGETS_HOME)/htree_control.log 2>&1; echo $$? > $(TARGETS_HOME)/htree_control.status
+	@echo "targets-bad: top with $(TARGETS_FAULT_NET) on M4, $(TARGETS_FAULT_SPINE_NET) on M6 out of the spine" \
+	  "and no D_NET for $(TARGETS_FAULT_SPEF_NET) in its SPEF"
+	$(call targets_fault,htree_m4,htree_rerouted,TARGETS_FAULT_NET=$(TARGETS_FAULT_NET) \
+	  TARGETS_FAULT_SPINE_NET=$(TARGETS_FAULT_SPINE_NET) TARGETS_FAULT_OVERSHOOT_UM=$(TARGETS_FAULT_OVERSHOOT_UM))
+	test -f "$(TARGETS_TOP_SPEF)"
+	awk -v net=$(TARGETS_FAULT_SPEF_NET) '!body && NF == 2 && $$2 == net { id = $$1 } \
+	  $$1 == "*D_NET" { body = 1; skip = ($$2 == id || $$2 == net) } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	  $(TARGETS_TOP_SPEF) > $(TARGETS_FAULT_SPEF)
+	$(call targets_check,row_updater,top,$(TARGETS_FAULT_HOME)/top_htree_m4.odb,$(TARGETS_FAULT_SPEF),targets_bad_htree) \
+	  > $(TARGETS_HOME)/bad_htree.log 2>&1; echo $$? > $(TARGETS_HOME)/bad_htree.status
+	@echo "targets-bad: top with $(TARGETS_FAULT_INST) $(TARGETS_FAULT_MOVE_UM) um north, on placement parasitics"
+	$(call targets_fault,htree_moved,htree_moved,TARGETS_FAULT_INST=$(TARGETS_FAULT_INST) TARGETS_FAULT_MOVE_UM=$(TARGETS_FAULT_MOVE_UM))
+	$(call targets_check,row_updater,top,$(TARGETS_FAULT_HOME)/top_htree_moved.odb,,targets_bad_moved) \
+	  > $(TARGETS_HOME)/bad_moved.log 2>&1; echo $$? > $(TARGETS_HOME)/bad_moved.status
 	for run in $(TARGETS_BAD_RUNS); do \
 	  if [ "$$(cat $(TARGETS_HOME)/$$run.status)" = 0 ]; then echo "targets-bad: $$run passed"; exit 1; fi; \
 	done
 	$(foreach run,$(TARGETS_BAD_RUNS),$(foreach check,$(TARGETS_BAD_FAILS_$(run)), \
 	  grep "^FAIL $(check):" $(TARGETS_HOME)/$(run).log || { echo "targets-bad: $(check) did not fail in $(run)"; exit 1; };))
+	grep "^PASS htree_layers:" $(TARGETS_HOME)/htree_control.log || { echo "targets-bad: htree_layers failed its control"; exit 1; }
+	grep "^PASS tap_spread:" $(TARGETS_HOME)/htree_control.log || { echo "targets-bad: tap_spread failed its control"; exit 1; }
+	grep -E "^FAIL htree_layers: .* on 2 of [0-9]+ nets \(($(TARGETS_FAULT_NET)|$(TARGETS_FAULT_SPINE_NET)) [0-9.]+ um, ($(TARGETS_FAULT_NET)|$(TARGETS_FAULT_SPINE_NET)) [0-9.]+ um\)" \
+	  $(TARGETS_HOME)/bad_htree.log || { echo "targets-bad: htree_layers did not fail on exactly its two faulty nets"; exit 1; }
+	grep "^FAIL htree_spef: no D_NET .* for $(TARGETS_FAULT_SPEF_NET)$$" $(TARGETS_HOME)/bad_htree.log \
+	  || { echo "targets-bad: htree_spef did not fail on $(TARGETS_FAULT_SPEF_NET) alone"; exit 1; }
+	grep "^FAIL tap_spread: [0-9]" $(TARGETS_HOME)/bad_moved.log || { echo "targets-bad: tap_spread was not measured in bad_moved"; exit 1; }
 	@echo "targets-bad: every check failed its bad input, as it must"
 
-# Flat timing of the final netlists, one corner a run: setup at SS, hold at FF
+# Flat timing of the final netlists: setup and hold at SS and FF in both modes, one sta
+# session for each mode and corner, two at once
+FLAT_HOME ?= $(FLOW_BUILD)/flat
 FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST ?= $(call FLOW_RESULTS,update_partition)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_SIGNOFF_RESULTS)/6_final.spef
 FLAT_PARTITION_SPEF ?= $(call FLOW_RESULTS,update_partition)/6_final.spef
-# ideal only for a top that has no clock tree yet
-FLAT_CLOCKS ?= propagated
-FLAT_THREADS ?= $(FLOW_CORES)
-FLAT_LIBERTY = $(shell $(call FLOW_ORFS,update_partition,print-$(1)_LIB_FILES) | sed -n 's/^$(1)_LIB_FILES: //p')
-flat_run = FLAT_CORNER=$(1) FLAT_LIBERTY='$(call FLAT_LIBERTY,$(1))' \
+FLAT_SPEF_INSTANCES ?= u_partition_0 u_partition_1 u_partition_2 u_partition_3
+FLAT_CONSTRAINTS ?= $(FLOW_ROOT)/constraints
+FLAT_SIGNOFF_TIMING ?= $(FLOW_ROOT)/build/signoff/row_updater.base/timing
+FLAT_BUDGETS ?= $(FLOW_ROOT)/doc/budgets.rst
+FLAT_THREADS ?= 4
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat_liberty = $(shell $(call FLOW_ORFS,update_partition,print-$(1)_LIB_FILES) | sed -n 's/^$(1)_LIB_FILES: //p')
+FLAT_LIBERTY_SS ?= $(call flat_liberty,WC)
+FLAT_LIBERTY_FF ?= $(call flat_liberty,BC)
+
+# One session: $(1) mode, $(2) corner, $(3) run folder, $(4) instances read with the partition's SPEF
+flat_run = mkdir -p $(3) && rm -f $(3)/summary.txt && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY='$(FLAT_LIBERTY_$(2))' \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	FLAT_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc FLAT_BOUNDARY_SPEF=$(TARGETS_HOME)/flat_boundary.spef \
-	FLAT_SUMMARY=$(TARGETS_HOME)/flat_timing_$(1).txt \
-	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLOW_ROOT)/flow/flat_timing.tcl \
-	2>&1 | tee $(TARGETS_HOME)/flat_timing_$(1).log
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SPEF_INSTANCES='$(4)' \
+	FLAT_SDC=$(FLAT_CONSTRAINTS)/row_updater.$(1).sdc FLAT_PARTITION_SDC=$(FLAT_CONSTRAINTS)/update_partition.$(1).sdc \
+	FLAT_SIGNOFF_TIMING=$(FLAT_SIGNOFF_TIMING) FLAT_RUN_HOME=$(3) /usr/bin/time -f 'flat $(1) $(2): %e s, %M kB' \
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLOW_ROOT)/flow/flat_timing.tcl > $(3)/flat.log 2>&1
+
+.PHONY: flat-timing flat-timing-bad flat-budgets $(FLAT_RUNS:%=flat-run-%)
+flat-timing flat-timing-bad flat-budgets $(FLAT_RUNS:%=flat-run-%): SHELL := /bin/bash
+
+$(FLAT_RUNS:%=flat-run-%): flat-run-%:
+	@echo "flat-timing: $* started"
+	@$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_HOME)/$*,$(FLAT_SPEF_INSTANCES)); \
+	  status=$$?; tail -1 $(FLAT_HOME)/$*/flat.log; sed -n '/^== Checks ==/,$$p' $(FLAT_HOME)/$*/summary.txt; \
+	  exit $$status
 
 flat-timing:
-	@mkdir -p $(TARGETS_HOME)
-	set -o pipefail; $(call flat_run,WC); setup=$$?; $(call flat_run,BC); hold=$$?; \
-	  [ $$setup = 0 ] && [ $$hold = 0 ]
+	@mkdir -p $(FLAT_HOME)
+	$(MAKE) --no-print-directory -j2 -k $(FLAT_RUNS:%=flat-run-%); status=$$?; \
+	  for run in $(FLAT_RUNS); do echo "flat-timing: $$run $$(tail -1 $(FLAT_HOME)/$$run/summary.txt)"; done; \
+	  exit $$status
+
+# The annotation check must fail when one copy of the partition is read without its SPEF.
+flat-timing-bad:
+	@mkdir -p $(FLAT_HOME)/bad_spef
+	@echo "flat-timing-bad: func at SS with u_partition_2 left without its parasitics"
+	@$(call flat_run,func,SS,$(FLAT_HOME)/bad_spef,$(filter-out u_partition_2,$(FLAT_SPEF_INSTANCES))); \
+	  echo $$? > $(FLAT_HOME)/bad_spef/status
+	sed -n '/^== Unannotated drivers ==/,/^$$/p' $(FLAT_HOME)/bad_spef/summary.txt
+	if [ "$$(cat $(FLAT_HOME)/bad_spef/status)" = 0 ]; then echo "flat-timing-bad: the run passed"; exit 1; fi
+	grep "^annotation  *FAIL" $(FLAT_HOME)/bad_spef/summary.txt || \
+	  { echo "flat-timing-bad: the annotation check did not fail"; exit 1; }
+	@echo "flat-timing-bad: the annotation check failed the missing parasitics, as it must"
+
+# Partition budget tables from the summaries of the last flat-timing; FLAT_RUN names the
+# run whose databases it read (for example top-route-3)
+FLAT_RUN ?=
+flat-budgets:
+	$(PYTHON) $(FLOW_ROOT)/flow/scripts/write_budgets.py --run '$(FLAT_RUN)' --root $(FLOW_ROOT) --output $(FLAT_BUDGETS) \
+	  $(foreach run,$(FLAT_RUNS),$(FLAT_HOME)/$(run)/summary.txt)
