@@ -199,21 +199,100 @@ top-synth-early: partition-stub
 	  $(TOP_EARLY_NETLIST) > $(TOP_EARLY_HOME)/row_updater_early.v
 	@test $$(grep -c '^  update_partition u_partition_' $(TOP_EARLY_HOME)/row_updater_early.v) -eq 4
 
-# Hand-off views of both levels: GDS, netlists, SPEF and SDC, and the partition's LEF and Liberty,
-# each from its sign-off database
+# Hand-off views of both levels, each from its sign-off database: database, DEF, GDS, netlists,
+# SPEF and SDC, and the partition's LEF and Liberty. HANDOFF_ODB_level and HANDOFF_GDS_level
+# name other databases.
 HANDOFF_DIR := $(FLOW_ROOT)/build/handoff
 HANDOFF_RESULTS_update_partition = $(call FLOW_RESULTS,update_partition)
 HANDOFF_RESULTS_row_updater = $(TOP_SIGNOFF_RESULTS)
-.PHONY: handoff
-handoff: SHELL := /bin/bash
+HANDOFF_ODB_update_partition ?= $(HANDOFF_RESULTS_update_partition)/6_final.odb
+HANDOFF_ODB_row_updater ?= $(HANDOFF_RESULTS_row_updater)/6_final.odb
+HANDOFF_GDS_update_partition ?= $(HANDOFF_RESULTS_update_partition)/6_final.gds
+HANDOFF_GDS_row_updater ?= $(HANDOFF_RESULTS_row_updater)/6_final.gds
+.PHONY: handoff handoff-check handoff-bad
+handoff handoff-check handoff-bad: SHELL := /bin/bash
 handoff: top-final partition-abstract
-	@mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(foreach level,update_partition row_updater, \
 	  $(call flow_script,$(level),$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \
-	    HANDOFF_ODB=$(HANDOFF_RESULTS_$(level))/6_final.odb \
+	    HANDOFF_ODB=$(HANDOFF_ODB_$(level)) \
 	    HANDOFF_DIR=$(HANDOFF_DIR)) > $(HANDOFF_DIR)/$(level).log 2>&1 || exit 1; \
-	  cp $(HANDOFF_RESULTS_$(level))/6_final.gds $(HANDOFF_DIR)/$(level).gds; \
-	  cp $(HANDOFF_RESULTS_$(level))/6_final.v $(HANDOFF_DIR)/$(level).v; \
+	  cp $(HANDOFF_ODB_$(level)) $(HANDOFF_DIR)/$(level).odb; \
+	  cp $(HANDOFF_GDS_$(level)) $(HANDOFF_DIR)/$(level).gds; \
 	  cp $(FLOW_ROOT)/constraints/$(level).*.sdc $(HANDOFF_DIR)/;)
 	cp $(PARTITION_VIEWS)/update_partition.lef $(PARTITION_VIEWS)/update_partition_*.lib $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
 	@echo "handoff: views in $(HANDOFF_DIR)"
+
+# Hand-off files against the inputs that each level's sign-off run read, as FILE=INPUT. The
+# top's run names the partition's LEF, Liberty and GDS, so a match shows that the handed-off
+# views assemble the signed-off top.
+HANDOFF_TOP_RECORD ?= $(FLOW_ROOT)/build/signoff/row_updater.base/report.json
+HANDOFF_PARTITION_RECORD ?= $(FLOW_ROOT)/build/signoff/update_partition/report.json
+HANDOFF_VERDICTS := PASS OPEN
+HANDOFF_TOP_INPUTS := \
+	update_partition.lef=build/flow/update_partition/views/update_partition.lef \
+	update_partition_WC.lib=build/flow/update_partition/views/update_partition_WC.lib \
+	update_partition_TC.lib=build/flow/update_partition/views/update_partition_TC.lib \
+	update_partition_BC.lib=build/flow/update_partition/views/update_partition_BC.lib \
+	update_partition.gds=build/flow/update_partition/results/asap7/update_partition/base/6_final.gds \
+	row_updater.odb=build/flow/row_updater/results/asap7/row_updater/base/6_final.odb \
+	row_updater.gds=build/flow/row_updater/results/asap7/row_updater/base/6_final.gds \
+	row_updater.func.sdc=constraints/row_updater.func.sdc \
+	row_updater.shift.sdc=constraints/row_updater.shift.sdc
+HANDOFF_PARTITION_INPUTS := \
+	update_partition.odb=build/flow/update_partition/results/asap7/update_partition/base/6_final.odb \
+	update_partition.gds=build/flow/update_partition/results/asap7/update_partition/base/6_final.gds \
+	update_partition.func.sdc=constraints/update_partition.func.sdc \
+	update_partition.shift.sdc=constraints/update_partition.shift.sdc \
+	update_partition.clock.sdc=constraints/update_partition.clock.sdc
+HANDOFF_READ_RECORD := import json, sys; record = json.load(open(sys.argv[1])); \
+	print("verdict", record["verdict"]); [print(path, digest) for path, digest in record["inputs"].items()]
+
+# Compare the manifest with one sign-off record: $(1) record, $(2) FILE=INPUT pairs
+define handoff_compare
+	inputs=$$($(FLOW_PYTHON) -c '$(HANDOFF_READ_RECORD)' $(1)) || exit 1; \
+	verdict=$$(awk '$$1 == "verdict" { print $$2 }' <<< "$$inputs"); \
+	report "$(1): $$verdict"; \
+	[[ " $(HANDOFF_VERDICTS) " == *" $$verdict "* ]] || { report "FAIL verdict $$verdict"; failed=1; }; \
+	for pair in $(2); do \
+	  file=$${pair%%=*}; input=$${pair#*=}; \
+	  listed=$$(awk -F, -v file=$$file '$$1 == file { print $$3 }' $(HANDOFF_DIR)/MANIFEST.csv); \
+	  read=$$(awk -v input=$$input '$$1 == input { print $$2 }' <<< "$$inputs"); \
+	  if [ -n "$$listed" ] && [ "$$listed" = "$$read" ]; then report "match $$file $$input $$listed"; \
+	  else report "FAIL $$file ($${listed:-not handed off}) $$input ($${read:-not read})"; failed=1; fi; \
+	done
+endef
+
+# Write the manifest of the hand-off files and compare it with both levels' sign-off records
+HANDOFF_FILES := $(foreach level,update_partition row_updater, \
+	$(addprefix $(level).,odb def gds v pg.v SS.spef TT.spef FF.spef func.sdc shift.sdc)) \
+	update_partition.clock.sdc update_partition.lef $(foreach corner,WC TC BC,update_partition_$(corner).lib)
+handoff-check:
+	cd $(HANDOFF_DIR) && { echo "file,bytes,sha256"; \
+	  for file in $(HANDOFF_FILES); do \
+	    [ -f $$file ] || { echo "handoff: $$file is missing" >&2; exit 1; }; \
+	    echo "$$file,$$(stat -L -c %s $$file),$$(sha256sum < $$file | cut -d ' ' -f 1)"; \
+	  done; } > MANIFEST.csv
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.csv) - 1)) files in $(HANDOFF_DIR)/MANIFEST.csv"
+	@rm -f $(HANDOFF_DIR)/signoff_match.txt; failed=0; \
+	report() { echo "$$*" | tee -a $(HANDOFF_DIR)/signoff_match.txt; }; \
+	$(call handoff_compare,$(HANDOFF_TOP_RECORD),$(HANDOFF_TOP_INPUTS)); \
+	$(call handoff_compare,$(HANDOFF_PARTITION_RECORD),$(HANDOFF_PARTITION_INPUTS)); \
+	if [ $$failed = 1 ]; then echo "handoff: the hand-off differs from what sign-off read"; exit 1; fi
+	@echo "handoff: every file matches the sign-off records"
+
+# The check must fail on a hand-off whose partition LEF differs from the signed-off one: a
+# copy of HANDOFF_DIR, linked but for a LEF with another outline
+HANDOFF_BAD_DIR := $(HANDOFF_DIR).bad
+handoff-bad:
+	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	ln -s $(addprefix $(HANDOFF_DIR)/,$(filter-out update_partition.lef,$(HANDOFF_FILES))) $(HANDOFF_BAD_DIR)/
+	sed 's/^  SIZE .*/  SIZE 100 BY 100 ;/' $(HANDOFF_DIR)/update_partition.lef > $(HANDOFF_BAD_DIR)/update_partition.lef
+	! cmp -s $(HANDOFF_DIR)/update_partition.lef $(HANDOFF_BAD_DIR)/update_partition.lef
+	if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_BAD_DIR) \
+	    > $(HANDOFF_BAD_DIR)/check.log 2>&1; then \
+	  echo "handoff-bad: the check passed a changed LEF"; exit 1; fi
+	test "$$(grep '^FAIL' $(HANDOFF_BAD_DIR)/signoff_match.txt | cut -d ' ' -f 2)" = update_partition.lef
+	grep '^FAIL' $(HANDOFF_BAD_DIR)/signoff_match.txt
+	@echo "handoff-bad: the check failed the changed LEF alone, as it must"
