@@ -684,14 +684,197 @@ As built, three buffers at the centre point split the trunk: one drives the sout
 one the north branch and one the spine's centre local tree, each on a net of its own. With
 a single centre buffer the one branch net fed both branch buffers, its route reached the
 south one 7 ps after the north one, and the taps spread by 17.4 ps at SS (run top-route-2).
-With one centre buffer for each branch they spread by 15.4 ps (run top-route-3), still over
-the 15 ps: the south branch and the south bar route longer than the north ones through the
-crowded south end of the spine, with 10.4 against 6.2 fF and 14.8 against 8.2 fF of wire.
-The router lays the H-tree on M4 and M5, not on M7 and M6. OpenROAD's global router gives
-every clock net one layer range, M4 to M7 here. In a trial with M6 to M7 for all 1,935
-clock nets of the top, global routing still had overflow when it was stopped, so the range
-stays at M4. Routing guides of the H-tree's own nets on M6 and M7 have not been tried, and
-the H-tree's layers stay open.
+
+OpenROAD's global router gives every clock net one layer range, so it cannot put the H-tree
+on M7 and M6 and the local trees lower. In a trial with M6 to M7 for all of the top's clock
+nets, global routing overflowed, and with M4 to M7 the router laid the H-tree on M4 and M5
+(run top-route-3), where the south branch and bar took longer routes through the crowded
+south end of the spine and the taps spread by 15.4 ps. The H-tree's own nets therefore get
+guides of their own before detailed routing (flow/scripts/top_htree_route.tcl). The trunk
+and the branches run up the spine on M7, each along the column of its driving buffer, and
+the bars, the centre net and the short jogs at the centre run across the spine on M6. Lower
+layers are guided only in the via stacks at the pins, three routing cells wide so that a
+pin at a partition's edge can be reached from outside the partition. The root buffer stands
+2.3 um west of the branch buffers, so that the trunk and the south branch, which runs back
+beside it, do not share a column. Repair leaves the H-tree's nets alone (they are marked do
+not touch after the tree is balanced), since a repeater on the trunk made it a chain that
+the three branches no longer share alike. The target script checks the routed layers of
+every H-tree net and the arrival at each tap (see Running the H-tree script).
+
+Running the H-tree script
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core clock's H-tree is built by three hook scripts in the top's flow. Each takes the
+tree's geometry from the placed design, so the same scripts serve any outline on which
+top_partitions.tcl can place the four partitions. Run ``htree-outline-1`` built the tree on
+a die 10 um wider than the frozen one and held the taps within 1.0 ps with placement
+parasitics (runs/htree_outline.rst).
+
+=========================  ========================  ========================================
+Script                     Setting in config.mk      Runs
+=========================  ========================  ========================================
+``top_htree.tcl``          ``PRE_CTS_TCL``           in the clock-tree step, before the tree
+                                                     builder
+``top_post_cts.tcl``       ``POST_CTS_TCL``          in the clock-tree step, after the tree
+                                                     builder, then repairs setup and hold
+``top_htree_route.tcl``    ``PRE_DETAIL_ROUTE_TCL``  after global routing, before detailed
+                                                     routing
+=========================  ========================  ========================================
+
+The first two run with ``make top-cts``, the third with ``make top-final``. Add
+``SKIP_PARTITION=1`` to take the partition's views as they stand.
+
+Inputs
+""""""
+
+The scripts read these from the design.
+
+=================================  ==========================================================
+Input                              Use
+=================================  ==========================================================
+``clk`` pin of each partition      The spine centre lies midway between the pins of
+                                   ``u_partition_0`` and ``u_partition_2``. The south and
+                                   north branch points are at the heights of the pins of
+                                   ``u_partition_0`` and ``u_partition_1``, and the centre
+                                   point midway between them.
+core area                          The root buffer stands 1 um above the core's south edge.
+``core_clk`` and ``fabric_clk``    Every sink is taken off the ``core_clk`` net. The
+                                   ``fabric_clk`` net is handed to the tree builder.
+places of registers and gates      Each clock gate moves to the centre of its registers. Each
+                                   spine sink goes to the local tree at the nearest of the
+                                   three heights.
+global-routing grid, pin layers    The guides follow whole grid cells, and each pin gets a
+                                   via stack from its lowest layer.
+=================================  ==========================================================
+
+From config.mk they take ``CTS_BUF_LIST`` for the tree builder, ``FLOW_SDC``, which is read
+again once the tree is built, and ``TOP_PARTITION_LATENCY_PS`` (240), the partitions' own
+latency that their group is padded against. The following are written in the scripts. If
+you change the kit, the partition's names or the layer plan, edit them there.
+
+==========================  ================================================================
+Script                      Settings
+==========================  ================================================================
+``top_htree.tcl``           ``BUFx16f_ASAP7_75t_L`` for the root, the three centre buffers
+                            and the two branch buffers, ``BUFx8_ASAP7_75t_L`` for the
+                            three local roots. Clock wire estimated on M5. Root 2.3 um west
+                            of the spine centre, centre buffers 1 um south and north of the
+                            centre point, the centre branch's buffer 4 um west and each local
+                            root 2 um east. Names ``core_clk``, ``fabric_clk``,
+                            ``update_partition``, ``clk``, ``ICG*`` and the roles of
+                            ``u_partition_0`` to ``2`` above. Tree builder options
+                            ``-sink_clustering_enable -repair_clock_nets``.
+``top_post_cts.tcl``        ``BUFx4_ASAP7_75t_L`` pads, 30 ps a pad in the first round and
+                            no less than 18 ps after it, at most four rounds, group means at
+                            SS for ``core_clk``. Partition group ``u_partition_0`` to ``3``.
+                            ``htree_*`` nets marked do not touch, ``HB*xp67`` cells allowed
+                            for hold, repair buffers up to 40% of the instances.
+``top_htree_route.tcl``     The six ``htree_*`` nets, the trunk and both branches along M7,
+                            the bars and the centre branch across on M6, jogs on the other
+                            of the two, via stacks three grid cells wide from M1 to M7.
+==========================  ================================================================
+
+The script stops with ``FLW-950`` if it does not find exactly four partition clock pins, and
+the route script with ``FLW-960`` if an ``htree_*`` net is missing.
+
+Output
+""""""
+
+``top_htree.tcl`` prints the geometry it derived and the split of the spine's sinks. From
+run ``htree-outline-1``:
+
+.. code-block:: text
+
+   H-tree: 97 clock gates moved to the centres of their registers
+   H-tree: root at (170.61, 3.16), centre at 150.16, branches at 73.74 and 226.57 um, bars 80.13 um long
+   H-tree: 370 spine sinks on spine_clk_centre
+   H-tree: 444 spine sinks on spine_clk_south
+   H-tree: 68 spine sinks on spine_clk_north
+   H-tree: the tree builder completes 3 local trees, 97 gated nets and fabric_clk
+
+The root printed is the spine centre, and the root buffer stands 2.3 um west of it. The bar
+length is the span between the west and east pins, 70.14 um on the frozen outline. Compare
+the root, the branch heights and the bar length with the outline you expect before you go
+on.
+
+``top_post_cts.tcl`` prints the group means before and after each round of padding. The
+partitions are one group, so every partition pin gets the same number of pads:
+
+.. code-block:: text
+
+   Clock tree: 75 groups, means 282.2 to 494.2 ps, target 494.2 ps
+   Clock tree: round 1 put 5 pads ahead of spine_root_centre
+   Clock tree: round 1 padded 73 groups by 203 buffer stages in all; means 443.3 to 490.8 ps
+   Clock tree: round 2 padded 45 groups by 46 buffer stages in all; means 471.6 to 497.2 ps
+   Clock tree: group partitions, 4 sinks, mean 491.1 ps
+
+``top_htree_route.tcl`` prints the guided length of each net by layer. A bar with no M6
+run, or a trunk or branch with no M7 run, means a buffer has left its column or row. These
+lines come from the CTS database of run ``htree-outline-1``, over a grid laid like the
+global router's, since that run stopped at the clock tree:
+
+.. code-block:: text
+
+   H-tree: htree_trunk guided 28 boxes, runs M7 148.77 M6 7.41 um
+   H-tree: htree_branch_south guided 14 boxes, runs M7 75.81 M6 1.14 um
+   H-tree: htree_bar_south guided 24 boxes, runs M6 77.52 M7 11.97 um
+
+Another outline
+"""""""""""""""
+
+top_outline.tcl derives the frozen outline from the partitions. To build the tree on an
+outline of your own, give ``DIE_AREA`` and ``CORE_AREA`` to ORFS in a work folder of your
+own, because ``FLOW_SETTINGS`` splits its value at spaces. Copy the top's synthesis results
+(``1_*`` and ``clock_period.txt``) into that folder's results with times later than the RTL,
+the SDC and the partition's views, so that make starts at the floorplan. Then run the flow
+to the clock tree, here for a die 10 um wider than the frozen one:
+
+.. code-block:: text
+
+   PROJECT_ROOT=$PWD make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/row_updater/config.mk \
+     WORK_HOME=<folder> PROJECT_ROOT=$PWD NUM_CORES=4 \
+     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*' \
+     DIE_AREA="0 0 341.236 300.24" CORE_AREA="2.16 2.16 339.076 298.08" cts
+
+The log must begin with ``Running floorplan.tcl, stage 2_1_floorplan``. The floorplan
+snaps the core's edges to the 0.054 um site (339.066 um here).
+top_partitions.tcl places the partitions against the core's west and east edges and stops
+with ``FLW-932`` if the channel between north and south would exceed 12 um. From the
+floorplan to the clock tree this takes about 15 minutes with 4 threads.
+
+Checking the taps
+"""""""""""""""""
+
+The target script times a rising edge at each partition's ``clk`` pin at SS and checks that
+the four arrivals lie within the 15 ps of Local trees and skew. Run the partition's check
+first, since the top's insertion and skew checks take the partition's latency from it:
+
+.. code-block:: text
+
+   make targets-partition TARGETS_HOME=<folder>/targets SKIP_PARTITION=1
+   make targets-top TARGETS_HOME=<folder>/targets SKIP_PARTITION=1 \
+     TARGETS_TOP_ODB=<folder>/results/asap7/row_updater/base/4_cts.odb TARGETS_TOP_SPEF=
+
+With ``TARGETS_TOP_SPEF`` empty the script estimates parasitics from placement. Without
+these settings it reads the routed database and the SPEF beside it. The result reads:
+
+.. code-block:: text
+
+   Tap arrivals at SS (WC libraries), parasitics placement estimate
+     u_partition_0/clk    core_clk      328.3 ps
+     u_partition_1/clk    core_clk      328.8 ps
+     u_partition_2/clk    core_clk      327.8 ps
+     u_partition_3/clk    core_clk      328.2 ps
+   PASS tap_spread: 1.0 ps at SS (u_partition_0/clk 328.3, u_partition_1/clk 328.8, u_partition_2/clk 327.8, u_partition_3/clk 328.2; placement estimate), limit 15 ps
+
+A pin that is not timed, or a database without a tree or parasitics, makes the check fail.
+``make targets-bad`` moves ``htree_north`` 40 um north and requires it to fail. On a CTS
+database ``htree_layers`` and ``htree_spef`` fail for want of wires and a SPEF, and the
+outline check fails on any die but the frozen one.
+
+The placement estimate is only a first check. On the frozen outline it gave about 1 ps,
+while the routed taps spread by 17.4 ps in run ``top-route-2`` and 15.4 ps in run
+``top-route-3``. The tap spread that counts is the one on the routed and extracted top.
 
 Local trees and skew
 ^^^^^^^^^^^^^^^^^^^^
