@@ -4,15 +4,16 @@
 # overflowed, so it routes the H-tree with the local trees on M4 and M5 (run top-route-3).
 # Replace the guides of the tree's own nets before detailed routing: the trunk and the
 # branches run up the spine on M7, the bars and the short jogs at the centre across the
-# spine on M6, and the lower layers only in stacks at the pins.
+# spine on M6, and the lower layers only in stacks at the pins. ORFS sources this inside a
+# procedure, so the values that the procedures share are global.
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
+set ::tech [[ord::get_db] getTech]
 set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-set layers {M1 M2 M3 M4 M5 M6 M7}
+set ::grid_x [$grid getGridX]
+set ::grid_y [$grid getGridY]
+set ::step_x [expr {[lindex $::grid_x 1] - [lindex $::grid_x 0]}]
+set ::step_y [expr {[lindex $::grid_y 1] - [lindex $::grid_y 0]}]
+set ::layers {M1 M2 M3 M4 M5 M6 M7}
 
 proc ::gcell_box {column row {columns 1} {rows 1}} {
   # A box over whole global-routing cells from (column, row).
