@@ -64,8 +64,8 @@ test-netlist: partition-gpl
 # scripts. Each step runs even when an earlier one fails, and the
 # target fails at the end.
 SIGNOFF_STEPS := signoff-partition signoff-top targets-partition targets-top targets-bad \
-	flat-timing scan-shift-partition scan-shift-top scan-shift-bad reset-x-partition reset-x-top reset-x-bad
-signoff: partition-final top-final
+	flat-timing flat-timing-bad scan-shift-partition scan-shift-top scan-shift-bad reset-x-partition reset-x-top reset-x-bad
+signoff: partition-final $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final)
 	failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
 	    TOP_NETLIST=$(TOP_SIGNOFF_RESULTS)/6_final.v || failed="$$failed $$step"; \
@@ -77,4 +77,4 @@ signoff-partition:
 	$(SIGNOFF) run signoff/update_partition.toml --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/row_updater.toml --record
+	$(SIGNOFF) run signoff/row_updater.toml -D variant=$(TOP_SIGNOFF_VARIANT) --record

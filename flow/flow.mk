@@ -172,8 +172,10 @@ top-grt: top-cts
 top-final: top-grt
 	$(call flow_run,row_updater,finish,$(TOP_VIEW_FILES))
 
-# The top's sign-off database is the routed one: its ECO does not yet give a routed database.
-TOP_SIGNOFF_RESULTS = $(call FLOW_RESULTS,row_updater)
+# The top's sign-off database: the routed one (base) or its ECO (eco). Sign-off reads the
+# same variant (signoff/row_updater.toml, variable variant).
+TOP_SIGNOFF_VARIANT ?= base
+TOP_SIGNOFF_RESULTS = $(FLOW_BUILD)/row_updater/results/asap7/row_updater/$(TOP_SIGNOFF_VARIANT)
 top-eco: top-final
 	$(call flow_eco,row_updater,2,$(FLOW_ROOT)/constraints/row_updater.func.sdc)
 
@@ -211,7 +213,7 @@ HANDOFF_GDS_update_partition ?= $(HANDOFF_RESULTS_update_partition)/6_final.gds
 HANDOFF_GDS_row_updater ?= $(HANDOFF_RESULTS_row_updater)/6_final.gds
 .PHONY: handoff handoff-check handoff-bad
 handoff handoff-check handoff-bad: SHELL := /bin/bash
-handoff: top-final partition-abstract
+handoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final) partition-abstract
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(foreach level,update_partition row_updater, \
 	  $(call flow_script,$(level),$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \
@@ -227,7 +229,7 @@ handoff: top-final partition-abstract
 # Hand-off files against the inputs that each level's sign-off run read, as FILE=INPUT. The
 # top's run names the partition's LEF, Liberty and GDS, so a match shows that the handed-off
 # views assemble the signed-off top.
-HANDOFF_TOP_RECORD ?= $(FLOW_ROOT)/build/signoff/row_updater.base/report.json
+HANDOFF_TOP_RECORD ?= $(FLOW_ROOT)/build/signoff/row_updater/report.json
 HANDOFF_PARTITION_RECORD ?= $(FLOW_ROOT)/build/signoff/update_partition/report.json
 HANDOFF_VERDICTS := PASS OPEN
 HANDOFF_TOP_INPUTS := \
@@ -236,8 +238,8 @@ HANDOFF_TOP_INPUTS := \
 	update_partition_TC.lib=build/flow/update_partition/views/update_partition_TC.lib \
 	update_partition_BC.lib=build/flow/update_partition/views/update_partition_BC.lib \
 	update_partition.gds=build/flow/update_partition/results/asap7/update_partition/base/6_final.gds \
-	row_updater.odb=build/flow/row_updater/results/asap7/row_updater/base/6_final.odb \
-	row_updater.gds=build/flow/row_updater/results/asap7/row_updater/base/6_final.gds \
+	row_updater.odb=build/flow/row_updater/results/asap7/row_updater/$(TOP_SIGNOFF_VARIANT)/6_final.odb \
+	row_updater.gds=build/flow/row_updater/results/asap7/row_updater/$(TOP_SIGNOFF_VARIANT)/6_final.gds \
 	row_updater.func.sdc=constraints/row_updater.func.sdc \
 	row_updater.shift.sdc=constraints/row_updater.shift.sdc
 HANDOFF_PARTITION_INPUTS := \

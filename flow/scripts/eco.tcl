@@ -33,9 +33,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair hold on the extraction.
+# Use the flow's cells, and the kit's hold buffers (HB*xp67) as the tree's repair does.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_*]
+
+# Repair setup on the extraction by sizing and threshold swaps alone, which add no cell.
 # The margin is in the constraints' unit, ps.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -max_passes 10 -verbose
+}
+
+# Repair hold on the extraction.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_iterations 2000 -verbose
 
 # Upsize each driver whose output slew is over the limit, two steps of drive at a time.
 # repair_design has no estimate for extracted nets (EST-0027), and on its own estimate it
@@ -100,6 +110,15 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# With ECO_ROUTE_ALL every net is routed again from its guide, which takes about as long as
+# the flow's own detailed routing but starts from no wire that the router cannot move.
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
   }
