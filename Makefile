@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 include tests/cases.mk
+include tests/lanes.mk
 include model/murphi/model.mk
 include flow/flow.mk
 include flow/targets.mk
@@ -15,7 +16,7 @@ include tests/netlist/netlist.mk
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function cases-check model-test partition-gpl test-early test-check-fails test-netlist test-mutants
+test: test-function cases-check model-test test-lanes2 partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels, and RTL coverage at the top, whose bench

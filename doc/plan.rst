@@ -431,20 +431,34 @@ south input register to dispatcher register to partition input register         
 wait for ingest (at most two data beats ahead)                                   4
 squares of the last beat, sums with the running totals                           4
 ``S x c``, then ``+ P`` (``c`` and ``P`` prepared during the row)                4
-rsqrt and rate                                                                   6
-first element: multiply and subtract (operands already read)                     4
+rsqrt of ``u`` beside ``k x y``, then ``scale = ky x z``                         5
+first element: scale into the lanes' register, multiply and subtract             5
 rest of the first output beat at one lane                                        3
+beat into the partition output register                                          1
 partition output register to merge register to north output register             2
-total (limit 32)                                                                29
+total (limit 32)                                                                30
 ==========================================================================  ======
 
-The workload run of the testbench measures 30 cycles (``FIGURE latency_cycles``), one more
-than this budget and two under the limit. The extra cycle has not yet been traced to its
-stage.
+The workload run of the testbench measures 30 cycles (``FIGURE latency_cycles``) on every
+channel, as the table gives, two under the limit. The table follows the trace of the first
+row of channel 0 in that run (``make latency-trace``), which prints, edge by edge, the
+handshakes and valids along the row's path. An earlier budget of 29 cycles left out the
+beat's step into the partition output register. That register takes the assembled beat one
+edge after its fourth element leaves the lanes. The earlier budget also gave the reciprocal
+square root 6 cycles and the first element 4. The RTL takes 5 for each, because the lanes
+register the scale before they multiply.
 
 At one lane each partition ingests one row while it applies the previous one, so each
 channel sustains a row every 128 cycles and the block a row every 32 cycles. The workload
 run measures a row every 32 cycles across the block (``FIGURE row_interval_cycles``).
+
+At two lanes (``make test-lanes2``) the latency is 26 cycles, and the block should give a
+row every 16 cycles. It gives one every 20.0 cycles when every row is a hit, whether the
+hit comes one, two, four or eight headers after its predecessor, every 22.5 cycles when
+every row is a miss, and every 20.7 cycles in the workload run. The partition's input holds
+two data credits, and each credit takes five cycles around its loop through the spine, so a
+channel sends a data beat only every 2.5 cycles and a row takes 80 cycles. That limit hides
+the wait of a hit for apply's write cycles.
 
 Floorplan
 ---------

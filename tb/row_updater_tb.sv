@@ -42,6 +42,7 @@ module row_updater_tb;
   localparam int OP_COMMIT_THEN_WRITE = 'h15;
   localparam int OP_FIGURES = 'h16;
   localparam int OP_WRITE_UNSELECTED = 'h17;
+  localparam int OP_REPEAT = 'h18;
 
   // reset flags
   localparam int RESET_CORE = 'h01;
@@ -168,6 +169,7 @@ module row_updater_tb;
   int watchdog_cycles = 0;
   int channel_row [CHANNELS][MAX_CHANNEL_ROWS];
   int channel_count [CHANNELS];
+  int repeat_from [CHANNELS];
   string test_name = "workload";
   string cases_dir = "tests/cases";
 
@@ -308,6 +310,22 @@ module row_updater_tb;
     return row_descriptor[row][191:160];
   endfunction
 
+  // A channel whose last row repeats (OP_REPEAT) presents that row at every later position,
+  // each repeat following the one before it.
+  function automatic int row_at(int c, int position);
+    if (repeat_from[c] >= 0 && position > repeat_from[c]) begin
+      return channel_row[c][repeat_from[c]];
+    end
+    return channel_row[c][position];
+  endfunction
+
+  function automatic int predecessor_at(int c, int position);
+    if (repeat_from[c] >= 0 && position > repeat_from[c]) begin
+      return position - 1;
+    end
+    return descriptor_predecessor(row_at(c, position));
+  endfunction
+
   function automatic logic [31:0] config_word(int index, int word);
     return config_words[index * 32 + word];
   endfunction
@@ -425,7 +443,7 @@ module row_updater_tb;
     if (barrier[c] >= 0 && row_position >= barrier[c]) begin
       return 1'b0;
     end
-    row = channel_row[c][row_position];
+    row = row_at(c, row_position);
     wait_for = descriptor_wait_for(row);
     if (wait_for >= 0 && out_count[c] <= wait_for) begin
       return 1'b0;
@@ -452,7 +470,7 @@ module row_updater_tb;
           headers_since_reset[c] = headers_since_reset[c] + 1;
         end
         if (beat_index[c] == DATA_BEATS) begin
-          capture_cycle[channel_row[c][next_row[c]]] = cycle;
+          capture_cycle[row_at(c, next_row[c])] = cycle;
           if (verbose) begin
             $display("channel %0d row %0d sent at cycle %0d", c, next_row[c], cycle);
           end
@@ -475,7 +493,7 @@ module row_updater_tb;
         int row;
         start = row_active[c] || may_start(c);
         if (start) begin
-          row = channel_row[c][next_row[c]];
+          row = row_at(c, next_row[c]);
           if (!gap_loaded[c]) begin
             gap_left[c] = beat_gap(c, row, beat_index[c]);
             gap_loaded[c] = 1'b1;
@@ -511,12 +529,12 @@ module row_updater_tb;
       got_moment = got[48 * e + 32 +: 16];
       if (expected_weight != got_weight) begin
         fail($sformatf("channel %0d row %0d (ID %08x) element %0d weight: expected %08x got %08x",
-                       c, row, descriptor_row_id(channel_row[c][row]), 4 * (beat - 1) + e,
+                       c, row, descriptor_row_id(row_at(c, row)), 4 * (beat - 1) + e,
                        expected_weight, got_weight));
       end
       if (expected_moment != got_moment) begin
         fail($sformatf("channel %0d row %0d (ID %08x) element %0d moment: expected %04x got %04x",
-                       c, row, descriptor_row_id(channel_row[c][row]), 4 * (beat - 1) + e,
+                       c, row, descriptor_row_id(row_at(c, row)), 4 * (beat - 1) + e,
                        expected_moment, got_moment));
       end
     end
@@ -538,7 +556,7 @@ module row_updater_tb;
       fail($sformatf("channel %0d: unexpected output row (ID %08x) after %0d rows", c, got[31:0], position));
       return;
     end
-    row = channel_row[c][position];
+    row = row_at(c, position);
     alternative = -1;
     for (int k = 0; k < descriptor_alternatives(row); k++) begin
       if (config_step(descriptor_config(row, k)) == got[159:128]) begin
@@ -572,7 +590,6 @@ module row_updater_tb;
     hit = int'(got[101]);
     slot = int'(got[104:102]);
     set = int'(got[105]);
-    slot_of_row[row] = slot;
     if (verbose) begin
       $display("channel %0d row %0d: hit %0d, slot %0d, set %0d", c, position, hit, slot, set);
     end
@@ -587,13 +604,16 @@ module row_updater_tb;
       fail($sformatf("channel %0d row %0d (ID %08x): hit without a valid entry for the row",
                      c, position, descriptor_row_id(row)));
     end
-    predecessor = descriptor_predecessor(row);
+    predecessor = predecessor_at(c, position);
     if (hit != 0 && predecessor >= 0) begin
-      if (slot_of_row[channel_row[c][predecessor]] != slot) begin
+      if (slot_of_row[row_at(c, predecessor)] != slot) begin
         fail($sformatf("channel %0d row %0d (ID %08x): hit in slot %0d, its predecessor used slot %0d",
-                       c, position, descriptor_row_id(row), slot, slot_of_row[channel_row[c][predecessor]]));
+                       c, position, descriptor_row_id(row), slot, slot_of_row[row_at(c, predecessor)]));
       end
     end
+
+    // A repeated row is its own predecessor, so its slot is kept only after the check.
+    slot_of_row[row] = slot;
     if (set_of_commit[commit] < 0) begin
       set_of_commit[commit] = set;
     end else if (set_of_commit[commit] != set) begin
@@ -637,7 +657,7 @@ module row_updater_tb;
         end else begin
           int row;
           logic [191:0] expected;
-          row = channel_row[c][out_row[c]];
+          row = row_at(c, out_row[c]);
           if (rout_head[c]) begin
             fail($sformatf("channel %0d row %0d: header after %0d data beats", c, out_row[c], out_beat[c] - 1));
           end
@@ -656,7 +676,7 @@ module row_updater_tb;
             out_row[c] = out_row[c] + 1;
             out_count[c] = out_row[c];
             rows_checked = rows_checked + 1;
-            if (rows_checked % 50 == 0) begin
+            if (rows_checked % (rows_checked < 2000 ? 50 : 4096) == 0) begin
               $display("%0d rows checked (cycle %0d)", rows_checked, cycle);
             end
           end else begin
@@ -1034,13 +1054,13 @@ module row_updater_tb;
     rate = 0.0;
     for (int c = 0; c < CHANNELS; c++) begin
       int span;
-      $display("isolated row latency, channel %0d: %0d cycles", c, latency_of_row[channel_row[c][0]]);
+      $display("isolated row latency, channel %0d: %0d cycles", c, latency_of_row[row_at(c, 0)]);
       for (int k = 0; k < last && k < channel_count[c]; k++) begin
-        if (latency_of_row[channel_row[c][k]] > worst) begin
-          worst = latency_of_row[channel_row[c][k]];
+        if (latency_of_row[row_at(c, k)] > worst) begin
+          worst = latency_of_row[row_at(c, k)];
         end
       end
-      span = end_cycle_of_row[channel_row[c][last - 1]] - end_cycle_of_row[channel_row[c][first]];
+      span = end_cycle_of_row[row_at(c, last - 1)] - end_cycle_of_row[row_at(c, first)];
       $display("channel %0d: %0d rows in %0d cycles, %0.2f cycles a row", c, last - 1 - first, span,
                real'(span) / real'(last - 1 - first));
       rate = rate + real'(last - 1 - first) / real'(span);
@@ -1246,6 +1266,15 @@ module row_updater_tb;
         OP_FIGURES: begin
           print_figures(b, value);
         end
+        OP_REPEAT: begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (a[c]) begin
+              repeat_from[c] = channel_count[c] - 1;
+              channel_count[c] = value;
+              $display("channel %0d repeats its row %0d up to %0d rows", c, repeat_from[c], value);
+            end
+          end
+        end
         default: begin
           fail($sformatf("unknown script operation %02x", op));
         end
@@ -1279,6 +1308,7 @@ module row_updater_tb;
       last_commit[c] = 0;
       held_data[c] = '0;
       channel_count[c] = 0;
+      repeat_from[c] = -1;
     end
     for (int k = 0; k < MAX_CONFIGS; k++) begin
       set_of_commit[k] = -1;
