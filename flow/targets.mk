@@ -26,6 +26,8 @@ TARGETS_CHANNEL_UM ?= 12
 TARGETS_HTREE_LAYER ?= M7
 TARGETS_HTREE_SPINE_LAYER ?= M6
 TARGETS_HTREE_PIN_UM ?= 2
+# The root buffer stands 2.3 um west of the core_clk pin and 3 um into the core.
+TARGETS_HTREE_ROOT_UM ?= 6
 # Outlines frozen at RTL freeze (Plan, Outline freeze)
 TARGETS_OUTLINE_UM_update_partition ?= 128.412 142.83
 TARGETS_OUTLINE_UM_row_updater ?= 331.236 300.24
@@ -36,7 +38,7 @@ TARGETS_LIMITS = TARGETS_UTILIZATION_PCT=$(TARGETS_UTILIZATION_PCT) \
 	TARGETS_TAP_SPREAD_PS=$(TARGETS_TAP_SPREAD_PS) TARGETS_HOLD_BUFFER_PCT=$(TARGETS_HOLD_BUFFER_PCT) \
 	TARGETS_SLVT_PCT=$(TARGETS_SLVT_PCT) TARGETS_CLOCK_SLEW_PS=$(TARGETS_CLOCK_SLEW_PS) \
 	TARGETS_HTREE_LAYER=$(TARGETS_HTREE_LAYER) TARGETS_HTREE_SPINE_LAYER=$(TARGETS_HTREE_SPINE_LAYER) \
-	TARGETS_HTREE_PIN_UM=$(TARGETS_HTREE_PIN_UM)
+	TARGETS_HTREE_PIN_UM=$(TARGETS_HTREE_PIN_UM) TARGETS_HTREE_ROOT_UM=$(TARGETS_HTREE_ROOT_UM)
 
 # The partition's clock port driver (update_partition.clock.sdc) is left out. At the top the
 # H-tree drives that pin, and the partition's latency is counted from the pin's arrival there.

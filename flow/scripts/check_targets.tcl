@@ -444,6 +444,14 @@ if {$level eq "top"} {
       }
     }
     set outside [expr {$outside / $dbu}]
+
+    # The core_clk port is on M5 at the south edge, as the pin plan places it, and its net is
+    # the root buffer's input rather than part of the tree: it may take any layer, but no more
+    # than TARGETS_HTREE_ROOT_UM of wire.
+    if {[llength [$net getBTerms]]} {
+      set total [expr {double([tcl::mathop::+ 0 {*}[dict values $lengths]]) / $dbu}]
+      set outside [expr {$total > $::env(TARGETS_HTREE_ROOT_UM) ? $total : 0.0}]
+    }
     set outside_total [expr {$outside_total + $outside}]
     if {$outside > 0.0005} { lappend failing [format "%s %.2f um" $name $outside] }
     lappend rows [list $name $driver $lengths $outside]
@@ -474,8 +482,8 @@ if {$level eq "top"} {
     lappend problems "wire off $::env(TARGETS_HTREE_LAYER) and the spine's $::env(TARGETS_HTREE_SPINE_LAYER) beyond $::env(TARGETS_HTREE_PIN_UM) um of a pin on [llength $failing] of [llength $htree_nets] nets ([join $failing {, }])"
   }
   ::result htree_layers [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join $problems {; }] : [format "%d nets on %s and the spine's %s, beyond via stacks within %s um of their pins" \
-      [llength $htree_nets] $::env(TARGETS_HTREE_LAYER) $::env(TARGETS_HTREE_SPINE_LAYER) $::env(TARGETS_HTREE_PIN_UM)]}]
+    [expr {[llength $problems] ? [join $problems {; }] : [format "%d nets on %s and the spine's %s, beyond via stacks within %s um of their pins and a port net of at most %s um" \
+      [llength $htree_nets] $::env(TARGETS_HTREE_LAYER) $::env(TARGETS_HTREE_SPINE_LAYER) $::env(TARGETS_HTREE_PIN_UM) $::env(TARGETS_HTREE_ROOT_UM)]}]
 
   # Look up each H-tree net's D_NET in the SPEF
   set spef $::env(TARGETS_SPEF)
