@@ -153,3 +153,90 @@ added here.
      - The host folds the correction into ``BIAS`` and ``EPSILON``, and the step of each
        row's set is carried into its output header.
      - ``test=workload``, ``test=commits``
+
+Closure findings
+----------------
+
+C1 to C8 were found on the routed top of run ``top-route-3`` and its sign-off, and were
+worked at their causes in run ``top-route-4`` (runs/top_route.rst). Each row names the run
+or the check that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 26 22 17
+
+   * - ID
+     - Failing case
+     - Cause as found
+     - Fix
+     - Covered by
+   * - C1
+     - The H-tree ran on M4 and M5, not on M7 (M6 only inside the spine), and the taps
+       spread by 15.4 ps at SS against 15 ps.
+     - The global router gives every clock net one layer range. With M4 to M7 it laid the
+       H-tree low, where the south branch and bar took longer routes through the crowded
+       south end of the spine (10.4 against 6.2 fF, 14.8 against 8.2 fF).
+     - The H-tree's own nets get guides on M7 (trunk and branches) and M6 (bars) before
+       detailed routing, with via stacks only at the pins, and repair leaves them alone.
+       The trunk runs 2.3 um west of the branches.
+     - ``htree_layers`` in the target script (fails on ``top-route-3`` and on planted
+       faults, passes on ``top-route-4``), ``tap_spread``: 4.0 ps on ``top-route-4``
+   * - C2
+     - Hold at the top missed by 17.0 ps at SS on a scan hop from ``u_north_output_0`` to
+       ``u_merge_2.gen_entry[3]``, and on two paths at FF.
+     - The hop joins two gated groups whose extracted arrivals differ by 53 ps, against
+       their balance at the tree. The global-route estimate gave the hop's net 129 fF
+       against 72 fF extracted and 37 ps of slack, so the flow's repair saw no miss.
+     - Hold repair after global routing keeps 10 ps in hand (20 ps gave 13,788 endpoints
+       to repair and ran past 40 minutes). The extracted misses are repaired by the ECO on
+       the routed database. Scan hops were not reordered and no lock-up latch was added.
+     - Sign-off ``slack``; hold classes (runs/hold_classes.rst): on ``top-route-4`` one scan
+       hop misses (16.7 ps at SS), the ECO's result below
+   * - C3
+     - 20 pins over the 0.32 ns slew limit at SS, each a driver of a north partition's input
+       from the south end of the spine.
+     - The platform's wire RC gives M7 0.147 fF/um, while the extraction of the routed top
+       gives 0.210. The long nets that climb to M7 read 208 ps at global route against
+       366 ps extracted. Their drivers are the output registers of the north dispatchers,
+       placed near their fan-in in the south.
+     - Global routing estimates with each layer's RC fitted to the extraction
+       (flow/scripts/fit_layer_rc.py). Repair there found 972 slew violations (427 before)
+       and buffered 528 nets. The registers were not moved.
+     - Sign-off ``electrical``: no pin over on ``top-route-4``
+   * - C4
+     - Hold buffers were 9.43% of the top's cell area (11,492 buffers), against under 10%.
+     - Repair used BUFx2, since the platform's list of unused cells bars the kit's hold
+       buffers (HB*xp67) with the other weak cells. Padding below each local tree's root was
+       uncommon to the other groups.
+     - Repair may use the HB*xp67 cells, and the pads that every group of a local tree
+       needs stand ahead of its root. Pessimism removal is on in the flow's timer
+       (``sta::crpr_enabled`` is 1).
+     - Target ``hold_buffers``: 6,167 buffers, 6.77% on ``top-route-4`` (1,338 inserted
+       after the tree against 10,667)
+   * - C5
+     - The ECO gave no routed database in six attempts.
+     - Moved cells, missing guides, extraction inside the session and pins that lose their
+       access point (runs/top_route.rst).
+     - The ECO keeps every net's guide, locks unchanged cells, reads the flow's SPEF, and
+       routes again a net whose pin loses its access point.
+     - ``make top-eco`` on ``top-route-4`` (runs/top_route.rst)
+   * - C6
+     - Setup at the top was +2.5 ps at SS, on ``rout0_ready`` to the clock gate of
+       ``u_north_output_0``.
+     - The gate's clock arrives about 100 ps ahead of its registers, and the port's budget
+       of 500 ps outside leaves the enable logic little time.
+     - No change. Setup is +12.5 ps at SS on ``top-route-4``.
+     - Sign-off ``slack``
+   * - C7
+     - Flat timing checked setup at SS and hold at FF in func only, left 4,656 drivers
+       untraced, and referred the port budgets to a partition register.
+     - The flat netlist counted the partitions' registers into the mean arrival that picks
+       the reference register.
+     - Both checks at SS and FF in both modes, every unannotated driver traced and named,
+       the top's ports referred as in its sign-off, and a table of crossings per partition.
+     - ``make flat-timing`` and ``make flat-timing-bad`` (runs/flat_timing.rst)
+   * - C8
+     - ``make signoff`` had never run in one piece.
+     - Each step was run on its own.
+     - Not done: one clean run takes about four hours.
+     - Open (README, Status)

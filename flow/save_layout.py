@@ -21,6 +21,12 @@ KINDS = [
     ("strap_M7", 0xa0ffa0, 0xa0ffa0, True),
     ("strap_M8", 0xff80ff, 0xff80ff, True),
     ("strap_M9", 0x80ffff, 0x80ffff, True),
+    ("wire_M2", 0x6080ff, 0x6080ff, True),
+    ("wire_M3", 0x60ff80, 0x60ff80, True),
+    ("wire_M4", 0xff6060, 0xff6060, True),
+    ("wire_M5", 0xff9000, 0xff9000, True),
+    ("wire_M6", 0x40e0ff, 0x40e0ff, True),
+    ("wire_M7", 0xff40ff, 0xff40ff, True),
     ("pin", 0xffffff, 0xffffff, True),
 ]
 

@@ -46,6 +46,44 @@ foreach net [$block getNets] {
   }
 }
 
+# Draw the wires of the nets that LAYOUT_NETS names (glob patterns), as boxes of each
+# layer's width.
+if {[info exists ::env(LAYOUT_NETS)]} {
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wanted 0
+    foreach pattern $::env(LAYOUT_NETS) {
+      if {[string match $pattern [$net getName]]} { set wanted 1 }
+    }
+    if {!$wanted || [$net getWire] eq "NULL"} continue
+    set layer ""
+    set last {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+        set last {}
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [$decoder getPoint]
+        if {[llength $last]} {
+          set half [expr {[$layer getWidth] / 2}]
+          lassign $last x0 y0
+          lassign $point x1 y1
+          set box [odb::Rect]
+          $box init [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+            [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]
+          puts $out "wire_[$layer getName] [::box_um $box]"
+        }
+        set last $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      }
+    }
+  }
+}
+
 # Draw the signal pins.
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
