@@ -247,3 +247,29 @@ What was not checked
   does not decide which class a shared buffer was inserted for.
 * The partition's own clock latency in the skews comes from its view. Its view gives 162 to
   202 ps at SS where the flow's setting takes 240 ps. The two were not reconciled.
+
+Run ``top-route-4``
+-------------------
+
+The same report on ``top-route-4`` (func, SS unless named), before any repair
+(4_1_cts_balanced.odb, placement parasitics) and routed (6_final.odb with the flow's
+extraction, which equals sign-off's):
+
+==================  ==========================  =========================  =========================
+Class               Tree, below 0 (worst ps)    Routed SS, below 0 (ps)    Routed FF, below 0 (ps)
+==================  ==========================  =========================  =========================
+scan hop            18 (-32.6)                  1 (-16.7)                  1 (-11.2)
+spine to partition  0 (+140.4)                  0 (+131.0)                 0 (+67.2)
+partition to spine  1,678 (-36.5)               0 (+17.4)                  0 (+5.5)
+port                1,028 (-56.9)               0 (+50.2)                  0 (+9.2)
+inside              719 (-40.2)                 0 (+30.8)                  0 (+4.8)
+==================  ==========================  =========================  =========================
+
+The hold buffers of the routed top by the class that they feed alone: scan hop 1,365
+(1.50% of cell area), partition to spine 1,282 (1.23%), port 634 (0.75%), inside 1,408
+(1.61%), with 1,478 more that feed two classes or more (mostly inside and port, behind the
+row inputs). In all 6,167 buffers, 587.3 um2 or 6.77% of the cell area, against 11,492 and
+9.43% in ``top-route-3``: repair now takes the kit's HB*xp67 hold buffers, which give more
+delay for their area than BUFx2. The one routed miss is the scan hop that missed in
+``top-route-3``: its launch group (``u_north_output_0``'s output gate) is clocked 52.7 ps
+before its capture group (``u_merge_2.gen_entry[3]``) once extracted.

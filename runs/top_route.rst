@@ -212,12 +212,70 @@ referred to the register at the mean arrival: in the flat netlist that is a regi
 ``u_partition_2`` at 484.7 ps, later than in sign-off's view of the top. Its hold misses are
 the two top-level paths that sign-off reports.
 
-Next
-----
+``top-route-4``
+---------------
 
-* The ECO's next attempt keeps every net's guide (as ``top-eco-5``), locks the unchanged
-  cells (as ``top-eco-6``) and routes again any net whose pin loses its access point, all of
-  which the script now does. At about 12 minutes a router pass on this top, it needs about
-  an hour and a half.
-* The H-tree's own nets routed on fixed guides (M7 and M6, as planned), which would also
-  even out the south and north branches for the tap spread.
+``make top-final SKIP_PARTITION=1 FLOW_CORES=8`` from the clock tree of the placement of
+``top-route-3`` (commits a2f9344 to 34c8b66), with these changes, each taken from a finding
+on ``top-route-3``:
+
+* H-tree (C1): the six nets of the H-tree get guides of their own on M7 (trunk, branches)
+  and M6 (bars, centre net) before detailed routing (flow/scripts/top_htree_route.tcl),
+  repair leaves them alone, and the trunk runs 2.3 um west of the branches.
+* Slew (C3): global routing estimates each layer with RC fitted to the extraction of
+  ``top-route-3`` (flow/row_updater/layer_rc.tcl, written by flow/scripts/fit_layer_rc.py
+  from 16,974 signal nets): M7 0.210 fF/um against the platform's 0.147, M4 29.0 ohm/um
+  against 20.3.
+* Hold buffers (C4): repair after the tree may use the kit's HB*xp67 hold buffers, and the
+  pads that every group of a local tree needs go ahead of its root.
+
+Three starts of the global-route step failed or were stopped: the do-not-touch mark on the
+H-tree's nets stopped the tree's own pads from connecting (ODB-0373, moved after the
+padding); hold repair with 20 ps in hand after global routing had 13,788 endpoints to
+repair and was stopped after 40 minutes at +3.9 ps (the margin went back to 10 ps); and the
+guide script stopped on a variable that ORFS's procedure scope hid (made global).
+
+.. code-block:: text
+
+   Clock tree: round 1 put 3 pads ahead of spine_root_centre
+   Clock tree: round 1 put 1 pads ahead of spine_root_north
+   [INFO RSZ-0032] Inserted 1338 hold buffers.
+   [INFO RSZ-0034] Found 972 slew violations.
+   [INFO RSZ-0038] Inserted 702 buffers in 528 nets.
+   H-tree: htree_trunk guided 28 boxes, runs M7 148.77 M6 7.41 um
+   H-tree: htree_bar_south guided 30 boxes, runs M6 67.83 M7 14.82 um
+   [INFO DRT-0199]   Number of violations = 0.
+
+===============================  ======================  ======================
+Figure                           ``top-route-3``         ``top-route-4``
+===============================  ======================  ======================
+hold buffers after the tree      10,667                  1,338
+slew violations at global route  427                     972 (fitted RC)
+detailed route                   1:10, 0 violations      1:02, 0 violations
+H-tree trunk, branches           M5, M4                  M7 147.7, 74.8, 74.8 um
+H-tree bars                      M4 67.5 um              M6 67.4 and 67.5 um
+tap spread at SS                 15.4 ps                 4.0 ps
+hold buffers (target script)     11,492, 9.43%           6,167, 6.77%
+insertion, skew at SS            477.8, 77.7 ps          455.2, 68.0 ps
+sign-off setup at SS             +2.5 ps                 +12.5 ps
+sign-off hold at SS / FF         -17.0 / -11.0 ps        -16.7 / -11.2 ps
+sign-off slew                    20 pins over            none over
+===============================  ======================  ======================
+
+The target script passes every check (``htree_layers`` with the ``core_clk`` port net,
+the root buffer's 5.9 um input from the M5 pin, counted apart), and sign-off passes every
+check but ``slack``. One endpoint misses hold in both modes at every corner: the scan hop
+from ``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]``, the one
+that missed in ``top-route-3``. Its launch group is clocked 52.7 ps before its capture group
+once extracted (runs/hold_classes.rst, run ``top-route-4``), while the estimate after global
+routing gave it slack, so the flow's repair did not see it.
+
+.. figure:: images/top_route4.png
+
+   The top of ``top-route-4``: partitions, cells and the H-tree's wires.
+
+.. figure:: images/top_htree.png
+
+   The H-tree of ``top-route-4`` alone: the trunk and the branches on M7 (magenta), the
+   bars on M6 (cyan), and the short stacks at the pins.
+
