@@ -209,6 +209,42 @@ decided something.
      - 699 after 64 passes
      - not read
      - top_route.rst
+   * - ``top-route-4`` (8)
+     - GDS, whole sign-off (OPEN: one hold endpoint)
+     - 0 (+0.0125)
+     - 0
+     - -0.0167 (one scan hop)
+     - 0
+     - 0
+     - 8,670
+     - top_route.rst, hold_classes.rst
+   * - ``top-eco-7`` (8)
+     - stopped in detailed routing: 571 violations after the second pass
+     - not read
+     - not read
+     - -0.0167 before, 4 hold buffers
+     - not read
+     - 571
+     - not read
+     - top_route.rst
+   * - ``top-eco-8`` (8)
+     - ECO_ECO8_STAGE
+     - ECO_ECO8_WNS
+     - ECO_ECO8_TNS
+     - ECO_ECO8_HOLD
+     - not read
+     - ECO_ECO8_DRC
+     - ECO_ECO8_AREA
+     - top_route.rst
+   * - ``htree-outline-1`` (4)
+     - clock tree, on a die 10 um wider
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - htree_outline.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -131,3 +131,26 @@ in which the clock gates' output arc carries no ``when`` condition. No clock gat
 disabled in a trial session at FF in func, but the runs do not check it. The budget split
 counts each side from the mean arrival over all of a partition's registers, as its own
 constraints do, not only over those on port paths.
+
+Run on ``top-route-4``
+----------------------
+
+``make flat-timing SKIP_PARTITION=1`` on the routed top of ``top-route-4`` (the flow's
+6_final.v and 6_final.spef) with the routed partition of ``partition-route-2``, then
+``make flat-budgets FLAT_RUN='top-route-4 and partition-route-2'``:
+
+==========  ======  ==========  =========  ===================  ===========
+Mode        Corner  Setup (ps)  Hold (ps)  Unannotated drivers  Verdict
+==========  ======  ==========  =========  ===================  ===========
+functional  SS      12.5        -16.7      4,656 (no load)      FAIL (hold)
+functional  FF      250.6       -11.2      4,656 (no load)      FAIL (hold)
+scan shift  SS      2995.4      -16.7      4,656 (no load)      FAIL (hold)
+scan shift  FF      4640.2      -11.2      4,656 (no load)      FAIL (hold)
+==========  ======  ==========  =========  ===================  ===========
+
+The one hold miss in every run is the scan hop from ``u_north_output_0.rout_data[169]`` to
+``u_merge_2.gen_entry[3].data_q[5]`` that the top's sign-off reports, with the same slack.
+Setup at SS equals sign-off's +12.5 ps, since the ports are referred to the same register.
+Every crossing between the spine and a partition meets its whole path with at least
++135.0 ps of setup and +84.2 ps of hold at SS (func). The budget tables in doc/budgets.rst
+were written again from these runs.
