@@ -10,8 +10,9 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-The block is not signed off. Sign-off of its routed top (run top-route-3) ends OPEN, and the
-items that stand open are listed with their figures under Figures and open items.
+The block is not signed off. Sign-off of its routed top (run top-route-4) ends OPEN on one
+hold miss, and the items that stand open are listed with their figures under Figures and
+open items.
 
 Instantiation
 -------------
@@ -21,10 +22,12 @@ the partition's default), and every netlist and view of the hand-off holds that 
 Another lane count needs both levels built again. Connect every port of the interface
 description, Ports. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
 
-``make handoff`` writes the hand-off into build/handoff. It first brings the routed top and
-the partition's views up to date (the ``top-final`` and ``partition-abstract`` targets), so on
-a build that is not current it runs the flow for hours. The top's files come from its
-sign-off database, which is the routed database before the ECO.
+``make handoff`` writes the hand-off into build/handoff. Each level's files come from its
+sign-off database. For the top, ``TOP_SIGNOFF_VARIANT`` selects it: ``base`` (the default)
+is the routed top, and ``eco`` is its ECO, which sign-off then reads too. The target first
+runs ``top-final`` (``top-eco`` for the ECO) and ``partition-abstract``, so on a build that
+is not current it runs the flow for hours.
+The hand-off has not yet been written from run top-route-4.
 
 .. list-table::
    :header-rows: 1
@@ -32,17 +35,23 @@ sign-off database, which is the routed database before the ECO.
 
    * - File
      - Contents
+   * - ``row_updater.odb``
+     - sign-off database of the top
+   * - ``row_updater.def``
+     - layout of the routed top, with its pins
    * - ``row_updater.gds``
      - layout of the routed top with the partition's layout merged in. The
        ``fakeregfile_128x64`` macros are empty cells, because the kit has no layout for them.
-   * - ``row_updater.v``
+   * - ``row_updater.v``, ``row_updater.pg.v``
      - routed netlist of the top, with the four partitions as instances of
-       ``update_partition``
-   * - ``row_updater.spef``
-     - parasitics of the routed top, extracted with the kit's rules
+       ``update_partition``, without and with the supplies and the physical-only cells
+   * - ``row_updater.SS.spef``, ``row_updater.TT.spef``, ``row_updater.FF.spef``
+     - parasitics of the routed top, extracted with the kit's rules. The rules hold one RC
+       model, so the three files come from one extraction and are the same.
    * - ``row_updater.func.sdc``, ``row_updater.shift.sdc``
      - constraints of the top in its two modes
-   * - ``update_partition.gds``, ``update_partition.v``, ``update_partition.spef``
+   * - ``update_partition.odb``, ``.def``, ``.gds``, ``.v``, ``.pg.v``, ``.SS.spef``,
+       ``.TT.spef``, ``.FF.spef``
      - the routed partition, in the same forms
    * - ``update_partition.func.sdc``, ``update_partition.shift.sdc``,
        ``update_partition.clock.sdc``
@@ -51,14 +60,24 @@ sign-off database, which is the routed database before the ECO.
      - abstract of the partition
    * - ``update_partition_WC.lib``, ``update_partition_BC.lib``, ``update_partition_TC.lib``
      - timing views of the partition at the slow, fast and typical corners
+   * - ``MANIFEST.csv``
+     - size and SHA-256 of every file above
+   * - ``signoff_match.txt``
+     - each file that a sign-off run read, against its copy in the hand-off
    * - ``row_updater.log``, ``update_partition.log``
-     - logs of the two extractions
+     - logs of the views written from each database
 
-The hand-off has no LEF, Liberty or DEF of ``row_updater`` itself. Until it does, take the
-pin geometry from the routed top's ``6_final.def`` in the flow's results, and time the block
-as sign-off does, from ``row_updater.v`` and its SPEF with the partition's Liberty views.
-To time across both levels, add the partition's netlist and SPEF under each instance and
-read Port budgets first.
+After writing the files, ``make handoff`` compares the manifest with the inputs recorded by
+each level's sign-off run (``make handoff-check``) and fails on any file that differs. The
+top's run names the partition's LEF, Liberty and GDS, so a match shows that the handed-off
+views assemble the signed-off top. Note that the check accepts a verdict of OPEN as well as
+PASS, and that the DEF, netlists and SPEF are written from the database and are not
+compared themselves. ``make handoff-bad`` shows the check failing on a changed LEF.
+
+The hand-off has no LEF or Liberty of ``row_updater`` itself. Take the pin geometry from
+``row_updater.def``, and time the block as sign-off does, from ``row_updater.v`` and its SPEF
+with the partition's Liberty views. To time across both levels, add the partition's netlist
+and SPEF under each instance and read Port budgets first.
 
 The constraint files source the sign-off tool's SDC helper (/opt/signoff/sdc.tcl), whose
 ``at_mean_arrival`` picks the reference register of each port budget. A timer without that
@@ -84,7 +103,7 @@ span of the south and north edges, between x = 130.572 and 200.664 um, or on the
 span of the west edge, between y = 145.134 and 155.136 um. The east edge has no pins. The
 block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The pin script fixes the
 regions below, and the pin placer chooses the place and layer of each bit within them. The
-counts and spans are those of the routed database of run top-route-3.
+counts and spans are those of the routed DEF of run top-route-4.
 
 .. list-table::
    :header-rows: 1
@@ -142,17 +161,20 @@ and the port budgets count from that mean.
 
 The tree is built as follows (the plan, Clock tree, gives its design and estimate).
 
-* A ``BUFx16f`` root at the pin drives the trunk up the spine. In run top-route-3 the
-  flow's repair has put one SLVT ``BUFx12f`` repeater on the trunk.
+* A ``BUFx16f`` root 2.3 um west of the pin drives the trunk up the spine. The pin reaches
+  the root over 5.9 um of M3 to M5.
 * At the centre of the spine three ``BUFx16f`` split the trunk into the south branch, the
   north branch and the spine's centre local tree, each on a net of its own.
 * A ``BUFx16f`` at the end of each branch, level with the partitions' clock pins, drives a
   bar across the spine to the two pins at its height. Each pin is fed through a short chain
-  of ``BUFx4`` pad buffers at the pin (two in run top-route-3), which balance the partitions
+  of ``BUFx4`` pad buffers at the pin (two in run top-route-4), which balance the partitions
   against the spine.
 * The spine's own registers hang on local trees rooted at the centre and on the two bars.
 
-The router lays the tree on M4 and M5, not on M7 and M6 as planned, which stands open.
+The trunk and the branches run on M7 and the bars on M6, each on routing guides of its own,
+with short jogs on the other of the two layers and lower layers only in the via stacks at
+the pins. The H-tree's nets are marked do not touch, so repair adds no buffer to them. Hold
+repair elsewhere uses the kit's ``HB*xp67`` hold buffers.
 
 The four taps are the partitions' ``clk`` pins, each on M4 at the middle of the
 spine-facing edge.
@@ -169,11 +191,11 @@ Tap                Pin (um)            Branch
 The four tap arrivals must fall within 15 ps of each other at SS, the specification's
 limit. A partition clocks its registers 239.7 ps after its pin on average at SS (run
 partition-route-2), and the spine's register groups are padded to meet them. A tap is
-therefore expected at the spine's mean register arrival less that latency, about 200 ps at
-SS. The partition was signed off with a ``BUFx2`` driving its ``clk`` pin, which loads
-1.65 fF in its timing views. No limit is set on the slew at a tap itself, and sign-off holds
-the clock pins of all registers to 60 ps of slew at the typical corner. The measured arrivals
-and slews are under Figures and open items.
+therefore expected at the spine's mean register arrival less that latency, about 184 ps at
+SS in run top-route-4. The partition was signed off with a ``BUFx2`` driving its ``clk``
+pin, which loads 1.65 fF in its timing views. No limit is set on the slew at a tap itself,
+and sign-off holds the clock pins of all registers to 60 ps of slew at the typical corner.
+The measured arrivals and slews are under Figures and open items.
 
 Fabric clock
 ^^^^^^^^^^^^
@@ -211,7 +233,7 @@ Port budgets
 
 Each budget is the delay allowed outside the block. It counts from the clock's arrival at
 the block's reference register, the register of that clock that lies nearest the mean
-arrival at every corner, and not from the clock pin. Every port also has a minimum of 0. The
+arrival at each corner, and not from the clock pin. Every port also has a minimum of 0. The
 constraints take 35 ps of setup and 10 ps of hold uncertainty and 5% derates, early and late,
 on cells and nets, and drive every input with a ``BUFx2_ASAP7_75t_R``.
 
@@ -308,18 +330,19 @@ A minimum of 0 means that the block meets hold at its ports with no delay outsid
 your registers at the other end are clocked at the reference arrival. Balance your tree to
 that arrival, and give any skew that you leave its hold delay on your side.
 
-When you time the block flat, with the partitions' netlists in place of their views, the
-register nearest the mean lies inside a partition and later than the spine's register that
-sign-off chose, and one port path then misses setup (see Figures and open items). Time the
-ports with the partitions' views, or give sign-off's reference registers with
-``-reference_pin``.
+When you time the block flat, with the partitions' netlists in place of their views, leave
+the partitions' registers out of the mean, as the project's flat timing does, or give
+sign-off's reference registers with ``-reference_pin``. The partitions' registers are
+clocked later than the spine's (440.9 to 444.9 ps against 423.2 ps at SS in run
+top-route-4), so a mean over the whole flat netlist moves the reference later and takes
+setup margin from the input paths.
 
 Scan and test
 -------------
 
 The block has full scan with clock gating, in 12 chains. Every chain stays in one clock
 domain, and each chain's ``scan_out`` bit has the number of its ``scan_in`` bit. The lengths
-and polarities below are those of the final netlist of run top-route-3, from the scan shift
+and polarities below are those of the final netlist of run top-route-4, from the scan shift
 simulation.
 
 ================  ==============  ============================  ======  ========
@@ -340,8 +363,8 @@ pins. ``test_mode`` bypasses both reset synchronizers, so that the tester drives
 resets directly from ``core_rst_n`` and ``fabric_rst_n``. Every clock gate takes ``scan_en``
 as its test enable, so every gated register shifts. The ``shift`` mode times every path of
 the block at 10 ns with ``test_mode`` at 1, which covers capture at the shift rate. No mode
-times capture at speed. One scan path of the top misses hold at every corner until a routed
-ECO repairs it (see Figures and open items), so shift is not yet timed clean.
+times capture at speed. One scan hop of the top misses hold at every corner (see Figures and
+open items), so shift is not yet timed clean. |hold-eco|
 
 Resets
 ------
@@ -402,9 +425,12 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
 Figures and open items
 ----------------------
 
-The figures come from the runs named in the last column, most of them from run top-route-3
+The figures come from the runs named in the last column, most of them from run top-route-4
 and its sign-off. Each item that stands open is on the sign-off's pending list or among the
 open items of the README, Status.
+
+.. |hold-eco| replace:: An ECO that inserts 4 hold buffers for this hop and routes every net
+   again from its guide (run top-eco-8) is being routed, and its result is not yet known.
 
 .. list-table::
    :header-rows: 1
@@ -416,92 +442,97 @@ open items of the README, Status.
      - State
      - Run
    * - Tap arrivals at SS
-     - ``u_partition_0`` 207.3, ``u_partition_1`` 192.4, ``u_partition_2`` 206.7,
-       ``u_partition_3`` 191.9 ps, a spread of 15.4 ps. The south branch and bar route
-       longer through the crowded south end of the spine.
+     - ``u_partition_0`` 184.4, ``u_partition_1`` 180.7, ``u_partition_2`` 184.7,
+       ``u_partition_3`` 180.7 ps, a spread of 4.0 ps
      - 15 ps spread
-     - open
-     - top-route-3, target checks
+     - met
+     - top-route-4, target checks
    * - Tap slew, SS / TT / FF
-     - 14.1 to 14.9 / 9.9 to 10.0 / 7.7 to 7.9 ps
+     - 14.1 to 14.9 / 9.9 / 7.7 to 7.8 ps
      - none of its own
      -
-     - top-route-3, sign-off timing
+     - top-route-4, sign-off timing
+   * - H-tree layers
+     - trunk and branches on M7, bars on M6, lower layers only in the via stacks at the pins
+       and in the 5.9 um from the ``core_clk`` pin to the root
+     - M7, and M6 inside the spine (the plan)
+     - met
+     - top-route-4, target checks
    * - ``core_clk`` mean register arrival, SS / TT / FF
-     - 438.6 / 330.2 / 268.6 ps
+     - 423.2 / 317.2 / 256.8 ps
      -
      -
-     - top-route-3, sign-off clocks
+     - top-route-4, sign-off clocks
    * - ``fabric_clk`` mean register arrival, SS / TT / FF
-     - 316.5 / 232.9 / 185.9 ps
+     - 314.2 / 231.4 / 184.6 ps
      -
      -
-     - top-route-3, sign-off clocks
+     - top-route-4, sign-off clocks
    * - Reference registers of the port budgets
-     - ``u_south_input_2.skid_data_q[117]$_DFF_P_/CLK`` (``core_clk``),
-       ``u_status_crossing.status_q[53]$_DFF_P_/CLK`` (``fabric_clk``)
+     - At SS ``u_config_crossing.set0_q[657]$_DFF_P_/CLK`` (``core_clk``) and
+       ``u_status_crossing.status_q[53]$_DFF_P_/CLK`` (``fabric_clk``). At TT
+       ``u_dispatcher_2.u_row_table.gen_entry[3].entry_row_id_q[5]$_DFF_P_/CLK`` and
+       ``u_status_crossing.status_q[16]$_DFF_P_/CLK``. At FF
+       ``u_dispatcher_0.u_row_table.gen_entry[7].entry_row_id_q[10]$_DFF_P_/CLK`` and
+       ``u_status_crossing.status_q[52]$_DFF_P_/CLK``.
      -
      -
-     - top-route-3, sign-off timing
+     - top-route-4, sign-off timing
    * - Port registers from the mean at SS
-     - 38.4 ps (``core_clk``), 40.6 ps (``fabric_clk``)
+     - 36.0 ps (``core_clk``), 39.3 ps (``fabric_clk``)
      - 55.6 ps, 100 ps
      - met
-     - top-route-3, sign-off clocks
+     - top-route-4, sign-off clocks
    * - ``core_clk`` insertion delay and skew over all levels at SS
-     - mean 439.1 ps, at most 477.8 ps, skew 77.7 ps
+     - mean 422.5 ps, at most 455.2 ps, skew 68.0 ps
      - 600 ps, 100 ps
      - met
-     - top-route-3, target checks
+     - top-route-4, target checks
    * - ``fabric_clk`` insertion delay and skew at SS
-     - mean 316.5 ps, at most 357.4 ps, skew 81.5 ps
+     - mean 314.2 ps, at most 352.9 ps, skew 78.0 ps
      - 600 ps, 100 ps
      - met
-     - top-route-3, target checks
+     - top-route-4, target checks
    * - Clock-pin slew at TT
-     - 31.3 ps, worst of 13,237 register clock pins
+     - 31.5 ps, worst of 13,237 register clock pins
      - 60 ps
      - met
-     - top-route-3, sign-off clocks
+     - top-route-4, sign-off clocks
    * - Setup at SS
-     - +2.5 ps (to ``ahb_hrdata[14]``)
+     - +12.5 ps (``rout0_ready`` to the clock gate of ``u_north_output_0``)
      - 0
      - met
-     - top-route-3, sign-off
+     - top-route-4, sign-off
    * - Hold
-     - -17.0 ps at SS and -12.3 ps at TT on one scan endpoint
-       (``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]`` SI), and
-       -11.0 and -6.9 ps at FF on two endpoints, the second from
-       ``u_north_output_2.rout_data[55]`` to ``u_config_crossing.set0_q[406]``. The ECO
-       repairs them in its session but has not given a routed database in six attempts.
+     - -16.7 ps at SS, -12.2 ps at TT and -11.2 ps at FF, in both modes, on one scan endpoint
+       (``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]`` SI).
+       |hold-eco|
      - 0
      - open
-     - top-route-3, sign-off
+     - top-route-4, sign-off
    * - Slew
-     - 20 pins over at SS, worst 0.366 ns (``_55025_/Y``), each an ``INVx2`` at the spine's
-       south end that drives a north partition's input over about 150 um. The ECO upsizes
-       them to ``INVx4`` but is not routed.
+     - no pin over at any corner, worst 0.296 ns at SS (``_55057_/Y``)
      - 0.32 ns
-     - open
-     - top-route-3, sign-off
+     - met
+     - top-route-4, sign-off
+   * - Hold buffers
+     - 6,167 (``HB*xp67`` cells), 6.77% of the top's cell area
+     - under 10%
+     - met
+     - top-route-4, target checks
    * - Flat timing across both levels
-     - setup -2.8 ps at SS from ``rout0_ready`` to the clock gate of ``u_north_output_0``,
-       whose reference register in the flat netlist lies in ``u_partition_2`` at 484.7 ps.
-       Hold -11.0 and -6.9 ps at FF on the two paths above. Boundary paths +133.8 ps setup
-       and +31.6 ps hold. Drivers without parasitics were not traced.
+     - setup +12.5 ps at SS, with sign-off's reference registers. Hold -16.7 ps at SS and
+       -11.2 ps at FF on the scan hop above. Crossings between spine and partitions at least
+       +135.0 ps setup and +84.2 ps hold. The 4,656 drivers without parasitics drive no load.
+       TT was not timed.
      - 0
      - open
-     - top-route-3, flat timing
-   * - H-tree layers
-     - M4 and M5
-     - M7 and M6 (the plan)
-     - open
-     - top-route-3
+     - top-route-4 with partition-route-2, flat timing
    * - Static IR drop of the top, fed over its M9 pins
-     - 1.19% VDD (8.33 mV), 1.03% VSS (7.19 mV)
+     - 1.19% VDD (8.33 mV, at ``u_partition_3``), 1.03% VSS (7.19 mV, at ``u_partition_0``)
      - 2%
      - met
-     - top-route-3, sign-off
+     - top-route-4, sign-off
    * - Static IR drop inside a partition
      - 0.41%
      - 1%
@@ -513,37 +544,46 @@ open items of the README, Status.
      - open
      - scratch analysis of the built grid on the top-route-2 database
    * - Power on the workload at the typical corner
-     - 297.7 mW
+     - 297.4 mW
      -
      -
-     - top-route-3, sign-off
+     - top-route-4, sign-off
+   * - DRC and LVS
+     - clean. The DRC deck ran on 211 of the die's 1,054 windows. The kit has no LVS deck, so
+       the metal was traced to the cells' pins and no device was extracted.
+     - clean
+     - met
+     - top-route-4, sign-off
    * - Sign-off in one piece
-     - ``make signoff`` has not been run whole. Each of its steps was run on its own on these
-       databases.
+     - ``signoff run`` ran whole on the top-route-4 database and ends OPEN on ``slack``
+       alone. ``make signoff`` has not been run in one piece from a clean checkout. Each of
+       its steps was run on its own on these databases.
      - one run
      - open
-     - top-route-3
+     - top-route-4
    * - Mutant survivors, regular draws
      - top survivor 99 (``event_counter``, the ``HITS1`` carry into the upper half, first
-       reached after over 8 million ``core_clk`` cycles), survivors 9 of the top and 10 of
-       the partition (``fp32_mul_round``, a rounding carry that no product of two 24-bit
-       significands reaches, proof not ended within its minute) and partition survivor 6
+       reached after over 8 million ``core_clk`` cycles, which ``make test-long-count``
+       catches outside sign-off), survivors 9 of the top and 10 of the partition
+       (``fp32_mul_round``, a rounding carry that no product of two 24-bit significands
+       reaches, proof not ended within its minute) and partition survivor 6
        (``row_scalar``, only when a configuration set changes under a row). The top catches
        29 of 30 and 19 of 20, the partition 28 of 30 and 20 of 20.
      - the bars of sign-off
      - listed
      - sign-off mutants
    * - Mutant survivors, review draw (``--seed 2``)
-     - top survivor 5 (``row_scalar_add``, a sticky bit that no run steers a rounding onto),
-       top survivor 94 (``apply_control``) and partition survivors 10 (``csa_tree``) and 24
-       (``bf16_round``), the last three not analysed. The draw catches 29 of 30 and 19 of 20
-       at the top.
+     - top survivor 94 (``apply_control``, equivalent at one lane by argument, whose proof
+       did not end within 1,800 s) and partition survivor 24 (``bf16_round``, proved
+       equivalent by the project's proof, though sign-off's proof does not end within its
+       minute). The draw catches
+       30 of 30 and 19 of 20 at the top, 29 of 30 and 20 of 20 in the partition.
      - the bars of sign-off
      - listed
      - sign-off mutants, review draw
-   * - Hit rate at two lanes
-     - not measured. A hit whose row has already written back its word waits for apply's
-       write cycles.
-     -
+   * - Row rate at two lanes
+     - a row every 20.0 cycles with hits, 22.5 with misses only and 20.7 in the workload
+       run. The two data credits at a partition's input allow a data beat every 2.5 cycles.
+     - a row every 16 cycles
      - open
-     - none, ``LANES`` is 1
+     - ``make test-lanes2``, ``LANES`` is 1

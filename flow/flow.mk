@@ -95,7 +95,7 @@ partition-final: partition-grt
 # ECO on a routed level: repair hold and slew on its extraction, route the touched nets, and
 # finish it as the flow variant eco. It runs again only when the routed database, the script
 # or the settings change. $(1) level, $(2) hold margin in ps, $(3) constraints, or empty for
-# the flow's
+# the flow's, $(4) more settings of the script
 FLOW_ECO_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
 flow_eco = @mkdir -p $(FLOW_ECO_RESULTS); \
 	source="$$(cat $(call FLOW_RESULTS,$(1))/6_final.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(3) | sha256sum) $(2)"; \
@@ -104,7 +104,7 @@ flow_eco = @mkdir -p $(FLOW_ECO_RESULTS); \
 	rm -f $(FLOW_ECO_RESULTS)/*; \
 	$(call flow_script,$(1),$(FLOW_ROOT)/flow/scripts/eco.tcl,eco, \
 	  ECO_INPUT_ODB=$(call FLOW_RESULTS,$(1))/6_final.odb ECO_HOLD_MARGIN_PS=$(2) 'ECO_SDC=$(3)' \
-	  ECO_OUTPUT_ODB=$(FLOW_ECO_RESULTS)/5_route.odb) \
+	  ECO_OUTPUT_ODB=$(FLOW_ECO_RESULTS)/5_route.odb $(4)) \
 	  2>&1 | tee $(FLOW_BUILD)/$(1)/eco.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
 	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,$(1),FLOW_VARIANT=eco do-finish do-gds) \
 	  2>&1 | tee -a $(FLOW_BUILD)/$(1)/eco.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
@@ -176,8 +176,10 @@ top-final: top-grt
 # same variant (signoff/row_updater.toml, variable variant).
 TOP_SIGNOFF_VARIANT ?= base
 TOP_SIGNOFF_RESULTS = $(FLOW_BUILD)/row_updater/results/asap7/row_updater/$(TOP_SIGNOFF_VARIANT)
+# The top's ECO routes every net again from its guide: routing only the touched nets stopped
+# at 571 violations (top-eco-7), as at 699 before (top-eco-6).
 top-eco: top-final
-	$(call flow_eco,row_updater,2,$(FLOW_ROOT)/constraints/row_updater.func.sdc)
+	$(call flow_eco,row_updater,2,$(FLOW_ROOT)/constraints/row_updater.func.sdc,ECO_ROUTE_ALL=1)
 
 top-record: top-place
 	$(call flow_record,row_updater,3_place)
