@@ -191,7 +191,8 @@ or the check that shows the result.
        to repair and ran past 40 minutes). The extracted misses are repaired by the ECO on
        the routed database. Scan hops were not reordered and no lock-up latch was added.
      - Sign-off ``slack``; hold classes (runs/hold_classes.rst): on ``top-route-4`` one scan
-       hop misses (16.7 ps at SS), the ECO's result below
+       hop misses (16.7 ps at SS); after the ECO (``top-eco-8``) hold is met at every corner
+       (+5.3 ps at FF)
    * - C3
      - 20 pins over the 0.32 ns slew limit at SS, each a driver of a north partition's input
        from the south end of the spine.
@@ -217,16 +218,21 @@ or the check that shows the result.
      - The ECO gave no routed database in six attempts.
      - Moved cells, missing guides, extraction inside the session and pins that lose their
        access point (runs/top_route.rst).
-     - The ECO keeps every net's guide, locks unchanged cells, reads the flow's SPEF, and
-       routes again a net whose pin loses its access point.
-     - ``make top-eco`` on ``top-route-4`` (runs/top_route.rst)
+     - The ECO reads the flow's SPEF, locks unchanged cells and keeps every net's guide.
+       Routing only the touched nets still stopped at 571 violations (``top-eco-7``), so the
+       top's ECO routes every net again from its guide.
+     - ``make top-eco``: ``top-eco-8`` routed with no violation in 58 minutes, and sign-off
+       reads it
    * - C6
      - Setup at the top was +2.5 ps at SS, on ``rout0_ready`` to the clock gate of
        ``u_north_output_0``.
      - The gate's clock arrives about 100 ps ahead of its registers, and the port's budget
        of 500 ps outside leaves the enable logic little time.
-     - No change. Setup is +12.5 ps at SS on ``top-route-4``.
-     - Sign-off ``slack``
+     - Not changed. The path is met with less than 10 ps, so it stays a structural risk.
+       A fix would register the ready input before the gate, an RTL change that the frozen
+       RTL allows only with this report as its reason, and was not made.
+     - Sign-off ``slack``: +12.5 ps on ``top-route-4``, +9.0 ps on ``top-eco-8`` (the enable
+       of ``u_north_output_0``'s skid gate)
    * - C7
      - Flat timing checked setup at SS and hold at FF in func only, left 4,656 drivers
        untraced, and referred the port budgets to a partition register.
@@ -234,7 +240,8 @@ or the check that shows the result.
        the reference register.
      - Both checks at SS and FF in both modes, every unannotated driver traced and named,
        the top's ports referred as in its sign-off, and a table of crossings per partition.
-     - ``make flat-timing`` and ``make flat-timing-bad`` (runs/flat_timing.rst)
+     - ``make flat-timing`` (passes on ``top-eco-8`` with ``partition-route-2``) and
+       ``make flat-timing-bad`` (runs/flat_timing.rst)
    * - C8
      - ``make signoff`` had never run in one piece.
      - Each step was run on its own.

@@ -10,8 +10,9 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-The block is not signed off. Sign-off of its routed top (run top-route-4) ends OPEN on one
-hold miss, and the items that stand open are listed with their figures under Figures and
+Both levels are signed off: the top on run top-eco-8 (the ECO of the routed top
+top-route-4) and the partition on run partition-route-2, each with SIGNOFF PASS in a whole
+sign-off run. The items that stand open are listed with their figures under Figures and
 open items.
 
 Instantiation
@@ -363,8 +364,8 @@ pins. ``test_mode`` bypasses both reset synchronizers, so that the tester drives
 resets directly from ``core_rst_n`` and ``fabric_rst_n``. Every clock gate takes ``scan_en``
 as its test enable, so every gated register shifts. The ``shift`` mode times every path of
 the block at 10 ns with ``test_mode`` at 1, which covers capture at the shift rate. No mode
-times capture at speed. One scan hop of the top misses hold at every corner (see Figures and
-open items), so shift is not yet timed clean. |hold-eco|
+times capture at speed. One scan hop of the top missed hold after routing, and the ECO
+(run top-eco-8) repairs it, so shift is timed clean on the signed-off database. |hold-eco|
 
 Resets
 ------
@@ -425,12 +426,12 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
 Figures and open items
 ----------------------
 
-The figures come from the runs named in the last column, most of them from run top-route-4
-and its sign-off. Each item that stands open is on the sign-off's pending list or among the
+The figures come from the runs named in the last column, most of them from run top-route-4,
+its ECO top-eco-8 (the signed-off top) and their sign-off runs. Each item that stands open is on the sign-off's pending list or among the
 open items of the README, Status.
 
-.. |hold-eco| replace:: An ECO that inserts 4 hold buffers for this hop and routes every net
-   again from its guide (run top-eco-8) is being routed, and its result is not yet known.
+.. |hold-eco| replace:: The ECO inserts 4 hold buffers for this hop and routes every net
+   again from its guide (run top-eco-8), after which hold is met at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -499,17 +500,18 @@ open items of the README, Status.
      - met
      - top-route-4, sign-off clocks
    * - Setup at SS
-     - +12.5 ps (``rout0_ready`` to the clock gate of ``u_north_output_0``)
+     - +9.0 ps (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate);
+       +12.5 ps before the ECO
      - 0
      - met
-     - top-route-4, sign-off
+     - top-eco-8, sign-off
    * - Hold
-     - -16.7 ps at SS, -12.2 ps at TT and -11.2 ps at FF, in both modes, on one scan endpoint
-       (``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]`` SI).
-       |hold-eco|
+     - +16.2 ps at SS, +12.8 ps at TT and +5.3 ps at FF, in both modes. Before the ECO one
+       scan hop (``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]``
+       SI) missed by 16.7 ps at SS. |hold-eco|
      - 0
-     - open
-     - top-route-4, sign-off
+     - met
+     - top-eco-8, sign-off
    * - Slew
      - no pin over at any corner, worst 0.296 ns at SS (``_55057_/Y``)
      - 0.32 ns
@@ -521,13 +523,13 @@ open items of the README, Status.
      - met
      - top-route-4, target checks
    * - Flat timing across both levels
-     - setup +12.5 ps at SS, with sign-off's reference registers. Hold -16.7 ps at SS and
-       -11.2 ps at FF on the scan hop above. Crossings between spine and partitions at least
-       +135.0 ps setup and +84.2 ps hold. The 4,656 drivers without parasitics drive no load.
-       TT was not timed.
+     - setup +9.0 ps at SS and hold +5.3 ps at FF, in both modes, with sign-off's reference
+       registers. Crossings between spine and partitions at least +138.4 ps setup (SS) and
+       +34.6 ps hold (FF). The 4,656 drivers without parasitics drive no load. TT was not
+       timed.
      - 0
-     - open
-     - top-route-4 with partition-route-2, flat timing
+     - met
+     - top-eco-8 with partition-route-2, flat timing
    * - Static IR drop of the top, fed over its M9 pins
      - 1.19% VDD (8.33 mV, at ``u_partition_3``), 1.03% VSS (7.19 mV, at ``u_partition_0``)
      - 2%
@@ -555,9 +557,9 @@ open items of the README, Status.
      - met
      - top-route-4, sign-off
    * - Sign-off in one piece
-     - ``signoff run`` ran whole on the top-route-4 database and ends OPEN on ``slack``
-       alone. ``make signoff`` has not been run in one piece from a clean checkout. Each of
-       its steps was run on its own on these databases.
+     - ``signoff run`` ran whole on the top-eco-8 database with SIGNOFF PASS.
+       ``make signoff`` has not been run in one piece from a clean checkout. Each of its
+       steps was run on its own on these databases.
      - one run
      - open
      - top-route-4

@@ -174,7 +174,7 @@ top-final: top-grt
 
 # The top's sign-off database: the routed one (base) or its ECO (eco). Sign-off reads the
 # same variant (signoff/row_updater.toml, variable variant).
-TOP_SIGNOFF_VARIANT ?= base
+TOP_SIGNOFF_VARIANT ?= eco
 TOP_SIGNOFF_RESULTS = $(FLOW_BUILD)/row_updater/results/asap7/row_updater/$(TOP_SIGNOFF_VARIANT)
 # The top's ECO routes every net again from its guide: routing only the touched nets stopped
 # at 571 violations (top-eco-7), as at 699 before (top-eco-6).

@@ -228,13 +228,13 @@ decided something.
      - not read
      - top_route.rst
    * - ``top-eco-8`` (8)
-     - ECO_ECO8_STAGE
-     - ECO_ECO8_WNS
-     - ECO_ECO8_TNS
-     - ECO_ECO8_HOLD
+     - GDS, whole sign-off
+     - 0 (+0.0090)
+     - 0
+     - +0.0053 at FF
      - not read
-     - ECO_ECO8_DRC
-     - ECO_ECO8_AREA
+     - 0
+     - 8,671
      - top_route.rst
    * - ``htree-outline-1`` (4)
      - clock tree, on a die 10 um wider

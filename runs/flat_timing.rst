@@ -154,3 +154,24 @@ Setup at SS equals sign-off's +12.5 ps, since the ports are referred to the same
 Every crossing between the spine and a partition meets its whole path with at least
 +135.0 ps of setup and +84.2 ps of hold at SS (func). The budget tables in doc/budgets.rst
 were written again from these runs.
+
+Run on ``top-eco-8``
+--------------------
+
+The same runs on the ECO of ``top-route-4`` (``top-eco-8``, the top's sign-off database),
+then ``make flat-budgets FLAT_RUN='top-eco-8 and partition-route-2'``:
+
+==========  ======  ==========  =========  ===================  =======
+Mode        Corner  Setup (ps)  Hold (ps)  Unannotated drivers  Verdict
+==========  ======  ==========  =========  ===================  =======
+functional  SS      9.0         25.4       4,656 (no load)      PASS
+functional  FF      246.3       5.3        4,656 (no load)      PASS
+scan shift  SS      2973.5      25.4       4,656 (no load)      PASS
+scan shift  FF      4615.6      5.3        4,656 (no load)      PASS
+==========  ======  ==========  =========  ===================  =======
+
+Every crossing between the spine and a partition meets its whole path with at least
++138.4 ps of setup at SS and +34.6 ps of hold at FF. Some sides use more than their share of
+the budget while the whole path meets it (doc/budgets.rst): the spine's side of the scan
+chains that enter a partition straight from a top port in func, and the outside of
+``row_data`` hold at FF by up to 0.8 ps.

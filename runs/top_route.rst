@@ -279,3 +279,62 @@ routing gave it slack, so the flow's repair did not see it.
    The H-tree of ``top-route-4`` alone: the trunk and the branches on M7 (magenta), the
    bars on M6 (cyan), and the short stacks at the pins.
 
+ECO of ``top-route-4``
+----------------------
+
+``make top-eco SKIP_PARTITION=1 FLOW_CORES=8`` times the routed top with the flow's
+extraction and the top's functional constraints, repairs hold with 2 ps in hand, and routes
+the result again; sign-off then reads it as the flow variant ``eco``.
+
+* ``top-eco-7`` found 9 endpoints within the margin, inserted 4 hold buffers, locked every
+  other cell and took the wires off the 16 nets that they touch, keeping every net's guide.
+  The detailed router passed 574 violations after its first pass and 571 at 80% of its
+  second, as ``top-eco-6`` had stayed at 699, and was stopped.
+* ``top-eco-8`` made the same repair and took the wires off every net (``ECO_ROUTE_ALL``),
+  so that the router routes all of them again from their guides, the H-tree's own among
+  them. It went from 19,826 violations to 0 in 58:34, like the flow's own detailed route
+  (514,807 um and 544,073 vias), and the ECO's timer then read setup +15.5 ps and hold
+  +0.7 ps.
+
+.. code-block:: text
+
+   ECO before: setup 21.6207, hold -16.6572 (ps)
+   [INFO RSZ-0046] Found 9 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   ECO: 52085 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO after: setup 15.4957, hold 0.6530 (ps)
+
+===============================  ======================  ======================
+Figure                           ``top-route-4``         ``top-eco-8``
+===============================  ======================  ======================
+sign-off setup at SS             +12.5 ps                +9.0 ps
+sign-off hold, worst corner      -16.7 ps (SS)           +5.3 ps
+tap spread at SS                 4.0 ps                  3.9 ps
+hold buffers                     6,167, 6.77%            6,175, 6.78%
+skew at SS                       68.0 ps                 67.4 ps
+===============================  ======================  ======================
+
+The top's ECO now routes every net again (flow/flow.mk, ``top-eco``): it takes about as
+long as the flow's detailed routing, but routing only the touched nets has not converged
+on this top in three attempts (``top-eco-5``, ``-6`` and ``-7``).
+
+Sign-off of ``top-eco-8``
+-------------------------
+
+``make signoff-top`` (``signoff run signoff/row_updater.toml -D variant=eco --record``),
+after the partition's own whole run with the current bench (SIGNOFF PASS, 28 passed):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 116 s
+   PASS  ir           2 of 2 items passed, 505 s
+   PASS  lvs          7 of 7 items passed, 578 s
+   PASS  drc          3 of 3 items passed, 1141 s
+   SIGNOFF PASS row_updater: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by +9.0 ps at SS (``rout0_ready`` to the enable of ``u_north_output_0``'s skid
+clock gate) and hold by +5.3 ps at FF. The target script passes every check on this
+database (tap spread 3.9 ps, hold buffers 6.78%, skew 67.4 ps), and so do the flat timing
+in both modes at SS and FF (runs/flat_timing.rst), the scan shift through all 12 chains and
+the four-state reset on its netlist.

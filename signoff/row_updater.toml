@@ -5,12 +5,11 @@ design = "design.json"
 patience = 3
 
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/row_updater/results/asap7/row_updater/base/1_2_yosys.v"
-# The routed top; -D variant=eco reads it after its ECO (make top-eco), which does not yet
-# give a routed database (runs/top_route.rst).
+# The routed top after its ECO (make top-eco); -D variant=base reads it before.
 odb = "build/flow/row_updater/results/asap7/row_updater/$variant/6_final.odb"
 gds = "build/flow/row_updater/results/asap7/row_updater/$variant/6_final.gds"
 

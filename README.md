@@ -9,7 +9,7 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level after routing, run top-route-4](runs/images/top_route4.png)
+![Top level after routing, run top-route-4 (its ECO top-eco-8 adds 4 hold buffers)](runs/images/top_route4.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
@@ -19,10 +19,11 @@ findings with the test or run that covers each.
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in runs/ (commit of the
-figures: the one that adds this README). Sign-off is the machine's `signoff` command. The
-partition is signed off (SIGNOFF PASS on `partition-route-2`, run again with the current
-bench and limits). The top is routed to GDS (`top-route-4`) and its whole sign-off run ends
-OPEN, so it is not signed off: one scan hop misses hold by 16.7 ps at SS, on a pending row.
+figures: the one that adds this README). Sign-off is the machine's `signoff` command. Both
+levels are signed off on their final databases: the partition on `partition-route-2` (run
+again with the current bench and limits) and the top on `top-eco-8`, the ECO of the routed
+top `top-route-4`, each with SIGNOFF PASS in its whole run. `make signoff` has not yet been
+run in one piece from a clean checkout, and no release run has been made (Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,25 +32,25 @@ OPEN, so it is not signed off: one scan hop misses hold by 16.7 ps at SS, on a p
 | Setup, partition, routed, SS / TT / FF | at least 0 | +0.037 / +0.243 / +0.288 ns | `partition-route-2`, sign-off |
 | Hold, partition, routed, SS / TT / FF | at least 0 | +0.0119 / +0.0082 / +0.0068 ns | `partition-route-2`, sign-off |
 | Slew, partition | 0.32 ns | no pin over | `partition-route-2`, sign-off |
-| Setup, top, routed (worst corner, SS) | at least 0 | +0.0125 ns | `top-route-4`, sign-off |
-| Hold, top, routed, SS / TT / FF | at least 0 | -0.0167 / -0.0122 / -0.0112 ns on one scan hop (open) | `top-route-4`, sign-off |
-| Slew, top | 0.32 ns | no pin over | `top-route-4`, sign-off |
-| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +12.5 ps at SS; hold -16.7 ps at SS and -11.2 ps at FF on the scan hop above (open); crossings at least +135.0 ps setup and +84.2 ps hold | `top-route-4`, `make flat-timing` |
+| Setup, top, routed (worst corner, SS) | at least 0 | +0.0090 ns | `top-eco-8`, sign-off |
+| Hold, top, routed, SS / TT / FF | at least 0 | +0.0162 / +0.0128 / +0.0053 ns (-0.0167 ns on one scan hop before the ECO) | `top-eco-8`, `top-route-4`, sign-off |
+| Slew, top | 0.32 ns | no pin over | `top-eco-8`, sign-off |
+| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +9.0 ps at SS, hold +5.3 ps at FF; crossings at least +138.4 ps setup (SS) and +34.6 ps hold (FF); every unannotated driver drives no load | `top-eco-8` with `partition-route-2`, `make flat-timing` |
 | Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `partition-route-2` |
-| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `partition-route-2`, `top-route-4` |
-| SLVT share of cells | at most 25% per level | partition 9.2%, top 5.9% | `partition-route-2`, `top-route-4` |
-| Insertion delay at SS | at most 600 ps | 455 ps over all levels (partition alone 271 ps) | `top-route-4`, `partition-route-2` |
-| Skew at SS | at most 100 ps over all levels | 68.0 ps (partition alone 46.7 ps) | `top-route-4`, `partition-route-2` |
-| Tap arrivals at SS | within 15 ps | 4.0 ps (184.4, 180.7, 184.7, 180.7 ps) | `top-route-4` |
-| H-tree layers | M7, and M6 inside the spine | trunk and branches on M7, bars on M6, lower layers only in stacks at the pins | `top-route-4`, target `htree_layers` |
-| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top passes sign-off's clocks check | `partition-route-2`, `top-route-4` |
-| Hold buffers | under 10% of cell area | partition 4.1%, top 6.8% | `partition-route-2`, `top-route-4` |
-| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `partition-route-2`, `top-route-4`, sign-off |
-| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `partition-route-2`, `top-route-4` |
+| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `partition-route-2`, `top-eco-8` |
+| SLVT share of cells | at most 25% per level | partition 9.2%, top 5.9% | `partition-route-2`, `top-eco-8` |
+| Insertion delay at SS | at most 600 ps | 455 ps over all levels (partition alone 271 ps) | `top-eco-8`, `partition-route-2` |
+| Skew at SS | at most 100 ps over all levels | 67.4 ps (partition alone 46.7 ps) | `top-eco-8`, `partition-route-2` |
+| Tap arrivals at SS | within 15 ps | 3.9 ps (184.5, 180.9, 184.8, 180.9 ps) | `top-eco-8` |
+| H-tree layers | M7, and M6 inside the spine | trunk and branches on M7, bars on M6, lower layers only in stacks at the pins | `top-eco-8`, target `htree_layers` |
+| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 31.2 ps, sign-off's clocks check | `partition-route-2`, `top-eco-8` |
+| Hold buffers | under 10% of cell area | partition 4.1%, top 6.8% | `partition-route-2`, `top-eco-8` |
+| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `partition-route-2`, `top-eco-8`, sign-off |
+| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `partition-route-2`, `top-eco-8` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels, exclusions in signoff/ | sign-off `coverage` |
 | Mutants caught | the bars of `signoff` | pass at both levels; survivors listed in signoff/pending | sign-off `mutants` |
 | Gate-level runs | every bench run on both netlists | 22 of 22 at the top, all at the partition | sign-off `gatesim` |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (top: 12 chains, 47,205 scan flops) | `top-route-4`, tests/netlist |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (top: 12 chains, 47,205 scan flops) | `top-eco-8`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
 allowed, a partition has 48,827 cells against 24,000 estimated and the top's own logic
@@ -80,19 +81,21 @@ Closed:
   extraction. CI runs through the partition's global placement, with coverage.
 - The partition: routed to GDS and signed off (runs/partition_route.rst), run again with
   the current bench and the renewed limits (SIGNOFF PASS, 28 passed).
-- The top (`top-route-4`, runs/top_route.rst): routed with no router violation; the H-tree
-  on M7 and M6 and its taps within 4.0 ps; no slew pin over; setup met at every corner;
-  hold buffers 6.8%. In its whole sign-off run every check but `slack` passes.
-- Flat timing at SS and FF in both modes with every driver traced, and the partition
-  budgets written from it (doc/budgets.rst). The H-tree script runs on another outline
+- The top (`top-route-4` and its ECO `top-eco-8`, runs/top_route.rst): routed with no
+  router violation; the H-tree on M7 and M6 and its taps within 3.9 ps; no slew pin over;
+  setup and hold met at every corner in both modes; hold buffers 6.8%. The ECO repairs the
+  one scan hop that missed hold after routing and routes every net again from its guide.
+- Flat timing at SS and FF in both modes passes on the final databases, with every driver
+  traced, and the partition budgets are written from it (doc/budgets.rst). The H-tree script runs on another outline
   (runs/htree_outline.rst).
 - `make handoff` writes both levels' views with a manifest and checks them against the files
   that sign-off read.
 
 Open (each listed in signoff/pending with its figure):
-- The top's hold: one scan hop misses by 16.7 ps at SS (runs/top_route.rst). ECO_STATUS
-- Flat timing: the same scan hop misses hold (16.7 ps at SS, 11.2 ps at FF); setup, the
-  crossings and the annotation pass (runs/flat_timing.rst).
+- The top's worst setup path, from `rout0_ready` to the enable of a clock gate in
+  `u_north_output_0`, keeps 9.0 ps at SS: the gate's clock arrives about 100 ps ahead of
+  its registers, and the port's 500 ps outside leaves the enable logic little time. It is
+  met but not reworked (doc/design_review.rst, C6).
 - Mutant survivors that stand in sign-off, each with its test or argument (signoff/pending).
 - At two lanes the block gives a row every 20 to 22.5 cycles against 16 (two data credits at
   a partition's input); `LANES` is 1.
