@@ -248,3 +248,17 @@ decided something.
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.
+
+Hand-off
+--------
+
+``make handoff`` writes both levels into build/handoff from their sign-off databases: the
+database and DEF, the GDS, the netlist without physical cells (``.v``) and with them and the
+supplies (``.pg.v``), SPEF at SS, TT and FF, the func and shift SDC, and the partition's LEF
+and Liberty. The kit's extraction rules hold one RC model, so the three SPEF files are the
+same extraction. ``MANIFEST.csv`` gives each file's size and SHA-256, and
+``signoff_match.txt`` compares them with the files that the two sign-off runs read. On the
+partition of ``partition-route-2`` and the top of ``top-eco-8`` (both SIGNOFF PASS), all 14
+compared files match, among them the partition's LEF, Liberty and GDS that the top's run
+read, so the handed-off views assemble the signed-off top. ``make handoff-bad`` changes the
+partition's LEF in a copy and sees the check fail on that file alone.
