@@ -546,9 +546,10 @@ Partition pins
 ^^^^^^^^^^^^^^
 
 Every pin is on the east edge, which faces the spine in R0, on M4 or M6. Inputs take the
-south half and outputs the north half. ``clk`` is on M6 at the edge midpoint, 54.54 um from
-the south corner, so that it lies at the same height in every instance and meets an M6 bar
-of the H-tree. Every port except ``clk`` is registered next to its pin.
+south half and outputs the north half. ``clk`` is on M4 at the edge's midpoint in height
+(71.436 um from the south corner), so that it lies at the same height in every instance, and
+the H-tree's M6 bar reaches it through a short stack outside the partition. Every port
+except ``clk`` is registered next to its pin.
 
 =====================================  =====  ====
 Port                                   Dir    Bits
@@ -653,8 +654,8 @@ M4 and M6, and each layer carries a pin on every second track.
      - 68%
 
 On the south and north edges the channels run west to east by ``c``, each in about a
-quarter of the spine's width, and ``core_clk`` is on M7 at x = 135, between ``rin1`` and
-``rin2``. The places allow for the supply straps on M5 and M6. The south edge is the densest
+quarter of the spine's width, and ``core_clk`` is on M5 at the middle of the south edge
+(x = 165.612), between ``rin1`` and ``rin2``, below the H-tree's root buffer. The places allow for the supply straps on M5 and M6. The south edge is the densest
 and has 15% of its places spare.
 
 Partitions route on M1 to M6. The top routes on M1 to M7, with the H-tree on M7 and on M6
