@@ -204,7 +204,8 @@ top-synth-early: partition-stub
 	@test $$(grep -c '^  update_partition u_partition_' $(TOP_EARLY_HOME)/row_updater_early.v) -eq 4
 
 # Hand-off views of both levels, each from its sign-off database: database, DEF, GDS, netlists,
-# SPEF and SDC, and the partition's LEF and Liberty. HANDOFF_ODB_level and HANDOFF_GDS_level
+# SPEF and SDC, the partition's LEF and Liberty, and the flat timing's reports (run
+# make flat-timing first). HANDOFF_ODB_level and HANDOFF_GDS_level
 # name other databases.
 HANDOFF_DIR := $(FLOW_ROOT)/build/handoff
 HANDOFF_RESULTS_update_partition = $(call FLOW_RESULTS,update_partition)
@@ -225,6 +226,16 @@ handoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final) partition-
 	  cp $(HANDOFF_GDS_$(level)) $(HANDOFF_DIR)/$(level).gds; \
 	  cp $(FLOW_ROOT)/constraints/$(level).*.sdc $(HANDOFF_DIR)/;)
 	cp $(PARTITION_VIEWS)/update_partition.lef $(PARTITION_VIEWS)/update_partition_*.lib $(HANDOFF_DIR)/
+	# Add the flat timing of both levels, each mode and corner in full: summary, log with the
+	# worst paths, and the drivers without parasitics.
+	for run in $(FLAT_RUNS); do \
+	  for file in summary.txt flat.log unannotated.txt; do \
+	    [ -f $(FLAT_HOME)/$$run/$$file ] || { echo "handoff: $(FLAT_HOME)/$$run/$$file is missing (make flat-timing)"; exit 1; }; \
+	  done; \
+	  mkdir -p $(HANDOFF_DIR)/flat_timing/$$run; \
+	  cp $(FLAT_HOME)/$$run/summary.txt $(FLAT_HOME)/$$run/flat.log $(FLAT_HOME)/$$run/unannotated.txt \
+	    $(HANDOFF_DIR)/flat_timing/$$run/; \
+	done
 	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 

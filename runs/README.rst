@@ -261,4 +261,6 @@ same extraction. ``MANIFEST.csv`` gives each file's size and SHA-256, and
 partition of ``partition-route-2`` and the top of ``top-eco-8`` (both SIGNOFF PASS), all 14
 compared files match, among them the partition's LEF, Liberty and GDS that the top's run
 read, so the handed-off views assemble the signed-off top. ``make handoff-bad`` changes the
-partition's LEF in a copy and sees the check fail on that file alone.
+partition's LEF in a copy and sees the check fail on that file alone. The flat timing's
+summary, log and list of drivers without parasitics for each mode and corner go into
+build/handoff/flat_timing.
