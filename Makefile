@@ -62,15 +62,28 @@ test-netlist: partition-gpl
 	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad
 
 # Every level from its sources to GDS, the sign-off command on each, and the project's own
-# scripts. Each step runs even when an earlier one fails, and the
-# target fails at the end.
-SIGNOFF_STEPS := signoff-partition signoff-top targets-partition targets-top targets-bad \
-	flat-timing flat-timing-bad scan-shift-partition scan-shift-top scan-shift-bad reset-x-partition reset-x-top reset-x-bad
-signoff: partition-final $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final)
-	failed=""; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
+# scripts. The partition's steps run while the top is built (without entering the partition's
+# flow again); the top's steps follow. Each
+# step runs even when an earlier one fails, and the target fails at the end.
+SIGNOFF_PARTITION_STEPS := signoff-partition targets-partition views-bad scan-shift-partition \
+	scan-shift-bad reset-x-partition reset-x-bad
+SIGNOFF_TOP_STEPS := signoff-top targets-top targets-bad flat-timing flat-timing-bad scan-shift-top reset-x-top
+SIGNOFF_STEPS := $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS)
+SIGNOFF_LOG := $(FLOW_BUILD)/signoff_partition_steps.log
+signoff_steps = failed=""; for step in $(1); do \
+	  $(MAKE) --no-print-directory $$step $(2) PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
 	    TOP_NETLIST=$(TOP_SIGNOFF_RESULTS)/6_final.v || failed="$$failed $$step"; \
-	done; \
+	done
+signoff: SHELL := /bin/bash
+signoff: partition-final
+	rm -f $(SIGNOFF_LOG).failed
+	( $(call signoff_steps,$(SIGNOFF_PARTITION_STEPS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_LOG).failed ) \
+	  > $(SIGNOFF_LOG) 2>&1 & partition_steps=$$!; \
+	$(MAKE) --no-print-directory $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final) || top_failed=1; \
+	wait $$partition_steps; cat $(SIGNOFF_LOG); \
+	[ -f $(SIGNOFF_LOG).failed ] || { echo "signoff: the partition's steps left no result"; exit 1; }; \
+	[ -z "$$top_failed" ] || { echo "signoff: the top was not built"; exit 1; }; \
+	$(call signoff_steps,$(SIGNOFF_TOP_STEPS)); failed="$$(cat $(SIGNOFF_LOG).failed)$$failed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 

@@ -118,7 +118,8 @@ partition-record: partition-place
 
 # Timing views and abstract of the partition, one corner per session, from the database of
 # PARTITION_VIEW_STAGE (3_place, 4_cts or 6_final); written again only when that stage's
-# stamp changes, so that the top restarts only then
+# stamp, the view script or the partition's constraints change, so that the top restarts
+# only then
 PARTITION_VIEW_STAGE ?= 6_final
 PARTITION_VIEWS := $(FLOW_BUILD)/update_partition/views
 PARTITION_VIEW_STEP := $(if $(filter 3_place,$(PARTITION_VIEW_STAGE)),detail_place,$(if $(filter 4_cts,$(PARTITION_VIEW_STAGE)),cts,final))
@@ -126,7 +127,9 @@ PARTITION_VIEW_TARGET := $(if $(filter 3_place,$(PARTITION_VIEW_STAGE)),partitio
 PARTITION_VIEW_STAMP := $(FLOW_BUILD)/update_partition/stamps/$(PARTITION_VIEW_STEP).sha256
 partition-abstract: $(if $(SKIP_PARTITION),,$(PARTITION_VIEW_TARGET))
 	@mkdir -p $(PARTITION_VIEWS)
-	echo "$(PARTITION_VIEW_STAGE) $$(cat $(PARTITION_VIEW_STAMP))" > $(PARTITION_VIEWS)/source.new
+	echo "$(PARTITION_VIEW_STAGE) $$(cat $(PARTITION_VIEW_STAMP)) $$(cat $(FLOW_ROOT)/flow/scripts/write_views.tcl \
+	  $(FLOW_ROOT)/flow/update_partition/flow.sdc $(FLOW_ROOT)/constraints/update_partition.func.sdc | sha256sum)" \
+	  > $(PARTITION_VIEWS)/source.new
 	if cmp -s $(PARTITION_VIEWS)/source.new $(PARTITION_VIEWS)/source.sha256 && \
 	  ls $(foreach corner,WC BC TC,$(PARTITION_VIEWS)/update_partition_$(corner).lib) >/dev/null 2>&1; then \
 	  echo "partition-abstract: views are up to date"; exit 0; fi; \
@@ -138,6 +141,19 @@ partition-abstract: $(if $(SKIP_PARTITION),,$(PARTITION_VIEW_TARGET))
 	    > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done; \
 	mv $(PARTITION_VIEWS)/source.new $(PARTITION_VIEWS)/source.sha256
+
+# The view script's annotation check must fail when the extraction is not read back.
+.PHONY: views-bad
+views-bad: SHELL := /bin/bash
+views-bad: $(if $(SKIP_PARTITION),,partition-final)
+	@mkdir -p $(FLOW_BUILD)/update_partition/views_bad
+	if $(call flow_script,update_partition,$(FLOW_ROOT)/flow/scripts/write_views.tcl,views_bad, \
+	    VIEW_ODB=$(call FLOW_RESULTS,update_partition)/6_final.odb VIEW_CORNER=WC VIEW_FAULT=no_spef \
+	    VIEW_SDC=$(FLOW_ROOT)/flow/update_partition/flow.sdc VIEW_DIR=$(FLOW_BUILD)/update_partition/views_bad) \
+	    > $(FLOW_BUILD)/update_partition/views_bad/views_bad.log 2>&1; then \
+	  echo "views-bad: a view was written without parasitics"; exit 1; fi
+	grep "^ERROR: .* drivers with loads have no parasitics" $(FLOW_BUILD)/update_partition/views_bad/views_bad.log
+	@echo "views-bad: the annotation check failed, as it must"
 
 # Port stub of the partition for the top's synthesis, written again when its header changes
 PARTITION_STUB := $(FLOW_BUILD)/update_partition_stub.sv
