@@ -158,7 +158,8 @@ Closure findings
 ----------------
 
 C1 to C8 were found on the routed top of run ``top-route-3`` and its sign-off, and were
-worked at their causes in run ``top-route-4`` (runs/top_route.rst). Each row names the run
+worked at their causes in run ``top-route-4`` (runs/top_route.rst). C9 was found on the
+partition's views of ``partition-route-2`` while reconciling its clock latency. Each row names the run
 or the check that shows the result.
 
 .. list-table::
@@ -226,13 +227,22 @@ or the check that shows the result.
    * - C6
      - Setup at the top was +2.5 ps at SS, on ``rout0_ready`` to the clock gate of
        ``u_north_output_0``.
-     - The gate's clock arrives about 100 ps ahead of its registers, and the port's budget
-       of 500 ps outside leaves the enable logic little time.
-     - Not changed. The path is met with less than 10 ps, so it stays a structural risk.
-       A fix would register the ready input before the gate, an RTL change that the frozen
-       RTL allows only with this report as its reason, and was not made.
+     - Twelve clock gates take their enable from a row port (in each north output stage
+       the output and skid gates from ``rout_ready``, in each south input stage the entry
+       and skid gates from ``rin_valid``). A gate that drives some 190 registers stands
+       high in its local tree, so its clock arrives about 170 ps before the registers'
+       mean arrival that the port budget of 500 ps outside refers to; the slack of these
+       paths then follows the distance from port to gate, about 50 ps from one placement
+       to the next.
+     - Open. One attempt, run to global route: the skid gate loads every beat taken, so
+       that no skid gate depends on the ready (``top-c6-1``). The class's worst did not
+       improve (+7.1 ps at global route against +22.8 ps), since the output and entry gates
+       remain; not adopted. Removing the class needs a two-entry output buffer whose
+       entries load by write pointer (a multiplexer on ``rout_data``), an ungated entry
+       register at the south input, or gates split so that each stands lower in its
+       tree; none was run (runs/top_c6.rst).
      - Sign-off ``slack``: +12.5 ps on ``top-route-4``, +9.0 ps on ``top-eco-8`` (the enable
-       of ``u_north_output_0``'s skid gate)
+       of ``u_north_output_0``'s skid gate); ``top-c6-1`` at global route
    * - C7
      - Flat timing checked setup at SS and hold at FF in func only, left 4,656 drivers
        untraced, and referred the port budgets to a partition register.
@@ -247,3 +257,15 @@ or the check that shows the result.
      - Each step was run on its own.
      - Not done: one clean run takes about four hours.
      - Open (README, Status)
+   * - C9
+     - The partition's timing views gave a clock-to-output of 281 ps at SS on
+       ``upd_valid``, where the same database with its extraction gives 432 ps; the views'
+       internal clock latency read 162 to 202 ps against 239.7 ps in the target check.
+     - The view script extracted the routed partition but did not read the SPEF back,
+       and ``extract_parasitics`` alone leaves every driver unannotated (54,893), so every
+       view was written without wire delay. The top's flow and sign-off timed the
+       partitions by these views; flat timing, which reads the SPEF of both levels, did not.
+     - The view script writes the extraction and reads it back, and fails when a timed
+       driver has no parasitics; views are written again when their script changes. The
+       top is built again against the new views.
+     - ``make views-bad`` (fails on 53,759 drivers); the top's run against the new views

@@ -245,6 +245,15 @@ decided something.
      - not routed
      - not read
      - htree_outline.rst
+   * - ``top-c6-1`` (6)
+     - global route, RTL change not adopted (skid gate without the ready)
+     - 0 (+0.0071)
+     - 0
+     - not read
+     - 0
+     - not routed
+     - not read
+     - top_c6.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -246,7 +246,9 @@ What was not checked
 * A buffer ahead of logic counts every endpoint of the logic's fanout cone, and the report
   does not decide which class a shared buffer was inserted for.
 * The partition's own clock latency in the skews comes from its view. Its view gives 162 to
-  202 ps at SS where the flow's setting takes 240 ps. The two were not reconciled.
+  202 ps at SS where the flow's setting takes 240 ps. The views of ``partition-route-2``
+  were written without wire parasitics (design review C9), which accounts for the
+  difference; the figures above were not read again with the corrected views.
 
 Run ``top-route-4``
 -------------------
