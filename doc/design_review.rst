@@ -234,7 +234,7 @@ or the check that shows the result.
        mean arrival that the port budget of 500 ps outside refers to; the slack of these
        paths then follows the distance from port to gate, about 50 ps from one placement
        to the next.
-     - Open. One attempt, run to global route: the skid gate loads every beat taken, so
+     - Not reworked. One attempt, run to global route: the skid gate loads every beat taken, so
        that no skid gate depends on the ready (``top-c6-1``). The class's worst did not
        improve (+7.1 ps at global route against +22.8 ps), since the output and entry gates
        remain; not adopted. Removing the class needs a two-entry output buffer whose
@@ -242,7 +242,9 @@ or the check that shows the result.
        register at the south input, or gates split so that each stands lower in its
        tree; none was run (runs/top_c6.rst).
      - Sign-off ``slack``: +12.5 ps on ``top-route-4``, +9.0 ps on ``top-eco-8`` (the enable
-       of ``u_north_output_0``'s skid gate); ``top-c6-1`` at global route
+       of ``u_north_output_0``'s skid gate); ``top-c6-1`` at global route. On the release's
+       top ``top-eco-9`` the same path keeps +53.2 ps, over the 10 ps of the finding, with
+       the class unchanged (runs/release.rst)
    * - C7
      - Flat timing checked setup at SS and hold at FF in func only, left 4,656 drivers
        untraced, and referred the port budgets to a partition register.
@@ -255,8 +257,10 @@ or the check that shows the result.
    * - C8
      - ``make signoff`` had never run in one piece.
      - Each step was run on its own.
-     - Not done: one clean run takes about four hours.
-     - Open (README, Status)
+     - ``make signoff`` ran in a fresh clone on an empty build folder; the partition's steps
+       now run while the top is built (3 h 32 min for the run that built the top).
+     - ``release-1``: every step passed, and ``--release`` passes at both levels
+       (runs/release.rst)
    * - C9
      - The partition's timing views gave a clock-to-output of 281 ps at SS on
        ``upd_valid``, where the same database with its extraction gives 432 ps; the views'
@@ -268,4 +272,5 @@ or the check that shows the result.
      - The view script writes the extraction and reads it back, and fails when a timed
        driver has no parasitics; views are written again when their script changes. The
        top is built again against the new views.
-     - ``make views-bad`` (fails on 53,759 drivers); the top's run against the new views
+     - ``make views-bad`` (fails on 53,759 drivers); ``top-eco-8`` signed off again with the
+       new views (runs/partition_views.rst); the top built against them in ``release-1``

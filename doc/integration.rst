@@ -10,9 +10,10 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Both levels are signed off: the top on run top-eco-8 (the ECO of the routed top
-top-route-4) and the partition on run partition-route-2, each with SIGNOFF PASS in a whole
-sign-off run. The items that stand open are listed with their figures under Figures and
+Release 1.0 (run release-1) signs off both levels in one ``make signoff`` and a
+``--release`` run each: the top on run top-eco-9 (the ECO of the routed top top-route-5)
+and the partition as rebuilt there (the layout of run partition-route-2), each with
+SIGNOFF PASS. The items that stand open are listed with their figures under Figures and
 open items.
 
 Instantiation
@@ -24,11 +25,11 @@ Another lane count needs both levels built again. Connect every port of the inte
 description, Ports. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
 
 ``make handoff`` writes the hand-off into build/handoff. Each level's files come from its
-sign-off database. For the top, ``TOP_SIGNOFF_VARIANT`` selects it: ``base`` (the default)
-is the routed top, and ``eco`` is its ECO, which sign-off then reads too. The target first
-runs ``top-final`` (``top-eco`` for the ECO) and ``partition-abstract``, so on a build that
-is not current it runs the flow for hours.
-The hand-off has not yet been written from run top-route-4.
+sign-off database. For the top, ``TOP_SIGNOFF_VARIANT`` selects it: ``eco`` (the default)
+is the ECO of the routed top, which sign-off reads too, and ``base`` the routed top. The
+target first runs ``top-eco`` (``top-final`` for ``base``) and ``partition-abstract``, so on
+a build that is not current it runs the flow for hours. In run release-1 every compared file
+of the hand-off matches the sign-off records.
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +427,15 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
 Figures and open items
 ----------------------
 
-The figures come from the runs named in the last column, most of them from run top-route-4,
-its ECO top-eco-8 (the signed-off top) and their sign-off runs. Each item that stands open is on the sign-off's pending list or among the
+The figures come from the runs named in the last column: most of them from run top-eco-9,
+the top of release 1.0 (run release-1, built against the partition's corrected views),
+the rest from run top-route-4 and its ECO top-eco-8, the top signed off before it, where a
+figure was not read again on the release. Each item that stands open is on the sign-off's pending list or among the
 open items of the README, Status.
 
-.. |hold-eco| replace:: The ECO inserts 4 hold buffers for this hop and routes every net
-   again from its guide (run top-eco-8), after which hold is met at every corner.
+.. |hold-eco| replace:: The ECO repairs this hop on the extraction (4 hold buffers in run
+   top-eco-8, none needed in top-eco-9) and routes every net again from its guide, after
+   which hold is met at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -443,11 +447,11 @@ open items of the README, Status.
      - State
      - Run
    * - Tap arrivals at SS
-     - ``u_partition_0`` 184.4, ``u_partition_1`` 180.7, ``u_partition_2`` 184.7,
-       ``u_partition_3`` 180.7 ps, a spread of 4.0 ps
+     - ``u_partition_0`` 199.7, ``u_partition_1`` 194.5, ``u_partition_2`` 198.6,
+       ``u_partition_3`` 194.6 ps, a spread of 5.2 ps
      - 15 ps spread
      - met
-     - top-route-4, target checks
+     - top-eco-9, target checks
    * - Tap slew, SS / TT / FF
      - 14.1 to 14.9 / 9.9 / 7.7 to 7.8 ps
      - none of its own
@@ -455,20 +459,20 @@ open items of the README, Status.
      - top-route-4, sign-off timing
    * - H-tree layers
      - trunk and branches on M7, bars on M6, lower layers only in the via stacks at the pins
-       and in the 5.9 um from the ``core_clk`` pin to the root
+       and in the port net from the ``core_clk`` pin to the root
      - M7, and M6 inside the spine (the plan)
      - met
-     - top-route-4, target checks
+     - top-eco-9, target checks
    * - ``core_clk`` mean register arrival, SS / TT / FF
-     - 423.2 / 317.2 / 256.8 ps
+     - 429.8 / 322.1 / 260.6 ps
      -
      -
-     - top-route-4, sign-off clocks
+     - top-eco-9, sign-off clocks
    * - ``fabric_clk`` mean register arrival, SS / TT / FF
-     - 314.2 / 231.4 / 184.6 ps
+     - 311.7 / 229.4 / 182.7 ps
      -
      -
-     - top-route-4, sign-off clocks
+     - top-eco-9, sign-off clocks
    * - Reference registers of the port budgets
      - At SS ``u_config_crossing.set0_q[657]$_DFF_P_/CLK`` (``core_clk``) and
        ``u_status_crossing.status_q[53]$_DFF_P_/CLK`` (``fabric_clk``). At TT
@@ -480,56 +484,57 @@ open items of the README, Status.
      -
      - top-route-4, sign-off timing
    * - Port registers from the mean at SS
-     - 36.0 ps (``core_clk``), 39.3 ps (``fabric_clk``)
+     - 27.5 ps (``core_clk``), 40.0 ps (``fabric_clk``)
      - 55.6 ps, 100 ps
      - met
-     - top-route-4, sign-off clocks
+     - top-eco-9, sign-off clocks
    * - ``core_clk`` insertion delay and skew over all levels at SS
-     - mean 422.5 ps, at most 455.2 ps, skew 68.0 ps
+     - mean 434.8 ps, at most 470.2 ps, skew 68.0 ps
      - 600 ps, 100 ps
      - met
-     - top-route-4, target checks
+     - top-eco-9, target checks
    * - ``fabric_clk`` insertion delay and skew at SS
-     - mean 314.2 ps, at most 352.9 ps, skew 78.0 ps
+     - mean 311.7 ps, at most 350.8 ps, skew 79.0 ps
      - 600 ps, 100 ps
      - met
-     - top-route-4, target checks
+     - top-eco-9, target checks
    * - Clock-pin slew at TT
-     - 31.5 ps, worst of 13,237 register clock pins
+     - 35.5 ps, worst of 13,237 register clock pins
      - 60 ps
      - met
-     - top-route-4, sign-off clocks
+     - top-eco-9, sign-off clocks
    * - Setup at SS
-     - +9.0 ps (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate);
-       +12.5 ps before the ECO
+     - +27.6 ps (``ahb_hrdata[9]``, ``fabric_clk``); the core clock's worst +53.2 ps
+       (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate), which
+       kept +9.0 ps on top-eco-8
      - 0
      - met
-     - top-eco-8, sign-off
+     - top-eco-9, sign-off
    * - Hold
-     - +16.2 ps at SS, +12.8 ps at TT and +5.3 ps at FF, in both modes. Before the ECO one
+     - +9.3 ps at SS, +7.9 ps at TT and +4.6 ps at FF, in both modes. Before the ECO one
        scan hop (``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]``
-       SI) missed by 16.7 ps at SS. |hold-eco|
+       SI) missed by 4.8 ps at SS (16.7 ps on top-route-4). |hold-eco|
      - 0
      - met
-     - top-eco-8, sign-off
+     - top-eco-9, sign-off
    * - Slew
-     - no pin over at any corner, worst 0.296 ns at SS (``_55057_/Y``)
+     - no pin over at any corner, worst 0.274 ns at SS (``_59022_/Y``)
      - 0.32 ns
      - met
-     - top-route-4, sign-off
+     - top-eco-9, sign-off
    * - Hold buffers
-     - 6,167 (``HB*xp67`` cells), 6.77% of the top's cell area
+     - 4,108, 4.75% of the top's cell area
      - under 10%
      - met
-     - top-route-4, target checks
+     - top-eco-9, target checks
    * - Flat timing across both levels
-     - setup +9.0 ps at SS and hold +5.3 ps at FF, in both modes, with sign-off's reference
-       registers. Crossings between spine and partitions at least +138.4 ps setup (SS) and
-       +34.6 ps hold (FF). The 4,656 drivers without parasitics drive no load. TT was not
-       timed.
+     - setup +27.6 ps at SS and hold +4.6 ps at FF, in both modes, with sign-off's
+       reference registers. Crossings between spine and partitions at least +140.9 ps setup
+       (SS) and +30.6 ps hold (FF). The 4,657 drivers without parasitics drive no load. TT
+       was not timed.
      - 0
      - met
-     - top-eco-8 with partition-route-2, flat timing
+     - top-eco-9 with the partition, flat timing
    * - Static IR drop of the top, fed over its M9 pins
      - 1.19% VDD (8.33 mV, at ``u_partition_3``), 1.03% VSS (7.19 mV, at ``u_partition_0``)
      - 2%
@@ -557,12 +562,11 @@ open items of the README, Status.
      - met
      - top-route-4, sign-off
    * - Sign-off in one piece
-     - ``signoff run`` ran whole on the top-eco-8 database with SIGNOFF PASS.
-       ``make signoff`` has not been run in one piece from a clean checkout. Each of its
-       steps was run on its own on these databases.
+     - ``make signoff`` in a fresh clone on an empty build folder: every step passed;
+       ``--release`` SIGNOFF PASS at both levels
      - one run
-     - open
-     - top-route-4
+     - met
+     - release-1
    * - Mutant survivors, regular draws
      - top survivor 99 (``event_counter``, the ``HITS1`` carry into the upper half, first
        reached after over 8 million ``core_clk`` cycles, which ``make test-long-count``

@@ -254,6 +254,24 @@ decided something.
      - not routed
      - not read
      - top_c6.rst
+   * - ``top-route-5`` (8), in ``release-1``
+     - GDS, against the partition's corrected views
+     - 0 (+0.0520, flow's report)
+     - 0
+     - -0.0048 (scan hop, 6 endpoints)
+     - 0
+     - 0
+     - 8,482
+     - release.rst
+   * - ``top-eco-9`` (8), in ``release-1``
+     - GDS, ``make signoff`` and ``--release``: SIGNOFF PASS
+     - 0 (+0.0276)
+     - 0
+     - +0.0046 at FF
+     - not read
+     - 0
+     - 8,482
+     - release.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

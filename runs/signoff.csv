@@ -1,19 +1,19 @@
 name,figure,value
 row_updater,bench_latency_cycles,30
 row_updater,bench_row_interval_cycles,32
-row_updater,cell_area_um2,8670.74
+row_updater,cell_area_um2,8481.59
 row_updater,core_area_um2,96741
 row_updater,die_area_um2,99450.3
 row_updater,excepted_endpoints,36892
 row_updater,exceptions,16
-row_updater,hold_slack_ns,0.005336
+row_updater,hold_slack_ns,0.00457
 row_updater,max_delays_ns,13.111
 row_updater,period_ns,1.111
-row_updater,power_mw,297.393
-row_updater,setup_slack_ns,0.00898
+row_updater,power_mw,297.247
+row_updater,setup_slack_ns,0.027589
 row_updater,synth_cells,40729
 row_updater,timed_endpoints,70220
-row_updater,wire_length_um,514808
+row_updater,wire_length_um,499511
 update_partition,bench_latency_cycles,30
 update_partition,bench_row_interval_cycles,32
 update_partition,cell_area_um2,7748.7

@@ -99,4 +99,8 @@ What would remove the class
   lower in its tree, so that its clock arrives later; the flow has no step that clones
   gates.
 
-None of these was run; the path stays met with +9.0 ps and open in the review table.
+None of these was run. On ``top-eco-8`` the path kept +9.0 ps; on the release's top
+``top-eco-9`` (built against the corrected partition views, runs/release.rst) it keeps
++53.2 ps at SS, and the class's worst there is +53.2 ps (``rout0_ready`` to the skid
+gate) and +54.0 ps (``rin1_valid`` to a south entry gate). The margin comes from this
+build's placement, not from a change of the class.

@@ -9,48 +9,59 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level after routing, run top-route-4 (its ECO top-eco-8 adds 4 hold buffers)](runs/images/top_route4.png)
+![Top level of release 1.0, run top-eco-9 (the ECO of the routed top top-route-5)](runs/images/release_top.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
 block, doc/budgets.rst the partition budgets, and doc/design_review.rst keeps the review
 findings with the test or run that covers each.
 
+## Release 1.0
+
+Release 1.0 is commit 8912300, built and signed off by run `release-1` (runs/release.rst):
+`make signoff` in a fresh clone on an empty build folder (every step passed), then
+`signoff run signoff/update_partition.toml --release` and
+`signoff run signoff/row_updater.toml --release` (SIGNOFF PASS at both levels, 29 and 30
+checks passed), then `make handoff` (every compared file matches the sign-off records).
+The partition's part of that build folder was made by a first `make signoff` at commit
+09e8e94, stopped during the top's placement when the partition's timing views were found
+without wire parasitics (runs/partition_views.rst); the second run found its inputs
+unchanged by their content stamps. The commits after 8912300 change records and documents
+only.
+
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in runs/ (commit of the
-figures: the one that adds this README). Sign-off is the machine's `signoff` command. Both
-levels are signed off on their final databases: the partition on `partition-route-2` (run
-again with the current bench and limits) and the top on `top-eco-8`, the ECO of the routed
-top `top-route-4`, each with SIGNOFF PASS in its whole run. `make signoff` has not yet been
-run in one piece from a clean checkout, and no release run has been made (Status).
+Figures are from run `release-1` at commit 8912300 unless the last column names another
+run: the partition as rebuilt there (the same netlist and routed wire length as
+`partition-route-2`) and the top `top-eco-9`, the ECO of `top-route-5`. Sign-off is the
+machine's `signoff` command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Latency, last element in to first element out | 32 cycles | 30 cycles (26 at two lanes) | bench `workload` in sign-off, `make test-lanes2` |
 | Throughput at 1 lane | a row every 32 cycles | a row every 32 cycles | bench `workload` in sign-off |
-| Setup, partition, routed, SS / TT / FF | at least 0 | +0.037 / +0.243 / +0.288 ns | `partition-route-2`, sign-off |
-| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0119 / +0.0082 / +0.0068 ns | `partition-route-2`, sign-off |
-| Slew, partition | 0.32 ns | no pin over | `partition-route-2`, sign-off |
-| Setup, top, routed (worst corner, SS) | at least 0 | +0.0090 ns | `top-eco-8`, sign-off |
-| Hold, top, routed, SS / TT / FF | at least 0 | +0.0162 / +0.0128 / +0.0053 ns (-0.0167 ns on one scan hop before the ECO) | `top-eco-8`, `top-route-4`, sign-off |
-| Slew, top | 0.32 ns | no pin over | `top-eco-8`, sign-off |
-| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +9.0 ps at SS, hold +5.3 ps at FF; crossings at least +138.4 ps setup (SS) and +34.6 ps hold (FF); every unannotated driver drives no load | `top-eco-8` with `partition-route-2`, `make flat-timing` |
-| Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `partition-route-2` |
-| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `partition-route-2`, `top-eco-8` |
-| SLVT share of cells | at most 25% per level | partition 9.2%, top 5.9% | `partition-route-2`, `top-eco-8` |
-| Insertion delay at SS | at most 600 ps | 455 ps over all levels (partition alone 271 ps) | `top-eco-8`, `partition-route-2` |
-| Skew at SS | at most 100 ps over all levels | 67.4 ps (partition alone 46.7 ps) | `top-eco-8`, `partition-route-2` |
-| Tap arrivals at SS | within 15 ps | 3.9 ps (184.5, 180.9, 184.8, 180.9 ps) | `top-eco-8` |
-| H-tree layers | M7, and M6 inside the spine | trunk and branches on M7, bars on M6, lower layers only in stacks at the pins | `top-eco-8`, target `htree_layers` |
-| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 31.2 ps, sign-off's clocks check | `partition-route-2`, `top-eco-8` |
-| Hold buffers | under 10% of cell area | partition 4.1%, top 6.8% | `partition-route-2`, `top-eco-8` |
-| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `partition-route-2`, `top-eco-8`, sign-off |
-| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `partition-route-2`, `top-eco-8` |
+| Setup, partition, routed, SS / TT / FF | at least 0 | +0.037 / +0.243 / +0.288 ns | `release-1`, sign-off |
+| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0119 / +0.0082 / +0.0068 ns | `release-1`, sign-off |
+| Slew, partition | 0.32 ns | no pin over | `release-1`, sign-off |
+| Setup, top, routed, SS / TT / FF | at least 0 | +0.0276 / +0.189 / +0.266 ns (core clock at SS +0.0532 ns) | `top-eco-9`, sign-off |
+| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0079 / +0.0046 ns (-0.0048 ns on a scan hop before the ECO) | `top-eco-9`, `top-route-5`, sign-off |
+| Slew, top | 0.32 ns | no pin over, worst 0.274 ns | `top-eco-9`, sign-off |
+| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +27.6 ps at SS, hold +4.6 ps at FF; crossings at least +140.9 ps setup (SS) and +30.6 ps hold (FF); every unannotated driver drives no load | `top-eco-9` with the partition, `make flat-timing` |
+| Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `release-1` |
+| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1` |
+| SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1` |
+| Insertion delay at SS | at most 600 ps | 434.8 ps mean, 470.2 ps at most, over all levels (partition alone 239.7 ps mean) | `top-eco-9` |
+| Skew at SS | at most 100 ps over all levels | 68.0 ps (partition alone 46.7 ps) | `top-eco-9` |
+| Tap arrivals at SS | within 15 ps | 5.2 ps (199.7, 194.5, 198.6, 194.6 ps) | `top-eco-9` |
+| H-tree layers | M7, and M6 inside the spine | trunk 148.3 um and branches 74.2 / 74.5 um on M7, bars on M6 in the spine, lower layers only in stacks at the pins | `top-eco-9`, target `htree_layers` |
+| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1`, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | partition 4.1%, top 4.75% (4,108) | `release-1` |
+| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1`, sign-off |
+| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels, exclusions in signoff/ | sign-off `coverage` |
-| Mutants caught | the bars of `signoff` | pass at both levels; survivors listed in signoff/pending | sign-off `mutants` |
+| Mutants caught | the bars of `signoff` | pass at both levels (top 29 of 30 and 19 of 20); survivors listed in signoff/pending | sign-off `mutants` |
 | Gate-level runs | every bench run on both netlists | 22 of 22 at the top, all at the partition | sign-off `gatesim` |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (top: 12 chains, 47,205 scan flops) | `top-eco-8`, tests/netlist |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (top: 12 chains, 47,205 scan flops) | `release-1`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
 allowed, a partition has 48,827 cells against 24,000 estimated and the top's own logic
@@ -68,7 +79,7 @@ runs RTL coverage at the top from the freeze on.
 
 Closed:
 - Specification, interface, integration notes, review table (with the closure findings C1
-  to C8), Murphi models of the slot protocol and of the partition pipeline (`make model`),
+  to C9), Murphi models of the slot protocol and of the partition pipeline (`make model`),
   bit-exact reference model and expected vectors.
 - Full RTL at `LANES` = 1, and the self-checking testbench with 11 runs and directed
   arithmetic rows. Every run also passes at `LANES` = 2 in CI (`make test-lanes2`), with the
@@ -79,31 +90,29 @@ Closed:
   buffer, the top's H-tree on guides of its own on M7 and M6 with padded groups, hold
   repair with the kit's hold buffers, and global-route estimates with wire RC fitted to the
   extraction. CI runs through the partition's global placement, with coverage.
-- The partition: routed to GDS and signed off (runs/partition_route.rst), run again with
-  the current bench and the renewed limits (SIGNOFF PASS, 28 passed).
-- The top (`top-route-4` and its ECO `top-eco-8`, runs/top_route.rst): routed with no
-  router violation; the H-tree on M7 and M6 and its taps within 3.9 ps; no slew pin over;
-  setup and hold met at every corner in both modes; hold buffers 6.8%. The ECO repairs the
-  one scan hop that missed hold after routing and routes every net again from its guide.
-- Flat timing at SS and FF in both modes passes on the final databases, with every driver
-  traced, and the partition budgets are written from it (doc/budgets.rst). The H-tree script runs on another outline
-  (runs/htree_outline.rst).
-- `make handoff` writes both levels' views with a manifest and checks them against the files
-  that sign-off read.
+- Both levels built and signed off in one `make signoff` from a fresh clone, and
+  `--release` at both levels (Release 1.0). The partition's timing views carry the
+  extraction, and their script fails on a timed driver without parasitics (`make views-bad`).
+- Flat timing at SS and FF in both modes passes on the release databases, with every driver
+  traced, and the partition budgets are written from it (doc/budgets.rst). The H-tree script
+  runs on another outline (runs/htree_outline.rst).
+- `make handoff` writes both levels' views with a manifest and checks them against the
+  files that sign-off read.
 
-Open (each listed in signoff/pending with its figure):
-- The top's worst setup path, from `rout0_ready` to the enable of a clock gate in
-  `u_north_output_0`, keeps 9.0 ps at SS: the gate's clock arrives about 100 ps ahead of
-  its registers, and the port's 500 ps outside leaves the enable logic little time. It is
-  met but not reworked (doc/design_review.rst, C6).
+Open (each listed in signoff/pending with its figure, or here):
+- Twelve clock gates take their enable from a row port, and their gates' clocks arrive
+  about 170 ps before the registers that the port budgets refer to. On the release top the
+  worst of them keeps +53.2 ps at SS; on the earlier `top-eco-8` it kept +9.0 ps. One
+  attempt (the skid gate without the ready) did not help and was not adopted
+  (doc/design_review.rst, C6; runs/top_c6.rst).
 - Mutant survivors that stand in sign-off, each with its test or argument (signoff/pending).
 - At two lanes the block gives a row every 20 to 22.5 cycles against 16 (two data credits at
   a partition's input); `LANES` is 1.
 - Fed from 45 um bumps in place of its M9 pins, the top's grid reads 3.1% of drop in a
-  scratch analysis (doc/plan.rst, Power grid); the package is not known.
-- `make signoff` has not been run in one piece from a clean checkout (about four hours):
-  each of its steps was run on its own on these databases. The release run has not been
-  made. The project checks `rebuilt`, `frozen` and `faults` have no entries.
+  scratch analysis on `top-route-2` (doc/plan.rst, Power grid); the package is not known.
+- doc/integration.rst gives its figures from `top-route-4` and `top-eco-8`, the top signed
+  off before the release; the release's figures are the ones above and in runs/release.rst.
+- The project checks `rebuilt`, `frozen` and `faults` have no entries.
 
 ## Use
 
@@ -123,7 +132,7 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, `signoff run` on each, and the project's scripts (targets, flat timing, scan shift, four-state reset); `TOP_SIGNOFF_VARIANT=eco` signs off the ECO |
+| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default). About 3.5 hours on 8 threads once the partition is built, which takes about an hour more |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
 
 The build folder holds every result. Stage stamps compare the content of each step's
