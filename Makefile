@@ -10,6 +10,7 @@ include model/murphi/model.mk
 include flow/flow.mk
 include flow/targets.mk
 include tests/netlist/netlist.mk
+include eco/eco.mk
 
 .PHONY: all test test-function test-mutants test-early test-check-fails test-netlist signoff
 

@@ -30,7 +30,7 @@ Port                       Dir    Clock     Function
 ``ahb_hwdata[31:0]``       in     fabric    write data
 ``ahb_hready``             in     fabric    previous transfer has ended
 ``ahb_hreadyout``          out    fabric    slave ends the data phase
-``ahb_hresp``              out    fabric    always OKAY (0)
+``ahb_hresp``              out    fabric    response, OKAY (0) or ERROR (1)
 ``ahb_hrdata[31:0]``       out    fabric    read data
 ``scan_en``                in     both      scan shift enable
 ``test_mode``              in               test mode, bypasses the reset synchronizers
@@ -41,8 +41,8 @@ Port                       Dir    Clock     Function
 Registers
 ---------
 
-Every register is 32 bits wide at a word address. An address that is not listed reads 0
-and ignores writes. Software registers reset to 0 on ``fabric_rst_n``.
+Every register is 32 bits wide at a word address, ``ahb_haddr[11:2]``. The two low address
+bits and ``ahb_hsize`` are not decoded. Software registers reset to 0 on ``fabric_rst_n``.
 
 =======  ================  ====  ========================================================
 Offset   Name              Acc   Contents
@@ -67,9 +67,51 @@ Offset   Name              Acc   Contents
 0x090    ``HITS<c>``       R     hit rows on channel ``c``, at 0x090 + 4c
 =======  ================  ====  ========================================================
 
+An access to a word address that the table does not list, and a write to a read-only
+register (``STATUS``, ``ROWS<c>``, ``HITS<c>``), end with the ERROR response (see Responses).
+Such a write changes no register and starts no commit, and such a read returns 0. Every
+other access ends with OKAY, a read of ``CTRL`` among them, which returns 0.
+
 ``ROWS<c>`` and ``HITS<c>`` count headers sent to the partition and wrap at 2^32. They are
 cleared by core reset and reach the registers by the status transfer, so a read shows a
 value a few cycles old. After a fabric reset they read 0 until the next status transfer.
+
+Responses
+---------
+
+The slave samples an address phase at a rising edge of ``fabric_clk`` with ``ahb_hready``
+high, ``ahb_hsel`` high and ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY transfers, and
+cycles with ``ahb_hsel`` low, start no data phase, so the slave keeps ``ahb_hreadyout``
+high and ``ahb_hresp`` low in the next cycle. Connect ``ahb_hready`` to the bus's ready, which
+is the slave's own ``ahb_hreadyout`` while its data phase is on the bus.
+
+A data phase ends with one of these responses. Cycle 1 is the cycle after the edge that
+samples the address phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Response
+     - Cycle 1
+     - Cycle 2
+     - When
+   * - OKAY
+     - ``ahb_hreadyout`` 1, ``ahb_hresp`` 0
+     -
+     - every listed access, unless it waits
+   * - OKAY after wait states
+     - ``ahb_hreadyout`` 0, ``ahb_hresp`` 0, repeated while the wait lasts, then as OKAY
+     -
+     - a ``CTRL`` write while a transfer is busy, and any access while the fabric reset is
+       asserted (see Where requests meet)
+   * - ERROR
+     - ``ahb_hreadyout`` 0, ``ahb_hresp`` 1
+     - ``ahb_hreadyout`` 1, ``ahb_hresp`` 1
+     - an unlisted word address, or a write to ``STATUS``, ``ROWS<c>`` or ``HITS<c>``
+
+The ERROR response takes exactly two cycles and has no wait state of its own. The read data
+of an ERROR read are 0 in both cycles. ``ahb_hwdata`` of an ERROR write is not used.
 
 Programming
 -----------
@@ -185,8 +227,21 @@ Registers and commits
      - Each channel moves to the new set at its own row boundary, when it has sent its
        configuration beat. The order between channels is free. The next capture waits for
        all four channels.
-   * - Write to ``STATUS``, ``ROWS<c>`` or ``HITS<c>``, or a read of ``CTRL``
-     - The write is ignored and the read returns 0. The access completes with OKAY.
+   * - Write to ``STATUS``, ``ROWS<c>`` or ``HITS<c>``
+     - The write changes nothing and ends with the ERROR response.
+   * - Read of ``CTRL``
+     - The read returns 0 and completes with OKAY.
+   * - Access to an unlisted word address
+     - A write changes no register and starts no commit, a read returns 0, and either ends
+       with the ERROR response. An unlisted address never waits for a busy transfer.
+   * - Address phase in cycle 1 of an ERROR response
+     - ``ahb_hready`` is low, so the slave does not sample it. The master holds it into
+       cycle 2 or, as AHB-Lite allows once it sees ``ahb_hresp`` high, changes it to IDLE
+       there.
+   * - Address phase in cycle 2 of an ERROR response
+     - The slave samples it at the edge that ends the ERROR response. A NONSEQ or SEQ
+       transfer then has its own data phase and response, so two ERROR accesses in a row
+       take four cycles. An IDLE transfer, the cancelled one among them, starts nothing.
 
 Resets
 ^^^^^^
@@ -200,12 +255,23 @@ Resets
    * - AHB access in the first cycle after fabric reset
      - The slave captures the address phase and holds ``ahb_hreadyout`` low in its data
        phase until its synchronized reset has been released, two or three ``fabric_clk``
-       edges after ``fabric_rst_n`` rises. The access then completes normally. A write takes
-       effect, and a read returns the value after reset. The software registers read 0, and
+       edges after ``fabric_rst_n`` rises. The access then completes normally, with OKAY or,
+       for an access of the ERROR kind, with the two cycles of the ERROR response. A write
+       takes effect, and a read returns the value after reset. The software registers read 0, and
        ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` read 0 until the next status transfer.
+   * - Fabric reset asserted in cycle 1 of an ERROR response
+     - ``ahb_hresp`` falls with the reset, so the edge that ends cycle 1 sees a wait state
+       with OKAY. The access then waits as any access in reset does, and once the reset has
+       been released the ERROR response starts again from cycle 1 and takes both cycles.
+   * - Fabric reset asserted in cycle 2 of an ERROR response
+     - Cycle 2 is not affected, so the ERROR response completes at its edge. An address
+       phase sampled at that edge waits until the reset has been released.
+   * - Core reset in either cycle of an ERROR response
+     - The response is not affected, because the register slave and its address decode are
+       in the fabric domain.
    * - AHB access in the first cycle after core reset
      - The slave is in the fabric domain and completes the access without extra wait
-       states. ``CORE_READY`` reads 0 until the core's ready level has passed the
+       states, with OKAY or ERROR as in any other cycle. ``CORE_READY`` reads 0 until the core's ready level has passed the
        synchronizer. ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` keep their last values
        until the first status transfer after the reset.
    * - Row beat offered in the first cycle after core reset

@@ -1,0 +1,116 @@
+# ECO of release 1.1: the AHB-Lite ERROR response on the released top
+
+# The frozen RTL and bench stay as they are. The change is a patch that applies to a copy of
+# the sources under ECO_HOME, which the ECO's synthesis, sign-off and tests read.
+ECO_HOME := $(FLOW_ROOT)/build/eco
+ECO_SOURCES := $(ECO_HOME)/src
+ECO_PATCH := $(FLOW_ROOT)/eco/ahb_error.patch
+ECO_DESIGN := $(ECO_HOME)/design.json
+ECO_COPY := rtl tb model tests design.json
+
+.PHONY: eco-src eco-synth eco-test
+eco-src eco-synth eco-test: SHELL := /bin/bash
+
+eco-src:
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r $(addprefix $(FLOW_ROOT)/,$(ECO_COPY)) $(ECO_SOURCES)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_PATCH)
+	$(PYTHON) $(FLOW_ROOT)/eco/design_copy.py $(ECO_SOURCES)/design.json \
+	  --prefix $(patsubst $(FLOW_ROOT)/%,%,$(abspath $(ECO_SOURCES))) > $(ECO_DESIGN)
+	@echo "eco-src: patched sources in $(ECO_SOURCES)"
+
+# Synthesis of the patched RTL with the top's own settings, which the ECO's equivalence check
+# compares with the changed database
+ECO_SYNTH_HOME := $(ECO_HOME)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_HOME)/results/asap7/row_updater/base/1_2_yosys.v
+# It runs again only when the content of what it reads changes.
+ECO_SYNTH_INPUTS = $(ECO_SOURCES)/rtl/*.sv $(PARTITION_STUB) $(FLOW_ROOT)/flow/row_updater/config.mk \
+	$(FLOW_ROOT)/flow/row_updater/flow.sdc $(FLOW_ROOT)/constraints/row_updater.func.sdc \
+	$(PARTITION_VIEWS)/update_partition_WC.lib $(PARTITION_VIEWS)/update_partition_BC.lib
+eco-synth: eco-src partition-stub
+	# Take the copy's RTL, found once the patch has been applied, with the partition's stub.
+	source="$$(cat $(ECO_SYNTH_INPUTS) | sha256sum)"; \
+	if [ -f $(ECO_SYNTH_NETLIST) ] && [ "$$source" = "$$(cat $(ECO_SYNTH_HOME)/source.sha256 2>/dev/null)" ]; then \
+	  echo "eco-synth: up to date"; exit 0; fi; \
+	rm -rf $(ECO_SYNTH_HOME) && mkdir -p $(ECO_SYNTH_HOME); \
+	sources="$$(ls $(ECO_SOURCES)/rtl/*.sv | grep -v '/update_partition.sv$$' | tr '\n' ' ')$(PARTITION_STUB)"; \
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,WORK_HOME=$(ECO_SYNTH_HOME) \
+	  "VERILOG_FILES=$$sources" $(ECO_SYNTH_HOME)/results/asap7/row_updater/base/1_synth.odb) \
+	  2>&1 | tee $(ECO_SYNTH_HOME)/make_synth.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
+	echo "$$source" > $(ECO_SYNTH_HOME)/source.sha256
+	@echo "eco-synth: $(ECO_SYNTH_NETLIST)"
+
+# The ECO on the released top's database: the new logic placed and its nets routed, the
+# extraction's hold and slew repair, and the finishing steps, as the flow variant ahb_error
+ECO_RELEASED_ODB := $(FLOW_BUILD)/row_updater/results/asap7/row_updater/eco/6_final.odb
+ECO_WORK := $(ECO_HOME)/flow
+ECO_RESULTS := $(FLOW_BUILD)/row_updater/results/asap7/row_updater/ahb_error
+ECO_PHASE_REGISTER := u_ahb_slave.phase_error_q$$_DFFE_PP_
+ECO_SECOND_REGISTER := u_ahb_slave.error_second_q$$_*
+eco_script = PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,WORK_HOME=$(ECO_WORK) run \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3))
+
+.PHONY: eco-edit
+eco-edit: SHELL := /bin/bash
+eco-edit: eco-synth
+	@mkdir -p $(ECO_WORK)
+	$(PYTHON) $(FLOW_ROOT)/flow/scripts/eco_cone.py $(ECO_SYNTH_NETLIST) '$(ECO_PHASE_REGISTER)' \
+	  --named '$(ECO_SECOND_REGISTER)' > $(ECO_WORK)/cone.txt
+	$(call eco_script,eco_ahb_error.tcl,eco_edit,ECO_INPUT_ODB=$(ECO_RELEASED_ODB) \
+	  ECO_CONE=$(ECO_WORK)/cone.txt \
+	  ECO_TOUCHED=$(ECO_WORK)/touched.txt ECO_OUTPUT_ODB=$(ECO_WORK)/eco_edit.odb) \
+	  2>&1 | tee $(ECO_WORK)/eco_edit.log; exit $${PIPESTATUS[0]}
+
+# Paths that the ECO is judged on (the fabric read data, the two responses, the new
+# registers and their scan hops), read on a database with its flow extraction:
+# ECO_PATHS_ODB, ECO_PATHS_SPEF and the report ECO_PATHS_OUT
+.PHONY: eco-paths
+eco-paths: SHELL := /bin/bash
+eco-paths:
+	@mkdir -p $(ECO_WORK) $(dir $(ECO_PATHS_OUT))
+	$(call eco_script,eco_repair.tcl,eco_paths,ECO_INPUT_ODB=$(ECO_PATHS_ODB) ECO_SPEF=$(ECO_PATHS_SPEF) \
+	  ECO_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc ECO_REPORT=$(ECO_PATHS_OUT) ECO_REPORT_ONLY=1) \
+	  2>&1 | tee $(basename $(ECO_PATHS_OUT)).log; exit $${PIPESTATUS[0]}
+
+# Route the touched nets alone, time the result on its extraction and repair it, at most
+# three rounds, then finish it as the flow variant ahb_error. It runs again only when the
+# released database, the patched synthesis or a script of the ECO changes.
+ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_ahb_error.tcl eco_fill.tcl eco_cone.py \
+	eco_repair.tcl route_touched.tcl)
+ECO_HOLD_MARGIN_PS ?= 2
+route_touched = $(call eco_script,route_touched.tcl,route_$(1),ROUTE_INPUT_ODB=$(2) ROUTE_NETS=$(3) \
+	ROUTE_OUTPUT_ODB=$(4)) > $(ECO_WORK)/route_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/route_$(1).log; exit 1; }
+eco_repair = $(call eco_script,eco_repair.tcl,extract_$(1),ECO_INPUT_ODB=$(2) ECO_EXTRACT_ONLY=1 \
+	ECO_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc ECO_SPEF=$(ECO_WORK)/route_$(1).spef) \
+	> $(ECO_WORK)/extract_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/extract_$(1).log; exit 1; }; \
+	$(call eco_script,eco_repair.tcl,repair_$(1),ECO_INPUT_ODB=$(2) ECO_SPEF=$(ECO_WORK)/route_$(1).spef \
+	ECO_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	ECO_REPORT=$(ECO_WORK)/paths_$(1).txt ECO_TOUCHED=$(ECO_WORK)/touched_$(1).txt \
+	ECO_OUTPUT_ODB=$(ECO_WORK)/repair_$(1).odb) > $(ECO_WORK)/repair_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/repair_$(1).log; exit 1; }
+
+.PHONY: eco-top
+eco-top: SHELL := /bin/bash
+eco-top: eco-edit
+	source="$$(cat $(ECO_RELEASED_ODB) $(ECO_WORK)/cone.txt $(ECO_SCRIPTS) | sha256sum) $(ECO_HOLD_MARGIN_PS)"; \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$source" = "$$(cat $(ECO_RESULTS)/source.sha256 2>/dev/null)" ]; then \
+	  echo "eco-top: up to date"; exit 0; fi; \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS); \
+	echo "eco-top: routing the $$(wc -l < $(ECO_WORK)/touched.txt) touched nets"; \
+	$(call route_touched,1,$(ECO_WORK)/eco_edit.odb,$(ECO_WORK)/touched.txt,$(ECO_WORK)/route_1.odb); \
+	database=$(ECO_WORK)/route_1.odb; \
+	for round in 1 2 3; do \
+	  echo "eco-top: timing round $$round"; \
+	  $(call eco_repair,$$round,$$database); \
+	  grep "^ECO" $(ECO_WORK)/repair_$$round.log; \
+	  if [ ! -s $(ECO_WORK)/touched_$$round.txt ]; then break; fi; \
+	  [ $$round != 3 ] || { echo "eco-top: still repairing after three rounds"; exit 1; }; \
+	  next=$$((round + 1)); \
+	  $(call route_touched,$$next,$(ECO_WORK)/repair_$$round.odb,$(ECO_WORK)/touched_$$round.txt,$(ECO_WORK)/route_$$next.odb); \
+	  database=$(ECO_WORK)/route_$$next.odb; \
+	done; \
+	cp $(ECO_WORK)/repair_$$round.odb $(ECO_RESULTS)/5_route.odb; \
+	cp $(dir $(ECO_RELEASED_ODB))6_final.sdc $(ECO_RESULTS)/5_route.sdc; \
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,FLOW_VARIANT=ahb_error do-finish do-gds) \
+	  > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }; \
+	echo "$$source" > $(ECO_RESULTS)/source.sha256
+	@echo "eco-top: $(ECO_RESULTS)/6_final.odb"

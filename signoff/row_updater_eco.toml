@@ -1,0 +1,318 @@
+include = "signoff/row_updater.limits.toml"
+# The ERROR response ECO of release 1.1 on the released top (eco/, make eco). Its design is
+# the patched copy of the sources that make eco-src writes.
+design = "build/eco/design.json"
+# The top holds about 110,000 placed cells with its partitions: give every tool three times
+# its usual time.
+patience = 3
+
+[files]
+# The synthesis of the patched RTL, so that equivalence proves the changed database against it
+synth = "build/eco/synth/results/asap7/row_updater/base/1_2_yosys.v"
+odb = "build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.odb"
+gds = "build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.gds"
+
+# The released top of release 1.0 (top-eco-9) is the start. The ECO adds the new logic by
+# the register slave and moves no other cell.
+[frozen]
+start = "build/flow/row_updater/results/asap7/row_updater/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*", "_63239__1"]
+reason = "the fill cells within 2 um of the new cells are taken out to make room for them and placed again in the gaps that remain; _63239__1 is the tie cell that drove ahb_hresp low, which the ERROR response replaces with logic and an output buffer"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/row_updater.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/row_updater.shift.sdc"]
+
+# The kit's fakeregfile model has other pins than its LEF, so the project's own model stands in.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "update_partition"
+lef = "build/flow/update_partition/views/update_partition.lef"
+gds = "build/flow/update_partition/results/asap7/update_partition/base/6_final.gds"
+lib = { slow = "build/flow/update_partition/views/update_partition_WC.lib", fast = "build/flow/update_partition/views/update_partition_BC.lib", typical = "build/flow/update_partition/views/update_partition_TC.lib" }
+
+# Port budgets that the specification's limits leave open: the functional ports in shift,
+# the scan ports in functional operation, and the clock, reset and test inputs. Each repeats
+# the budget that the constraints give.
+[[timing.port]]
+name = "rin*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "rout*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The resets are asynchronous and bounded by set_max_delay, so they have no outside budget.
+[[timing.port]]
+name = "*_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Mutants are drawn from the register slave alone, where the ECO changes the RTL. The other
+# modules are those of release 1.0, whose own configuration draws their mutants.
+[[mutants.keep]]
+module = "apply_control"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "apply_lane"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "apply_read"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "bf16_round"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "bf16_square"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "config_crossing"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "config_sets"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "csa_tree"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "delay_buffer"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "dispatcher"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "event_counter"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "fp32_add"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "fp32_mul"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "fp32_mul_round"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "ingest"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "merge"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "north_output"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "partition_input"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "partition_output"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "regfile_128x64"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "row_queue"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "row_scalar"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "row_state"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "row_table"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "row_updater"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "rsqrt"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "rsqrt_seed"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "scalar_control"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "slot_store"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "south_input"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "square_sum"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "status_crossing"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+[[mutants.keep]]
+module = "update_partition"
+reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
+
+# Coverage exclusions, for code that no input sequence reaches
+[[coverage.exclude]]
+module = "config_crossing"
+text = ["default: begin"]
+reason = "state_q is reset to WAIT_ACK_LOW and every arm assigns one of the three used codes, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "status_crossing"
+text = ["default: begin"]
+reason = "state_q is reset to WAIT_ACK_LOW and every arm assigns one of the three used codes, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "fp32_mul_round"
+text = ["assign result = (low_rounded[48] | low_rounded[47])"]
+reason = "the rounding carry into bit 48 needs a significand product of at least 2^48 - 2^23, but two 24-bit significands give at most (2^24 - 1)^2 = 2^48 - 2^25 + 1"
+
+[[coverage.exclude]]
+module = "fp32_add"
+text = ["assign low_result = fixed ? fixed_result : (low_underflow"]
+reason = "low_underflow needs a far-path subtraction whose larger exponent field is 1, but the far path is taken only when the fields differ by two or more and a non-zero operand has a field of at least 1"
+
+[[coverage.exclude]]
+module = "row_table"
+text = ["if (valid[i] & valid[j] & (tables[i] == tables[j])"]
+reason = "helper of the assertion below it, true only if two valid entries hold the same table and row ID, which the assertion rules out"
+
+[[coverage.exclude]]
+module = "event_counter"
+text = ["if (increment & low_full_q) begin"]
+reason = "the upper half first counts after 65,536 events of one counter, over 8 million core_clk cycles of rows on one channel, far beyond a bench run"
+
+# Ports that the register slave leaves unread or holds constant (the interface, AHB-Lite slave)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a word access, so the two low address bits and the size are not decoded, and NONSEQ and SEQ both start a transfer, so only htrans[1] is read"
+
+
+# Clock-domain crossings between core_clk and fabric_clk (the plan, Clocking)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.acknowledge_q", "u_config_crossing.core_ready_q", "u_config_crossing.request_q", "u_status_crossing.acknowledge_q", "u_status_crossing.request_q"]
+reason = "four-phase request and acknowledge flags of the configuration and status crossings, each through a two-stage synchronizer (sync_2ff)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.holding_q"]
+to = ["u_config_crossing.set0_q", "u_config_crossing.set1_q"]
+reason = "the fabric-side holding set stays stable from the request until the acknowledge; the core sets load it through clock gates enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.snapshot_q"]
+to = ["u_status_crossing.status_q"]
+reason = "the core-side snapshot stays stable from the request until the acknowledge; the fabric status register loads it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1_q", "u_fabric_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer on fabric_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so the tester drives the registers' resets directly and holds them inactive while it shifts"
