@@ -175,3 +175,27 @@ Every crossing between the spine and a partition meets its whole path with at le
 the budget while the whole path meets it (doc/budgets.rst): the spine's side of the scan
 chains that enter a partition straight from a top port in func, and the outside of
 ``row_data`` hold at FF by up to 0.8 ps.
+
+Run on ``top-eco-9`` (release-1)
+--------------------------------
+
+In release-1 ``make signoff`` ran ``make flat-timing`` and ``make flat-timing-bad`` on the
+released top, the ECO ``top-eco-9`` of ``top-route-5``, with the partition as rebuilt there
+(the layout of ``partition-route-2``), and the budget tables were written from these runs.
+Each session took 138 to 142 s and at most 3.8 GB.
+
+==========  ======  ==========  =========  ===================  =======
+Mode        Corner  Setup (ps)  Hold (ps)  Unannotated drivers  Verdict
+==========  ======  ==========  =========  ===================  =======
+functional  SS      27.6        9.3        4,657 (no load)      PASS
+functional  FF      266.3       4.6        4,657 (no load)      PASS
+scan shift  SS      3117.7      9.3        4,657 (no load)      PASS
+scan shift  FF      4697.6      4.6        4,657 (no load)      PASS
+==========  ======  ==========  =========  ===================  =======
+
+The references are sign-off's registers at both corners. Every crossing between the spine and
+a partition meets its whole path with at least +140.9 ps of setup at SS (``scan_in`` into
+``u_partition_0``) and +8.9 ps of hold at FF, +30.6 ps at SS (the update outputs of
+``u_partition_2`` to the spine). With ``u_partition_2`` read without its SPEF,
+``flat-timing-bad`` fails the annotation check (58,212 unannotated and 461 partially annotated
+drivers, 53,458 of them for no accepted reason).

@@ -2,10 +2,10 @@ Hold endpoints and hold buffers by class
 ========================================
 
 Both levels meet hold with buffers that ``repair_timing`` inserts and names ``hold<N>``.
-flow/scripts/report_hold_classes.tcl sorts every hold endpoint of a database, at either
-level, by the class of its worst hold path, and every hold buffer by the classes of the
-endpoints that it feeds. This record gives its figures for the reference copies of run
-``top-route-3``.
+flow/scripts/report_hold_classes.tcl sorts every hold endpoint of a database by the class of
+its worst hold path, and every hold buffer by the classes of the endpoints that it feeds.
+This record gives its figures for ``top-eco-9``, the released top, timed with the partition's
+views of release-1, which carry the partition's wire parasitics.
 
 =====================  ==================================================================
 Class                  Worst hold path of the endpoint
@@ -25,253 +25,161 @@ the clock tree, decides those paths.
 Running the report
 ------------------
 
-The script runs in the level's ORFS environment through ORFS's ``run`` target, like the
-project's other scripts, with one mode and one corner a session. The mode's constraints
-are ``constraints/<level>.<mode>.sdc``, read with ``clock_tree_built`` set on any database
-from the clock tree on.
+``make hold-classes`` runs the script on the top database that you name, in ``func`` and
+``shift`` at SS and FF, one mode and corner per session, in the top's ORFS environment. The
+timer reads the partition as its views in build/flow/update_partition/views, as they stand.
+The database and both SPEF files must be given, so that the target serves any database, such
+as a later ECO.
 
-====================  ===================================================================
-Setting               Value
-====================  ===================================================================
-``HOLD_ODB``          the database
-``HOLD_MODE``         ``func`` or ``shift``
-``HOLD_CORNER``       ``WC`` (SS libraries) or ``BC`` (FF libraries)
-``HOLD_PARASITICS``   a SPEF file, ``placement`` or ``global_route``
-``HOLD_MARGIN_PS``    the margin in ps below which an endpoint counts (default 0)
-``HOLD_SUMMARY``      the summary file to write
-====================  ===================================================================
+=========================  ==============================================================
+Setting                    Value
+=========================  ==============================================================
+``HOLD_CLASSES_ODB``       the top database
+``HOLD_CLASSES_SPEF_SS``   the SPEF read at SS (WC libraries)
+``HOLD_CLASSES_SPEF_FF``   the SPEF read at FF (BC libraries)
+``HOLD_CLASSES_OUT``       folder of the summaries, logs and the ORFS work folder
+                           (default build/flow/hold_classes)
+``HOLD_CLASSES_CORES``     threads of each session (default 4)
+=========================  ==============================================================
 
-``placement`` sources the platform's setRC.tcl, sets ``set_wire_rc -clock -layer M5`` as
-the flow does for clocks, and estimates from placement. ``global_route`` estimates from the
-routes that the router restores from the guides saved in the database, and stops if there
-are none. A missing SPEF file stops the run too, and so does a net with a load but no
-parasitics. Each stop was seen once: a SPEF path that does not exist, ``global_route`` on
-4_1_cts_balanced.odb, which holds no guides, and SS.spef without its first ``D_NET``.
+Each session writes ``MODE_CORNER.txt`` and ``MODE_CORNER.log``. The script itself takes
+``HOLD_ODB``, ``HOLD_MODE``, ``HOLD_CORNER`` (WC or BC), ``HOLD_PARASITICS`` (a SPEF,
+``placement`` or ``global_route``), ``HOLD_MARGIN_PS`` (default 0) and ``HOLD_SUMMARY``, so
+you can also run it on a placed or globally routed database through ORFS's ``run`` target.
+A missing SPEF file stops a session, and so does a net with a load but no parasitics.
 
-To report the routed top in functional mode at SS, you run from the repository's root:
+The SPEF is now read before the SDC. The SDC helper picks the reference register of each
+port budget when the SDC is read, and sign-off reads its extraction first. Read the other
+way round, the helper chose other registers, and the port-launched paths of
+``top-eco-9`` read 3 ps better than sign-off (+12.26 against +9.29 ps at SS, +6.51 against
++4.57 ps at FF). In the order that sign-off uses, the references are sign-off's
+(``u_south_input_0.beat_data[81]`` at SS, ``u_south_input_3.skid_data_q[145]`` at FF) and the
+worst slacks equal sign-off's. The placement and global-route estimates still follow the SDC,
+because they need the clocks.
+
+Run ``top-eco-9``
+-----------------
 
 .. code-block:: shell
 
-   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/row_updater/config.mk PROJECT_ROOT=$PWD \
-     WORK_HOME=$PWD/build/flow/holdclass/row_updater NUM_CORES=2 run \
-     RUN_SCRIPT=$PWD/flow/scripts/report_hold_classes.tcl RUN_LOG_NAME_STEM=hold_6_final_func_WC \
-     HOLD_ODB=/var/cache/row_updater/ref/top-route-3/6_final.odb HOLD_MODE=func HOLD_CORNER=WC \
-     HOLD_PARASITICS=/var/cache/row_updater/ref/top-route-3/SS.spef \
-     HOLD_SUMMARY=$PWD/build/flow/holdclass/top-route-3/6_final_func_WC.txt
+   make hold-classes \
+     HOLD_CLASSES_ODB=$PWD/build/flow/row_updater/results/asap7/row_updater/eco/6_final.odb \
+     HOLD_CLASSES_SPEF_SS=$PWD/build/signoff/row_updater/parasitics/SS.spef \
+     HOLD_CLASSES_SPEF_FF=$PWD/build/signoff/row_updater/parasitics/FF.spef \
+     HOLD_CLASSES_OUT=$PWD/build/records/hold_classes
 
-For the partition, use flow/update_partition/config.mk and a ``WORK_HOME`` of
-build/flow/holdclass/update_partition. The summary holds the endpoints of each class with
-the count below the margin and the worst slack, the 10 worst endpoints, and the hold
-buffers by class.
-
-The worst endpoints list the clock group at each end (the partition, the clock gate, the
-spine's local tree or the port) and the rising clock arrival at the register, midway
-between early and late. A partition's arrival is its clock pin's plus the midway of its
-view's early and late clock-tree paths, 182.0 ps at SS and 104.7 ps at FF for the views of
-``partition-route-2``, since the timer keeps the partition's own latency inside the view's
-arcs. Skew is the capture arrival less the launch arrival.
-
-A hold buffer is traced forward through buffers and inverters to its endpoints. Where its
-net reaches other logic, the endpoints of that cell's fanout cone count. A buffer that feeds
-several classes counts under each, and the "alone" columns count the buffers that feed one
-class only. The summary also names the kind of driver ahead of each buffer (register, port,
-partition or logic). The cell area leaves out macros, partitions, taps, fill and decaps, as
-the target checks do.
-
-A session takes 23 to 31 s on the balanced-tree database, 46 to 58 s on the global-route
-one and 53 to 68 s on the routed one, with 2 threads and at most 1.35 GB. The twelve sessions
-of ``top-route-3`` ran two at a time in 4 min 17 s to 4 min 51 s.
-
-Databases of ``top-route-3``
-----------------------------
-
-=========================  ===================================  ==========================================
-Database                   Stage                                Parasitics
-=========================  ===================================  ==========================================
-4_1_cts_balanced.odb       tree balanced, before any repair     placement estimate
-5_1_grt.odb                after the global-route repair        global-route estimate (57,287 of 57,297
-                                                                signal nets with guides)
-6_final.odb                routed                               SS.spef at SS, FF.spef at FF
-=========================  ===================================  ==========================================
-
-The databases are the reference copies in /var/cache/row_updater/ref/top-route-3/ with the
-partition's views of ``partition-route-2``. SS.spef, FF.spef and TT.spef are one file (the
-same checksum): sign-off has one set of extraction rules for ASAP7, so the corners differ in
-their libraries only. In every session each driver with a load was annotated (1,152
-drivers have no load: clock-tree dummy loads, tie cells and unused inputs). The top has no
-macro of its own, so the macro input class is empty there.
-
-Endpoints by class
-------------------
+The parasitics are sign-off's extraction of release-1. Its SS.spef, TT.spef and FF.spef are
+one file (the same checksum), since the kit has one set of extraction rules. The views are
+those that release-1 wrote from the routed partition with its SPEF read back
+(update_partition_WC.lib and update_partition_BC.lib, whose ``clk`` pin loads 9.89 and
+10.20 fF). The four sessions ran one after another with 4 threads each, 37 to 40 s and at
+most 1.32 GB each, 155 s in all. In every session each driver with a load was annotated
+(1,153 drivers have no load).
 
 Each cell gives the endpoints below a margin of 0 and the worst slack in ps. The endpoint
-count is that of ``func`` at SS. In ``shift`` the port class also holds the ``SE`` pins,
-which ``scan_en`` reaches (about 16,000 endpoints).
-
-4_1_cts_balanced.odb, placement estimate:
-
-====================  =========  ==============  ==============  ==============  ==============
-Class                 Endpoints  func, SS        func, FF        shift, SS       shift, FF
-====================  =========  ==============  ==============  ==============  ==============
-scan hop              13,233     15 / -26.8      49 / -31.9      15 / -26.8      49 / -31.9
-spine to partition    1,048      0 / +142.4      0 / +68.5       0 / +142.4      0 / +68.5
-partition to spine    3,125      1,432 / -27.9   2,137 / -24.8   1,432 / -27.9   2,137 / -24.8
-port                  3,427      1,028 / -54.6   1,943 / -39.3   1,028 / -54.6   1,943 / -39.3
-inside                5,842      719 / -40.2     786 / -35.1     719 / -40.2     786 / -35.1
-====================  =========  ==============  ==============  ==============  ==============
-
-5_1_grt.odb, global-route estimate:
+counts are those of ``func`` at SS. At FF 230 endpoints move from port to inside, because
+their worst path differs there. In ``shift`` the port class also holds the ``SE`` pins that
+``scan_en`` reaches (15,978 port endpoints at SS).
 
 ====================  =========  ==============  ==============  ==============  ==============
 Class                 Endpoints  func, SS        func, FF        shift, SS       shift, FF
 ====================  =========  ==============  ==============  ==============  ==============
-scan hop              13,233     0 / +30.0       0 / +10.0       0 / +30.0       0 / +10.0
-spine to partition    1,048      0 / +152.6      0 / +71.2       0 / +152.6      0 / +71.2
-partition to spine    3,130      0 / +10.5       0 / +4.0        0 / +10.5       0 / +4.0
-port                  2,465      0 / +44.1       0 / +16.1       0 / +44.1       0 / +16.1
-inside                6,799      0 / +29.3       0 / +10.0       0 / +29.3       0 / +10.0
+scan hop              13,233     0 / +9.29       0 / +6.66       0 / +9.29       0 / +6.66
+spine to partition    1,048      0 / +140.57     0 / +53.29      0 / +140.57     0 / +53.29
+partition to spine    3,096      0 / +45.99      0 / +17.90      0 / +45.99      0 / +17.90
+port                  2,648      0 / +33.02      0 / +4.57       0 / +33.02      0 / +4.57
+inside                6,650      0 / +32.79      0 / +10.49      0 / +32.79      0 / +10.49
 ====================  =========  ==============  ==============  ==============  ==============
 
-6_final.odb, sign-off's extraction:
+The worst slacks are sign-off's: +9.29 ps at SS (``scan_in[9]`` to the ``SI`` pin of
+``u_merge_2.gen_entry[2].data_q[125]``) and +4.57 ps at FF (``rin2_valid`` to
+``u_south_input_2.beat_valid``). The next at SS is a scan hop inside ``u_dispatcher_0``'s row
+table at +28.06 ps. At FF the ten worst endpoints lie between +4.57 and +8.44 ps, ports and
+scan hops, among them the scan hop from ``u_status_crossing`` into ``u_config_crossing``
+(+6.66 ps).
 
-====================  =========  ==============  ==============  ==============  ==============
-Class                 Endpoints  func, SS        func, FF        shift, SS       shift, FF
-====================  =========  ==============  ==============  ==============  ==============
-scan hop              13,233     1 / -17.0       2 / -11.0       1 / -17.0       2 / -11.0
-spine to partition    1,048      0 / +118.3      0 / +63.5       0 / +118.3      0 / +63.5
-partition to spine    3,124      0 / +26.1       0 / +13.0       0 / +26.1       0 / +13.0
-port                  2,549      0 / +42.6       0 / +2.9        0 / +28.1       0 / +2.9
-inside                6,721      0 / +29.8       0 / +6.0        0 / +29.8       0 / +6.0
-====================  =========  ==============  ==============  ==============  ==============
-
-The routed figures agree with sign-off's: -17.04 ps at SS on one endpoint and -11.03 ps at
-FF on two.
-
-Worst endpoints after routing
------------------------------
-
-The three misses of 6_final.odb, the same in ``func`` and ``shift``:
-
-.. code-block:: text
-
-   Slack  Start                                        End
-  -17.04  u_north_output_0.rout_data[169]$_DFF_P_/QN   u_merge_2.gen_entry[3].data_q[5]$_DFF_P_/SI     (SS)
-  -11.03  u_north_output_0.rout_data[169]$_DFF_P_/QN   u_merge_2.gen_entry[3].data_q[5]$_DFF_P_/SI     (FF)
-   -6.90  u_north_output_2.rout_data[55]$_DFF_P_/QN    u_config_crossing.set0_q[406]$_DFF_P_/SI        (FF)
-
-=================================================  =========  =========  ==========  ==========
-Groups joined (launch to capture)                  Launch     Capture    Skew, SS    Skew, FF
-=================================================  =========  =========  ==========  ==========
-``u_north_output_0.u_out_clock_gate`` to           403.7 ps   456.9 ps   53.2 ps     29.1 ps
-``u_merge_2.gen_entry[3].u_entry_clock_gate``
-``u_north_output_2.u_out_clock_gate`` to           425.9 ps   453.1 ps   27.2 ps     19.2 ps
-``u_config_crossing.u_set0_clock_gate``
-=================================================  =========  =========  ==========  ==========
-
-Arrivals are at SS. After these, the next endpoints at SS are scan hops and partition-to-spine
-paths from +14.7 ps on, and at FF port paths (``rin<c>_data`` to the skid registers of
-``u_south_input_<c>``) from +2.9 ps on.
+The same target on the routed top before its ECO (``top-route-5``, base/6_final.odb with
+the flow's extraction base/6_final.spef, which the ECO reads), in ``func`` only (summaries in
+build/records/hold_classes_top_route_5), finds one miss: the scan hop from
+``u_north_output_0.rout_data[169]`` to the ``SI`` pin of ``u_merge_2.gen_entry[3].data_q[5]``,
+-6.15 ps at FF, with its capture group clocked 20.4 ps after its launch group. At SS the same hop keeps +11.11 ps and the worst endpoint +9.58 ps.
+The ECO, which times both corners in one session, read -4.75 ps on this hop and repaired it
+without a new buffer.
 
 Hold buffers
 ------------
 
-5_1_grt.odb and 6_final.odb hold the same 11,492 hold buffers, 837.8 of 8,884.6 um2 of
-cells (9.43%); 4_1_cts_balanced.odb holds none. By class, at SS in ``func`` on 6_final.odb:
+``top-eco-9`` holds 4,108 hold buffers, 402.6 of 8,481.6 um2 of cells (4.75%), against
+6,167 (6.77%) in ``top-route-4`` and 11,492 (9.43%) in ``top-route-3``. By class, the same in
+every session:
 
 ====================  =======  ==========  =======  =======  ==========  =======
 Class                 Buffers  Area (um2)  Share    Alone    Area (um2)  Share
 ====================  =======  ==========  =======  =======  ==========  =======
-scan hop              1,375    100.2       1.13%    1,304    95.1        1.07%
-spine to partition    29       2.1         0.02%    0        0.0         0.00%
-partition to spine    2,053    149.7       1.68%    2,049    149.4       1.68%
-port                  5,307    386.9       4.35%    27       2.0         0.02%
-inside                8,110    591.2       6.65%    2,754    200.8       2.26%
+scan hop              1,449    139.7       1.65%    1,386    133.4       1.57%
+spine to partition    69       7.0         0.08%    0        0.0         0.00%
+partition to spine    36       2.6         0.03%    36       2.6         0.03%
+port                  1,499    148.4       1.75%    89       9.1         0.11%
+inside                2,595    257.3       3.03%    1,066    105.9       1.25%
 no hold check         1        0.1         0.00%    0        0.0         0.00%
 ====================  =======  ==========  =======  =======  ==========  =======
 
-5,358 buffers feed several classes, 5,255 of them both port and inside endpoints. The
-drivers ahead of the buffers are 4,736 ports, 4,553 registers, 2,050 partitions and 153
-logic cells. The other sessions differ by at most 80 buffers in the port and inside rows.
+1,531 buffers feed several classes, 1,400 of them both port and inside endpoints (the row
+inputs, whose nets feed a skid register and, through a mux, a beat register). The drivers
+ahead of the buffers are 2,599 registers, 1,253 ports, 220 logic cells and 36 partitions.
+The partitions' outputs now take 36 buffers where ``top-route-3`` took 2,053. This is
+consistent with the corrected views, whose clock-to-output arcs and clock latency are longer,
+though the two repairs were not compared path by path.
 
-What the classes show
----------------------
+Partition clock latency
+-----------------------
 
-Two boundaries need most of the buffers. 4,736 buffers (41%) stand behind the row inputs
-``rin<c>_data``, ``rin<c>_head`` and ``rin<c>_valid``, whose nets feed both the skid
-registers of ``u_south_input_<c>`` (port class) and, through a mux, its beat registers
-(inside class). Before repair these were the worst paths, -54.6 ps at SS on 1,028
-endpoints: the inputs' hold budget is an input delay of 0 from the mean clock arrival, and
-the skid registers are clocked at 467 ps at SS. 2,050 buffers (18%) stand behind the
-partitions' outputs. Partition to spine was the class with the most endpoints below 0 before
-repair (1,432 at SS, 2,137 at FF), and after the global-route repair it is the tightest
-class (+4.0 ps at FF on ``u_partition_2/upd_data[93]`` to ``u_merge_2.gen_entry[2]``).
-Scan hops take 1,304 buffers of their own and the inside paths 2,754. Spine to partition
-has no buffer of its own, and its worst path keeps +142 ps before repair.
+The timer keeps a partition's own clock latency inside its view's arcs, so the script adds
+the midway of the view's early and late clock-tree paths to the clock pin's arrival when it
+lists a partition's clock group.
 
-After routing, the only misses are scan hops that leave a north output stage's gated group
-for a group that is clocked later: 53.2 ps of skew at SS from ``u_north_output_0``'s
-``out_clk`` to ``u_merge_2.gen_entry[3]``, whose path runs from ``QN`` through one
-``BUFx3`` (``place5704``) to ``SI``.
-``report_checks -path_delay min -to`` its ``SI`` pin on 5_1_grt.odb with the global-route
-estimate, and on 6_final.odb with SS.spef, gives:
+=========================================  ============  ============
+View                                       SS            FF
+=========================================  ============  ============
+release-1, with the wire parasitics        243.6 ps      146.1 ps
+                                           (210.9 to     (127.0 to
+                                           276.3)        165.2)
+``partition-route-2``, without them        182.0 ps      104.7 ps
+=========================================  ============  ============
 
-================================================  ==================  =============
-At SS                                             Global-route est.   Extraction
-================================================  ==================  =============
-launch clock at ``CLK`` (early)                   428.9 ps            371.0 ps
-capture clock at ``CLK`` (late)                   523.8 ps            492.3 ps
-data path, ``CLK`` to ``SI``                      135.7 ps            110.6 ps
-load of ``place5704``'s net                       129.3 fF            72.3 fF
-slack                                             +37.3 ps            -17.0 ps
-================================================  ==================  =============
+The flow pads the spine to a partition latency of 240 ps at SS (``TOP_PARTITION_LATENCY_PS``),
+and the target checks measure 239.7 ps as the mean over the routed partition's registers. The
+corrected view agrees with both to within 4 ps, so the 58 ps by which the earlier view
+understated the partition's latency, and with it the partition-to-spine skews of the earlier
+worst lists, is gone.
 
-The estimate both overstated this long scan net and read the north output group's clock
-26 ps later, relative to the capture group, than the extraction does. The repair after
-global routing saw this hop with 37.3 ps in hand at SS, so it is left to a repair on the
-extraction (the top's ECO) or to a larger margin after global routing.
+Superseded: ``top-route-3``
+---------------------------
 
-The partition-to-spine skews in the worst lists of 5_1_grt.odb and 6_final.odb (46 to
-81 ps at SS) rest on the view's clock-tree paths (182.0 ps midway at SS). The flow pads the
-spine to a partition latency of 240 ps (``TOP_PARTITION_LATENCY_PS``), measured on the
-routed partition, and with that figure those skews would read about 58 ps less.
+The figures below were read on the reference copies of ``top-route-3`` with the views of
+``partition-route-2``, which were written without wire parasitics, and with the SDC read
+before the SPEF. They are superseded by the table above and are kept only because they show
+where repair was needed before the tree was balanced (func; endpoints below 0 / worst ps).
+
+====================  ==========================  ==================  ==================
+Class                 Balanced tree, SS           Routed, SS          Routed, FF
+                      (placement estimate)        (extraction)        (extraction)
+====================  ==========================  ==================  ==================
+scan hop              15 / -26.8                  1 / -17.0           2 / -11.0
+spine to partition    0 / +142.4                  0 / +118.3          0 / +63.5
+partition to spine    1,432 / -27.9               0 / +26.1           0 / +13.0
+port                  1,028 / -54.6               0 / +42.6           0 / +2.9
+inside                719 / -40.2                 0 / +29.8           0 / +6.0
+====================  ==========================  ==================  ==================
 
 What was not checked
 --------------------
 
-* The TT corner was not run.
-* At the partition level the script ran once, on the routed partition of
-  ``partition-route-2`` in ``func`` at FF with its flow SPEF, as a check of the macro input
-  class: worst +6.80 ps on a macro input, 4,374 hold buffers at 4.12% of cell area, which
-  agree with the README's figures for that run. No other partition figures are recorded here.
-* A buffer ahead of logic counts every endpoint of the logic's fanout cone, and the report
-  does not decide which class a shared buffer was inserted for.
-* The partition's own clock latency in the skews comes from its view. Its view gives 162 to
-  202 ps at SS where the flow's setting takes 240 ps. The views of ``partition-route-2``
-  were written without wire parasitics (design review C9), which accounts for the
-  difference; the figures above were not read again with the corrected views.
-
-Run ``top-route-4``
--------------------
-
-The same report on ``top-route-4`` (func, SS unless named), before any repair
-(4_1_cts_balanced.odb, placement parasitics) and routed (6_final.odb with the flow's
-extraction, which equals sign-off's):
-
-==================  ==========================  =========================  =========================
-Class               Tree, below 0 (worst ps)    Routed SS, below 0 (ps)    Routed FF, below 0 (ps)
-==================  ==========================  =========================  =========================
-scan hop            18 (-32.6)                  1 (-16.7)                  1 (-11.2)
-spine to partition  0 (+140.4)                  0 (+131.0)                 0 (+67.2)
-partition to spine  1,678 (-36.5)               0 (+17.4)                  0 (+5.5)
-port                1,028 (-56.9)               0 (+50.2)                  0 (+9.2)
-inside              719 (-40.2)                 0 (+30.8)                  0 (+4.8)
-==================  ==========================  =========================  =========================
-
-The hold buffers of the routed top by the class that they feed alone: scan hop 1,365
-(1.50% of cell area), partition to spine 1,282 (1.23%), port 634 (0.75%), inside 1,408
-(1.61%), with 1,478 more that feed two classes or more (mostly inside and port, behind the
-row inputs). In all 6,167 buffers, 587.3 um2 or 6.77% of the cell area, against 11,492 and
-9.43% in ``top-route-3``: repair now takes the kit's HB*xp67 hold buffers, which give more
-delay for their area than BUFx2. The one routed miss is the scan hop that missed in
-``top-route-3``: its launch group (``u_north_output_0``'s output gate) is clocked 52.7 ps
-before its capture group (``u_merge_2.gen_entry[3]``) once extracted.
+* The TT corner was not run, nor ``shift`` on ``top-route-5``, nor the partition on its
+  own.
+* The partition-to-spine class reads +45.99 ps at SS and +17.90 ps at FF through the views,
+  where the flat timing of the same databases gives +30.6 and +8.9 ps on those crossings
+  (the document Partition budgets). Through the views these crossings read about 15 ps (SS)
+  and 9 ps (FF) better for hold than flat. The cause was not traced.
+* A buffer ahead of logic counts every endpoint of the logic's fanout cone (1,734 buffers
+  here), and the report does not decide which class a shared buffer was inserted for.

@@ -72,8 +72,11 @@ global route                     no overflow; 572 hold buffers in its repair; th
                                  flow's worst core-clock setup +8.3 ps
                                  (``rin1_valid`` to a south entry gate)
 detailed route                   0 violations
-ECO on the extraction            hold -4.8 ps at SS on 6 scan-hop endpoints
-                                 (``u_merge_2.gen_entry[3]`` SI), +2.2 ps after
+ECO on the extraction            hold -4.8 ps over SS and FF, 6 endpoints under
+                                 the ECO's 2 ps margin, the worst the scan hop
+                                 into ``u_merge_2.gen_entry[3]`` SI (-6.2 ps at
+                                 FF and +11.1 ps at SS when each corner is read
+                                 alone, ``make hold-classes``); +2.2 ps after
                                  repair without a new buffer; every net routed
                                  again from its guide, 0 violations
 ===============================  ===============================================
@@ -105,8 +108,9 @@ Flat timing of ``top-eco-9`` with the partition (``make flat-timing``):
 
 - Setup +27.6 ps at SS (``ahb_hrdata[9]``), core clock +41.9 ps; hold +9.3 ps at SS and
   +4.6 ps at FF, the same in shift.
-- Spine-to-partition and partition-to-spine crossings at least +140.9 ps setup at SS and
-  +30.6 ps hold at FF; 4,657 drivers without parasitics, none with a load.
+- Spine-to-partition and partition-to-spine crossings at least +140.9 ps setup at SS, and
+  +8.9 ps hold at FF (+30.6 ps at SS), the hold on ``u_partition_2``'s partition-to-spine
+  paths; 4,657 drivers without parasitics, none with a load.
 - The partition budget tables in the document Partition budgets are written from this run.
 
 Pictures

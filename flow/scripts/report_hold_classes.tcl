@@ -20,6 +20,17 @@ set design [$block getName]
 set stage [file rootname [file tail $::env(HOLD_ODB)]]
 puts "Hold classes: $design, $::env(HOLD_ODB), mode $mode, corner $corner"
 
+# Read an extraction ahead of the constraints
+# The SDC helper picks the reference register of each port budget as the SDC is read, so the
+# SPEF goes first, as in sign-off. Read after it, the choice fell on another register and the
+# port paths of top-eco-9 read 3 ps off sign-off's. The estimates need the clocks, so they
+# follow the SDC.
+if {$parasitics ni {placement global_route}} {
+  if {![file isfile $parasitics]} { error "no SPEF file $parasitics" }
+  read_spef $parasitics
+  set parasitics_note $parasitics
+}
+
 # Read the mode's constraints
 # Once the tree is built the clocks are propagated, and the SDC helper measures the port
 # budgets from the built tree.
@@ -32,7 +43,7 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Annotate the parasitics
+# Estimate the parasitics where no extraction is given
 switch -- $parasitics {
   placement {
     estimate_parasitics -placement
@@ -52,11 +63,6 @@ switch -- $parasitics {
       if {[llength [$net getGuides]]} { incr guided_nets }
     }
     set parasitics_note "global route estimate, $guided_nets of $signal_nets nets with guides"
-  }
-  default {
-    if {![file isfile $parasitics]} { error "no SPEF file $parasitics" }
-    read_spef $parasitics
-    set parasitics_note $parasitics
   }
 }
 
@@ -181,6 +187,9 @@ puts $summary "Mode $mode ($sdc), corner $corner"
 puts $summary "Parasitics: $parasitics_note ($annotation_note)"
 if {$view_latency ne ""} {
   puts $summary [format "Partition clock latency behind its pin: %.1f ps, from its view" $view_latency]
+}
+if {[array exists ::clock_arrival::chosen]} {
+  puts $summary "Port budget references: [join [lsort [array names ::clock_arrival::chosen]] {; }]"
 }
 puts $summary "Margin: $margin ps"
 puts $summary ""

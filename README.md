@@ -44,9 +44,9 @@ machine's `signoff` command.
 | Hold, partition, routed, SS / TT / FF | at least 0 | +0.0119 / +0.0082 / +0.0068 ns | `release-1`, sign-off |
 | Slew, partition | 0.32 ns | no pin over | `release-1`, sign-off |
 | Setup, top, routed, SS / TT / FF | at least 0 | +0.0276 / +0.189 / +0.266 ns (core clock at SS +0.0532 ns) | `top-eco-9`, sign-off |
-| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0079 / +0.0046 ns (-0.0048 ns on a scan hop before the ECO) | `top-eco-9`, `top-route-5`, sign-off |
+| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0079 / +0.0046 ns (-0.0048 ns on a scan hop before the ECO) | `top-eco-9`, sign-off; `top-route-5`, the ECO's timing |
 | Slew, top | 0.32 ns | no pin over, worst 0.274 ns | `top-eco-9`, sign-off |
-| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +27.6 ps at SS, hold +4.6 ps at FF; crossings at least +140.9 ps setup (SS) and +30.6 ps hold (FF); every unannotated driver drives no load | `top-eco-9` with the partition, `make flat-timing` |
+| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +27.6 ps at SS, hold +4.6 ps at FF; crossings at least +140.9 ps setup (SS), +8.9 ps hold (FF) and +30.6 ps hold (SS); every unannotated driver drives no load | `top-eco-9` with the partition, `make flat-timing` |
 | Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `release-1` |
 | Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1` |
 | SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1` |
