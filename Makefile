@@ -17,7 +17,7 @@ include eco/eco.mk
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function cases-check model-test test-lanes2 partition-gpl test-early test-check-fails test-netlist test-mutants
+test: test-function test-eco cases-check model-test test-lanes2 partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels, and RTL coverage at the top, whose bench
@@ -62,14 +62,17 @@ test-netlist: partition-gpl
 	@echo "test: scan shift and four-state reset on the partition's netlist"
 	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad
 
-# Every level from its sources to GDS, the sign-off command on each, and the project's own
-# scripts. The partition's steps run while the top is built (without entering the partition's
+# Every level from its sources to GDS, the ECO of release 1.1 on the released top, the
+# sign-off command on each, and the project's own scripts. The partition's steps run while the top is built (without entering the partition's
 # flow again); the top's steps follow. Each
 # step runs even when an earlier one fails, and the target fails at the end.
 SIGNOFF_PARTITION_STEPS := signoff-partition targets-partition views-bad scan-shift-partition \
 	scan-shift-bad reset-x-partition reset-x-bad
 SIGNOFF_TOP_STEPS := signoff-top targets-top targets-bad flat-timing flat-timing-bad scan-shift-top reset-x-top
-SIGNOFF_STEPS := $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS)
+# Release 1.1: the ERROR response ECO on the released top, its sign-off and the project's
+# scripts on its databases (eco/eco.mk)
+SIGNOFF_ECO_STEPS := eco-top signoff-eco eco-checks
+SIGNOFF_STEPS := $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_ECO_STEPS)
 SIGNOFF_LOG := $(FLOW_BUILD)/signoff_partition_steps.log
 signoff_steps = failed=""; for step in $(1); do \
 	  $(MAKE) --no-print-directory $$step $(2) PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
@@ -85,6 +88,7 @@ signoff: partition-final
 	[ -f $(SIGNOFF_LOG).failed ] || { echo "signoff: the partition's steps left no result"; exit 1; }; \
 	[ -z "$$top_failed" ] || { echo "signoff: the top was not built"; exit 1; }; \
 	$(call signoff_steps,$(SIGNOFF_TOP_STEPS)); failed="$$(cat $(SIGNOFF_LOG).failed)$$failed"; \
+	for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 

@@ -114,3 +114,28 @@ eco-top: eco-edit
 	  > $(ECO_WORK)/finish.log 2>&1 || { tail -20 $(ECO_WORK)/finish.log; exit 1; }; \
 	echo "$$source" > $(ECO_RESULTS)/source.sha256
 	@echo "eco-top: $(ECO_RESULTS)/6_final.odb"
+
+# Sign-off of the ECO's top and the project's own scripts on its databases, each with its
+# results beside the release's rather than over them
+ECO_CHECK_SETTINGS = TOP_SIGNOFF_VARIANT=ahb_error TARGETS_HOME=$(ECO_HOME)/targets \
+	FLAT_HOME=$(ECO_HOME)/flat FLAT_SIGNOFF_TIMING=$(FLOW_ROOT)/build/signoff/row_updater_eco/timing \
+	FLAT_BUDGETS=$(ECO_HOME)/budgets.rst NETLIST_BUILD=$(ECO_HOME)/netlist_sims \
+	TOP_NETLIST=$(ECO_RESULTS)/6_final.v PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v
+ECO_CHECK_STEPS := targets-top flat-timing scan-shift-top reset-x-top
+
+.PHONY: signoff-eco eco-checks test-eco
+signoff-eco eco-checks test-eco: SHELL := /bin/bash
+signoff-eco:
+	$(SIGNOFF) run signoff/row_updater_eco.toml --record
+
+eco-checks:
+	failed=""; for step in $(ECO_CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(ECO_CHECK_SETTINGS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi
+	@echo "eco-checks: every step passed"
+
+# CI: the ECO configuration's lock, design and bench on the patched copy
+test-eco: eco-src
+	@echo "test: signoff function checks of the ERROR response ECO"
+	$(SIGNOFF) run signoff/row_updater_eco.toml --only lock,design,bench --out build/signoff/row_updater_eco.function

@@ -11,6 +11,7 @@ KINDS = [
     ("die", 0x202020, 0x808080, True),
     ("core", 0x000000, 0x606060, False),
     ("tap", 0x404040, 0x404040, True),
+    ("fill", 0x282828, 0x282828, True),
     ("logic", 0x3070c0, 0x3070c0, True),
     ("buffer", 0xe0c000, 0xe0c000, True),
     ("register", 0x30b040, 0x30b040, True),
@@ -28,6 +29,7 @@ KINDS = [
     ("wire_M6", 0x40e0ff, 0x40e0ff, True),
     ("wire_M7", 0xff40ff, 0xff40ff, True),
     ("pin", 0xffffff, 0xffffff, True),
+    ("highlight", 0xff3030, 0xffffff, True),
 ]
 
 
@@ -37,6 +39,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--without", default="", help="comma-separated kinds to leave out")
+    parser.add_argument("--window", default="", help="x0,y0,x1,y1 in microns to draw, else the whole layout")
     args = parser.parse_args()
     without = {kind for kind in args.without.split(",") if kind}
 
@@ -71,7 +74,11 @@ def main():
         node.name = kind
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_fit()
+    if args.window:
+        x0, y0, x1, y1 = (float(word) for word in args.window.split(","))
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+    else:
+        view.zoom_fit()
     box = view.box()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.png, args.width, height)

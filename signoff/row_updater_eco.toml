@@ -95,28 +95,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
-# Mutants are drawn from the register slave alone, where the ECO changes the RTL. The other
-# modules are those of release 1.0, whose own configuration draws their mutants.
-[[mutants.keep]]
-module = "apply_control"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "apply_lane"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "apply_read"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "bf16_round"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "bf16_square"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
+# Mutants are drawn from the register slave, where the ECO changes the RTL, and from the
+# top's own glue, which sign-off cannot keep. Every other module that the top instantiates is
+# that of release 1.0, whose configuration draws its mutants; modules below these are kept
+# with them.
 [[mutants.keep]]
 module = "clock_gate"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
@@ -126,39 +108,7 @@ module = "config_crossing"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
 
 [[mutants.keep]]
-module = "config_sets"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "csa_tree"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "delay_buffer"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
 module = "dispatcher"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "event_counter"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "fp32_add"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "fp32_mul"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "fp32_mul_round"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "ingest"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
 
 [[mutants.keep]]
@@ -170,55 +120,7 @@ module = "north_output"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
 
 [[mutants.keep]]
-module = "partition_input"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "partition_output"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "regfile_128x64"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
 module = "reset_sync"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "row_queue"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "row_scalar"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "row_state"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "row_table"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "row_updater"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "rsqrt"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "rsqrt_seed"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "scalar_control"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "slot_store"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
 
 [[mutants.keep]]
@@ -226,15 +128,7 @@ module = "south_input"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
 
 [[mutants.keep]]
-module = "square_sum"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
 module = "status_crossing"
-reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
-
-[[mutants.keep]]
-module = "sync_2ff"
 reason = "unchanged since release 1.0, whose configuration (signoff/row_updater.toml) draws its mutants"
 
 [[mutants.keep]]
@@ -316,3 +210,24 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode bypasses the reset synchronizers, so the tester drives the registers' resets directly and holds them inactive while it shifts"
+
+# Targets of the ECO, set from the size of the patch before its run: 20 cells of logic (the
+# 11 decode gates copied from the patched synthesis, 6 response gates, 2 scan flops and the
+# output buffer of ahb_hresp), up to 10 hold buffers, and the fill taken out around them and
+# placed again; one tie cell removed; no cell of the release moved; the touched nets (39 for
+# the logic, up to 3 for each hold buffer) and no other net routed again.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 70

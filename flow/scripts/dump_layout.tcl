@@ -1,7 +1,8 @@
 # Layout outline dump
 
 # Write die, core, rows of cells, macros, supply straps and pins of LAYOUT_ODB as boxes in
-# microns, one per line, for save_layout.py to draw.
+# microns, one per line, for save_layout.py to draw. Instances that LAYOUT_HIGHLIGHT names
+# (glob patterns) are drawn apart.
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 set out [open $::env(LAYOUT_DUMP) w]
@@ -19,10 +20,20 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  set highlight 0
+  if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+    foreach pattern $::env(LAYOUT_HIGHLIGHT) {
+      if {[string match $pattern [$inst getName]]} { set highlight 1 }
+    }
+  }
+  if {$highlight} {
+    set kind highlight
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set kind tap
+  } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER_* [$inst getName]]} {
+    set kind fill
   } elseif {[$master isSequential]} {
     set kind register
   } elseif {[string match {BUF*} $name] || [string match {HB*} $name]} {
