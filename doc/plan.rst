@@ -951,8 +951,11 @@ hold time of the capturing SDFHx1, at most                                   -9
 left for the nominal skew between the two registers                          24
 ===========================================================================  ======
 
-The minimum delay of 0 at both ends of the port budget makes each level meet hold at its own
-ports against the mean arrival, so neither level relies on hold buffers at the other. A port
+The minimum delay of 0 at both ends of the port budget of release 1.0 makes each level meet
+hold at its own ports against the mean arrival, so that neither level relies on hold buffers
+at the other. Release 1.1 replaces it at the update outputs with a minimum clock-to-output
+that the partition promises, because the merge's registers are clocked after the mean
+(Timing budgets, Budgets of release 1.1). A port
 register whose clock arrives more than 20 ps from the mean at FF gets a hold buffer on its
 own side, from the 3% of cell area that is kept for them.
 
@@ -1106,8 +1109,10 @@ is 10%.
 Timing budgets
 --------------
 
-Every partition port is registered inside the partition. Its budget is 0.667 ns outside and
-the rest, 0.444 ns, inside, with a minimum delay of 0 at both ends. Budgets count from the
+Every partition port is registered inside the partition. In release 1.0 its budget is
+0.667 ns outside and the rest, 0.444 ns, inside, with a minimum delay of 0 at both ends.
+Release 1.1 keeps that split for most ports and moves it where the built layouts showed it
+wrong (Budgets of release 1.1 below). Budgets count from the
 mean clock arrival at the registers on port paths. That takes the insertion delay out of
 them, which is right because the spine's registers are clocked at the partitions' arrival
 time.
@@ -1146,6 +1151,67 @@ each side at SS, with the 35 ps setup uncertainty taken off what is available.
 Both sides keep about 300 ps. An even split would leave the outside about 210 ps and the
 inside about 380 ps. The minimum of 0 at both ends is set for hold, as derived under Hold
 between levels.
+
+Budgets of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+The flat timing of release-1 showed that the split above is not met on its own sides at
+the update outputs and the scan ports, although every whole path meets its slack. Release
+1.1 keeps both layouts and moves the split, so that each side meets its share with the clock
+uncertainty on the capturing side, at SS and FF, in both modes. The partition's sign-off
+reads these budgets from its sign-off constraints (``update_partition.func.signoff.sdc`` and
+``update_partition.shift.signoff.sdc``), and the flow keeps those of release 1.0, from which
+the partition was built. All figures below are from the flat timing of release-1 (top-eco-9
+with the partition of partition-route-2), worst of the four instances.
+
+==============================  ======  ============  ===========  ==========================
+Ports                           Mode    Outside (ps)  Inside (ps)  Minimum delay (ps)
+==============================  ======  ============  ===========  ==========================
+row inputs, upd_ready, rst_n    both    667           the rest     0
+row_ready                       both    667           the rest     0
+upd_valid, upd_head, upd_data   both    667           the rest     -44 at SS, -20 at TT and FF
+scan_in                         func    800           311          15
+scan_out                        func    850           261          0
+scan_in                         shift   6,500         3,500        15
+scan_out, scan_en               shift   6,500         3,500        0
+==============================  ======  ============  ===========  ==========================
+
+A negative minimum delay on an output is a minimum clock-to-output that the partition
+promises and the spine's hold counts on.
+
+Update outputs. The merge's registers that capture ``upd`` are clocked after the
+partitions' mean arrival, so their hold needs the data 37.9 ps after the mean at SS and
+22.3 ps at FF (u_partition_2). The partition's fastest update output leaves 51.1 ps after
+the mean at SS and 20.2 ps at FF (u_partition_3). At SS the promise of 44 ps leaves 6.1 ps
+to the spine and 7.1 ps to the partition. At FF no single figure serves both sides. The
+partition promises the 20 ps that it keeps, and the spine's side stays 2.3 ps short, while
+every whole path keeps at least 8.9 ps. Closing that gap takes a hold buffer on the spine's
+side or a slower update output, both changes of a layout. The typical corner takes the FF
+figure, because the flat timing has no typical run. In the partition's own sign-off the
+promise leaves an output hold slack of 37.9 ps at SS, 29.9 ps at TT and 12.5 ps at FF.
+
+Scan ports in functional mode. The top times its scan pins with 500 ps outside the die in
+this mode. The spine's scan routes from those pins to a partition take up to 262.7 ps at SS
+for ``scan_in`` and 292.2 ps for ``scan_out``. Inside, the first scan flop needs 271 ps with
+its setup and the 35 ps uncertainty, and the last scan flop reaches ``scan_out`` in 196 ps.
+That leaves 77 ps of the 1,111 ps period for ``scan_in`` and 123 ps for ``scan_out``, and
+each is split evenly: 800 / 311 with 37.3 ps and 40.0 ps of margin, and 850 / 261 with
+57.8 ps and 65.0 ps.
+
+Scan shift. The tester takes 3,000 ps at each of the top's scan pins (the specification's
+limit), which leaves 7,000 ps of the 10 ns shift period to the die. It is split evenly, so
+the spine gets 3,500 ps on top of the tester's 3,000 ps, and the partition 3,500 ps. The
+longest spine path is ``scan_en``, which reaches u_partition_2 through a chain of about 60
+buffers in 3,068.7 ps at SS and keeps 431.3 ps. Inside, ``scan_en`` reaches every scan flop
+and clock gate within 670 ps at SS.
+
+Hold of ``scan_in``. The first scan flop's hold needs ``scan_in`` 8.8 ps after the mean at SS
+(u_partition_1), and the spine delivers it at least 22.2 ps after the mean at FF. A minimum
+delay of 15 ps leaves 7.2 ps to the spine and 7.4 ps to the partition at FF. Sign-off's
+port limits for the partition allow a minimum input delay of up to 15 ps on ``scan_in``.
+
+With these budgets every side meets its share except the spine's hold at the update outputs
+at FF, which the budget tables list with its reason.
 
 The top's own ports have the budgets of the requirements (Requirements, Targets).
 

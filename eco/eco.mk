@@ -76,10 +76,10 @@ eco-paths:
 # three rounds, then finish it as the flow variant ahb_error. It runs again only when the
 # released database, the patched synthesis or a script of the ECO changes.
 ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_ahb_error.tcl eco_fill.tcl eco_cone.py \
-	eco_repair.tcl route_touched.tcl)
+	eco_repair.tcl route_touched.tcl route_touched.py)
 ECO_HOLD_MARGIN_PS ?= 2
 route_touched = $(call eco_script,route_touched.tcl,route_$(1),ROUTE_INPUT_ODB=$(2) ROUTE_NETS=$(3) \
-	ROUTE_OUTPUT_ODB=$(4)) > $(ECO_WORK)/route_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/route_$(1).log; exit 1; }
+	ROUTE_OUTPUT_ODB=$(4) ROUTE_WORK_DIR=$(ECO_WORK)/route_$(1)) > $(ECO_WORK)/route_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/route_$(1).log; exit 1; }
 eco_repair = $(call eco_script,eco_repair.tcl,extract_$(1),ECO_INPUT_ODB=$(2) ECO_EXTRACT_ONLY=1 \
 	ECO_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc ECO_SPEF=$(ECO_WORK)/route_$(1).spef) \
 	> $(ECO_WORK)/extract_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/extract_$(1).log; exit 1; }; \
@@ -118,10 +118,11 @@ eco-top: eco-edit
 # Sign-off of the ECO's top and the project's own scripts on its databases, each with its
 # results beside the release's rather than over them
 ECO_CHECK_SETTINGS = TOP_SIGNOFF_VARIANT=ahb_error TARGETS_HOME=$(ECO_HOME)/targets \
-	FLAT_HOME=$(ECO_HOME)/flat FLAT_SIGNOFF_TIMING=$(FLOW_ROOT)/build/signoff/row_updater_eco/timing \
-	FLAT_BUDGETS=$(ECO_HOME)/budgets.rst NETLIST_BUILD=$(ECO_HOME)/netlist_sims \
+	FLAT_SIGNOFF_HOME=$(ECO_HOME)/flat FLAT_SIGNOFF_TIMING=$(FLOW_ROOT)/build/signoff/row_updater_eco/timing \
+	FLAT_SIGNOFF_BUDGETS=$(ECO_HOME)/budgets.rst NETLIST_BUILD=$(ECO_HOME)/netlist_sims \
 	TOP_NETLIST=$(ECO_RESULTS)/6_final.v PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v
-ECO_CHECK_STEPS := targets-top flat-timing scan-shift-top reset-x-top
+# Flat timing reads the partition budgets of release 1.1 (constraints/*.signoff.sdc).
+ECO_CHECK_STEPS := targets-top flat-timing-signoff scan-shift-top reset-x-top
 
 .PHONY: signoff-eco eco-checks test-eco
 signoff-eco eco-checks test-eco: SHELL := /bin/bash

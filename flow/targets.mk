@@ -198,3 +198,149 @@ FLAT_RUN ?=
 flat-budgets:
 	$(PYTHON) $(FLOW_ROOT)/flow/scripts/write_budgets.py --run '$(FLAT_RUN)' --root $(FLOW_ROOT) --output $(FLAT_BUDGETS) \
 	  $(foreach run,$(FLAT_RUNS),$(FLAT_HOME)/$(run)/summary.txt)
+
+# Hold classes and H-tree slew
+
+# Both scripts run on any top database that the variables name, in func (and shift for the
+# hold classes) at SS and FF, one corner per session, timed with the partition's current views
+# (PARTITION_VIEWS). Each session's log and summary go to the output folder, and so does the
+# ORFS work folder, so that nothing is written beside the flow's results.
+HOLD_CLASSES_ODB ?=
+HOLD_CLASSES_SPEF_SS ?=
+HOLD_CLASSES_SPEF_FF ?=
+HOLD_CLASSES_OUT ?= $(FLOW_BUILD)/hold_classes
+HOLD_CLASSES_CORES ?= 4
+HOLD_CLASSES_RUNS := func_SS func_FF shift_SS shift_FF
+HTREE_SLEW_ODB ?=
+HTREE_SLEW_SPEF_SS ?=
+HTREE_SLEW_SPEF_FF ?=
+HTREE_SLEW_OUT ?= $(FLOW_BUILD)/htree_slew
+HTREE_SLEW_SDC ?= $(FLOW_ROOT)/constraints/row_updater.func.sdc
+HTREE_SLEW_CORES ?= 4
+HTREE_SLEW_CORNERS := SS FF
+# ORFS library set of each corner
+HOLD_SLEW_LIBRARIES_SS := WC
+HOLD_SLEW_LIBRARIES_FF := BC
+
+.PHONY: hold-classes htree-slew $(HOLD_CLASSES_RUNS:%=hold-classes-%) $(HTREE_SLEW_CORNERS:%=htree-slew-%)
+hold-classes htree-slew $(HOLD_CLASSES_RUNS:%=hold-classes-%) $(HTREE_SLEW_CORNERS:%=htree-slew-%): SHELL := /bin/bash
+
+# One hold-class session: $* is MODE_CORNER
+$(HOLD_CLASSES_RUNS:%=hold-classes-%): hold-classes-%:
+	@echo "hold-classes: $* started"
+	@mkdir -p $(HOLD_CLASSES_OUT)
+	$(call flow_script,row_updater,$(FLOW_ROOT)/flow/scripts/report_hold_classes.tcl,hold_classes_$*, \
+	  WORK_HOME=$(HOLD_CLASSES_OUT)/work NUM_CORES=$(HOLD_CLASSES_CORES) HOLD_ODB=$(HOLD_CLASSES_ODB) \
+	  HOLD_MODE=$(word 1,$(subst _, ,$*)) HOLD_CORNER=$(HOLD_SLEW_LIBRARIES_$(word 2,$(subst _, ,$*))) \
+	  HOLD_PARASITICS=$(HOLD_CLASSES_SPEF_$(word 2,$(subst _, ,$*))) HOLD_SUMMARY=$(HOLD_CLASSES_OUT)/$*.txt) \
+	  > $(HOLD_CLASSES_OUT)/$*.log 2>&1 || { tail -5 $(HOLD_CLASSES_OUT)/$*.log; exit 1; }
+	@sed -n '/^Class /,/^$$/p' $(HOLD_CLASSES_OUT)/$*.txt
+
+hold-classes:
+	@test -n "$(HOLD_CLASSES_ODB)" || { echo "hold-classes: HOLD_CLASSES_ODB names no database"; exit 1; }
+	@test -n "$(HOLD_CLASSES_SPEF_SS)" -a -n "$(HOLD_CLASSES_SPEF_FF)" || \
+	  { echo "hold-classes: HOLD_CLASSES_SPEF_SS and HOLD_CLASSES_SPEF_FF must both name a SPEF"; exit 1; }
+	@echo "hold-classes: $(HOLD_CLASSES_ODB) with the views in $(PARTITION_VIEWS)"
+	$(MAKE) --no-print-directory $(HOLD_CLASSES_RUNS:%=hold-classes-%)
+	@echo "hold-classes: summaries in $(HOLD_CLASSES_OUT)"
+
+# One H-tree slew session: $* is the corner
+$(HTREE_SLEW_CORNERS:%=htree-slew-%): htree-slew-%:
+	@echo "htree-slew: $* started"
+	@mkdir -p $(HTREE_SLEW_OUT)
+	$(call flow_script,row_updater,$(FLOW_ROOT)/flow/scripts/report_htree_slew.tcl,htree_slew_$*, \
+	  WORK_HOME=$(HTREE_SLEW_OUT)/work NUM_CORES=$(HTREE_SLEW_CORES) HTREE_SLEW_ODB=$(HTREE_SLEW_ODB) \
+	  HTREE_SLEW_CORNER=$* HTREE_SLEW_SPEF=$(HTREE_SLEW_SPEF_$*) \
+	  HTREE_SLEW_SDC=$(HTREE_SLEW_SDC) HTREE_SLEW_OUT=$(HTREE_SLEW_OUT)/htree_slew_$*.txt) \
+	  > $(HTREE_SLEW_OUT)/htree_slew_$*.log 2>&1 || \
+	  { grep -E '^(Error|\[ERROR|H-tree slew: FAIL)' $(HTREE_SLEW_OUT)/htree_slew_$*.log; exit 1; }
+	@cat $(HTREE_SLEW_OUT)/htree_slew_$*.txt
+
+htree-slew:
+	@test -n "$(HTREE_SLEW_ODB)" || { echo "htree-slew: HTREE_SLEW_ODB names no database"; exit 1; }
+	$(MAKE) --no-print-directory $(HTREE_SLEW_CORNERS:%=htree-slew-%)
+
+# Partition budgets of release 1.1
+
+# The partition's sign-off reads the budgets of release 1.1 (constraints/*.signoff.sdc), and
+# its flow keeps those of release 1.0, so that the released databases stay as built. These
+# targets time the flat netlists against the new budgets and write the partition's views
+# with them. Each takes its databases as variables and writes only to its own folder.
+FLAT_SIGNOFF_HOME ?= $(FLOW_BUILD)/flat_signoff
+FLAT_SIGNOFF_BUDGETS ?= $(FLOW_ROOT)/doc/budgets.rst
+PARTITION_SIGNOFF_VIEWS_ODB ?= $(call FLOW_RESULTS,update_partition)/6_final.odb
+PARTITION_SIGNOFF_VIEWS ?= $(FLOW_BUILD)/update_partition_views_1.1
+PARTITION_SIGNOFF_VIEWS_CORES ?= 4
+
+# One session as flat_run, with the partition's sign-off budgets. The flat timing reads the
+# budgets outside a sign-off session, so each run gets a copy of the constraints that sets
+# the sign-off variables first: $(1) mode, $(2) corner, $(3) run folder
+flat_signoff_run = mkdir -p $(3) && rm -f $(3)/summary.txt && \
+	{ echo "set SIGNOFF_MODE $(1)"; echo "set SIGNOFF_CORNER $(2)"; \
+	  cat $(FLOW_ROOT)/constraints/update_partition.$(1).signoff.sdc; } > $(3)/update_partition.sdc && \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY='$(FLAT_LIBERTY_$(2))' \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_SPEF_INSTANCES='$(FLAT_SPEF_INSTANCES)' \
+	FLAT_SDC=$(FLAT_CONSTRAINTS)/row_updater.$(1).sdc FLAT_PARTITION_SDC=$(3)/update_partition.sdc \
+	FLAT_SIGNOFF_TIMING=$(FLAT_SIGNOFF_TIMING) FLAT_RUN_HOME=$(3) /usr/bin/time -f 'flat $(1) $(2): %e s, %M kB' \
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLOW_ROOT)/flow/flat_timing.tcl > $(3)/flat.log 2>&1
+
+.PHONY: flat-timing-signoff flat-budgets-signoff flat-budgets-signoff-bad partition-views-signoff \
+	$(FLAT_RUNS:%=flat-signoff-run-%)
+flat-timing-signoff flat-budgets-signoff flat-budgets-signoff-bad partition-views-signoff \
+	$(FLAT_RUNS:%=flat-signoff-run-%): SHELL := /bin/bash
+
+$(FLAT_RUNS:%=flat-signoff-run-%): flat-signoff-run-%:
+	@echo "flat-timing-signoff: $* started"
+	@$(call flat_signoff_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_SIGNOFF_HOME)/$*); \
+	  status=$$?; tail -1 $(FLAT_SIGNOFF_HOME)/$*/flat.log; sed -n '/^== Checks ==/,$$p' $(FLAT_SIGNOFF_HOME)/$*/summary.txt; \
+	  exit $$status
+
+# Two sessions at once take about 8 GB; FLAT_SIGNOFF_JOBS=1 runs them one by one.
+FLAT_SIGNOFF_JOBS ?= 2
+flat-timing-signoff:
+	@mkdir -p $(FLAT_SIGNOFF_HOME)
+	$(MAKE) --no-print-directory -j$(FLAT_SIGNOFF_JOBS) -k $(FLAT_RUNS:%=flat-signoff-run-%); status=$$?; \
+	  for run in $(FLAT_RUNS); do echo "flat-timing-signoff: $$run $$(tail -1 $(FLAT_SIGNOFF_HOME)/$$run/summary.txt)"; done; \
+	  exit $$status
+
+# Budget tables from the summaries of the last flat-timing-signoff; FLAT_RUN names the run
+# whose databases it read
+flat-budgets-signoff:
+	$(PYTHON) $(FLOW_ROOT)/flow/scripts/write_budgets.py --run '$(FLAT_RUN)' --root $(FLOW_ROOT) \
+	  --timing-target flat-timing-signoff --budgets-target flat-budgets-signoff --output $(FLAT_SIGNOFF_BUDGETS) \
+	  $(foreach run,$(FLAT_RUNS),$(FLAT_SIGNOFF_HOME)/$(run)/summary.txt)
+
+# A reason must name a side over budget: one planted for a side within its budget must stop
+# the tables.
+flat-budgets-signoff-bad:
+	@mkdir -p $(FLAT_SIGNOFF_HOME)/bad_reason
+	for run in $(FLAT_RUNS); do \
+	  sdc=$$(sed -n 's/^FLAT_PARTITION_SDC  *//p' $(FLAT_SIGNOFF_HOME)/$$run/summary.txt); \
+	  { cat $$sdc; echo "# Over budget (row in, inside, hold at SS): planted"; } > $(FLAT_SIGNOFF_HOME)/bad_reason/$$run.sdc; \
+	  mkdir -p $(FLAT_SIGNOFF_HOME)/bad_reason/$$run; \
+	  sed "s|^FLAT_PARTITION_SDC  .*|FLAT_PARTITION_SDC  $(FLAT_SIGNOFF_HOME)/bad_reason/$$run.sdc|" \
+	    $(FLAT_SIGNOFF_HOME)/$$run/summary.txt > $(FLAT_SIGNOFF_HOME)/bad_reason/$$run/summary.txt; \
+	done
+	if $(PYTHON) $(FLOW_ROOT)/flow/scripts/write_budgets.py --run planted --root $(FLOW_ROOT) \
+	    --output $(FLAT_SIGNOFF_HOME)/bad_reason/budgets.rst $(foreach run,$(FLAT_RUNS),$(FLAT_SIGNOFF_HOME)/bad_reason/$(run)/summary.txt) \
+	    > $(FLAT_SIGNOFF_HOME)/bad_reason/write_budgets.log 2>&1; then \
+	  echo "flat-budgets-signoff-bad: the tables were written with a planted reason"; exit 1; fi
+	grep "reasons for sides that meet their budget, or for no side: .*row in, inside, hold at SS" \
+	  $(FLAT_SIGNOFF_HOME)/bad_reason/write_budgets.log
+	@echo "flat-budgets-signoff-bad: the planted reason stopped the tables, as it must"
+
+# Timing views of the partition with the sign-off budgets, one session for each corner, with
+# the ORFS work folder under the views' own folder
+partition-views-signoff:
+	@mkdir -p $(PARTITION_SIGNOFF_VIEWS)
+	for corner in WC BC TC; do \
+	  echo "partition-views-signoff: $$corner from $(PARTITION_SIGNOFF_VIEWS_ODB)"; \
+	  $(call flow_script,update_partition,$(FLOW_ROOT)/flow/scripts/write_views.tcl,views_$$corner, \
+	    WORK_HOME=$(PARTITION_SIGNOFF_VIEWS)/work NUM_CORES=$(PARTITION_SIGNOFF_VIEWS_CORES) \
+	    VIEW_ODB=$(PARTITION_SIGNOFF_VIEWS_ODB) VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(FLOW_ROOT)/constraints/update_partition.views.sdc VIEW_DIR=$(PARTITION_SIGNOFF_VIEWS)) \
+	    > $(PARTITION_SIGNOFF_VIEWS)/views_$$corner.log 2>&1 || { tail -5 $(PARTITION_SIGNOFF_VIEWS)/views_$$corner.log; exit 1; }; \
+	  grep "^Timing view:" $(PARTITION_SIGNOFF_VIEWS)/views_$$corner.log; \
+	done
+	@echo "partition-views-signoff: views in $(PARTITION_SIGNOFF_VIEWS)"

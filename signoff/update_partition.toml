@@ -6,13 +6,15 @@ synth = "build/flow/update_partition/results/asap7/update_partition/base/1_2_yos
 odb = "build/flow/update_partition/results/asap7/update_partition/base/6_final.odb"
 gds = "build/flow/update_partition/results/asap7/update_partition/base/6_final.gds"
 
+# Sign-off reads the budgets of release 1.1. The flow's constraints keep those of release
+# 1.0, from which the partition was built.
 [[mode]]
 name = "func"
-sdc = ["constraints/update_partition.func.sdc", "constraints/update_partition.clock.sdc"]
+sdc = ["constraints/update_partition.func.signoff.sdc", "constraints/update_partition.clock.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/update_partition.shift.sdc", "constraints/update_partition.clock.sdc"]
+sdc = ["constraints/update_partition.shift.signoff.sdc", "constraints/update_partition.clock.sdc"]
 
 # The kit's fakeregfile model has other pins than its LEF, so the project's own model stands in.
 [[macro]]
@@ -20,7 +22,18 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Port budgets: every spine-side port has 0.667 ns outside the partition, and the scan
-# ports 3 ns of the shift period.
+# ports 3 ns of the shift period. The spine delivers scan_in at least 15 ps after the mean
+# arrival, which the first scan flop's hold needs.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.015, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.015, 0.667]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

@@ -157,7 +157,7 @@ foreach line $cone_lines {
 # Create each new register as the scan flop that the flow swaps in for DFFHQNx1.
 set new_registers {}
 foreach register $registers {
-  lassign $register name cell_type d_net
+  lassign $register name cell_type d_pin d_net
   if {$cell_type ne "DFFHQNx1_ASAP7_75t_L"} {
     error "ECO: register $name is a $cell_type, not DFFHQNx1_ASAP7_75t_L"
   }
@@ -190,8 +190,8 @@ foreach gate $gates {
   }
 }
 foreach register $registers {
-  lassign $register name cell_type d_net
-  connect [dict get $new_registers $name] D [cone_net $d_net]
+  lassign $register name cell_type d_pin d_net
+  connect [dict get $new_registers $name] $d_pin [cone_net $d_net]
 }
 set error_phase_reg [dict get $new_registers [lindex [lindex $registers 0] 0]]
 set error_phase_n [pin_net $error_phase_reg QN]

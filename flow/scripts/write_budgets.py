@@ -12,6 +12,7 @@ CORNERS = ("SS", "FF")
 GROUPS = ("row in", "update out", "ready", "scan", "test", "reset")
 DIRECTIONS = {"input": "spine to partition", "output": "partition to spine"}
 MODE_NAMES = {"func": "functional", "shift": "scan shift"}
+REASON = re.compile(r"#\s*Over budget \(([a-z ]+), (outside|inside), (setup|hold) at (SS|FF)\):\s*(.*)$")
 
 
 def read_summary(path):
@@ -71,6 +72,33 @@ def table(header, rows):
     return "\n".join(text)
 
 
+def read_reasons(path):
+    """Written reasons for a side over budget, from comments of the partition's constraints:
+    '# Over budget (GROUP, SIDE, CHECK at CORNER): text', continued on the comment lines below."""
+    reasons = {}
+    key = None
+    with open(path) as stream:
+        for line in stream:
+            match = REASON.match(line.strip())
+            if match:
+                key = match.groups()[:4]
+                reasons[key] = match.group(5).strip()
+            elif key and line.strip().startswith("#") and line.strip("#\n\t "):
+                reasons[key] += " " + line.strip().lstrip("#").strip()
+            else:
+                key = None
+    return reasons
+
+
+def min_delays(rows_by_corner):
+    """The minimum delay of each corner, in one cell: a single figure where the corners agree."""
+    found = {corner: sorted({row["min_delay_ps"] for row in rows}, key=float) for corner, rows in rows_by_corner.items()}
+    figures = {corner: ", ".join(values) for corner, values in found.items() if values}
+    if len(set(figures.values())) <= 1:
+        return next(iter(figures.values()), "-")
+    return ", ".join(f"{corner} {value}" for corner, value in figures.items())
+
+
 def heading(text, mark):
     return f"{text}\n{mark * len(text)}"
 
@@ -85,6 +113,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--run", default="", help="name of the run whose databases were read")
     parser.add_argument("--root", default=".", help="the repository, to which paths inside it are shown relative")
+    parser.add_argument("--timing-target", default="flat-timing", help="the make target that writes the summaries")
+    parser.add_argument("--budgets-target", default="flat-budgets", help="the make target that writes these tables")
     arguments = parser.parse_args()
     if not arguments.run.strip():
         sys.exit("write_budgets: name the run whose databases the summaries read (--run, FLAT_RUN)")
@@ -132,11 +162,16 @@ def main():
                     for row in runs[(mode, corner)]["sections"]["Crossings"]:
                         if row["instance"] == instance and row["direction"] == way:
                             figures[corner] = row
-                budgets = sorted({(row["outside_ps"], row["inside_ps"], row["min_delay_ps"])
-                                  for row in runs[(mode, "SS")]["sections"]["Budgets"]
-                                  if row["instance"] == instance and row["direction"] == direction and int(row["timed"])},
-                                 key=lambda budget: float(budget[0]))
-                budget = ", ".join(f"{outside} / {inside} / {minimum}" for outside, inside, minimum in budgets) or "-"
+                timed = {corner: [row for row in runs[(mode, corner)]["sections"]["Budgets"]
+                                  if row["instance"] == instance and row["direction"] == direction and int(row["timed"])]
+                         for corner in CORNERS}
+                shares = {}
+                for row in timed["SS"]:
+                    minimum = min_delays({corner: [one for one in rows if one["group"] == row["group"]
+                                                   and one["ports"] == row["ports"] and one["outside_ps"] == row["outside_ps"]]
+                                          for corner, rows in timed.items()})
+                    shares[(float(row["outside_ps"]), minimum)] = f"{row['outside_ps']} / {row['inside_ps']} / {minimum}"
+                budget = "; ".join(shares[key] for key in sorted(shares)) or "-"
                 rows.append([way, MODE_NAMES[mode], budget]
                             + [show(number(figures[corner]["setup_ps"])) if corner in figures else "-" for corner in CORNERS]
                             + [show(number(figures[corner]["hold_ps"])) if corner in figures else "-" for corner in CORNERS])
@@ -150,16 +185,17 @@ def main():
         keys = []
         for mode in MODES:
             for row in runs[(mode, "SS")]["sections"]["Budgets"]:
-                key = (row["direction"], row["ports"], mode, row["outside_ps"], row["inside_ps"], row["min_delay_ps"])
+                key = (row["direction"], row["ports"], mode, row["outside_ps"], row["inside_ps"])
                 if row["group"] == group and key not in keys:
                     keys.append(key)
         if not keys:
             sys.exit(f"write_budgets: no ports in group {group}")
-        for direction, ports, mode, outside, inside, minimum in keys:
+        for direction, ports, mode, outside, inside in keys:
             matching = {corner: [row for row in runs[(mode, corner)]["sections"]["Budgets"]
                                  if row["group"] == group and row["direction"] == direction and row["ports"] == ports
                                  and row["outside_ps"] == outside]
                         for corner in CORNERS}
+            minimum = min_delays(matching)
             counts = {state: sum(int(row[state]) for rows_at in matching.values() for row in rows_at)
                       for state in ("timed", "constant", "unloaded")}
             idle = " or ".join(text for state, text in (("constant", "constant"), ("unloaded", "no load inside"))
@@ -174,25 +210,59 @@ def main():
                 margin = worst(figures)
                 rows.append(label + [show(value) for value in figures] + [show(margin)])
                 if margin is not None and margin < 0:
-                    checks = [f"{check} at {corner}" for check in ("setup", "hold") for corner in CORNERS]
-                    where = ", ".join(f"{check} {value:.1f} ps" for check, value in zip(checks, figures)
-                                      if value is not None and value < 0)
-                    over.append(f"{group.capitalize()}, {ports} ({direction}), {side} in {MODE_NAMES[mode]} mode: {where}")
+                    checks = [(check, corner) for check in ("setup", "hold") for corner in CORNERS]
+                    short = [(check, corner, value) for (check, corner), value in zip(checks, figures)
+                             if value is not None and value < 0]
+                    where = ", ".join(f"{check} at {corner} {value:.1f} ps" for check, corner, value in short)
+                    keys_over = [(group, side, check, corner) for check, corner, _ in short]
+                    over.append((mode, keys_over, f"{group.capitalize()}, {ports} ({direction}), {side} in "
+                                 f"{MODE_NAMES[mode]} mode: {where}"))
         group_tables.append((group, rows))
 
     run = arguments.run.strip()
     root = os.path.realpath(arguments.root)
 
-    def place(name):
-        path = inputs.get(name, "-")
+    # Written reasons, from the constraints that each mode's runs read
+    reasons = {}
+    unread = []
+    for mode in MODES:
+        paths = {row["path"] for corner in CORNERS for row in runs[(mode, corner)]["sections"]["Inputs"]
+                 if row["input"] == "FLAT_PARTITION_SDC"}
+        for path in sorted(paths):
+            if not os.path.isfile(path):
+                unread.append(path)
+                continue
+            for key, text in read_reasons(path).items():
+                if reasons.get((mode, *key), text) != text:
+                    sys.exit(f"write_budgets: {path} gives another reason for {', '.join(key)} in {mode} than the other corner's constraints")
+                reasons[(mode, *key)] = text
+    for path in unread:
+        print(f"write_budgets: {path} is not readable, so no side over budget in its mode has a reason")
+    over_keys = {(mode, *key) for mode, keys, _ in over for key in keys}
+    stale = sorted(set(reasons) - over_keys)
+    if stale:
+        sys.exit("write_budgets: reasons for sides that meet their budget, or for no side: "
+                 + "; ".join(f"{MODE_NAMES[mode]} {group}, {side}, {check} at {corner}" for mode, group, side, check, corner in stale))
+    unexplained = [line for mode, keys, line in over if not all((mode, *key) in reasons for key in keys)]
+    print(f"write_budgets: {len(over)} sides over budget, {len(over) - len(unexplained)} of them with a written reason")
+
+    def shown(path):
         inside = os.path.realpath(path).startswith(root + os.sep) or path.startswith(root + os.sep)
         return os.path.relpath(path, root) if inside else path
 
+    def place(name):
+        return shown(inputs.get(name, "-"))
+
     unaccepted = [f"{MODE_NAMES[mode]} at {corner}" for (mode, corner), summary in sorted(runs.items())
                   if any(row["check"] == "annotation" and row["verdict"] != "PASS" for row in summary["sections"]["Checks"])]
+    constraints = {}
+    for (mode, corner), summary in runs.items():
+        for row in summary["sections"]["Inputs"]:
+            if row["input"] == "FLAT_PARTITION_SDC":
+                constraints.setdefault((mode, row["path"]), []).append(corner)
     text = [
-        ".. Generated by flow/scripts/write_budgets.py (make flat-budgets) from the summaries of",
-        "   make flat-timing. Do not edit; run the two targets again instead.",
+        f".. Generated by flow/scripts/write_budgets.py (make {arguments.budgets_target}) from the summaries of",
+        f"   make {arguments.timing_target}. Do not edit; run the two targets again instead.",
         "",
         heading("Partition budgets", "="),
         "",
@@ -210,15 +280,22 @@ def main():
             pessimism removal stay with the capturing side, so the two sides of one path add up to its
             slack. Each figure is the worst of the four instances and of every bit of the group. A
             negative figure means that side uses more than its budget, which the other side may still
-            cover."""),
+            cover. A negative minimum delay on an output is a minimum clock-to-output that the
+            partition promises and the spine's hold counts on, and a minimum delay given for each
+            corner is shown so."""),
         "",
         heading("Runs", "-"),
         "",
-        paragraph("""You can make these tables again with ``make flat-timing`` and then ``make
-            flat-budgets``. The flat timing read these databases:"""),
+        paragraph(f"""You can make these tables again with ``make {arguments.timing_target}`` and then ``make
+            {arguments.budgets_target}``. The flat timing read these databases and budgets:"""),
         "",
         f"- top netlist ``{place('FLAT_TOP_NETLIST')}`` and parasitics ``{place('FLAT_TOP_SPEF')}``",
         f"- partition netlist ``{place('FLAT_PARTITION_NETLIST')}`` and parasitics ``{place('FLAT_PARTITION_SPEF')}``",
+    ] + [
+        f"- partition budgets ``{shown(path)}`` ({MODE_NAMES[mode]} mode at {' and '.join(sorted(corners, key=CORNERS.index))})"
+        for (mode, path), corners in sorted(constraints.items(),
+                                            key=lambda item: (MODES.index(item[0][0]), min(map(CORNERS.index, item[1]))))
+    ] + [
         "",
         table(["Mode", "Corner", "Setup (ps)", "Hold (ps)", "Unannotated drivers", "Verdict"], run_rows),
         "",
@@ -242,10 +319,22 @@ def main():
                         "Hold SS", "Hold FF", "Margin"], rows)]
     text += ["", heading("Over budget", "-"), ""]
     if over:
-        text += [paragraph(f"These sides use more than their budget on the databases of {run}:"), ""]
-        text += [f"- {line}" for line in over]
+        text += [paragraph(f"""These sides use more than their budget on the databases of {run}. A reason is
+            given where the partition's constraints state one."""), ""]
+        for mode, keys, line in over:
+            given = list(dict.fromkeys(reasons[(mode, *key)][:1].upper() + reasons[(mode, *key)][1:]
+                                       for key in keys if (mode, *key) in reasons))
+            missing = [key for key in keys if (mode, *key) not in reasons]
+            note = " ".join(given)
+            if missing:
+                note += (" " if note else "") + "No reason is given for " + ", ".join(
+                    f"{check} at {corner}" for _, _, check, corner in missing) + "."
+            text += [f"- {line}. {note}"]
     else:
         text += [paragraph(f"No side uses more than its budget on the databases of {run}.")]
+    if unread:
+        text += ["", paragraph("These constraints could not be read, so their reasons are not shown: "
+                               + ", ".join(f"``{shown(path)}``" for path in unread) + ".")]
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(text) + "\n")
     print(f"write_budgets: {len(group_tables)} port groups and {len(crossing_tables)} instances in {arguments.output}")
