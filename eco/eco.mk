@@ -77,9 +77,15 @@ eco-paths:
 # released database, the patched synthesis or a script of the ECO changes.
 ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_ahb_error.tcl eco_fill.tcl eco_cone.py \
 	eco_repair.tcl route_touched.tcl route_touched.py)
-ECO_HOLD_MARGIN_PS ?= 2
+# Repair hold only where the extraction misses it. The released top reads +0.5 ps on a merge
+# scan hop at FF with the flow's extraction (+4.6 ps in sign-off), and a margin would add
+# hold buffers on paths that the ECO does not touch (two in run top-error-1).
+ECO_HOLD_MARGIN_PS ?= 0
+# The router's own check misses corner spacing against held wires, so each round guards the
+# new markers and routes again; the ECO's 38 nets took three rounds.
+ECO_ROUTE_ROUNDS ?= 5
 route_touched = $(call eco_script,route_touched.tcl,route_$(1),ROUTE_INPUT_ODB=$(2) ROUTE_NETS=$(3) \
-	ROUTE_OUTPUT_ODB=$(4) ROUTE_WORK_DIR=$(ECO_WORK)/route_$(1)) > $(ECO_WORK)/route_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/route_$(1).log; exit 1; }
+	ROUTE_OUTPUT_ODB=$(4) ROUTE_WORK_DIR=$(ECO_WORK)/route_$(1) ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)) > $(ECO_WORK)/route_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/route_$(1).log; exit 1; }
 eco_repair = $(call eco_script,eco_repair.tcl,extract_$(1),ECO_INPUT_ODB=$(2) ECO_EXTRACT_ONLY=1 \
 	ECO_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc ECO_SPEF=$(ECO_WORK)/route_$(1).spef) \
 	> $(ECO_WORK)/extract_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/extract_$(1).log; exit 1; }; \
@@ -91,7 +97,7 @@ eco_repair = $(call eco_script,eco_repair.tcl,extract_$(1),ECO_INPUT_ODB=$(2) EC
 .PHONY: eco-top
 eco-top: SHELL := /bin/bash
 eco-top: eco-edit
-	source="$$(cat $(ECO_RELEASED_ODB) $(ECO_WORK)/cone.txt $(ECO_SCRIPTS) | sha256sum) $(ECO_HOLD_MARGIN_PS)"; \
+	source="$$(cat $(ECO_RELEASED_ODB) $(ECO_WORK)/cone.txt $(ECO_SCRIPTS) | sha256sum) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUTE_ROUNDS)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$source" = "$$(cat $(ECO_RESULTS)/source.sha256 2>/dev/null)" ]; then \
 	  echo "eco-top: up to date"; exit 0; fi; \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS); \
