@@ -274,3 +274,65 @@ or the check that shows the result.
        top is built again against the new views.
      - ``make views-bad`` (fails on 53,759 drivers); ``top-eco-8`` signed off again with the
        new views (runs/partition_views.rst); the top built against them in ``release-1``
+
+Release 1.0 review findings
+---------------------------
+
+F1 to F5 were found by reading the hand-off of release 1.0 (run ``release-1``) against its
+own reports. Each row names the run or the check that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 26 22 17
+
+   * - ID
+     - Failing case
+     - Cause as found
+     - Fix
+     - Covered by
+   * - F1
+     - The README and the release record gave the crossings' worst hold as +30.6 ps at FF.
+       The crossings table of the partition budgets gives +30.6 ps at SS and +8.9 ps at FF
+       (``u_partition_2``, partition to spine).
+     - The SS figure was copied under the FF heading.
+     - Every quote corrected. The other figures of the README and the release record were
+       read against their reports, and the ECO's pre-repair hold miss is now given at FF.
+     - runs/release.rst, runs/flat_timing.rst (release-1 section)
+   * - F2
+     - The integration notes gave most rows from ``top-route-4`` and ``top-eco-8``, not
+       from the database that is handed off.
+     - The notes were not read again after the release's top was built.
+     - Every row is read again from the database of release 1.1, each with its run, and
+       the notes on the ERROR response follow the interface description.
+     - doc/integration.rst, from run ``top-error-2``
+   * - F3
+     - The partition budgets were broken on their own sides: update-out hold outside
+       -37.9 ps at SS and -22.3 ps at FF, scan setup outside in both modes, ``scan_in``
+       hold inside -8.8 ps, ``scan_en`` setup outside in shift -3,068.7 ps.
+     - A minimum delay of 0 at the update outputs, although the merge's registers are
+       clocked after the mean arrival, and scan budgets that left out the top's own scan
+       delays and the shift period.
+     - A minimum clock-to-output that the partition promises (44 ps at SS, 20 ps at FF),
+       scan budgets from the shift period and the top's scan delays, and 15 ps minimum on
+       ``scan_in`` (Plan, Timing budgets). The partition's sign-off reads them from its own
+       constraints, so its database stays release 1.0's. The spine's update-out hold at FF
+       stays 2.3 ps short, with its reason written: on the built layouts no single promise
+       serves both sides.
+     - partition sign-off with the new budgets (SIGNOFF PASS, 28 passed);
+       ``make flat-timing-signoff`` and ``make flat-budgets-signoff`` (doc/budgets.rst);
+       ``make flat-budgets-signoff-bad``
+   * - F4
+     - The hold-class record quoted clock latencies read through the partition views
+       written without wire parasitics.
+     - The record was not run again after the views were corrected. The script also read
+       the SDC before the SPEF, so its port paths read up to 3 ps better than sign-off.
+     - ``make hold-classes`` takes any database; the script reads the SPEF first.
+     - runs/hold_classes.rst (``top-eco-9``, equal to sign-off's hold)
+   * - F5
+     - The trunk's slew at SS (84 ps at the centre buffers on ``top-eco-8``) was not read
+       again on the released top.
+     - No check reads it, because the constraints set no slew limit on clock paths.
+     - ``make htree-slew`` reads every H-tree buffer's input and output slew and the taps'
+       at SS and FF, and fails when it cannot find the tree or its parasitics.
+     - runs/htree_slew.rst (``top-eco-9``: 86 ps at the centre buffers, taps 38.2 to
+       38.6 ps at SS); doc/integration.rst

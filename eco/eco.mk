@@ -124,6 +124,7 @@ eco-top: eco-edit
 # Sign-off of the ECO's top and the project's own scripts on its databases, each with its
 # results beside the release's rather than over them
 ECO_CHECK_SETTINGS = TOP_SIGNOFF_VARIANT=ahb_error TARGETS_HOME=$(ECO_HOME)/targets \
+	TARGETS_PARTITION_SUMMARY=$(FLOW_BUILD)/targets/targets_partition.txt \
 	FLAT_SIGNOFF_HOME=$(ECO_HOME)/flat FLAT_SIGNOFF_TIMING=$(FLOW_ROOT)/build/signoff/row_updater_eco/timing \
 	FLAT_SIGNOFF_BUDGETS=$(ECO_HOME)/budgets.rst NETLIST_BUILD=$(ECO_HOME)/netlist_sims \
 	TOP_NETLIST=$(ECO_RESULTS)/6_final.v PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v
@@ -146,3 +147,20 @@ eco-checks:
 test-eco: eco-src
 	@echo "test: signoff function checks of the ERROR response ECO"
 	$(SIGNOFF) run signoff/row_updater_eco.toml --only lock,design,bench --out build/signoff/row_updater_eco.function
+
+# Hand-off of release 1.1: the ECO's top, the partition with the constraints that its sign-off
+# now reads, and the flat timing of the ECO's top, checked against both sign-off records
+ECO_HANDOFF_DIR := $(FLOW_ROOT)/build/handoff_1.1
+ECO_HANDOFF_PARTITION_INPUTS := \
+	update_partition.odb=build/flow/update_partition/results/asap7/update_partition/base/6_final.odb \
+	update_partition.gds=build/flow/update_partition/results/asap7/update_partition/base/6_final.gds \
+	update_partition.func.signoff.sdc=constraints/update_partition.func.signoff.sdc \
+	update_partition.shift.signoff.sdc=constraints/update_partition.shift.signoff.sdc \
+	update_partition.clock.sdc=constraints/update_partition.clock.sdc
+ECO_HANDOFF_FILES := $(HANDOFF_FILES) update_partition.func.signoff.sdc update_partition.shift.signoff.sdc
+
+.PHONY: handoff-eco
+handoff-eco: eco-top
+	$(MAKE) --no-print-directory handoff TOP_SIGNOFF_VARIANT=ahb_error HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  HANDOFF_TOP_RECORD=$(FLOW_ROOT)/build/signoff/row_updater_eco/report.json FLAT_HOME=$(ECO_HOME)/flat \
+	  'HANDOFF_PARTITION_INPUTS=$(ECO_HANDOFF_PARTITION_INPUTS)' 'HANDOFF_FILES=$(ECO_HANDOFF_FILES)'

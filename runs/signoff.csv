@@ -21,7 +21,7 @@ update_partition,core_area_um2,17759.9
 update_partition,die_area_um2,18341.1
 update_partition,excepted_endpoints,0
 update_partition,exceptions,1
-update_partition,hold_slack_ns,0.006777
+update_partition,hold_slack_ns,0.006778
 update_partition,period_ns,1.111
 update_partition,power_mw,72.4666
 update_partition,setup_slack_ns,0.036755

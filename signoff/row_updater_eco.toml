@@ -17,8 +17,8 @@ gds = "build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.gds"
 [frozen]
 start = "build/flow/row_updater/results/asap7/row_updater/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "_63239__1"]
-reason = "the fill cells within 2 um of the new cells are taken out to make room for them and placed again in the gaps that remain; _63239__1 is the tie cell that drove ahb_hresp low, which the ERROR response replaces with logic and an output buffer"
+except = ["_63239__1"]
+reason = "_63239__1 is the tie cell that drove ahb_hresp low, which the ERROR response replaces with logic and an output buffer"
 
 [[mode]]
 name = "func"
@@ -215,7 +215,8 @@ reason = "in shift mode test_mode bypasses the reset synchronizers, so the teste
 # 11 decode gates copied from the patched synthesis, 6 response gates, 2 scan flops and the
 # output buffer of ahb_hresp), up to 10 hold buffers, and the fill taken out around them and
 # placed again; one tie cell removed; no cell of the release moved; the touched nets (39 for
-# the logic, up to 3 for each hold buffer) and no other net routed again.
+# the logic, up to 3 for each hold buffer) and no other net routed again. The frozen check
+# counts no fill cell, so the allowance for fill in the first two goes unused.
 [[goal]]
 figure = "cells_added"
 max = 120

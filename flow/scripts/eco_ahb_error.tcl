@@ -39,6 +39,9 @@ proc net_driver {net} {
 
 proc new_inst {master_name name} {
   global db block
+  if {[$block findNet $name] ne "NULL"} {
+    error "ECO: instance name $name is a net's name"
+  }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "ECO: no cell $master_name"
@@ -51,8 +54,13 @@ proc new_inst {master_name name} {
   return $inst
 }
 
+# A net must not take an instance's name: the SPEF node eco_ahb_ready:40 of a net named
+# eco_ahb_ready reads as pin 40 of the instance eco_ahb_ready, and the node is dropped.
 proc new_net {name} {
   global block
+  if {[$block findInst $name] ne "NULL"} {
+    error "ECO: net name $name is an instance's name"
+  }
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
     error "ECO: cannot create net $name"
@@ -209,13 +217,13 @@ connect $second_reg QN $second_n
 connect $second_reg CLK $clock_net
 connect $second_reg SE $scan_enable_net
 
-set valid_error [new_net eco_ahb_valid_error]
+set valid_error [new_net eco_ahb_valid_error_net]
 set gate [new_inst NOR2x1_ASAP7_75t_L eco_ahb_valid_error]
 connect $gate A $valid_n
 connect $gate B $error_phase_n
 connect $gate Y $valid_error
 
-set error_first [new_net eco_ahb_error_first]
+set error_first [new_net eco_ahb_error_first_net]
 set gate [new_inst AND3x1_ASAP7_75t_L eco_ahb_error_first]
 connect $gate A $valid_error
 connect $gate B $reset_n
@@ -223,24 +231,24 @@ connect $gate C $second_n
 connect $gate Y $error_first
 connect $second_reg D $error_first
 
-set error_first_n [new_net eco_ahb_error_first_n]
+set error_first_n [new_net eco_ahb_error_first_n_net]
 set gate [new_inst INVx1_ASAP7_75t_L eco_ahb_error_first_n]
 connect $gate A $error_first
 connect $gate Y $error_first_n
 
-set response [new_net eco_ahb_response]
+set response [new_net eco_ahb_response_net]
 set gate [new_inst NAND2x1_ASAP7_75t_L eco_ahb_response]
 connect $gate A $error_first_n
 connect $gate B $second_n
 connect $gate Y $response
 
-set ready_hold [new_net eco_ahb_ready_hold]
+set ready_hold [new_net eco_ahb_ready_hold_net]
 set gate [new_inst NAND2x1_ASAP7_75t_L eco_ahb_ready_hold]
 connect $gate A $error_first_n
 connect $gate B $ready_before
 connect $gate Y $ready_hold
 
-set ready [new_net eco_ahb_ready]
+set ready [new_net eco_ahb_ready_net]
 set gate [new_inst NAND2x1_ASAP7_75t_L eco_ahb_ready]
 connect $gate A $second_n
 connect $gate B $ready_hold

@@ -1,0 +1,146 @@
+ERROR response ECO on the released top
+======================================
+
+Release 1.1 answers an access to an unlisted word address, and a write to ``STATUS``,
+``ROWS<c>`` or ``HITS<c>``, with the two-cycle ERROR response of AHB-Lite (doc/interface.rst,
+Responses). The change is made as an ECO on the top of release 1.0 (``top-eco-9``). The
+frozen RTL, bench and scripts stay as they are: ``make eco-src`` applies eco/ahb_error.patch
+to a copy of the sources under build/eco/src, ``make eco-synth`` synthesizes that copy with
+the top's own settings, and ``make eco-top`` changes the released database and finishes it
+as the flow variant ``ahb_error``. The partition is not touched.
+
+The patch
+---------
+
+==============================  =========  =========  ===================================
+File                            Added      Removed    Change
+==============================  =========  =========  ===================================
+rtl/ahb_slave.sv                30         2          address decode taken with the
+                                                      address phase, the second cycle's
+                                                      register, the two responses
+tb/row_updater_tb.sv            389        24         every ``fabric_clk`` edge checked
+                                                      against the register map's response;
+                                                      the driver can cancel or hold an
+                                                      address phase in an ERROR response
+model/gen_cases.py              304        1          vectors of run ``ahb_error``
+design.json                     2          1          the twelfth bench run
+tests/cases/ahb_error/          7,112      0          vectors, written by the generator
+==============================  =========  =========  ===================================
+
+The decode of an access that the map does not allow is taken from ``ahb_haddr`` in the
+address phase and kept in a new register, ``phase_error_q``, beside the other address-phase
+registers. The read data path from ``phase_index_q`` to ``ahb_hrdata``, the top's worst
+setup path in release 1.0, therefore gets no new load. A second register,
+``error_second_q``, holds the second cycle of the response. It has no reset, because the
+first cycle's term is low while the fabric reset is asserted, so a fabric reset in the
+second cycle still lets the response end.
+
+The edit
+--------
+
+flow/scripts/eco_ahb_error.tcl finds every object by query: the address-phase register
+``u_ahb_slave.phase_valid_q`` and its clock and scan-enable nets, the synchronized fabric
+reset (the test-mode bypass gate on the second stage of ``u_fabric_reset_sync``), the net
+into the output buffer of ``ahb_hreadyout``, the tie cell on ``ahb_hresp``, and each input
+port's buffer chain. flow/scripts/eco_cone.py reads the fan-in cone of ``phase_error_q``
+from the patched synthesis (11 gates from ``ahb_haddr``, ``ahb_hwrite`` and ``ahb_hready``),
+and the script copies it, tying its boundary to the database's nets of the same signals.
+It then builds the response from the ready of release 1.0:
+
+* ``error_first = phase_valid & phase_error & rst_n & !error_second``
+* ``ahb_hresp = error_first | error_second``
+* ``ahb_hreadyout = error_second | (!error_first & ready of release 1.0)``
+
+=================================  ======  ==============================================
+Cells added                        Count   Kind
+=================================  ======  ==============================================
+decode, copied from synthesis      11      OA21, AO21 (3), AOI21, NOR2, OR3, OR4, NAND2,
+                                           INV, BUF
+response                           6       NOR2, AND3, INV, NAND2 (3)
+registers                          2       SDFHx1 on ``clknet_2_2__leaf_fabric_clk_regs``
+output buffer of ``ahb_hresp``     1       BUFx2, as on every other output
+=================================  ======  ==============================================
+
+The tie cell ``_63239__1`` that held ``ahb_hresp`` low is removed. Both registers join the
+fabric clock's chain (``scan_in[11]`` to ``scan_out[11]``) just ahead of
+``phase_valid_q``, so the chain grows by two flops and keeps its polarity. The new cells
+are placed at the old ready's driver, in room made by taking out the 71 fill cells within
+2 um of it; every other cell is locked while they are legalized (largest move 1.5 um), and
+the gaps that remain get 61 fill cells.
+
+Routing only the touched nets
+-----------------------------
+
+The 38 touched nets (the new ones and those whose pins changed) are routed by
+flow/scripts/route_touched.tcl. The router rewrites every net that it is given, so the
+script holds every other signal and clock net as special wiring in a scratch database,
+routes the touched nets there, copies their wires back and proves the result: each touched
+net joins all its pins, every other net's wiring is unchanged, and the router's own rule
+check finds no marker in the window of the touched nets that the input did not have. The
+router's check does not see corner spacing against the held wires, so each new marker is
+guarded and the nets are routed again.
+
+.. code-block:: text
+
+   route_touched: 50053 nets held as special with 1021887 shapes (0 of them without a wire), 0 guards (0 as obstructions), 38 nets to route, 8 s
+   route_touched: router violations 0, 164 s
+   route_touched: 50055 other nets compared unchanged, 0 instances moved, 38 of 38 routed nets connected, markers in the window 86 before and 97 after, 11 new, 9 s
+   route_touched: router violations 0, 142 s
+   route_touched: 50055 other nets compared unchanged, 0 instances moved, 38 of 38 routed nets connected, markers in the window 86 before and 89 after, 3 new, 9 s
+   route_touched: router violations 0, 147 s
+   route_touched: 50055 other nets compared unchanged, 0 instances moved, 38 of 38 routed nets connected, markers in the window 86 before and 86 after, 0 new, 9 s
+   route_touched: /work/main/build/eco/flow/route_1.odb written in round 3, 746 s
+
+The 86 markers in the window are in the released top too, and sign-off's routing and DRC
+checks pass on it. The extraction of the result is timed in a session of its own
+(flow/scripts/eco_repair.tcl), since extraction drops the router's patches from the
+database it runs on, and it found nothing to repair:
+
+.. code-block:: text
+
+   ECO before: setup 28.0002, hold 0.5177 (ps)
+   ECO: nothing to repair
+
+Runs
+----
+
+* ``top-error-1`` repaired hold with 2 ps in hand, as the release's own ECO did. The
+  released top reads +0.5 ps at FF on a merge scan hop with the flow's extraction (+4.6 ps
+  in sign-off), so the repair put two hold buffers on paths that the ECO does not touch.
+  Stopped. Hold is now repaired only where the extraction misses it.
+* ``top-error-2`` named the response's nets after their gates. Its SPEF then held nodes
+  such as ``eco_ahb_ready:40``, which the timer reads as pin 40 of the instance
+  ``eco_ahb_ready`` and drops (STA-1652). Stopped before sign-off. The script now refuses a
+  net that takes an instance's name, or the reverse.
+* ``top-error-3`` is the ECO of release 1.1: 19 minutes on 8 threads (edit 1, routing 12.5,
+  timing 3, finishing 4).
+
+Paths before and after
+----------------------
+
+``make eco-paths`` reads the worst fabric read data path, both responses, the new registers
+and the register slave's scan hops on a database with the flow's extraction.
+
+===================================  ============================  ============================
+Path                                 ``top-eco-9`` (release 1.0)   ``top-error-3``
+===================================  ============================  ============================
+``ahb_hrdata[9]``, setup             +27.71 ps                     +28.00 ps
+``ahb_hreadyout``, setup / hold      +395.08 / +103.30 ps          +374.88 / +87.48 ps
+``ahb_hresp``, setup / hold          constant                      +666.17 / +98.55 ps
+new registers, setup / hold          none                          +525.42 / +33.57 ps
+register slave scan hops, hold       +8.96 ps                      +8.96 ps
+===================================  ============================  ============================
+
+Pictures
+--------
+
+.. figure:: images/eco_slave_before.png
+
+   ``top-eco-9`` around the register slave (132 to 152 um in x and y): the tie cell of
+   ``ahb_hresp`` sits at the west edge, outside this window. Fill is dark grey, the nets that
+   the ECO touches are drawn.
+
+.. figure:: images/eco_slave_after.png
+
+   ``top-error-3`` in the same window: the 20 new cells (red) by the old ready's driver, and
+   the touched nets as routed.
