@@ -50,6 +50,10 @@ ECO_SECOND_REGISTER := u_ahb_slave.error_second_q$$_*
 eco_script = PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,WORK_HOME=$(ECO_WORK) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 
+# Take the wires off every net that runs over a cell that the ECO placed: $(1) the database
+# before the change, $(2) the changed one, rewritten in place, $(3) the list of touched nets
+eco_overlaps = openroad -python -no_splash -exit $(FLOW_ROOT)/flow/scripts/eco_overlaps.py $(1) $(2) $(3) $(2)
+
 .PHONY: eco-edit
 eco-edit: SHELL := /bin/bash
 eco-edit: eco-synth
@@ -59,7 +63,9 @@ eco-edit: eco-synth
 	$(call eco_script,eco_ahb_error.tcl,eco_edit,ECO_INPUT_ODB=$(ECO_RELEASED_ODB) \
 	  ECO_CONE=$(ECO_WORK)/cone.txt \
 	  ECO_TOUCHED=$(ECO_WORK)/touched.txt ECO_OUTPUT_ODB=$(ECO_WORK)/eco_edit.odb) \
-	  2>&1 | tee $(ECO_WORK)/eco_edit.log; exit $${PIPESTATUS[0]}
+	  2>&1 | tee $(ECO_WORK)/eco_edit.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
+	$(call eco_overlaps,$(ECO_RELEASED_ODB),$(ECO_WORK)/eco_edit.odb,$(ECO_WORK)/touched.txt) \
+	  2>&1 | tee -a $(ECO_WORK)/eco_edit.log; exit $${PIPESTATUS[0]}
 
 # Paths that the ECO is judged on (the fabric read data, the two responses, the new
 # registers and their scan hops), read on a database with its flow extraction:
@@ -76,7 +82,7 @@ eco-paths:
 # three rounds, then finish it as the flow variant ahb_error. It runs again only when the
 # released database, the patched synthesis or a script of the ECO changes.
 ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_ahb_error.tcl eco_fill.tcl eco_cone.py \
-	eco_repair.tcl route_touched.tcl route_touched.py)
+	eco_overlaps.py eco_repair.tcl route_touched.tcl route_touched.py)
 # Repair hold only where the extraction misses it. The released top reads +0.5 ps on a merge
 # scan hop at FF with the flow's extraction (+4.6 ps in sign-off), and a margin would add
 # hold buffers on paths that the ECO does not touch (two in run top-error-1).
@@ -109,6 +115,8 @@ eco-top: eco-edit
 	  $(call eco_repair,$$round,$$database); \
 	  grep "^ECO" $(ECO_WORK)/repair_$$round.log; \
 	  if [ ! -s $(ECO_WORK)/touched_$$round.txt ]; then break; fi; \
+	  $(call eco_overlaps,$$database,$(ECO_WORK)/repair_$$round.odb,$(ECO_WORK)/touched_$$round.txt) \
+	    > $(ECO_WORK)/overlaps_$$round.log 2>&1 || { tail -20 $(ECO_WORK)/overlaps_$$round.log; exit 1; }; \
 	  [ $$round != 3 ] || { echo "eco-top: still repairing after three rounds"; exit 1; }; \
 	  next=$$((round + 1)); \
 	  $(call route_touched,$$next,$(ECO_WORK)/repair_$$round.odb,$(ECO_WORK)/touched_$$round.txt,$(ECO_WORK)/route_$$next.odb); \

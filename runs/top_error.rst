@@ -112,8 +112,22 @@ Runs
   such as ``eco_ahb_ready:40``, which the timer reads as pin 40 of the instance
   ``eco_ahb_ready`` and drops (STA-1652). Stopped before sign-off. The script now refuses a
   net that takes an instance's name, or the reverse.
-* ``top-error-3`` is the ECO of release 1.1: 19 minutes on 8 threads (edit 1, routing 12.5,
-  timing 3, finishing 4).
+* ``top-error-3`` built in 19 minutes on 8 threads (edit 1, routing 12.5, timing 3,
+  finishing 4), and sign-off failed its routing and LVS checks. Both scan flops have their
+  ``SE`` pins on M2, and the fill that they replaced lay under the M2 wires of other nets,
+  which the flops' pins then shorted. The router's check in the script could not see it,
+  because those shorts were already in its input after placement:
+
+  .. code-block:: text
+
+     fail rules/Short/M2: 7 in .../routing/violations.txt: _00421_ and inst:u_ahb_slave.error_second_q$_DFF_P_ at 144.216 140.787 um, _00447_ and net6511 at 143.262 140.895 um, clknet_leaf_15_spine_clk_centre_regs and net6511 at 142.686 140.355 um and 4 more
+     fail shorts: 5 shorts: clknet_leaf_15_spine_clk_centre_regs to net6511 on V2 at 142.677 140.355 um, eco_ahb_error_first_net to net10871 on M2 at 143.289 140.823 um, ...
+
+  Corner-spacing and end-of-line markers of M2 stood beside them. flow/scripts/eco_overlaps.py
+  now takes the wires off every net that comes within two pitches of a new cell's pins or
+  obstructions and adds it to the nets that are routed again: 13 nets here, among them the
+  clock leaf ``clknet_leaf_15_spine_clk_centre_regs``.
+* ``top-error-4`` is the ECO of release 1.1.
 
 Paths before and after
 ----------------------
