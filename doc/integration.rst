@@ -10,11 +10,19 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Release 1.0 (run release-1) signs off both levels in one ``make signoff`` and a
-``--release`` run each: the top on run top-eco-9 (the ECO of the routed top top-route-5)
-and the partition as rebuilt there (the layout of run partition-route-2), each with
-SIGNOFF PASS. The items that stand open are listed with their figures under Figures and
-open items.
+Release 1.1 hands off the top of run top-error-3 with the partition of release 1.0 (run
+release-1). Run top-error-3 is a functional ECO of top-eco-9, the top of release 1.0, that
+adds the AHB-Lite ERROR response (the interface description, Responses). It adds 20 cells
+by the register slave and routes the 38 nets that they touch, 19 new and 19 whose pins
+changed. Every other cell, pin and net's wire is that of top-eco-9, as a comparison of the two
+databases shows, though the extraction of 2,086 other nets moves with their coupling to the
+rerouted wires. The partition's database is release-1's, and its sign-off now reads
+the partition budgets of release 1.1 (SIGNOFF PASS). The sign-off of top-error-3 gives
+SIGNOFF FAIL. Its routing, LVS and DRC checks find shorts and spacing markers in the ECO's
+window by the register slave, so the top of top-error-3 must not be used for tape-out, and
+release 1.1 is not signed off. Every timing, clock, power and function check of that run
+passes. The failing items and those that stand open are listed with their figures under
+Figures and open items.
 
 Instantiation
 -------------
@@ -24,12 +32,17 @@ the partition's default), and every netlist and view of the hand-off holds that 
 Another lane count needs both levels built again. Connect every port of the interface
 description, Ports. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
 
-``make handoff`` writes the hand-off into build/handoff. Each level's files come from its
-sign-off database. For the top, ``TOP_SIGNOFF_VARIANT`` selects it: ``eco`` (the default)
-is the ECO of the routed top, which sign-off reads too, and ``base`` the routed top. The
-target first runs ``top-eco`` (``top-final`` for ``base``) and ``partition-abstract``, so on
-a build that is not current it runs the flow for hours. In run release-1 every compared file
-of the hand-off matches the sign-off records.
+``make handoff-eco`` writes the hand-off of release 1.1 into build/handoff_1.1. It takes the
+top from top-error-3 (the flow variant ``ahb_error``) and the partition from release-1, and
+adds the partition's sign-off constraints (``update_partition.func.signoff.sdc`` and
+``update_partition.shift.signoff.sdc``) to the files below. The target first runs
+``eco-top`` and the partition's steps, so on a build that is not current it runs the flow
+for hours. It then compares the manifest with the inputs recorded by the ECO's sign-off run
+and by the partition's sign-off run, and accepts a verdict of PASS or OPEN only. The ECO's
+sign-off of top-error-3 reads FAIL, so that check fails on it, and no hand-off of release
+1.1 has been written. ``make handoff`` writes the hand-off of release 1.0
+(top-eco-9) into build/handoff, and in run release-1 every compared file of it matches the
+sign-off records.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +70,11 @@ of the hand-off matches the sign-off records.
      - the routed partition, in the same forms
    * - ``update_partition.func.sdc``, ``update_partition.shift.sdc``,
        ``update_partition.clock.sdc``
-     - constraints of the partition, with its clock port driver in a file of its own
+     - constraints that the partition was built with, with its clock port driver in a file
+       of its own
+   * - ``update_partition.func.signoff.sdc``, ``update_partition.shift.signoff.sdc``
+     - the partition budgets of release 1.1, which the partition's sign-off reads (release
+       1.1 only)
    * - ``update_partition.lef``
      - abstract of the partition
    * - ``update_partition_WC.lib``, ``update_partition_BC.lib``, ``update_partition_TC.lib``
@@ -69,12 +86,10 @@ of the hand-off matches the sign-off records.
    * - ``row_updater.log``, ``update_partition.log``
      - logs of the views written from each database
 
-After writing the files, ``make handoff`` compares the manifest with the inputs recorded by
-each level's sign-off run (``make handoff-check``) and fails on any file that differs. The
-top's run names the partition's LEF, Liberty and GDS, so a match shows that the handed-off
-views assemble the signed-off top. Note that the check accepts a verdict of OPEN as well as
-PASS, and that the DEF, netlists and SPEF are written from the database and are not
-compared themselves. ``make handoff-bad`` shows the check failing on a changed LEF.
+The DEF, netlists and SPEF are written
+from the database and are not compared themselves. ``make handoff-bad`` shows the check
+failing on a changed LEF. The timing views of the partition are the same in both releases,
+because its port budgets do not enter the views.
 
 The hand-off has no LEF or Liberty of ``row_updater`` itself. Take the pin geometry from
 ``row_updater.def``, and time the block as sign-off does, from ``row_updater.v`` and its SPEF
@@ -105,7 +120,9 @@ span of the south and north edges, between x = 130.572 and 200.664 um, or on the
 span of the west edge, between y = 145.134 and 155.136 um. The east edge has no pins. The
 block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The pin script fixes the
 regions below, and the pin placer chooses the place and layer of each bit within them. The
-counts and spans are those of the routed DEF of run top-route-4.
+counts and spans below, and the places above, were read on the database of top-error-3 with
+an odb script (build/records/pin_map_11). Every pin shape and every partition's place is
+the same as in top-eco-9, which the ECO's sign-off holds frozen.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +162,44 @@ Channel  ``rin<c>`` x (um)    M5 / M7     ``rout<c>`` x (um)   M5 / M7
 3        183.372 to 200.336   126 / 133   183.372 to 200.464   111 / 84
 =======  ===================  ==========  ===================  ==========
 
-On the west edge the clocks, resets and test pins are all on M4. Of the 86 AHB pins, 75 are
-on M6 and 11 on M4.
+On the west edge the clocks, resets, test and scan pins are all on M4. Of the 86 AHB pins,
+75 are on M6 and 11 on M4. ``ahb_hresp`` keeps its M4 pin at y = 145.452 um, which release
+1.0 tied low.
+
+AHB-Lite port
+-------------
+
+The register slave is an AHB-Lite slave with no wait state of its own, except while a commit
+waits for a busy transfer and while the fabric reset is asserted. Connect it as follows.
+
+====================  ===  ==============================================================
+Port                  Dir  Connect to
+====================  ===  ==============================================================
+``ahb_hsel``          in   the decoder's select of this slave
+``ahb_haddr[11:0]``   in   the low 12 bits of the address
+``ahb_htrans[1:0]``   in   the master's transfer type
+``ahb_hwrite``        in   the master's write
+``ahb_hsize[2:0]``    in   the master's size (not decoded, every access is a word access)
+``ahb_hwdata[31:0]``  in   the write data
+``ahb_hready``        in   the bus's ready, which the multiplexor takes from this slave's
+                           ``ahb_hreadyout`` while its data phase is on the bus
+``ahb_hreadyout``     out  the multiplexor's ready input of this slave
+``ahb_hresp``         out  the multiplexor's response input of this slave
+``ahb_hrdata[31:0]``  out  the multiplexor's read data input of this slave
+====================  ===  ==============================================================
+
+Release 1.1 answers an access to an unlisted word address, and a write to ``STATUS``,
+``ROWS<c>`` or ``HITS<c>``, with the two-cycle ERROR response of AHB-Lite. In the first
+cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the second both are high. The
+interface description, Responses, gives the cycles, and Where requests meet gives the
+address phases that meet them. In release 1.0 ``ahb_hresp`` was tied low, so your bus must
+now pass it to the master.
+
+``ahb_hready`` must be the bus's ready and never a constant. The slave does not sample an
+address phase in the first cycle of an ERROR response because ``ahb_hready`` is low there,
+and it samples the next one at the edge that ends the second cycle. A master may hold its
+next transfer into the second cycle or, once it sees ``ahb_hresp`` high, change it to IDLE
+there, as AHB-Lite allows.
 
 Clocks
 ------
@@ -168,15 +221,15 @@ The tree is built as follows (the plan, Clock tree, gives its design and estimat
 * At the centre of the spine three ``BUFx16f`` split the trunk into the south branch, the
   north branch and the spine's centre local tree, each on a net of its own.
 * A ``BUFx16f`` at the end of each branch, level with the partitions' clock pins, drives a
-  bar across the spine to the two pins at its height. Each pin is fed through a short chain
-  of ``BUFx4`` pad buffers at the pin (two in run top-route-4), which balance the partitions
-  against the spine.
+  bar across the spine to the two pins at its height. Each pin is fed through a chain of
+  two ``BUFx4`` pad buffers at the pin, which balance the partitions against the spine.
 * The spine's own registers hang on local trees rooted at the centre and on the two bars.
 
 The trunk and the branches run on M7 and the bars on M6, each on routing guides of its own,
 with short jogs on the other of the two layers and lower layers only in the via stacks at
 the pins. The H-tree's nets are marked do not touch, so repair adds no buffer to them. Hold
-repair elsewhere uses the kit's ``HB*xp67`` hold buffers.
+repair elsewhere uses the kit's ``HB*xp67`` hold buffers. The ECO of release 1.1 changed no
+net of the H-tree.
 
 The four taps are the partitions' ``clk`` pins, each on M4 at the middle of the
 spine-facing edge.
@@ -192,22 +245,51 @@ Tap                Pin (um)            Branch
 
 The four tap arrivals must fall within 15 ps of each other at SS, the specification's
 limit. A partition clocks its registers 239.7 ps after its pin on average at SS (run
-partition-route-2), and the spine's register groups are padded to meet them. A tap is
-therefore expected at the spine's mean register arrival less that latency, about 184 ps at
-SS in run top-route-4. The partition was signed off with a ``BUFx2`` driving its ``clk``
-pin, which loads 1.65 fF in its timing views. No limit is set on the slew at a tap itself,
-and sign-off holds the clock pins of all registers to 60 ps of slew at the typical corner.
-The measured arrivals and slews are under Figures and open items.
+release-1, target checks), and the spine's register groups are padded to meet them. A tap is
+therefore expected at the spine's mean register arrival less that latency, about
+190 ps at SS in run top-error-3. The partition was signed off with a ``BUFx2``
+driving its ``clk`` pin, which loads 9.89 fF in its slow view and 10.20 fF in its fast view.
+No limit is set on the slew at a tap itself, and sign-off holds the clock pins of all
+registers to 60 ps of slew at the typical corner. The measured arrivals and slews are under
+Figures and open items.
+
+H-tree slew
+^^^^^^^^^^^
+
+The trunk is one net of 148 um on M7, so the centre buffers see the slowest edge of the
+tree. ``make htree-slew`` reads the input and output slew of every H-tree buffer and the
+slew at the four taps, at SS and FF in ``func`` with the extraction that you name. On
+top-error-3 with its sign-off extraction it finds the same 19 buffers on 20 nets as the
+H-tree layer check. Slews are the worse of rise and fall, in ps.
+
+=========================================  ============  ============
+Point                                      SS            FF
+=========================================  ============  ============
+root buffer input (``core_clk``)           26.4          13.2
+centre buffers' inputs (end of the trunk)  85.7 to 86.3  85.6 to 86.3
+centre buffers' outputs                    14.0 to 19.2  8.7 to 11.1
+branch-end buffers' inputs                 27.0 to 28.3  22.4 to 23.6
+taps (``u_partition_*/clk``)               38.2 to 38.6  19.6 to 19.8
+=========================================  ============  ============
+
+The trunk's wire sets the slew at the centre buffers, 19.0 fF on one net with one extraction
+for both corners, so it is the same at SS and FF. The centre buffers restore the edge. The
+taps read 38 ps at SS because each ``clk`` pin loads a ``BUFx4`` pad with 9.89 fF. At TT
+sign-off reads 26.1 to 26.3 ps at the taps. The SDC sets no slew limit on clock paths, so
+the script gives no verdict. Sign-off holds every pin to 0.32 ns and the register clock
+pins to 60 ps at TT. If your flow limits the slew on clock paths, the trunk's 86 ps is the
+figure to check against it. Every figure equals top-eco-9's but the spine's centre buffer
+output, 14.0 ps at SS against 14.1 ps.
 
 Fabric clock
 ^^^^^^^^^^^^
 
 ``fabric_clk`` is an M4 pin on the west edge at y = 153.228 um, inside the channel. It clocks
-only the AHB slave, the software registers and the fabric side of the two crossings, about
-1,800 registers, on a tree of its own from its pin, and it has no latency target. It is
-asynchronous to ``core_clk``, and you need no timing relation between the two. The block
-bounds each crossing path to one ``core_clk`` period and orders the data by a four-phase
-handshake.
+only the AHB slave, the software registers and the fabric side of the two crossings, 1,793
+registers in run top-error-3, on a tree of its own from its pin, and it has no latency
+target. It is asynchronous to ``core_clk``, and you need no timing relation between the two.
+The block bounds each crossing path to one ``core_clk`` period and orders the data by a
+four-phase handshake.
 
 Power
 -----
@@ -324,7 +406,9 @@ on cells and nets, and drive every input with a ``BUFx2_ASAP7_75t_R``.
 
 The row budgets are the specification's, and the plan, Timing budgets, gives what they leave
 inside. The resets are asynchronous and have no budget outside. The block bounds every path
-from a reset pin to one period of its domain (10 ns in ``shift``).
+from a reset pin to one period of its domain (10 ns in ``shift``). Since release 1.1
+``ahb_hresp`` is driven by the slave's response logic and is timed against its budget like
+``ahb_hreadyout``.
 
 The block's port registers are clocked within 5% of the period of the mean arrival, which is
 sign-off's limit, so the reference register stands for all of them.
@@ -335,17 +419,17 @@ that arrival, and give any skew that you leave its hold delay on your side.
 When you time the block flat, with the partitions' netlists in place of their views, leave
 the partitions' registers out of the mean, as the project's flat timing does, or give
 sign-off's reference registers with ``-reference_pin``. The partitions' registers are
-clocked later than the spine's (440.9 to 444.9 ps against 423.2 ps at SS in run
-top-route-4), so a mean over the whole flat netlist moves the reference later and takes
-setup margin from the input paths.
+clocked later than the spine's (441.9 to 447.1 ps against 429.8 ps at SS in the flat timing of top-error-3), so a mean over the whole flat netlist moves the
+reference later and takes setup margin from the input paths.
 
 Scan and test
 -------------
 
 The block has full scan with clock gating, in 12 chains. Every chain stays in one clock
 domain, and each chain's ``scan_out`` bit has the number of its ``scan_in`` bit. The lengths
-and polarities below are those of the final netlist of run top-route-4, from the scan shift
-simulation.
+and polarities below are those of the final netlist of run top-error-3, from the scan shift
+simulation. The ECO of release 1.1 adds its two registers to the fabric clock's chain, which
+grows from 1,789 to 1,791 flops and keeps its polarity.
 
 ================  ==============  ============================  ======  ========
 ``scan_in`` bits  Clock           Chain                         Flops   Polarity
@@ -354,10 +438,10 @@ simulation.
 1, 3, 5, 7        ``core_clk``    second of ``u_partition_c``   4,247   inverted
 8                 ``core_clk``    top                           3,814   true
 9, 10             ``core_clk``    top                           3,815   inverted
-11                ``fabric_clk``  top                           1,789   inverted
+11                ``fabric_clk``  top                           1,791   inverted
 ================  ==============  ============================  ======  ========
 
-Partition ``c`` has the chains on bits 2c and 2c + 1. The block holds 47,205 scan flops, and
+Partition ``c`` has the chains on bits 2c and 2c + 1. The block holds 47,207 scan flops, and
 a full load takes 4,247 shift cycles, 42.5 us at the shift rate.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks at 100 MHz from separate
@@ -365,8 +449,9 @@ pins. ``test_mode`` bypasses both reset synchronizers, so that the tester drives
 resets directly from ``core_rst_n`` and ``fabric_rst_n``. Every clock gate takes ``scan_en``
 as its test enable, so every gated register shifts. The ``shift`` mode times every path of
 the block at 10 ns with ``test_mode`` at 1, which covers capture at the shift rate. No mode
-times capture at speed. One scan hop of the top missed hold after routing, and the ECO
-(run top-eco-8) repairs it, so shift is timed clean on the signed-off database. |hold-eco|
+times capture at speed. One scan hop of the top missed hold after routing in release 1.0,
+and that release's ECO repaired it, so shift is timed clean on the signed-off database.
+|hold-eco|
 
 Resets
 ------
@@ -397,7 +482,11 @@ Reset             Minimum length             Effect
   reset, and a bus that breaks this rule can start a data phase from the random state of
   power-up.
 * The slave holds ``ahb_hreadyout`` low in any data phase until its synchronized reset has
-  been released, two or three ``fabric_clk`` edges after ``fabric_rst_n`` rises.
+  been released, two or three ``fabric_clk`` edges after ``fabric_rst_n`` rises. An access
+  of the ERROR kind then takes both cycles of the ERROR response.
+* ``ahb_hresp`` falls with the fabric reset. A reset asserted in the first cycle of an ERROR
+  response turns that cycle into a wait state, and the response starts again once the reset
+  has been released.
 
 The interface description, Resets, gives the outcome of every access and transfer that meets
 a reset.
@@ -413,7 +502,8 @@ every register and commit again then, since until that commit a core reset leave
 ``rin<c>_ready`` low. After a core reset alone no new commit is needed, because the fabric
 side sends the last committed set again once ``STATUS.CORE_READY`` rises. Read
 ``STATUS.BUSY`` until it is 0 before and after each commit. The interface description,
-Programming, gives the whole sequence.
+Programming, gives the whole sequence. Every access of that sequence ends with OKAY, so an
+ERROR response points to an address or a write outside the register map.
 
 The gather engine must keep two rules (the plan, Staged rows and the in-flight table).
 
@@ -427,15 +517,17 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
 Figures and open items
 ----------------------
 
-The figures come from the runs named in the last column: most of them from run top-eco-9,
-the top of release 1.0 (run release-1, built against the partition's corrected views),
-the rest from run top-route-4 and its ECO top-eco-8, the top signed off before it, where a
-figure was not read again on the release. Each item that stands open is on the sign-off's pending list or among the
-open items of the README, Status.
+Every figure below was read on the databases that release 1.1 hands off, unless its run says
+otherwise: the top of run top-error-3 with the records of its sign-off run, its target
+checks (with the flow's extraction of top-error-3), ``make htree-slew`` and
+``make hold-classes`` (with sign-off's extraction), and the partition of run release-1 with
+its sign-off against the budgets of release 1.1. Each item that stands open is on the
+sign-off's pending list or among the open items of the README, Status.
 
-.. |hold-eco| replace:: The ECO repairs this hop on the extraction (4 hold buffers in run
-   top-eco-8, none needed in top-eco-9) and routes every net again from its guide, after
-   which hold is met at every corner.
+.. |hold-eco| replace:: On top-route-5, the routed top of release 1.0, the scan hop from
+   ``u_north_output_0.rout_data[169]`` to the ``SI`` pin of
+   ``u_merge_2.gen_entry[3].data_q[5]`` missed hold by 4.75 ps as the ECO read it. The ECO
+   top-eco-9 repaired it without a new buffer, and top-error-3 found nothing to repair.
 
 .. list-table::
    :header-rows: 1
@@ -446,127 +538,203 @@ open items of the README, Status.
      - Limit
      - State
      - Run
+   * - Sign-off of the top
+     - SIGNOFF FAIL: 26 checks pass, 4 fail (routing, LVS, DRC and frozen, the rows below)
+       and 4 do not apply. Every timing, clock, electrical, IR, power, function and
+       equivalence check passes.
+     - SIGNOFF PASS
+     - **failed**
+     - top-error-3, sign-off
+   * - Routing and LVS of the top
+     - 5 shorts on M2 and V2, and 12 rule markers (7 shorts, 3 end-of-line keep-outs, 2
+       corner spacings), all in the ECO's window at x = 142.6 to 144.3 um and
+       y = 140.2 to 140.9 um. LVS finds two shorted groups: ``_00447_`` with
+       ``clknet_leaf_15_spine_clk_centre_regs`` and ``net6511`` (a scan-enable net), and
+       ``_00421_`` with the ECO's ``eco_ahb_error_first_net``, the inverted output of
+       ``phase_error_q`` and ``net10871``. The ECO's own routing check reported no new
+       marker. 0 opens.
+     - none
+     - **failed**
+     - top-error-3, sign-off routing and lvs
+   * - DRC of the top
+     - 1 marker of M2.S.6 (corner-to-corner spacing of 20 nm) at (142.77, 140.23) um. The
+       deck ran on 211 of the die's 1,054 windows, and 128,506 markers in 20 rules that
+       stock blocks break too are not judged.
+     - no class beyond a stock block's
+     - **failed**
+     - top-error-3, sign-off drc
+   * - Frozen against top-eco-9
+     - pins, pin order, outline and placement with 0 changes beyond the tie cell of
+       ``ahb_hresp``. The check failed because that run's configuration also excepted
+       ``FILLER_*``, which matched no change. The configuration now excepts the tie cell
+       alone and has not been signed off again.
+     - 0 changes
+     - **failed** (exception list)
+     - top-error-3, sign-off frozen
+   * - ERROR response
+     - the bench's run ``ahb_error`` passes on the RTL, on the synthesized netlist and on the
+       routed netlist (12 of 12 runs each), and the routed netlist is proved equal to the
+       patched synthesis (13,239 registers) and to the patched RTL (13,238 registers)
+     - every run
+     - met
+     - top-error-3, sign-off bench, gatesim, equiv and rtl
    * - Tap arrivals at SS
      - ``u_partition_0`` 199.7, ``u_partition_1`` 194.5, ``u_partition_2`` 198.6,
        ``u_partition_3`` 194.6 ps, a spread of 5.2 ps
      - 15 ps spread
      - met
-     - top-eco-9, target checks
+     - top-error-3, target checks
    * - Tap slew, SS / TT / FF
-     - 14.1 to 14.9 / 9.9 / 7.7 to 7.8 ps
+     - 38.2 to 38.6 / 26.1 to 26.3 / 19.6 to 19.8 ps
      - none of its own
      -
-     - top-route-4, sign-off timing
+     - top-error-3, ``make htree-slew`` (SS, FF) and sign-off timing (TT)
+   * - H-tree slew
+     - worst 86.3 ps at SS and FF, at the centre buffers' inputs at the end of the trunk
+     - none in the SDC
+     -
+     - top-error-3, ``make htree-slew``
    * - H-tree layers
-     - trunk and branches on M7, bars on M6, lower layers only in the via stacks at the pins
-       and in the port net from the ``core_clk`` pin to the root
+     - trunk (148.3 um) and branches (74.2 and 74.5 um) on M7, bars on M6 in the spine,
+       lower layers only in the via stacks at the pins and in the port net from the
+       ``core_clk`` pin to the root (5.9 um)
      - M7, and M6 inside the spine (the plan)
      - met
-     - top-eco-9, target checks
+     - top-error-3, target checks
    * - ``core_clk`` mean register arrival, SS / TT / FF
      - 429.8 / 322.1 / 260.6 ps
      -
      -
-     - top-eco-9, sign-off clocks
+     - top-error-3, sign-off clocks
    * - ``fabric_clk`` mean register arrival, SS / TT / FF
-     - 311.7 / 229.4 / 182.7 ps
+     - 312.1 / 229.6 / 182.8 ps
      -
      -
-     - top-eco-9, sign-off clocks
+     - top-error-3, sign-off clocks
    * - Reference registers of the port budgets
-     - At SS ``u_config_crossing.set0_q[657]$_DFF_P_/CLK`` (``core_clk``) and
+     - At SS ``u_south_input_0.beat_data[105]$_DFF_P_/CLK`` (``core_clk``) and
        ``u_status_crossing.status_q[53]$_DFF_P_/CLK`` (``fabric_clk``). At TT
-       ``u_dispatcher_2.u_row_table.gen_entry[3].entry_row_id_q[5]$_DFF_P_/CLK`` and
-       ``u_status_crossing.status_q[16]$_DFF_P_/CLK``. At FF
-       ``u_dispatcher_0.u_row_table.gen_entry[7].entry_row_id_q[10]$_DFF_P_/CLK`` and
-       ``u_status_crossing.status_q[52]$_DFF_P_/CLK``.
+       ``u_config_crossing.set1_q[236]$_DFF_P_/CLK`` and
+       ``u_ahb_slave.phase_index_q[3]$_DFFE_PP_/CLK``. At FF
+       ``u_dispatcher_2.row_data[231]$_SDFF_PP0_/CLK`` and
+       ``u_ahb_slave.phase_index_q[3]$_DFFE_PP_/CLK``.
      -
      -
-     - top-route-4, sign-off timing
+     - top-error-3, sign-off timing
    * - Port registers from the mean at SS
-     - 27.5 ps (``core_clk``), 40.0 ps (``fabric_clk``)
+     - 27.5 ps (``core_clk``, 2,887 registers), 40.0 ps (``fabric_clk``, 1,033 registers)
      - 55.6 ps, 100 ps
      - met
-     - top-eco-9, sign-off clocks
+     - top-error-3, sign-off clocks
    * - ``core_clk`` insertion delay and skew over all levels at SS
-     - mean 434.8 ps, at most 470.2 ps, skew 68.0 ps
+     - mean 434.8 ps, at most 470.2 ps, skew 68.0 ps over 45,418 registers
      - 600 ps, 100 ps
      - met
-     - top-eco-9, target checks
+     - top-error-3, target checks
    * - ``fabric_clk`` insertion delay and skew at SS
-     - mean 311.7 ps, at most 350.8 ps, skew 79.0 ps
+     - mean 312.1 ps, at most 351.1 ps, skew 79.0 ps over 1,793 registers
      - 600 ps, 100 ps
      - met
-     - top-eco-9, target checks
+     - top-error-3, target checks
    * - Clock-pin slew at TT
-     - 35.5 ps, worst of 13,237 register clock pins
+     - 35.5 ps, worst of 13,239 register clock pins
      - 60 ps
      - met
-     - top-eco-9, sign-off clocks
-   * - Setup at SS
-     - +27.6 ps (``ahb_hrdata[9]``, ``fabric_clk``); the core clock's worst +53.2 ps
-       (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate), which
-       kept +9.0 ps on top-eco-8
+     - top-error-3, sign-off clocks
+   * - Setup of the top
+     - +27.9 ps at SS (``ahb_hrdata[9]``, ``fabric_clk``), +188.8 ps at TT and +266.2 ps at
+       FF in ``func``, +3,312.3 ps at SS in ``shift``. The core clock's worst at SS is
+       +53.0 ps (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate).
      - 0
      - met
-     - top-eco-9, sign-off
-   * - Hold
-     - +9.3 ps at SS, +7.9 ps at TT and +4.6 ps at FF, in both modes. Before the ECO one
-       scan hop (``u_north_output_0.rout_data[169]`` to ``u_merge_2.gen_entry[3].data_q[5]``
-       SI) missed by 4.8 ps at SS (16.7 ps on top-route-4). |hold-eco|
+     - top-error-3, sign-off
+   * - Hold of the top
+     - +9.3 ps at SS, +7.9 ps at TT and +4.6 ps at FF, in both modes. The worst is a scan hop
+       at SS and TT and a row input at FF. |hold-eco|
      - 0
      - met
-     - top-eco-9, sign-off
+     - top-error-3, sign-off
    * - Slew
      - no pin over at any corner, worst 0.274 ns at SS (``_59022_/Y``)
      - 0.32 ns
      - met
-     - top-eco-9, sign-off
+     - top-error-3, sign-off electrical
    * - Hold buffers
-     - 4,108, 4.75% of the top's cell area
+     - 4,108, 4.75% of the top's cell area (402.6 of 8,483.8 um2). The ECO added none.
      - under 10%
      - met
-     - top-eco-9, target checks
-   * - Flat timing across both levels
-     - setup +27.6 ps at SS and hold +4.6 ps at FF, in both modes, with sign-off's
-       reference registers. Crossings between spine and partitions at least +140.9 ps setup
-       (SS) and +30.6 ps hold (FF). The 4,657 drivers without parasitics drive no load. TT
-       was not timed.
+     - top-error-3, target checks
+   * - SLVT share of cells
+     - 6.18% (3,047 of 49,340 cells) at the top, 9.19% in the partition
+     - 25% per level
+     - met
+     - top-error-3 and release-1, target checks
+   * - Setup and hold of the partition
+     - setup +36.8 ps at SS, +120.0 ps at TT and +145.7 ps at FF, hold +20.6 / +15.0 /
+       +6.8 ps, in both modes, with the budgets of release 1.1. SIGNOFF PASS, 28 checks pass.
      - 0
      - met
-     - top-eco-9 with the partition, flat timing
+     - release-1, the partition's sign-off of release 1.1
+   * - Partition budgets
+     - every side of every port group meets its budget but the spine's side of the update
+       outputs' hold at FF, -2.3 ps (``u_partition_2``), whose reason is written in the
+       partition's constraints and in the document Partition budgets
+     - each side its budget
+     - listed
+     - top-error-3 with the partition, ``make flat-timing-signoff``; the document Partition
+       budgets gives the tables of release-1, which read the same on this side
+   * - Flat timing across both levels
+     - setup +27.9 ps at SS and hold +4.6 ps at FF, in both modes, with sign-off's reference
+       registers and the partition budgets of release 1.1. Crossings between spine and
+       partitions at least +134.7 ps setup (SS, ``u_partition_0``'s ``scan_in``, +140.9 ps
+       on top-eco-9), +30.6 ps hold at SS and +8.9 ps at FF. The 4,657 drivers without
+       parasitics drive no load. TT was not timed.
+     - 0
+     - met
+     - top-error-3 with the partition, ``make flat-timing-signoff`` (the flow's extraction)
    * - Static IR drop of the top, fed over its M9 pins
-     - 1.19% VDD (8.33 mV, at ``u_partition_3``), 1.03% VSS (7.19 mV, at ``u_partition_0``)
+     - 1.19% VDD (8.33 mV, at ``u_partition_3``), 1.03% VSS (7.19 mV, at ``u_partition_0``),
+       an estimate
      - 2%
      - met
-     - top-route-4, sign-off
+     - top-error-3, sign-off ir
    * - Static IR drop inside a partition
-     - 0.41%
+     - 0.39% VDD, 0.41% VSS, an estimate
      - 1%
      - met
-     - partition-route-2, sign-off
+     - release-1, the partition's sign-off of release 1.1
    * - Static IR drop of the top, fed from 45 um bumps
      - 3.09% VDD, 2.96% VSS, and 2.2% with M8 at a 5.4 um pitch. The package is not known.
+       Not read again on top-error-3, whose grid is that of top-route-2.
      - 2%
      - open
      - scratch analysis of the built grid on the top-route-2 database
    * - Power on the workload at the typical corner
-     - 297.4 mW
+     - 297.2 mW, an estimate. Each partition counts with the 72.47 mW of its own sign-off
+       run, and the macros' power is what their model states.
      -
      -
-     - top-route-4, sign-off
-   * - DRC and LVS
-     - clean. The DRC deck ran on 211 of the die's 1,054 windows. The kit has no LVS deck, so
-       the metal was traced to the cells' pins and no device was extracted.
-     - clean
+     - top-error-3, sign-off power
+   * - Scan shift and four-state reset
+     - 12 chains and 47,207 scan flops shift through the final netlist. The 14 control
+       outputs are known for 40 cycles after reset is released, ``ahb_hresp`` at 0.
+     - every chain, no unknown
      - met
-     - top-route-4, sign-off
+     - top-error-3, scan shift and reset simulations
    * - Sign-off in one piece
-     - ``make signoff`` in a fresh clone on an empty build folder: every step passed;
-       ``--release`` SIGNOFF PASS at both levels
+     - not run for release 1.1. The ECO's sign-off and the partition's ran each on its own.
+       Release 1.0 passed ``make signoff`` in a fresh clone and ``--release`` at both levels.
      - one run
-     - met
+     - open
      - release-1
+   * - Mutant survivors of the ECO
+     - survivors 0 and 4 (``u_ahb_slave.scan_en`` stuck at 0 at the ``scan_en`` pins of
+       ``u_config_crossing`` and ``u_north_output_0``) and 5 (``config_valid`` stuck at 1 at
+       ``u_dispatcher_2``). The draw from the register slave and the top's glue catches 27 of
+       30 and 20 of 20. The three are not on the pending list.
+     - the bars of sign-off
+     - listed
+     - top-error-3, sign-off mutants
    * - Mutant survivors, regular draws
      - top survivor 99 (``event_counter``, the ``HITS1`` carry into the upper half, first
        reached after over 8 million ``core_clk`` cycles, which ``make test-long-count``
@@ -574,10 +742,11 @@ open items of the README, Status.
        (``fp32_mul_round``, a rounding carry that no product of two 24-bit significands
        reaches, proof not ended within its minute) and partition survivor 6
        (``row_scalar``, only when a configuration set changes under a row). The top catches
-       29 of 30 and 19 of 20, the partition 28 of 30 and 20 of 20.
+       29 of 30 and 19 of 20 (release-1), the partition 28 of 30 and 20 of 20 (its sign-off
+       of release 1.1).
      - the bars of sign-off
      - listed
-     - sign-off mutants
+     - release-1 and the partition's sign-off of release 1.1, mutants
    * - Mutant survivors, review draw (``--seed 2``)
      - top survivor 94 (``apply_control``, equivalent at one lane by argument, whose proof
        did not end within 1,800 s) and partition survivor 24 (``bf16_round``, proved
@@ -586,10 +755,11 @@ open items of the README, Status.
        30 of 30 and 19 of 20 at the top, 29 of 30 and 20 of 20 in the partition.
      - the bars of sign-off
      - listed
-     - sign-off mutants, review draw
+     - release-1, sign-off mutants, review draw
    * - Row rate at two lanes
      - a row every 20.0 cycles with hits, 22.5 with misses only and 20.7 in the workload
        run. The two data credits at a partition's input allow a data beat every 2.5 cycles.
+       This is a figure of the RTL, not of a database.
      - a row every 16 cycles
      - open
      - ``make test-lanes2``, ``LANES`` is 1

@@ -272,6 +272,60 @@ decided something.
      - 0
      - 8,482
      - release.rst
+   * - ``partition-budgets-1`` (4), release 1.1
+     - sign-off of the released partition with the budgets of release 1.1: SIGNOFF PASS
+     - 0 (+0.0368)
+     - 0
+     - +0.0068 at FF
+     - not read
+     - 0
+     - 7,749
+     - doc/budgets.rst
+   * - ``top-error-1`` (4)
+     - ECO edit and routing; stopped at timing: hold repair on untouched paths
+     - not read
+     - not read
+     - +0.0005 (flow's extraction)
+     - not read
+     - 0
+     - not read
+     - top_error.rst
+   * - ``top-error-2`` (4)
+     - GDS; stopped before sign-off: nets named as instances
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - top_error.rst
+   * - ``top-error-3`` (8)
+     - GDS, whole sign-off: FAIL (routing, LVS and DRC: new cells under other nets' M2)
+     - 0 (+0.0279)
+     - 0
+     - +0.0046 at FF
+     - not read
+     - 7 shorts
+     - 8,484
+     - top_error.rst
+   * - ``top-error-4`` (8)
+     - stopped in routing: router violations against a guard
+     - not read
+     - not read
+     - not read
+     - not read
+     - 5 (scratch)
+     - not read
+     - top_error.rst
+   * - ``top-error-5`` (8)
+     - failed in routing: released nets carried the markers across the die
+     - not read
+     - not read
+     - not read
+     - not read
+     - 9 new markers
+     - not read
+     - top_error.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

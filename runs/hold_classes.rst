@@ -4,8 +4,10 @@ Hold endpoints and hold buffers by class
 Both levels meet hold with buffers that ``repair_timing`` inserts and names ``hold<N>``.
 flow/scripts/report_hold_classes.tcl sorts every hold endpoint of a database by the class of
 its worst hold path, and every hold buffer by the classes of the endpoints that it feeds.
-This record gives its figures for ``top-eco-9``, the released top, timed with the partition's
-views of release-1, which carry the partition's wire parasitics.
+This record gives its figures for ``top-error-3``, the top of release 1.1 (the ERROR
+response ECO of ``top-eco-9``), and for ``top-eco-9``, the top of release 1.0. Both are timed
+with the partition's views of release-1, which carry the partition's wire parasitics and
+which release 1.1 keeps.
 
 =====================  ==================================================================
 Class                  Worst hold path of the endpoint
@@ -57,8 +59,64 @@ way round, the helper chose other registers, and the port-launched paths of
 worst slacks equal sign-off's. The placement and global-route estimates still follow the SDC,
 because they need the clocks.
 
-Run ``top-eco-9``
------------------
+Run ``top-error-3`` (release 1.1)
+---------------------------------
+
+.. code-block:: shell
+
+   make hold-classes \
+     HOLD_CLASSES_ODB=$PWD/build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.odb \
+     HOLD_CLASSES_SPEF_SS=$PWD/build/signoff/row_updater_eco/parasitics/SS.spef \
+     HOLD_CLASSES_SPEF_FF=$PWD/build/signoff/row_updater_eco/parasitics/FF.spef \
+     HOLD_CLASSES_OUT=$PWD/build/records/hold_classes_11
+
+The parasitics are the extraction of the ECO's sign-off run, read from the database that
+sign-off read (the same checksum as ahb_error/6_final.odb). Its SS.spef, TT.spef and FF.spef
+are one file. The four sessions ran one after another with 4 threads each, 168 s in all,
+while sign-off ran on the same machine. Their memory was not recorded. In every session
+each driver with a load was annotated (1,153 drivers have no load).
+
+The endpoint counts are those of ``func`` at SS. At FF 49 endpoints move from port to
+inside. In ``shift`` the port class holds 15,980 endpoints at SS.
+
+====================  =========  ==============  ==============  ==============  ==============
+Class                 Endpoints  func, SS        func, FF        shift, SS       shift, FF
+====================  =========  ==============  ==============  ==============  ==============
+scan hop              13,235     0 / +9.28       0 / +6.67       0 / +9.28       0 / +6.67
+spine to partition    1,048      0 / +140.56     0 / +53.29      0 / +140.56     0 / +53.29
+partition to spine    3,096      0 / +45.99      0 / +17.90      0 / +45.99      0 / +17.90
+port                  2,648      0 / +33.00      0 / +4.65       0 / +33.00      0 / +4.65
+inside                6,653      0 / +32.50      0 / +10.34      0 / +32.50      0 / +10.34
+====================  =========  ==============  ==============  ==============  ==============
+
+The worst endpoints are those of ``top-eco-9``: +9.28 ps at SS (``scan_in[9]`` to the ``SI``
+pin of ``u_merge_2.gen_entry[2].data_q[125]``) and +4.65 ps at FF (``rin2_valid`` to
+``u_south_input_2.beat_valid``). They equal the worst hold of the ECO's sign-off
+(+9.281 ps at SS and +4.647 ps at FF). Against ``top-eco-9`` the ECO adds two scan hop
+endpoints, one for each new scan flop, and three inside endpoints. No class's worst slack moves by more than 0.29 ps (inside, at SS).
+
+==================  ==================  ==================  ==================  ==================
+Class               func, SS,           func, SS,           func, FF,           func, FF,
+                    ``top-eco-9``       ``top-error-3``     ``top-eco-9``       ``top-error-3``
+==================  ==================  ==================  ==================  ==================
+scan hop            +9.29               +9.28               +6.66               +6.67
+spine to partition  +140.57             +140.56             +53.29              +53.29
+partition to spine  +45.99              +45.99              +17.90              +17.90
+port                +33.02              +33.00              +4.57               +4.65
+inside              +32.79              +32.50              +10.49              +10.34
+==================  ==================  ==================  ==================  ==================
+
+The reference registers of the port budgets moved with the new extraction, although the ECO
+changed no wire of ``core_clk``. At SS the ``core_clk`` reference is now
+``u_south_input_0.beat_data[105]`` (``beat_data[81]`` in release 1.0). At FF it is
+``u_dispatcher_2.row_data[231]`` and the ``fabric_clk`` reference is
+``u_ahb_slave.phase_index_q[3]`` (``u_south_input_3.skid_data_q[145]`` and
+``u_status_crossing.status_q[53]``). These are sign-off's references in the same run. Fewer
+endpoints move from port to inside at FF than in release 1.0 (49 against 230), which fits
+the moved references, though it was not traced endpoint by endpoint.
+
+Run ``top-eco-9`` (release 1.0)
+-------------------------------
 
 .. code-block:: shell
 
@@ -110,8 +168,9 @@ Hold buffers
 ------------
 
 ``top-eco-9`` holds 4,108 hold buffers, 402.6 of 8,481.6 um2 of cells (4.75%), against
-6,167 (6.77%) in ``top-route-4`` and 11,492 (9.43%) in ``top-route-3``. By class, the same in
-every session:
+6,167 (6.77%) in ``top-route-4`` and 11,492 (9.43%) in ``top-route-3``. ``top-error-3`` holds
+the same 4,108 buffers, 402.6 of 8,483.8 um2 (4.75%), since the ECO repaired nothing, and
+sorts them into the same classes. By class, the same in every session of both runs:
 
 ====================  =======  ==========  =======  =======  ==========  =======
 Class                 Buffers  Area (um2)  Share    Alone    Area (um2)  Share
@@ -136,7 +195,7 @@ Partition clock latency
 
 The timer keeps a partition's own clock latency inside its view's arcs, so the script adds
 the midway of the view's early and late clock-tree paths to the clock pin's arrival when it
-lists a partition's clock group.
+lists a partition's clock group The views are the same in both runs, and so are these figures.
 
 =========================================  ============  ============
 View                                       SS            FF
@@ -177,6 +236,8 @@ What was not checked
 
 * The TT corner was not run, nor ``shift`` on ``top-route-5``, nor the partition on its
   own.
+* On ``top-error-3`` the three new inside endpoints were not named, and the slack of the
+  ECO's own hold paths is not among the ten worst of any session, so it is not given here.
 * The partition-to-spine class reads +45.99 ps at SS and +17.90 ps at FF through the views,
   where the flat timing of the same databases gives +30.6 and +8.9 ps on those crossings
   (the document Partition budgets). Through the views these crossings read about 15 ps (SS)

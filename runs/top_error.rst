@@ -127,7 +127,21 @@ Runs
   now takes the wires off every net that comes within two pitches of a new cell's pins or
   obstructions and adds it to the nets that are routed again: 13 nets here, among them the
   clock leaf ``clknet_leaf_15_spine_clk_centre_regs``.
-* ``top-error-4`` is the ECO of release 1.1.
+* ``top-error-4`` routed the 51 nets without a violation, and its check found 7 new
+  corner-spacing markers of M2 and M3 (the router's blind spot). With a guard on each, the
+  second round left the router 5 end-of-line violations against one of the guards itself,
+  and the script stopped, since it took any router violation as fatal. Stopped.
+* ``top-error-5`` routed the held net of each new marker with the touched nets in the next
+  round instead of guarding it. Each released net met other held nets along its whole
+  length, so the markers moved across the die: 7, 8, 4 and 9 new markers in rounds 1 to 5,
+  and 83 nets to route at the end. Failed. Release stays in the script as
+  ``ROUTE_MARKERS=release``.
+* A routing trial that widened every held wire by 2 nm, so that the router would keep the
+  corner spacing, left the router 303 violations in its first round, against held wires
+  widened onto pins. Stopped, and taken out of the script.
+* ``top-error-6`` guards the markers again, and takes the router's violations of a guarded
+  round as no fault, because a guard exists only in the scratch database; the check of the
+  copied wires against the real database decides. It is the ECO of release 1.1.
 
 Paths before and after
 ----------------------

@@ -396,11 +396,31 @@ def pin_groups(net):
     return len(groups), len(pieces) - wire_count, bbox
 
 
+def release(input_odb, listing, guard_file, output_odb, output_listing):
+    # Route again with the held nets of the new markers: their wires come off, and they join
+    # the listed nets, so that the router keeps every rule between them and the touched nets.
+    names = read_names(listing)
+    with open(guard_file) as stream:
+        held = sorted({line.split()[0] for line in stream if line.split() and line.split()[0] != "-"})
+    if not held:
+        sys.exit("ERROR: no held net to release among the new markers")
+    db, block = read_block(input_odb)
+    for name in held:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None or name in names:
+            sys.exit(f"ERROR: held net {name} cannot be released")
+        odb.dbWire.destroy(net.getWire())
+    odb.write_db(db, output_odb)
+    with open(output_listing, "w") as stream:
+        stream.writelines(name + "\n" for name in names + held)
+    print(f"route_touched: {len(held)} held nets released ({' '.join(held)}), {len(names) + len(held)} nets to route")
+
+
 if __name__ == "__main__":
     commands = {"hold": (hold, 4), "splice": (splice, 4), "window": (window, 3),
-                "verify": (verify, 6)}
+                "verify": (verify, 6), "release": (release, 5)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands \
             or len(sys.argv) != commands[sys.argv[1]][1] + 2:
-        sys.exit("usage: route_touched.py hold|splice|window|verify ARGUMENTS")
+        sys.exit("usage: route_touched.py hold|splice|window|verify|release ARGUMENTS")
     function, _ = commands[sys.argv[1]]
     function(*sys.argv[2:])

@@ -47,12 +47,18 @@ if {$step eq "route"} {
   set arguments [list -output_drc $::env(ROUTE_SCRATCH_DRC) -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  } elseif {$::env(ROUTE_GUARDED)} {
+    # Violations against a guard cannot be repaired, and the router spent 17 minutes on them
+    # in a guarded round of top-error-6's trial, so a guarded round stops after 16 passes.
+    lappend arguments -droute_end_iter 16
   }
   detailed_route {*}$arguments
   set violations [drt::detailed_route_num_drvs]
   write_db $::env(ROUTE_ROUTED_ODB)
   puts "route_touched: router violations $violations, [expr {[clock seconds] - $started}] s"
-  if {$violations > 0} {
+  # A guard exists only in the scratch database, so in a guarded round a violation against
+  # it is no fault, and the check of the copied wires decides.
+  if {$violations > 0 && !$::env(ROUTE_GUARDED)} {
     error "the router left $violations violations in the scratch database"
   }
   exit
@@ -150,8 +156,20 @@ if {[info exists ::env(ROUTE_VERIFY_ONLY)] && $::env(ROUTE_VERIFY_ONLY)} {
 
 # Route in rounds. The router's own check skips some rules between a routed net and special
 # wiring (a corner spacing of 18 nm against 20 on M3 passed it in the scratch database), so
-# each marker that the check of the output adds gets a guard on the held net, and the nets
-# are routed again.
+# each marker that the check of the output adds is answered in the next round: by a guard
+# on the held net at the marker (ROUTE_MARKERS=guard, the default), or by routing that held
+# net with the others (release).
+set markers [expr {[info exists ::env(ROUTE_MARKERS)] ? $::env(ROUTE_MARKERS) : "guard"}]
+if {$markers ni {guard release}} {
+  error "ROUTE_MARKERS is $markers, not guard or release"
+}
+proc ::read_lines {path} {
+  set stream [open $path]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  return [lsearch -all -inline -not -exact $lines ""]
+}
+set previous_held {}
 for {set round 1} {$round <= $rounds} {incr round} {
   set log [file join $work round$round.log]
   file delete $log
@@ -169,6 +187,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set ::env(ROUTE_SCRATCH_ODB) $scratch
   set ::env(ROUTE_ROUTED_ODB) $routed
   set ::env(ROUTE_SCRATCH_DRC) [file join $work routed$round.drc]
+  set ::env(ROUTE_GUARDED) [expr {[file size $guards] > 0}]
   set status [::run_step $log {*}$openroad]
   unset ::env(ROUTE_STEP)
   if {$status} {
@@ -184,6 +203,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts [::last_line $log "route_touched:"]
 
   # Check the result
+  set guard_lines [::read_lines $guards]
   set status [::check check$round $candidate]
   if {$status == 0} {
     file copy -force $candidate $output
@@ -194,6 +214,66 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$status != 3} {
     error "round $round: the output failed its verification"
   }
-  puts "route_touched: round $round added rule markers; guarding them for the next round"
+  if {$markers eq "guard"} {
+    puts "route_touched: round $round added rule markers; guarding them for the next round"
+
+    # A held net that meets a routed net in two rounds in a row is routed with them from
+    # the next round on: guards alone moved one end-of-line marker around a short net in
+    # top-error-6's trial for three rounds.
+    set held {}
+    foreach line [lrange [::read_lines $guards] [llength $guard_lines] end] {
+      if {[lindex $line 0] ne "-"} {
+        lappend held [lindex $line 0]
+      }
+    }
+    set repeated {}
+    foreach name [lsort -unique $held] {
+      if {$name in $previous_held} {
+        lappend repeated $name
+      }
+    }
+    set previous_held $held
+    if {![llength $repeated]} continue
+    set released_list [file join $work release$round.txt]
+    set stream [open $released_list w]
+    puts $stream [join $repeated "\n"]
+    close $stream
+    set released_input [file join $work input[expr {$round + 1}].odb]
+    set released_nets [file join $work nets[expr {$round + 1}].txt]
+    if {[::run_step $log {*}$python release $input $nets $released_list $released_input $released_nets]} {
+      error "round $round: the held nets met twice were not released"
+    }
+    puts [::last_line $log "route_touched:"]
+    set input $released_input
+    set nets $released_nets
+    set kept {}
+    foreach line [::read_lines $guards] {
+      if {[lindex $line 0] ni $repeated} {
+        lappend kept $line
+      }
+    }
+    set stream [open $guards w]
+    foreach line $kept {
+      puts $stream $line
+    }
+    close $stream
+    file delete {*}[glob -nocomplain [file join $work input_*.drc]]
+    continue
+  }
+  puts "route_touched: round $round added rule markers; releasing their held nets for the next round"
+
+  # Route the held nets of the new markers too, from an input without their wires. Each
+  # released net can meet other held nets along its whole length, so the markers can move
+  # across the die from round to round (top-error-5).
+  set released_input [file join $work input[expr {$round + 1}].odb]
+  set released_nets [file join $work nets[expr {$round + 1}].txt]
+  if {[::run_step $log {*}$python release $input $nets $guards $released_input $released_nets]} {
+    error "round $round: the held nets of the new markers were not released"
+  }
+  puts [::last_line $log "route_touched:"]
+  set input $released_input
+  set nets $released_nets
+  close [open $guards w]
+  file delete {*}[glob -nocomplain [file join $work input_*.drc]]
 }
 error "the output still had new rule markers after $rounds rounds; $output not written"

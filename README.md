@@ -9,12 +9,32 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level of release 1.0, run top-eco-9 (the ECO of the routed top top-route-5)](runs/images/release_top.png)
+![Top level of release 1.1, run ECO_RUN: the top of release 1.0 with the ERROR response ECO (its cells are the small red mark at the register slave, middle left of the spine)](runs/images/release11_top.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
 block, doc/budgets.rst the partition budgets, and doc/design_review.rst keeps the review
 findings with the test or run that covers each.
+
+## Release 1.1
+
+Release 1.1 adds the two-cycle ERROR response of AHB-Lite to the register slave: an access
+to an unlisted word address and a write to `STATUS`, `ROWS<c>` or `HITS<c>` end with it
+(doc/interface.rst, Responses). It is made as an ECO on the released top, so that release
+1.0 stays buildable as it was. The RTL and bench change is a patch, eco/ahb_error.patch,
+that `make eco-src` applies to a copy under build/eco/src, and `make eco-top` changes the
+top of release 1.0 (`top-eco-9`) by script: it copies the new decode from the synthesis of
+the patched RTL, adds the response and the output buffer of `ahb_hresp`, stitches the two
+new flops into the fabric clock's chain, and routes only the nets that it touches
+(runs/top_error.rst). The partition is release 1.0's database, and its sign-off now reads
+the partition budgets of release 1.1 (doc/plan.rst, Timing budgets).
+
+Release 1.1 is not released yet. Its ECO, run ECO_RUN at commit ECO_COMMIT, gives ECO_VERDICT
+with the ECO's own configuration (signoff/row_updater_eco.toml), and the partition passes its
+sign-off with the new budgets (SIGNOFF PASS, 28 passed). The release run, `make signoff`
+in one invocation from a clean checkout and an empty build folder followed by `--release` on
+the partition, on the ECO's top and on the top of release 1.0, and `make handoff-eco`, has
+not been run.
 
 ## Release 1.0
 
@@ -26,8 +46,7 @@ checks passed), then `make handoff` (every compared file matches the sign-off re
 The partition's part of that build folder was made by a first `make signoff` at commit
 09e8e94, stopped during the top's placement when the partition's timing views were found
 without wire parasitics (runs/partition_views.rst); the second run found its inputs
-unchanged by their content stamps. The commits after 8912300 change records and documents
-only.
+unchanged by their content stamps.
 
 ## Targets and results
 
@@ -78,41 +97,54 @@ runs RTL coverage at the top from the freeze on.
 ## Status
 
 Closed:
-- Specification, interface, integration notes, review table (with the closure findings C1
-  to C9), Murphi models of the slot protocol and of the partition pipeline (`make model`),
+- Specification, interface (with the ERROR response of release 1.1), integration notes,
+  review table (with the closure findings C1 to C9 and the release review's F1 to F5),
+  Murphi models of the slot protocol and of the partition pipeline (`make model`),
   bit-exact reference model and expected vectors.
 - Full RTL at `LANES` = 1, and the self-checking testbench with 11 runs and directed
-  arithmetic rows. Every run also passes at `LANES` = 2 in CI (`make test-lanes2`), with the
-  two-lane row rate as a listed miss. The latency budget is traced edge by edge
-  (`make latency-trace`) and sums to the measured 30 cycles.
+  arithmetic rows (12 runs in the patched copy of release 1.1, with run `ahb_error`). Every
+  run also passes at `LANES` = 2 in CI (`make test-lanes2`), with the two-lane row rate as a
+  listed miss. The latency budget is traced edge by edge (`make latency-trace`) and sums to
+  the measured 30 cycles.
 - Constraints for func and shift at both levels, and the flow with the project's hooks:
   scan stitched by clock group, the partition's clock tree with each macro on its own
   buffer, the top's H-tree on guides of its own on M7 and M6 with padded groups, hold
   repair with the kit's hold buffers, and global-route estimates with wire RC fitted to the
-  extraction. CI runs through the partition's global placement, with coverage.
-- Both levels built and signed off in one `make signoff` from a fresh clone, and
-  `--release` at both levels (Release 1.0). The partition's timing views carry the
-  extraction, and their script fails on a timed driver without parasitics (`make views-bad`).
+  extraction. CI runs through the partition's global placement, with coverage, and the
+  ECO's bench on the patched copy.
+- Release 1.0: both levels built and signed off in one `make signoff` from a fresh clone,
+  and `--release` at both levels. The partition's timing views carry the extraction, and
+  their script fails on a timed driver without parasitics (`make views-bad`).
+- The ERROR response as an ECO on the released top (`make eco-top`), with the synthesis of
+  the patched RTL, routing of the touched nets alone and its own sign-off configuration
+  with a `[frozen]` table and targets (runs/top_error.rst).
+- Partition budgets derived again (review finding F3) and signed off on the released
+  partition; every side meets its budget but one, which carries its reason (doc/budgets.rst).
 - Flat timing at SS and FF in both modes passes on the release databases, with every driver
-  traced, and the partition budgets are written from it (doc/budgets.rst). The H-tree script
-  runs on another outline (runs/htree_outline.rst).
+  traced. The H-tree script runs on another outline (runs/htree_outline.rst). Hold classes
+  and H-tree slew are read on any database (`make hold-classes`, `make htree-slew`).
 - `make handoff` writes both levels' views with a manifest and checks them against the
   files that sign-off read.
 
 Open (each listed in signoff/pending with its figure, or here):
+- Release 1.1 itself: `make signoff` in one invocation from a clean checkout, `--release` on
+  the partition, the ECO's top and the top of release 1.0, and `make handoff-eco` have not
+  been run. The figures above for release 1.1 come from runs made on release 1.0's build
+  folder.
+- The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
+  budget on the built layouts; every whole path keeps at least +8.9 ps (doc/budgets.rst).
 - Twelve clock gates take their enable from a row port, and their gates' clocks arrive
   about 170 ps before the registers that the port budgets refer to. On the release top the
   worst of them keeps +53.2 ps at SS; on the earlier `top-eco-8` it kept +9.0 ps. One
   attempt (the skid gate without the ready) did not help and was not adopted
   (doc/design_review.rst, C6; runs/top_c6.rst).
-- Mutant survivors that stand in sign-off, each with its test or argument (signoff/pending).
+- Mutant survivors that stand in sign-off, each with its test or argument (signoff/pending),
+  three of them in the ECO's draw.
 - At two lanes the block gives a row every 20 to 22.5 cycles against 16 (two data credits at
   a partition's input); `LANES` is 1.
 - Fed from 45 um bumps in place of its M9 pins, the top's grid reads 3.1% of drop in a
   scratch analysis on `top-route-2` (doc/plan.rst, Power grid); the package is not known.
-- doc/integration.rst gives its figures from `top-route-4` and `top-eco-8`, the top signed
-  off before the release; the release's figures are the ones above and in runs/release.rst.
-- The project checks `rebuilt`, `frozen` and `faults` have no entries.
+- The project checks `rebuilt` and `faults` have no entries.
 
 ## Use
 
@@ -123,7 +155,7 @@ pytest, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the vectors against the model, the model's unit tests, every bench run at two lanes, the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
+| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the ECO's bench on the patched copy, the vectors against the model, the model's unit tests, every bench run at two lanes, the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
 | `make model` | Murphi models with rumur (about five minutes) |
 | `make test-long-count`, `make test-proofs`, `make latency-trace` | the event counter past 65,536 events (5 minutes), the mutant equivalence proofs, and the edge-by-edge latency trace; outside CI |
 | `make partition-final` | partition from RTL to GDS, restarting at the first step whose inputs changed |
@@ -132,8 +164,14 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default). About 3.5 hours on 8 threads once the partition is built, which takes about an hour more |
+| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top of release 1.0 is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default); then the ERROR response ECO, its sign-off and the project's scripts on it. About 3.5 hours on 8 threads once the partition is built, which takes about an hour more, and about an hour for the ERROR response ECO |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources under build/eco/src with its design.json, and its synthesis, which the ECO copies its decode from and its sign-off proves the ECO against |
+| `make eco-top` | the ERROR response ECO on the top of release 1.0, as the flow variant `ahb_error`: the edit, the nets that run over its cells, routing of the touched nets alone, timing and repair on the extraction, and the finishing steps (about 20 minutes on 8 threads) |
+| `make signoff-eco`, `make eco-checks`, `make handoff-eco` | sign-off of the ECO's top (signoff/row_updater_eco.toml), the project's scripts on it (targets, flat timing with the budgets of release 1.1, scan shift, four-state reset), and the hand-off of release 1.1 under build/handoff_1.1 |
+| `make eco-paths` | the worst fabric read data path, both responses, the new registers and the register slave's scan hops on any database (ECO_PATHS_ODB, ECO_PATHS_SPEF) |
+| `make hold-classes`, `make htree-slew` | hold endpoints and buffers by class, and every H-tree buffer's and tap's slew, at SS and FF on any database |
+| `make flat-timing-signoff`, `make flat-budgets-signoff` | flat timing against the partition budgets of release 1.1, and their tables (doc/budgets.rst) |
 
 The build folder holds every result. Stage stamps compare the content of each step's
 inputs, so a fresh checkout restarts only the steps whose inputs differ.
