@@ -139,9 +139,15 @@ Runs
 * A routing trial that widened every held wire by 2 nm, so that the router would keep the
   corner spacing, left the router 303 violations in its first round, against held wires
   widened onto pins. Stopped, and taken out of the script.
-* ``top-error-6`` guards the markers again, and takes the router's violations of a guarded
-  round as no fault, because a guard exists only in the scratch database; the check of the
-  copied wires against the real database decides. It is the ECO of release 1.1.
+* ``top-error-6`` guarded the markers again, took the router's violations of a guarded
+  round as no fault (a guard exists only in the scratch database, and the check of the
+  copied wires against the real database decides), stopped a guarded round after 16
+  passes, and routed a held net marked in two rounds in a row with the touched nets. It
+  found 7, 7 and 4 new markers in three rounds, the guards moving a marker along a net
+  rather than removing it, and was stopped.
+* ``top-error-7`` routes each short held net of a new marker (up to 20 um) with the touched
+  nets in the next round and guards each longer one, which keeps the markers near the ECO
+  without carrying them along long nets. It is the ECO of release 1.1.
 
 Paths before and after
 ----------------------

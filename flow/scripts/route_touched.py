@@ -1,6 +1,7 @@
 # Held wiring for routing only the touched nets
 
 import collections
+import os
 import re
 import sys
 import time
@@ -401,10 +402,32 @@ def release(input_odb, listing, guard_file, output_odb, output_listing):
     # the listed nets, so that the router keeps every rule between them and the touched nets.
     names = read_names(listing)
     with open(guard_file) as stream:
-        held = sorted({line.split()[0] for line in stream if line.split() and line.split()[0] != "-"})
+        lines = [line for line in stream if line.split()]
+    held = sorted({line.split()[0] for line in lines if line.split()[0] != "-"})
+    db, block = read_block(input_odb)
+
+    # With ROUTE_RELEASE_SPAN (DBU), a held net longer than that keeps its guard instead, so
+    # that a long net does not carry the markers across the die.
+    span = int(os.environ.get("ROUTE_RELEASE_SPAN", "0"))
+    if span:
+        long_nets = set()
+        for name in held:
+            net = block.findNet(name)
+            box = pin_groups(net)[2] if net is not None and net.getWire() is not None else None
+            if box is not None and max(box[2] - box[0], box[3] - box[1]) > span:
+                long_nets.add(name)
+        with open(guard_file, "w") as stream:
+            stream.writelines(line for line in lines if line.split()[0] in long_nets)
+        held = [name for name in held if name not in long_nets]
+        print(f"route_touched: {len(long_nets)} long held nets keep their guards")
+        if not held:
+            odb.write_db(db, output_odb)
+            with open(output_listing, "w") as stream:
+                stream.writelines(name + "\n" for name in names)
+            print(f"route_touched: 0 held nets released, {len(names)} nets to route")
+            return
     if not held:
         sys.exit("ERROR: no held net to release among the new markers")
-    db, block = read_block(input_odb)
     for name in held:
         net = block.findNet(name)
         if net is None or net.getWire() is None or name in names:

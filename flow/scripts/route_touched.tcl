@@ -156,13 +156,17 @@ if {[info exists ::env(ROUTE_VERIFY_ONLY)] && $::env(ROUTE_VERIFY_ONLY)} {
 
 # Route in rounds. The router's own check skips some rules between a routed net and special
 # wiring (a corner spacing of 18 nm against 20 on M3 passed it in the scratch database), so
-# each marker that the check of the output adds is answered in the next round: by a guard
-# on the held net at the marker (ROUTE_MARKERS=guard, the default), or by routing that held
-# net with the others (release).
-set markers [expr {[info exists ::env(ROUTE_MARKERS)] ? $::env(ROUTE_MARKERS) : "guard"}]
-if {$markers ni {guard release}} {
-  error "ROUTE_MARKERS is $markers, not guard or release"
+# each marker that the check of the output adds is answered in the next round: by routing
+# the held net with the others when it is short and by a guard on it at the marker when it
+# is long (ROUTE_MARKERS=mixed, the default), by guards alone (guard), or by routing every
+# marked held net (release).
+set markers [expr {[info exists ::env(ROUTE_MARKERS)] ? $::env(ROUTE_MARKERS) : "mixed"}]
+if {$markers ni {guard release mixed}} {
+  error "ROUTE_MARKERS is $markers, not guard, release or mixed"
 }
+# In mixed mode a held net up to this long (DBU) is routed with the touched nets, and a
+# longer one gets a guard.
+set release_span [expr {[info exists ::env(ROUTE_RELEASE_SPAN)] ? $::env(ROUTE_RELEASE_SPAN) : 20000}]
 proc ::read_lines {path} {
   set stream [open $path]
   set lines [split [string trim [read $stream]] "\n"]
@@ -213,6 +217,39 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {$status != 3} {
     error "round $round: the output failed its verification"
+  }
+  if {$markers eq "mixed"} {
+    puts "route_touched: round $round added rule markers; releasing the short held nets and guarding the long ones"
+    set new_lines [lrange [::read_lines $guards] [llength $guard_lines] end]
+    set marked [file join $work marked$round.txt]
+    set stream [open $marked w]
+    puts $stream [join $new_lines "\n"]
+    close $stream
+    set released_input [file join $work input[expr {$round + 1}].odb]
+    set released_nets [file join $work nets[expr {$round + 1}].txt]
+    set ::env(ROUTE_RELEASE_SPAN) $release_span
+    set failed [::run_step $log {*}$python release $input $nets $marked $released_input $released_nets]
+    unset ::env(ROUTE_RELEASE_SPAN)
+    if {$failed} {
+      error "round $round: the held nets of the new markers were not released"
+    }
+    puts [::last_line $log "route_touched:"]
+    set released [::read_lines $released_nets]
+    set kept {}
+    foreach line [concat $guard_lines [::read_lines $marked]] {
+      if {[lindex $line 0] ni $released} {
+        lappend kept $line
+      }
+    }
+    set stream [open $guards w]
+    foreach line $kept {
+      puts $stream $line
+    }
+    close $stream
+    set input $released_input
+    set nets $released_nets
+    file delete {*}[glob -nocomplain [file join $work input_*.drc]]
+    continue
   }
   if {$markers eq "guard"} {
     puts "route_touched: round $round added rule markers; guarding them for the next round"
