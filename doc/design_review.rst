@@ -302,9 +302,10 @@ own reports. Each row names the run or the check that shows the result.
      - The integration notes gave most rows from ``top-route-4`` and ``top-eco-8``, not
        from the database that is handed off.
      - The notes were not read again after the release's top was built.
-     - Every row is read again from the database of release 1.1, each with its run, and
-       the notes on the ERROR response follow the interface description.
-     - doc/integration.rst, from run ``top-error-2``
+     - Every row is read again from the ECO's top, each with its run, and the notes on
+       the ERROR response follow the interface description.
+     - doc/integration.rst, from run ``top-error-3``, whose sign-off failed on routing, LVS
+       and DRC; open until the notes are read again on the signed-off top of release 1.1
    * - F3
      - The partition budgets were broken on their own sides: update-out hold outside
        -37.9 ps at SS and -22.3 ps at FF, scan setup outside in both modes, ``scan_in``

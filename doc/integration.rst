@@ -10,8 +10,10 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Release 1.1 hands off the top of run top-error-3 with the partition of release 1.0 (run
-release-1). Run top-error-3 is a functional ECO of top-eco-9, the top of release 1.0, that
+Release 1.1 is not yet signed off, and no hand-off of it exists. Until it is, the hand-off
+of release 1.0 is the one to integrate, and its ports behave as release 1.0's interface
+description gave them (every response OKAY). These notes are read on the ECO's top of run
+top-error-3, so that you can plan for release 1.1. Run top-error-3 is a functional ECO of top-eco-9, the top of release 1.0, that
 adds the AHB-Lite ERROR response (the interface description, Responses). It adds 20 cells
 by the register slave and routes the 38 nets that they touch, 19 new and 19 whose pins
 changed. Every other cell, pin and net's wire is that of top-eco-9, as a comparison of the two
@@ -19,8 +21,10 @@ databases shows, though the extraction of 2,086 other nets moves with their coup
 rerouted wires. The partition's database is release-1's, and its sign-off now reads
 the partition budgets of release 1.1 (SIGNOFF PASS). The sign-off of top-error-3 gives
 SIGNOFF FAIL. Its routing, LVS and DRC checks find shorts and spacing markers in the ECO's
-window by the register slave, so the top of top-error-3 must not be used for tape-out, and
-release 1.1 is not signed off. Every timing, clock, power and function check of that run
+window by the register slave, where the new scan flops' M2 pins sat under other nets' M2
+wires, so the top of top-error-3 must not be used for tape-out. The ECO now routes those
+nets again too, and its routing of the touched nets is still open (the run record of the
+ECO, State). Every timing, clock, power and function check of that run
 passes. The failing items and those that stand open are listed with their figures under
 Figures and open items.
 

@@ -87,9 +87,9 @@ ECO_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_ahb_error.tcl eco_fill
 # scan hop at FF with the flow's extraction (+4.6 ps in sign-off), and a margin would add
 # hold buffers on paths that the ECO does not touch (two in run top-error-1).
 ECO_HOLD_MARGIN_PS ?= 0
-# The router's own check misses corner spacing against held wires, so each round guards the
-# new markers and routes again; the ECO's 38 nets took three rounds.
-ECO_ROUTE_ROUNDS ?= 5
+# The router's own check misses corner spacing against held wires, so each round answers the
+# new markers and routes again (runs/top_error.rst).
+ECO_ROUTE_ROUNDS ?= 10
 route_touched = $(call eco_script,route_touched.tcl,route_$(1),ROUTE_INPUT_ODB=$(2) ROUTE_NETS=$(3) \
 	ROUTE_OUTPUT_ODB=$(4) ROUTE_WORK_DIR=$(ECO_WORK)/route_$(1) ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)) > $(ECO_WORK)/route_$(1).log 2>&1 || { tail -20 $(ECO_WORK)/route_$(1).log; exit 1; }
 eco_repair = $(call eco_script,eco_repair.tcl,extract_$(1),ECO_INPUT_ODB=$(2) ECO_EXTRACT_ONLY=1 \

@@ -145,9 +145,34 @@ Runs
   passes, and routed a held net marked in two rounds in a row with the touched nets. It
   found 7, 7 and 4 new markers in three rounds, the guards moving a marker along a net
   rather than removing it, and was stopped.
-* ``top-error-7`` routes each short held net of a new marker (up to 20 um) with the touched
-  nets in the next round and guards each longer one, which keeps the markers near the ECO
-  without carrying them along long nets. It is the ECO of release 1.1.
+* ``top-error-7`` routed each short held net of a new marker (up to 20 um) with the touched
+  nets in the next round and guarded each longer one. It found 7, 6, 6, 6 and 8 new markers
+  in five rounds, with 73 nets to route at the end, and failed.
+
+.. code-block:: text
+
+   route_touched: 50024 other nets compared unchanged, 0 instances moved, 69 of 69 routed nets connected, markers in the window 135 before and 143 after, 8 new, 9 s
+   route_touched: round 5 added rule markers; releasing the short held nets and guarding the long ones
+   Error: route_touched.tcl, 316 the output still had new rule markers after 5 rounds; /work/main/build/eco/flow/route_1.odb not written
+
+State
+-----
+
+The ECO of release 1.1 is not routed clean yet, and so not signed off. The logic is proved:
+on ``top-error-3`` sign-off's equivalence with the synthesis of the patched RTL, the bench
+and gate-level runs, timing at every corner in both modes (setup +27.9 ps at SS, hold
++4.6 ps at FF), IR drop, power, coverage and the ECO's mutants all passed, and its target
+checks, flat timing, scan shift (chain 11 now 1,791 flops) and four-state reset passed too.
+What stands open is the routing: every run since ``top-error-3`` routes the touched nets
+without a router violation, and the router's rule check of the copied wires then finds
+6 to 8 corner-spacing and end-of-line markers of M2 and M3 that the input did not have,
+each between a routed net and a held one. Guards, releasing the marked nets, and both
+together moved the markers rather than removing them within five rounds. The released top
+itself holds such markers of the router's check (14 corner-spacing markers in the window of
+``top-error-6``'s check, far from the ECO), which sign-off's routing check does not count, so it is not known
+yet whether the new ones would fail sign-off. The next step is to run sign-off's routing
+check on the copied wires of one round, and, if the markers are real, to route the held
+nets within the touched nets' reach as regular nets from the start.
 
 Paths before and after
 ----------------------

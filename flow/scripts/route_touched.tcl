@@ -103,7 +103,19 @@ set openroad [list $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $thre
 set started [clock seconds]
 file mkdir $work
 set guards [file join $work guards.txt]
-close [open $guards w]
+# ROUTE_RESUME_ROUND=N goes on from round N of an earlier run in the same work folder, with
+# its released nets and guards, as if that run had been given more rounds.
+set first_round 1
+if {[info exists ::env(ROUTE_RESUME_ROUND)]} {
+  set first_round $::env(ROUTE_RESUME_ROUND)
+  set input [file join $work input$first_round.odb]
+  set nets [file join $work nets$first_round.txt]
+  if {![file exists $input] || ![file exists $nets] || ![file exists $guards]} {
+    error "no round $first_round to resume in $work"
+  }
+} else {
+  close [open $guards w]
+}
 file delete {*}[glob -nocomplain [file join $work input_*.drc]]
 
 proc ::check {name database} {
@@ -174,7 +186,7 @@ proc ::read_lines {path} {
   return [lsearch -all -inline -not -exact $lines ""]
 }
 set previous_held {}
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round $first_round} {$round <= $rounds} {incr round} {
   set log [file join $work round$round.log]
   file delete $log
 
