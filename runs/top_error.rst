@@ -169,10 +169,19 @@ without a router violation, and the router's rule check of the copied wires then
 each between a routed net and a held one. Guards, releasing the marked nets, and both
 together moved the markers rather than removing them within five rounds. The released top
 itself holds such markers of the router's check (14 corner-spacing markers in the window of
-``top-error-6``'s check, far from the ECO), which sign-off's routing check does not count, so it is not known
-yet whether the new ones would fail sign-off. The next step is to run sign-off's routing
-check on the copied wires of one round, and, if the markers are real, to route the held
-nets within the touched nets' reach as regular nets from the start.
+``top-error-6``'s check, far from the ECO), which sign-off's routing check does not count.
+The new ones are real, though: sign-off's routing check on the copied wires of
+``top-error-6``'s third round fails with exactly the four markers that the script found
+there:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _00547_ and _34028_ at 144.819 139.491 um
+   fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt: _10038_ and u_north_output_0.skid_load at 137.979 225.349 um, _13750_ and _32623_ at 142.155 142.890 um, core_hits[68] and net10871 at 142.803 141.685 um
+
+So the router keeps the plain spacing to the held wires but not the corner spacing. The next
+step is to hold the other nets in a form whose corner spacing the router keeps, or to route
+the held nets within the touched nets' reach as regular nets from the start.
 
 Paths before and after
 ----------------------

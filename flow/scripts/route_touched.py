@@ -66,8 +66,9 @@ def shape_at(wire, index):
 
 
 def hold(input_odb, listing, guard_file, scratch_odb):
-    # Make every other signal and clock net special, its wire turned into special wires of
-    # the same geometry, so that the router keeps it as a fixed obstacle.
+    # Make every other signal and clock net special, its wire turned into routing
+    # obstructions or special wires of the same geometry, so that the router keeps it as a
+    # fixed obstacle and does not route it.
     started = time.time()
     db, block = read_block(input_odb)
     tech = db.getTech()
@@ -88,6 +89,14 @@ def hold(input_odb, listing, guard_file, scratch_odb):
     for point in list(block.getAccessPoints()):
         odb.dbAccessPoint.destroy(point)
 
+    # Hold the wires as routing obstructions (ROUTE_HOLD_AS=obstruction, the default). The
+    # router keeps the plain spacing to special wires but not the corner spacing, which left
+    # 6 to 8 new markers in every round of top-error-6 and -7; against obstructions it keeps
+    # both (0 new markers in the first round of a trial on the same 51 nets).
+    hold_as = os.environ.get("ROUTE_HOLD_AS", "obstruction")
+    if hold_as not in ("obstruction", "special"):
+        sys.exit(f"ERROR: ROUTE_HOLD_AS is {hold_as}, not obstruction or special")
+    as_obstructions = hold_as == "obstruction"
     held = unwired = shape_count = 0
     for net in block.getNets():
         net.clearGuides()
@@ -97,6 +106,19 @@ def hold(input_odb, listing, guard_file, scratch_odb):
         if wire is None:
             if net.getITermCount() + net.getBTermCount() > 1:
                 unwired += 1
+        elif as_obstructions:
+            for shape in wire_shapes(wire):
+                if shape[0] == "via":
+                    _, via, x, y = shape
+                    for box in via.getBoxes():
+                        layer = box.getTechLayer()
+                        if layer is not None:
+                            odb.dbObstruction.create(block, layer, x + box.xMin(), y + box.yMin(),
+                                                     x + box.xMax(), y + box.yMax())
+                else:
+                    odb.dbObstruction.create(block, *shape[1:])
+                shape_count += 1
+            odb.dbWire.destroy(wire)
         else:
             swire = odb.dbSWire.create(net, "ROUTED")
             for shape in wire_shapes(wire):
