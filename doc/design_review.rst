@@ -304,8 +304,9 @@ own reports. Each row names the run or the check that shows the result.
      - The notes were not read again after the release's top was built.
      - Every row is read again from the ECO's top, each with its run, and the notes on
        the ERROR response follow the interface description.
-     - doc/integration.rst, from run ``top-error-3``, whose sign-off failed on routing, LVS
-       and DRC; open until the notes are read again on the signed-off top of release 1.1
+     - doc/integration.rst, from run ``top-error-3``, an earlier run of the ECO whose
+       sign-off failed on routing, LVS and DRC; open until the notes are read again on
+       ``top-error-8``, the ECO that passes sign-off
    * - F3
      - The partition budgets were broken on their own sides: update-out hold outside
        -37.9 ps at SS and -22.3 ps at FF, scan setup outside in both modes, ``scan_in``

@@ -23,8 +23,9 @@ the partition budgets of release 1.1 (SIGNOFF PASS). The sign-off of top-error-3
 SIGNOFF FAIL. Its routing, LVS and DRC checks find shorts and spacing markers in the ECO's
 window by the register slave, where the new scan flops' M2 pins sat under other nets' M2
 wires, so the top of top-error-3 must not be used for tape-out. The ECO now routes those
-nets again too, and its routing of the touched nets is still open (the run record of the
-ECO, State). Every timing, clock, power and function check of that run
+nets again too, and its run top-error-8 passes sign-off (SIGNOFF PASS, 30 checks; the run
+record of the ECO). These notes have not yet been read again on top-error-8, whose cells and
+pins are those of top-error-3 and whose figures differ from them by up to 1 ps of slack. Every timing, clock, power and function check of that run
 passes. The failing items and those that stand open are listed with their figures under
 Figures and open items.
 

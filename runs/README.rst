@@ -326,6 +326,33 @@ decided something.
      - 9 new markers
      - not read
      - top_error.rst
+   * - ``top-error-6`` (8)
+     - stopped in routing: 7, 7 and 4 new markers in three rounds
+     - not read
+     - not read
+     - not read
+     - not read
+     - 4 new markers
+     - not read
+     - top_error.rst
+   * - ``top-error-7`` (8)
+     - failed in routing: 7, 6, 6, 6 and 8 new markers in five rounds
+     - not read
+     - not read
+     - not read
+     - not read
+     - 8 new markers
+     - not read
+     - top_error.rst
+   * - ``top-error-8`` (8)
+     - GDS, whole sign-off: SIGNOFF PASS, 30 passed
+     - 0 (+0.0269)
+     - 0
+     - +0.0036 at FF
+     - not read
+     - 0
+     - 8,484
+     - top_error.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -148,6 +148,20 @@ Runs
 * ``top-error-7`` routed each short held net of a new marker (up to 20 um) with the touched
   nets in the next round and guarded each longer one. It found 7, 6, 6, 6 and 8 new markers
   in five rounds, with 73 nets to route at the end, and failed.
+* A routing trial on the 51 nets of ``top-error-7``'s first round held the other nets as
+  routing obstructions instead of special wires, and its check found no new marker in the
+  first round (135 before and 135 after, 50,042 other nets unchanged, 674 s). The script
+  holds them so by default now.
+* ``top-error-8`` (scripts as of commit 128cc9a) held the other nets as obstructions. Its 51 touched nets routed with no
+  router violation and no new marker in the first round (10 minutes on 8 threads), the
+  extraction called for no repair, and the whole ECO took 24 minutes.
+
+  .. code-block:: text
+
+     route_touched: 50042 other nets compared unchanged, 0 instances moved, 51 of 51 routed nets connected, markers in the window 135 before and 135 after, 0 new, 8 s
+     route_touched: /work/main/build/eco/flow/route_1.odb written in round 1, 590 s
+     ECO before: setup 27.0074, hold 0.5177 (ps)
+     ECO: nothing to repair
 
 .. code-block:: text
 
@@ -155,33 +169,75 @@ Runs
    route_touched: round 5 added rule markers; releasing the short held nets and guarding the long ones
    Error: route_touched.tcl, 316 the output still had new rule markers after 5 rounds; /work/main/build/eco/flow/route_1.odb not written
 
-State
------
+Sign-off of top-error-8
+-----------------------
 
-The ECO of release 1.1 is not routed clean yet, and so not signed off. The logic is proved:
-on ``top-error-3`` sign-off's equivalence with the synthesis of the patched RTL, the bench
-and gate-level runs, timing at every corner in both modes (setup +27.9 ps at SS, hold
-+4.6 ps at FF), IR drop, power, coverage and the ECO's mutants all passed, and its target
-checks, flat timing, scan shift (chain 11 now 1,791 flops) and four-state reset passed too.
-What stands open is the routing: every run since ``top-error-3`` routes the touched nets
-without a router violation, and the router's rule check of the copied wires then finds
-6 to 8 corner-spacing and end-of-line markers of M2 and M3 that the input did not have,
-each between a routed net and a held one. Guards, releasing the marked nets, and both
-together moved the markers rather than removing them within five rounds. The released top
-itself holds such markers of the router's check (14 corner-spacing markers in the window of
-``top-error-6``'s check, far from the ECO), which sign-off's routing check does not count.
-The new ones are real, though: sign-off's routing check on the copied wires of
-``top-error-6``'s third round fails with exactly the four markers that the script found
-there:
+``signoff run signoff/row_updater_eco.toml --record`` (10 threads) on ``top-error-8``:
 
 .. code-block:: text
 
-   fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _00547_ and _34028_ at 144.819 139.491 um
-   fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt: _10038_ and u_north_output_0.skid_load at 137.979 225.349 um, _13750_ and _32623_ at 142.155 142.890 um, core_hits[68] and net10871 at 142.803 141.685 um
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 32 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  bench        16 of 16 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  parasitics   3 of 3 items passed, 124 s
+   PASS  electrical   13 of 13 items passed, 127 s
+   PASS  slack        36 of 36 items passed, 134 s
+   PASS  macros       7 of 7 items passed, 138 s
+   PASS  corners      11 of 11 items passed, 141 s
+   PASS  crossings    10 of 10 items passed, 144 s
+   PASS  frozen       5 of 5 items passed, 153 s
+   PASS  design       14 of 14 items passed, 155 s
+   PASS  coverage     9 of 9 items passed, 162 s
+   PASS  power        4 of 4 items passed, 457 s
+   PASS  gatesim      24 of 24 items passed, 526 s
+   PASS  routing      6 of 6 items passed, 583 s
+   PASS  lvs          7 of 7 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 631 s
+   PASS  rtl          6 of 6 items passed, 686 s
+   PASS  mutants      11 of 11 items passed, 896 s
+   PASS  exceptions   3 of 3 items passed, 956 s
+   PASS  clocks       16 of 16 items passed, 956 s
+   PASS  constrained  19 of 19 items passed, 956 s
+   PASS  sdc          21 of 21 items passed, 958 s
+   PASS  drc          3 of 3 items passed, 1526 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS row_updater_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-So the router keeps the plain spacing to the held wires but not the corner spacing. The next
-step is to hold the other nets in a form whose corner spacing the router keeps, or to route
-the held nets within the touched nets' reach as regular nets from the start.
+The routing of the touched nets was open through ``top-error-4`` to ``-7``: with the other
+nets held as special wires the router kept their plain spacing but not their corner
+spacing, and sign-off's routing check failed on the same corner-spacing markers that the
+script's check found (four on ``top-error-6``'s third round, checked with a configuration
+of its own). Held as routing obstructions, they are kept in full.
+
+======================================  ======================================================
+Figure                                  ``top-error-8``
+======================================  ======================================================
+frozen: cells added, removed, moved     20, 1 (the tie cell), 0; none resized
+frozen: nets routed again               50 (the targets allow 120, 100, 0 and 70)
+setup, SS / TT / FF                     +26.9 / +189.2 / +265.4 ps (``ahb_hrdata[9]`` at SS,
+                                        +27.6 ps in release 1.0)
+hold, SS / TT / FF                      +7.9 / +8.0 / +3.6 ps (+9.3 / +7.9 / +4.6 ps in
+                                        release 1.0)
+static IR drop, VDD / VSS               1.19% / 1.03%
+mutants (ECO's draw)                    27 of 30, 20 of 20
+gate-level runs                         24 of 24 (12 runs on each netlist)
+flat timing with the partition          setup +26.9 ps at SS, hold +3.6 ps at FF, both modes
+scan shift, four-state reset            12 chains and 47,207 scan flops; 14 control outputs
+======================================  ======================================================
+
+Hold at FF is 1.0 ps less than in release 1.0, on the same path, from ``rin2_valid`` to
+``u_south_input_2.beat_valid``, which the ECO does not touch. Among the nets that it routes
+again is a core clock leaf (``clknet_leaf_15_spine_clk_centre_regs``, which ran over a new
+cell), which may move the port's reference arrival; the difference was not traced.
 
 Paths before and after
 ----------------------
@@ -189,15 +245,21 @@ Paths before and after
 ``make eco-paths`` reads the worst fabric read data path, both responses, the new registers
 and the register slave's scan hops on a database with the flow's extraction.
 
-===================================  ============================  ============================
-Path                                 ``top-eco-9`` (release 1.0)   ``top-error-3``
-===================================  ============================  ============================
-``ahb_hrdata[9]``, setup             +27.71 ps                     +28.00 ps
-``ahb_hreadyout``, setup / hold      +395.08 / +103.30 ps          +374.88 / +87.48 ps
-``ahb_hresp``, setup / hold          constant                      +666.17 / +98.55 ps
-new registers, setup / hold          none                          +525.42 / +33.57 ps
-register slave scan hops, hold       +8.96 ps                      +8.96 ps
-===================================  ============================  ============================
+===================================  ======================  ======================  ======================
+Path                                 ``top-eco-9``           ``top-error-3``         ``top-error-8``
+===================================  ======================  ======================  ======================
+``ahb_hrdata[9]``, setup             +27.71 ps               +28.00 ps               +27.01 ps
+``ahb_hreadyout``, setup / hold      +395.08 / +103.30 ps    +374.88 / +87.48 ps     +357.08 / +93.98 ps
+``ahb_hresp``, setup / hold          constant                +666.17 / +98.55 ps     +648.05 / +104.09 ps
+new registers, setup / hold          none                    +525.42 / +33.57 ps     +552.83 / +36.77 ps
+register slave scan hops, hold       +8.96 ps                +8.96 ps                +8.96 ps
+===================================  ======================  ======================  ======================
+
+The decode adds no load to the ``ahb_hrdata[9]`` path, whose data arcs are the same in all
+three. On ``top-error-8`` its launch clock comes 0.5 ps later, because the two new flops
+load the fabric clock's leaf ``clknet_2_2__leaf_fabric_clk_regs`` and the root buffer's
+load grows from 8.03 to 8.09 fF, and the slack is 0.7 ps less on the flow's extraction.
+Sign-off's own figure is in the sign-off section below.
 
 Pictures
 --------
@@ -210,5 +272,5 @@ Pictures
 
 .. figure:: images/eco_slave_after.png
 
-   ``top-error-3`` in the same window: the 20 new cells (red) by the old ready's driver, and
-   the touched nets as routed.
+   ``top-error-8`` in the same window: the 20 new cells (red) by the old ready's driver, and
+   the touched nets as routed (the 38 of the logic and the 13 that ran over the new cells).

@@ -9,7 +9,7 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level of run top-error-3, the ERROR response ECO on the top of release 1.0 (its cells are the small mark at the register slave, middle left of the spine); its sign-off failed on routing, so it is no release](runs/images/release11_top.png)
+![Top level of run top-error-8, the ERROR response ECO on the top of release 1.0 (its cells are the small mark at the register slave, middle left of the spine)](runs/images/release11_top.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
@@ -29,20 +29,20 @@ new flops into the fabric clock's chain, and routes only the nets that it touche
 (runs/top_error.rst). The partition is release 1.0's database, and its sign-off now reads
 the partition budgets of release 1.1 (doc/plan.rst, Timing budgets).
 
-Release 1.1 is not released, and its top is not signed off. The ECO's logic is proved on
-run `top-error-3`: sign-off's equivalence with the patched synthesis, bench, gate-level
-runs, timing in both modes at every corner (setup +27.9 ps at SS, `ahb_hrdata[9]` against
-+27.6 ps in release 1.0; hold +4.6 ps at FF), IR drop, power, coverage and mutants passed
-there, as did the target checks, flat timing, scan shift and four-state reset. Its routing,
-LVS and DRC failed, because the new scan flops' M2 pins sat under other nets' M2 wires;
-the ECO now routes those nets again too. Since then every run routes the touched nets
-without a router violation, but the router's rule check of the result finds 6 to 8 new
-corner-spacing and end-of-line markers between a routed net and a held one, and five
-rounds of guards or rerouting did not clear them (runs/top_error.rst, State). The partition
-passes its sign-off with the new budgets (SIGNOFF PASS, 28 passed). The release run,
-`make signoff` in one invocation from a clean checkout followed by `--release` on the
+Release 1.1 is not released yet. Its ECO, run `top-error-8` (scripts as of commit
+128cc9a), gives SIGNOFF PASS with the ECO's configuration (signoff/row_updater_eco.toml, 30 checks passed),
+the `[frozen]` check holds pins, pin order, outline and placement to the top of release 1.0
+with only the tie cell of `ahb_hresp` excepted, and the ECO's targets are met (20 cells added, one removed, none moved, 50 nets routed again).
+Setup at SS is +26.9 ps (`ahb_hrdata[9]`, +27.6 ps in release 1.0: the two new flops load
+the fabric clock's leaf, and the launch clock comes about 0.5 ps later), hold +3.6 ps at FF (+4.6 ps in release 1.0, on the same path from `rin2_valid`, which
+the ECO does not touch; the 1 ps was not traced).
+The project's scripts pass on it: target checks, flat timing with the budgets of release 1.1,
+scan shift through every chain (chain 11 now 1,791 flops) and four-state reset. The
+partition passes its sign-off with the new budgets (SIGNOFF PASS, 28 passed). The release
+run, `make signoff` in one invocation from a clean checkout followed by `--release` on the
 partition, the ECO's top and the top of release 1.0, and `make handoff-eco`, has not been
-run.
+run, and the integration notes still give the figures of `top-error-3`, an earlier run of
+the ECO whose routing failed.
 
 ## Release 1.0
 
@@ -58,9 +58,8 @@ unchanged by their content stamps.
 
 ## Targets and results
 
-These are the figures of release 1.0, the signed-off design. Release 1.1 has no signed-off
-top yet; its ECO's figures on run `top-error-3` are in runs/top_error.rst and
-doc/integration.rst.
+These are the figures of release 1.0, the released design. The figures of release 1.1's ECO
+(`top-error-8`) are in the section above and in runs/top_error.rst.
 
 Figures are from run `release-1` at commit 8912300 unless the last column names another
 run: the partition as rebuilt there (the same netlist and routed wire length as
@@ -130,7 +129,7 @@ Closed:
 - The ERROR response: specification, RTL patch, bench run `ahb_error` and the ECO's
   mutants, the ECO script on the released top (`make eco-top`) with the synthesis of the
   patched RTL, and its own sign-off configuration with a `[frozen]` table and targets
-  (runs/top_error.rst). The routing of its touched nets is open (below).
+  (runs/top_error.rst), signed off on `top-error-8`.
 - Partition budgets derived again (review finding F3) and signed off on the released
   partition; every side meets its budget but one, which carries its reason (doc/budgets.rst).
 - Flat timing at SS and FF in both modes passes on the release databases, with every driver
@@ -140,12 +139,11 @@ Closed:
   files that sign-off read.
 
 Open (each listed in signoff/pending with its figure, or here):
-- Release 1.1: the ECO's routing of its touched nets leaves 6 to 8 new markers of the
-  router's rule check (signoff/pending, `eco_route_touched`), so the ECO's top is not signed
-  off; then `make signoff` in one invocation from a clean checkout, `--release` on the
+- Release 1.1: `make signoff` in one invocation from a clean checkout, `--release` on the
   partition, the ECO's top and the top of release 1.0, and `make handoff-eco`.
-- The integration notes give the figures of `top-error-3`, whose sign-off failed on
-  routing, LVS and DRC; they are to be read again on the signed-off top of release 1.1.
+- The integration notes give the figures of `top-error-3`, an earlier run of the ECO whose
+  sign-off failed on routing, LVS and DRC; they are to be read again on `top-error-8`
+  (review finding F2).
 - The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
   budget on the built layouts; every whole path keeps at least +8.9 ps (doc/budgets.rst).
 - Twelve clock gates take their enable from a row port, and their gates' clocks arrive
