@@ -64,7 +64,7 @@ test-netlist: partition-gpl
 
 # Every level from its sources to GDS, the ECO of release 1.1 on the released top, the
 # sign-off command on each, and the project's own scripts. The partition's steps run while the top is built (without entering the partition's
-# flow again); the top's steps follow. Each
+# flow again); the top's steps and the ECO's follow, side by side. Each
 # step runs even when an earlier one fails, and the target fails at the end.
 SIGNOFF_PARTITION_STEPS := signoff-partition targets-partition views-bad scan-shift-partition \
 	scan-shift-bad reset-x-partition reset-x-bad
@@ -74,6 +74,10 @@ SIGNOFF_TOP_STEPS := signoff-top targets-top targets-bad flat-timing flat-timing
 SIGNOFF_ECO_STEPS := eco-top signoff-eco eco-checks
 SIGNOFF_STEPS := $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_ECO_STEPS)
 SIGNOFF_LOG := $(FLOW_BUILD)/signoff_partition_steps.log
+SIGNOFF_TOP_LOG := $(FLOW_BUILD)/signoff_top_steps.log
+# The 1.0 top's steps and the ECO's steps run side by side, each sign-off run on 7 cores
+SIGNOFF_SHARED_JOBS := 7
+SIGNOFF_JOBS ?=
 signoff_steps = failed=""; for step in $(1); do \
 	  $(MAKE) --no-print-directory $$step $(2) PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
 	    TOP_NETLIST=$(TOP_SIGNOFF_RESULTS)/6_final.v || failed="$$failed $$step"; \
@@ -87,8 +91,14 @@ signoff: partition-final
 	wait $$partition_steps; cat $(SIGNOFF_LOG); \
 	[ -f $(SIGNOFF_LOG).failed ] || { echo "signoff: the partition's steps left no result"; exit 1; }; \
 	[ -z "$$top_failed" ] || { echo "signoff: the top was not built"; exit 1; }; \
-	$(call signoff_steps,$(SIGNOFF_TOP_STEPS)); failed="$$(cat $(SIGNOFF_LOG).failed)$$failed"; \
-	for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	rm -f $(SIGNOFF_TOP_LOG).failed; \
+	( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS)); echo "$$failed" > $(SIGNOFF_TOP_LOG).failed ) \
+	  > $(SIGNOFF_TOP_LOG) 2>&1 & top_steps=$$!; \
+	failed=""; for step in $(SIGNOFF_ECO_STEPS); do \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS) || failed="$$failed $$step"; done; \
+	wait $$top_steps; cat $(SIGNOFF_TOP_LOG); \
+	[ -f $(SIGNOFF_TOP_LOG).failed ] || { echo "signoff: the top's steps left no result"; exit 1; }; \
+	failed="$$(cat $(SIGNOFF_LOG).failed)$$(cat $(SIGNOFF_TOP_LOG).failed)$$failed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 
@@ -96,4 +106,4 @@ signoff-partition:
 	$(SIGNOFF) run signoff/update_partition.toml --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/row_updater.toml -D variant=$(TOP_SIGNOFF_VARIANT) --record
+	$(SIGNOFF) run signoff/row_updater.toml -D variant=$(TOP_SIGNOFF_VARIANT) --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))

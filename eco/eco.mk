@@ -142,7 +142,7 @@ ECO_CHECK_STEPS := targets-top flat-timing-signoff scan-shift-top reset-x-top
 .PHONY: signoff-eco eco-checks test-eco
 signoff-eco eco-checks test-eco: SHELL := /bin/bash
 signoff-eco:
-	$(SIGNOFF) run signoff/row_updater_eco.toml --record
+	$(SIGNOFF) run signoff/row_updater_eco.toml --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 eco-checks:
 	failed=""; for step in $(ECO_CHECK_STEPS); do \

@@ -232,7 +232,8 @@ HANDOFF_GDS_update_partition ?= $(HANDOFF_RESULTS_update_partition)/6_final.gds
 HANDOFF_GDS_row_updater ?= $(HANDOFF_RESULTS_row_updater)/6_final.gds
 .PHONY: handoff handoff-check handoff-bad
 handoff handoff-check handoff-bad: SHELL := /bin/bash
-handoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final) partition-abstract
+# The ECO's top (variant ahb_error) is built by handoff-eco's own prerequisite, eco-top.
+handoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,$(if $(filter ahb_error,$(TOP_SIGNOFF_VARIANT)),,top-final)) partition-abstract
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(foreach level,update_partition row_updater, \
 	  $(call flow_script,$(level),$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \
