@@ -10,24 +10,32 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Release 1.1 is not yet signed off, and no hand-off of it exists. Until it is, the hand-off
-of release 1.0 is the one to integrate, and its ports behave as release 1.0's interface
-description gave them (every response OKAY). These notes are read on the ECO's top of run
-top-error-3, so that you can plan for release 1.1. Run top-error-3 is a functional ECO of top-eco-9, the top of release 1.0, that
-adds the AHB-Lite ERROR response (the interface description, Responses). It adds 20 cells
-by the register slave and routes the 38 nets that they touch, 19 new and 19 whose pins
-changed. Every other cell, pin and net's wire is that of top-eco-9, as a comparison of the two
-databases shows, though the extraction of 2,086 other nets moves with their coupling to the
-rerouted wires. The partition's database is release-1's, and its sign-off now reads
-the partition budgets of release 1.1 (SIGNOFF PASS). The sign-off of top-error-3 gives
-SIGNOFF FAIL. Its routing, LVS and DRC checks find shorts and spacing markers in the ECO's
-window by the register slave, where the new scan flops' M2 pins sat under other nets' M2
-wires, so the top of top-error-3 must not be used for tape-out. The ECO now routes those
-nets again too, and its run top-error-8 passes sign-off (SIGNOFF PASS, 30 checks; the run
-record of the ECO). These notes have not yet been read again on top-error-8, whose cells and
-pins are those of top-error-3 and whose figures differ from them by up to 1 ps of slack. Every timing, clock, power and function check of that run
-passes. The failing items and those that stand open are listed with their figures under
-Figures and open items.
+Release 1.1 is not released yet. Its ECO, run top-error-8, passes sign-off (SIGNOFF PASS,
+30 checks), and its release run, a fresh rebuild that is expected to reproduce top-error-8
+exactly, has not finished. Until the release run has written its hand-off, the hand-off of
+release 1.0 is the one to integrate, and its ports behave as release 1.0's interface
+description gave them (every response OKAY). These notes are read on top-error-8, so that
+you can plan for release 1.1.
+
+Run top-error-8 (flow variant ``ahb_error``) is a functional ECO of top-eco-9, the top of
+release 1.0, that adds the AHB-Lite ERROR response (the interface description, Responses).
+It adds 20 cells by the register slave, removes the tie cell of ``ahb_hresp`` and routes 51
+nets again: the 38 that the new cells touch and 13 whose wires ran over them. Sign-off's
+frozen check finds no change of pins, pin order, outline or placement against top-eco-9 but
+the tie cell, and counts 50 nets whose routing changed. The ECO's routing step found the
+wires of the other 50,042 nets unchanged (the run record of the ECO). The partition is
+release-1's database, and its sign-off now reads the partition budgets of release 1.1
+(SIGNOFF PASS). An earlier run of the ECO, top-error-3, failed sign-off on shorts by the
+register slave, and no figure of these notes comes from it.
+
+Every row of Figures and open items names its run. The top's figures were read from the
+records of top-error-8: its sign-off run (the report of every check, its timing tables and
+its extraction), its target checks and flat timing with the partition (the flow's
+extraction of top-error-8), ``make htree-slew`` and ``make hold-classes`` (sign-off's
+extraction), its scan shift and reset simulations and an odb dump of its pins and
+partitions. The partition's figures come from run release-1 and its sign-off against the
+budgets of release 1.1. A row that keeps a figure of an older run says why it was not read
+again.
 
 Instantiation
 -------------
@@ -38,14 +46,15 @@ Another lane count needs both levels built again. Connect every port of the inte
 description, Ports. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
 
 ``make handoff-eco`` writes the hand-off of release 1.1 into build/handoff_1.1. It takes the
-top from top-error-3 (the flow variant ``ahb_error``) and the partition from release-1, and
+top of the flow variant ``ahb_error`` and the partition from release-1, and
 adds the partition's sign-off constraints (``update_partition.func.signoff.sdc`` and
 ``update_partition.shift.signoff.sdc``) to the files below. The target first runs
 ``eco-top`` and the partition's steps, so on a build that is not current it runs the flow
 for hours. It then compares the manifest with the inputs recorded by the ECO's sign-off run
-and by the partition's sign-off run, and accepts a verdict of PASS or OPEN only. The ECO's
-sign-off of top-error-3 reads FAIL, so that check fails on it, and no hand-off of release
-1.1 has been written. ``make handoff`` writes the hand-off of release 1.0
+and by the partition's sign-off run, and accepts a verdict of PASS or OPEN only. Both
+records read PASS, for top-error-8 and for release-1's partition. The hand-off of release
+1.1 to integrate is the one that its release run writes, and that run has not finished.
+``make handoff`` writes the hand-off of release 1.0
 (top-eco-9) into build/handoff, and in run release-1 every compared file of it matches the
 sign-off records.
 
@@ -90,6 +99,12 @@ sign-off records.
      - each file that a sign-off run read, against its copy in the hand-off
    * - ``row_updater.log``, ``update_partition.log``
      - logs of the views written from each database
+   * - ``flat_timing/``
+     - the flat timing of both levels in each mode at SS and FF: summary, log with the
+       worst paths, and the drivers without parasitics (not in the manifest)
+   * - ``update_partition.views.sdc``
+     - constraints with which ``make partition-views-signoff`` writes the partition's views
+       with the budgets of release 1.1 (release 1.1 only, not in the manifest)
 
 The DEF, netlists and SPEF are written
 from the database and are not compared themselves. ``make handoff-bad`` shows the check
@@ -125,9 +140,10 @@ span of the south and north edges, between x = 130.572 and 200.664 um, or on the
 span of the west edge, between y = 145.134 and 155.136 um. The east edge has no pins. The
 block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The pin script fixes the
 regions below, and the pin placer chooses the place and layer of each bit within them. The
-counts and spans below, and the places above, were read on the database of top-error-3 with
-an odb script (build/records/pin_map_11). Every pin shape and every partition's place is
-the same as in top-eco-9, which the ECO's sign-off holds frozen.
+counts and spans below, and the places above, were read on the database of top-error-8 with
+the odb scripts of build/records/pin_map_11 (output in build/f2/pin_map). Every one of the
+1,992 pin shapes of the 1,934 ports and every partition's place is the same as in
+top-eco-9, which the ECO's sign-off holds frozen.
 
 .. list-table::
    :header-rows: 1
@@ -196,15 +212,20 @@ Port                  Dir  Connect to
 Release 1.1 answers an access to an unlisted word address, and a write to ``STATUS``,
 ``ROWS<c>`` or ``HITS<c>``, with the two-cycle ERROR response of AHB-Lite. In the first
 cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the second both are high. The
-interface description, Responses, gives the cycles, and Where requests meet gives the
-address phases that meet them. In release 1.0 ``ahb_hresp`` was tied low, so your bus must
-now pass it to the master.
+response takes exactly two cycles and has no wait state of its own, and an unlisted address
+never waits for a busy transfer. Such a write changes no register and starts no commit, and
+such a read returns 0 in both cycles. Every other access ends with OKAY, a read of ``CTRL``
+among them, which returns 0. In release 1.0 ``ahb_hresp`` was tied low, so your bus must now
+pass it to the master.
 
 ``ahb_hready`` must be the bus's ready and never a constant. The slave does not sample an
 address phase in the first cycle of an ERROR response because ``ahb_hready`` is low there,
 and it samples the next one at the edge that ends the second cycle. A master may hold its
 next transfer into the second cycle or, once it sees ``ahb_hresp`` high, change it to IDLE
-there, as AHB-Lite allows.
+there, as AHB-Lite allows. A NONSEQ or SEQ transfer sampled at that edge has its own data
+phase and response, so two ERROR accesses in a row take four cycles. The interface
+description gives the cycles under Responses and every case that meets a response under
+Where requests meet.
 
 Clocks
 ------
@@ -248,15 +269,15 @@ Tap                Pin (um)            Branch
 ``u_partition_3``  (200.688, 226.572)  north
 =================  ==================  ======
 
-The four tap arrivals must fall within 15 ps of each other at SS, the specification's
-limit. A partition clocks its registers 239.7 ps after its pin on average at SS (run
-release-1, target checks), and the spine's register groups are padded to meet them. A tap is
-therefore expected at the spine's mean register arrival less that latency, about
-190 ps at SS in run top-error-3. The partition was signed off with a ``BUFx2``
-driving its ``clk`` pin, which loads 9.89 fF in its slow view and 10.20 fF in its fast view.
-No limit is set on the slew at a tap itself, and sign-off holds the clock pins of all
-registers to 60 ps of slew at the typical corner. The measured arrivals and slews are under
-Figures and open items.
+The four tap arrivals must fall within 15 ps of each other at SS, the specification's limit.
+A partition clocks its registers 239.7 ps after its pin on average at SS (run release-1,
+target checks), and the spine's register groups are padded to meet them. A tap is therefore
+expected at the spine's mean register arrival less that latency, about 190 ps at SS in run
+top-error-8 (429.8 ps less 239.7 ps). The partition was signed off with a ``BUFx2`` driving
+its ``clk`` pin, which loads 9.89 fF in its slow view and 10.20 fF in its fast view. No
+limit is set on the slew at a tap itself, and sign-off holds the clock pins of all registers
+to 60 ps of slew at the typical corner. The measured arrivals and slews are under Figures
+and open items.
 
 H-tree slew
 ^^^^^^^^^^^
@@ -264,37 +285,37 @@ H-tree slew
 The trunk is one net of 148 um on M7, so the centre buffers see the slowest edge of the
 tree. ``make htree-slew`` reads the input and output slew of every H-tree buffer and the
 slew at the four taps, at SS and FF in ``func`` with the extraction that you name. On
-top-error-3 with its sign-off extraction it finds the same 19 buffers on 20 nets as the
-H-tree layer check. Slews are the worse of rise and fall, in ps.
+top-error-8 with its sign-off extraction it finds the same 19 buffers on 20 nets as the
+H-tree layer check. The table gives its figures, the worse of rise and fall, in ps.
 
 =========================================  ============  ============
 Point                                      SS            FF
 =========================================  ============  ============
 root buffer input (``core_clk``)           26.4          13.2
 centre buffers' inputs (end of the trunk)  85.7 to 86.3  85.6 to 86.3
-centre buffers' outputs                    14.0 to 19.2  8.7 to 11.1
+centre buffers' outputs                    14.1 to 19.2  8.7 to 11.1
 branch-end buffers' inputs                 27.0 to 28.3  22.4 to 23.6
 taps (``u_partition_*/clk``)               38.2 to 38.6  19.6 to 19.8
 =========================================  ============  ============
 
-The trunk's wire sets the slew at the centre buffers, 19.0 fF on one net with one extraction
-for both corners, so it is the same at SS and FF. The centre buffers restore the edge. The
-taps read 38 ps at SS because each ``clk`` pin loads a ``BUFx4`` pad with 9.89 fF. At TT
-sign-off reads 26.1 to 26.3 ps at the taps. The SDC sets no slew limit on clock paths, so
-the script gives no verdict. Sign-off holds every pin to 0.32 ns and the register clock
-pins to 60 ps at TT. If your flow limits the slew on clock paths, the trunk's 86 ps is the
-figure to check against it. Every figure equals top-eco-9's but the spine's centre buffer
-output, 14.0 ps at SS against 14.1 ps.
+The trunk's wire sets the slew at the centre buffers, 19.0 fF on one net in the sign-off
+extraction of top-error-8, with one extraction for both corners, so it is the same at SS and
+FF. The centre buffers restore the edge. The taps read 38 ps at SS because each ``clk`` pin
+loads a ``BUFx4`` pad with 9.89 fF. At TT the sign-off of top-error-8 reads 26.1 to 26.3 ps
+at the taps. The SDC sets no slew limit on clock paths, so the script gives no verdict.
+Sign-off holds every pin to 0.32 ns and the register clock pins to 60 ps at TT. If your flow
+limits the slew on clock paths, the trunk's 86 ps is the figure to check against it. Every
+figure equals top-eco-9's (the record of the H-tree slew).
 
 Fabric clock
 ^^^^^^^^^^^^
 
-``fabric_clk`` is an M4 pin on the west edge at y = 153.228 um, inside the channel. It clocks
-only the AHB slave, the software registers and the fabric side of the two crossings, 1,793
-registers in run top-error-3, on a tree of its own from its pin, and it has no latency
-target. It is asynchronous to ``core_clk``, and you need no timing relation between the two.
-The block bounds each crossing path to one ``core_clk`` period and orders the data by a
-four-phase handshake.
+``fabric_clk`` is an M4 pin on the west edge at y = 153.228 um, inside the channel. It
+clocks only the AHB slave, the software registers and the fabric side of the two crossings,
+1,793 registers in run top-error-8 (target checks), on a tree of its own from its pin, and
+it has no latency target. It is asynchronous to ``core_clk``, and you need no timing
+relation between the two. The block bounds each crossing path to one ``core_clk`` period and
+orders the data by a four-phase handshake.
 
 Power
 -----
@@ -424,15 +445,16 @@ that arrival, and give any skew that you leave its hold delay on your side.
 When you time the block flat, with the partitions' netlists in place of their views, leave
 the partitions' registers out of the mean, as the project's flat timing does, or give
 sign-off's reference registers with ``-reference_pin``. The partitions' registers are
-clocked later than the spine's (441.9 to 447.1 ps against 429.8 ps at SS in the flat timing of top-error-3), so a mean over the whole flat netlist moves the
-reference later and takes setup margin from the input paths.
+clocked later than the spine's (441.9 to 447.1 ps against 429.8 ps at SS in the flat
+timing of top-error-8), so a mean over the whole flat netlist moves the reference later and
+takes setup margin from the input paths.
 
 Scan and test
 -------------
 
 The block has full scan with clock gating, in 12 chains. Every chain stays in one clock
 domain, and each chain's ``scan_out`` bit has the number of its ``scan_in`` bit. The lengths
-and polarities below are those of the final netlist of run top-error-3, from the scan shift
+and polarities below are those of the final netlist of run top-error-8, from the scan shift
 simulation. The ECO of release 1.1 adds its two registers to the fabric clock's chain, which
 grows from 1,789 to 1,791 flops and keeps its polarity.
 
@@ -490,8 +512,11 @@ Reset             Minimum length             Effect
   been released, two or three ``fabric_clk`` edges after ``fabric_rst_n`` rises. An access
   of the ERROR kind then takes both cycles of the ERROR response.
 * ``ahb_hresp`` falls with the fabric reset. A reset asserted in the first cycle of an ERROR
-  response turns that cycle into a wait state, and the response starts again once the reset
-  has been released.
+  response turns that cycle into a wait state, and the response starts again from its first
+  cycle once the reset has been released. A reset asserted in the second cycle lets the
+  response end at its edge, and an address phase sampled there waits until the reset has
+  been released. A core reset does not affect the response, because the register slave and
+  its address decode are in the fabric domain.
 
 The interface description, Resets, gives the outcome of every access and transfer that meets
 a reset.
@@ -508,7 +533,7 @@ every register and commit again then, since until that commit a core reset leave
 side sends the last committed set again once ``STATUS.CORE_READY`` rises. Read
 ``STATUS.BUSY`` until it is 0 before and after each commit. The interface description,
 Programming, gives the whole sequence. Every access of that sequence ends with OKAY, so an
-ERROR response points to an address or a write outside the register map.
+ERROR response points to an unlisted address or to a write to a read-only register.
 
 The gather engine must keep two rules (the plan, Staged rows and the in-flight table).
 
@@ -522,17 +547,18 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
 Figures and open items
 ----------------------
 
-Every figure below was read on the databases that release 1.1 hands off, unless its run says
-otherwise: the top of run top-error-3 with the records of its sign-off run, its target
-checks (with the flow's extraction of top-error-3), ``make htree-slew`` and
-``make hold-classes`` (with sign-off's extraction), and the partition of run release-1 with
-its sign-off against the budgets of release 1.1. Each item that stands open is on the
-sign-off's pending list or among the open items of the README, Status.
+Every figure below was read on the databases that release 1.1 is to hand off, unless its run
+says otherwise: the top of run top-error-8 with the records of its sign-off run (with
+sign-off's extraction), its target checks and flat timing (with the flow's extraction of
+top-error-8), ``make htree-slew`` and ``make hold-classes`` (with sign-off's extraction)
+and its scan shift and reset simulations, and the partition of run release-1 with its
+sign-off against the budgets of release 1.1. Each item that stands open is on the sign-off's
+pending list or among the open items of the README, Status.
 
 .. |hold-eco| replace:: On top-route-5, the routed top of release 1.0, the scan hop from
    ``u_north_output_0.rout_data[169]`` to the ``SI`` pin of
    ``u_merge_2.gen_entry[3].data_q[5]`` missed hold by 4.75 ps as the ECO read it. The ECO
-   top-eco-9 repaired it without a new buffer, and top-error-3 found nothing to repair.
+   top-eco-9 repaired it without a new buffer, and top-error-8 found nothing to repair.
 
 .. list-table::
    :header-rows: 1
@@ -544,136 +570,134 @@ sign-off's pending list or among the open items of the README, Status.
      - State
      - Run
    * - Sign-off of the top
-     - SIGNOFF FAIL: 26 checks pass, 4 fail (routing, LVS, DRC and frozen, the rows below)
-       and 4 do not apply. Every timing, clock, electrical, IR, power, function and
-       equivalence check passes.
+     - SIGNOFF PASS: 30 checks pass and 4 do not apply (antenna, rebuilt, faults, record).
+       Its ``levels`` check reads the partition's sign-off as PASS.
      - SIGNOFF PASS
-     - **failed**
-     - top-error-3, sign-off
+     - met
+     - top-error-8, sign-off
    * - Routing and LVS of the top
-     - 5 shorts on M2 and V2, and 12 rule markers (7 shorts, 3 end-of-line keep-outs, 2
-       corner spacings), all in the ECO's window at x = 142.6 to 144.3 um and
-       y = 140.2 to 140.9 um. LVS finds two shorted groups: ``_00447_`` with
-       ``clknet_leaf_15_spine_clk_centre_regs`` and ``net6511`` (a scan-enable net), and
-       ``_00421_`` with the ECO's ``eco_ahb_error_first_net``, the inverted output of
-       ``phase_error_q`` and ``net10871``. The ECO's own routing check reported no new
-       marker. 0 opens.
+     - 0 opens of 50,091 signal nets, 0 shorts, 0 rule violations, no signal above M7. LVS
+       traces 0 shorts and 0 opens over 50,093 nets, and every one of the 1,934 ports has
+       its label on its pin.
      - none
-     - **failed**
-     - top-error-3, sign-off routing and lvs
+     - met
+     - top-error-8, sign-off routing and lvs
    * - DRC of the top
-     - 1 marker of M2.S.6 (corner-to-corner spacing of 20 nm) at (142.77, 140.23) um. The
-       deck ran on 211 of the die's 1,054 windows, and 128,506 markers in 20 rules that
-       stock blocks break too are not judged.
+     - 0 markers in the judged rules. The deck ran 258 rules on 211 of the die's 1,054
+       windows, and 128,492 markers in 20 rules that stock blocks break too are not judged.
      - no class beyond a stock block's
-     - **failed**
-     - top-error-3, sign-off drc
+     - met
+     - top-error-8, sign-off drc
    * - Frozen against top-eco-9
      - pins, pin order, outline and placement with 0 changes beyond the tie cell of
-       ``ahb_hresp``. The check failed because that run's configuration also excepted
-       ``FILLER_*``, which matched no change. The configuration now excepts the tie cell
-       alone and has not been signed off again.
-     - 0 changes
-     - **failed** (exception list)
-     - top-error-3, sign-off frozen
+       ``ahb_hresp``. 20 cells added, 1 removed, none moved or resized, 50 nets routed
+       again.
+     - 0 changes; at most 120 added, 100 removed, 0 moved, 70 nets
+     - met
+     - top-error-8, sign-off frozen and goals
    * - ERROR response
      - the bench's run ``ahb_error`` passes on the RTL, on the synthesized netlist and on the
        routed netlist (12 of 12 runs each), and the routed netlist is proved equal to the
        patched synthesis (13,239 registers) and to the patched RTL (13,238 registers)
      - every run
      - met
-     - top-error-3, sign-off bench, gatesim, equiv and rtl
+     - top-error-8, sign-off bench, gatesim, equiv and rtl
    * - Tap arrivals at SS
      - ``u_partition_0`` 199.7, ``u_partition_1`` 194.5, ``u_partition_2`` 198.6,
        ``u_partition_3`` 194.6 ps, a spread of 5.2 ps
      - 15 ps spread
      - met
-     - top-error-3, target checks
+     - top-error-8, target checks
    * - Tap slew, SS / TT / FF
      - 38.2 to 38.6 / 26.1 to 26.3 / 19.6 to 19.8 ps
      - none of its own
      -
-     - top-error-3, ``make htree-slew`` (SS, FF) and sign-off timing (TT)
-   * - H-tree slew
-     - worst 86.3 ps at SS and FF, at the centre buffers' inputs at the end of the trunk
+     - top-error-8, ``make htree-slew`` (SS, FF) and sign-off timing (TT)
+   * - H-tree buffer slew
+     - worst 86.3 ps at SS and FF, at the centre buffers' inputs at the end of the trunk.
+       The centre buffers' outputs read 14.1 to 19.2 ps at SS and 8.7 to 11.1 ps at FF.
      - none in the SDC
      -
-     - top-error-3, ``make htree-slew``
+     - top-error-8, ``make htree-slew``
    * - H-tree layers
      - trunk (148.3 um) and branches (74.2 and 74.5 um) on M7, bars on M6 in the spine,
        lower layers only in the via stacks at the pins and in the port net from the
        ``core_clk`` pin to the root (5.9 um)
      - M7, and M6 inside the spine (the plan)
      - met
-     - top-error-3, target checks
+     - top-error-8, target checks
    * - ``core_clk`` mean register arrival, SS / TT / FF
      - 429.8 / 322.1 / 260.6 ps
      -
      -
-     - top-error-3, sign-off clocks
+     - top-error-8, sign-off clocks
    * - ``fabric_clk`` mean register arrival, SS / TT / FF
-     - 312.1 / 229.6 / 182.8 ps
+     - 312.1 / 229.8 / 183.0 ps
      -
      -
-     - top-error-3, sign-off clocks
+     - top-error-8, sign-off clocks
    * - Reference registers of the port budgets
-     - At SS ``u_south_input_0.beat_data[105]$_DFF_P_/CLK`` (``core_clk``) and
+     - At SS ``u_config_crossing.set0_q[407]$_DFF_P_/CLK`` (``core_clk``) and
        ``u_status_crossing.status_q[53]$_DFF_P_/CLK`` (``fabric_clk``). At TT
-       ``u_config_crossing.set1_q[236]$_DFF_P_/CLK`` and
+       ``u_config_crossing.set1_q[701]$_DFF_P_/CLK`` and
        ``u_ahb_slave.phase_index_q[3]$_DFFE_PP_/CLK``. At FF
-       ``u_dispatcher_2.row_data[231]$_SDFF_PP0_/CLK`` and
+       ``u_merge_2.gen_entry[3].data_q[170]$_DFF_P_/CLK`` and
        ``u_ahb_slave.phase_index_q[3]$_DFFE_PP_/CLK``.
      -
      -
-     - top-error-3, sign-off timing
+     - top-error-8, sign-off timing
    * - Port registers from the mean at SS
      - 27.5 ps (``core_clk``, 2,887 registers), 40.0 ps (``fabric_clk``, 1,033 registers)
      - 55.6 ps, 100 ps
      - met
-     - top-error-3, sign-off clocks
+     - top-error-8, sign-off clocks
    * - ``core_clk`` insertion delay and skew over all levels at SS
-     - mean 434.8 ps, at most 470.2 ps, skew 68.0 ps over 45,418 registers
+     - mean 434.9 ps, at most 470.2 ps, skew 67.9 ps over 45,418 registers
      - 600 ps, 100 ps
      - met
-     - top-error-3, target checks
+     - top-error-8, target checks
    * - ``fabric_clk`` insertion delay and skew at SS
-     - mean 312.1 ps, at most 351.1 ps, skew 79.0 ps over 1,793 registers
+     - mean 312.1 ps, at most 351.2 ps, skew 79.0 ps over 1,793 registers
      - 600 ps, 100 ps
      - met
-     - top-error-3, target checks
+     - top-error-8, target checks
    * - Clock-pin slew at TT
      - 35.5 ps, worst of 13,239 register clock pins
      - 60 ps
      - met
-     - top-error-3, sign-off clocks
+     - top-error-8, sign-off clocks
    * - Setup of the top
-     - +27.9 ps at SS (``ahb_hrdata[9]``, ``fabric_clk``), +188.8 ps at TT and +266.2 ps at
-       FF in ``func``, +3,312.3 ps at SS in ``shift``. The core clock's worst at SS is
-       +53.0 ps (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate).
+     - +26.9 ps at SS (``ahb_hrdata[9]``, ``fabric_clk``), +189.2 ps at TT and +265.4 ps at
+       FF in ``func``, +3,303.9 ps at SS in ``shift``. The core clock's worst at SS is
+       +52.1 ps (``rout0_ready`` to the enable of ``u_north_output_0``'s skid clock gate).
      - 0
      - met
-     - top-error-3, sign-off
+     - top-error-8, sign-off
    * - Hold of the top
-     - +9.3 ps at SS, +7.9 ps at TT and +4.6 ps at FF, in both modes. The worst is a scan hop
-       at SS and TT and a row input at FF. |hold-eco|
+     - +7.9 ps at SS, +8.0 ps at TT and +3.6 ps at FF, in both modes. The worst is the scan
+       hop from ``scan_in[9]`` at SS and TT and the row input ``rin2_valid`` at FF, the paths
+       of release 1.0, which read 1.4 ps less at SS, 1.0 ps less at FF and 0.1 ps more at TT
+       than there (release-1). The cause was not traced. By class the worst at FF are a port
+       (+3.56 ps), a scan hop (+5.78 ps) and an inside path (+10.28 ps). |hold-eco|
      - 0
      - met
-     - top-error-3, sign-off
+     - top-error-8, sign-off; classes from ``make hold-classes``
    * - Slew
-     - no pin over at any corner, worst 0.274 ns at SS (``_59022_/Y``)
+     - no pin over at any corner, worst 0.310 ns at SS at ``eco_ahb_54963_/A``, an inverter
+       that the ECO added on the net of the ``ahb_hready`` input buffer
      - 0.32 ns
      - met
-     - top-error-3, sign-off electrical
+     - top-error-8, sign-off electrical
    * - Hold buffers
      - 4,108, 4.75% of the top's cell area (402.6 of 8,483.8 um2). The ECO added none.
      - under 10%
      - met
-     - top-error-3, target checks
+     - top-error-8, target checks
    * - SLVT share of cells
      - 6.18% (3,047 of 49,340 cells) at the top, 9.19% in the partition
      - 25% per level
      - met
-     - top-error-3 and release-1, target checks
+     - top-error-8 and release-1, target checks
    * - Setup and hold of the partition
      - setup +36.8 ps at SS, +120.0 ps at TT and +145.7 ps at FF, hold +20.6 / +15.0 /
        +6.8 ps, in both modes, with the budgets of release 1.1. SIGNOFF PASS, 28 checks pass.
@@ -686,23 +710,23 @@ sign-off's pending list or among the open items of the README, Status.
        partition's constraints and in the document Partition budgets
      - each side its budget
      - listed
-     - top-error-3 with the partition, ``make flat-timing-signoff``; the document Partition
+     - top-error-8 with the partition, ``make flat-timing-signoff``; the document Partition
        budgets gives the tables of release-1, which read the same on this side
    * - Flat timing across both levels
-     - setup +27.9 ps at SS and hold +4.6 ps at FF, in both modes, with sign-off's reference
-       registers and the partition budgets of release 1.1. Crossings between spine and
-       partitions at least +134.7 ps setup (SS, ``u_partition_0``'s ``scan_in``, +140.9 ps
-       on top-eco-9), +30.6 ps hold at SS and +8.9 ps at FF. The 4,657 drivers without
-       parasitics drive no load. TT was not timed.
+     - setup +26.9 ps at SS in ``func``, hold +7.9 ps at SS and +3.6 ps at FF in both modes,
+       with sign-off's reference registers and the partition budgets of release 1.1.
+       Crossings between spine and partitions at least +139.5 ps setup (SS,
+       ``u_partition_0``'s ``scan_in``, +140.9 ps on top-eco-9), +30.6 ps hold at SS and
+       +8.9 ps at FF. The 4,657 drivers without parasitics drive no load. TT was not timed.
      - 0
      - met
-     - top-error-3 with the partition, ``make flat-timing-signoff`` (the flow's extraction)
+     - top-error-8 with the partition, ``make flat-timing-signoff`` (the flow's extraction)
    * - Static IR drop of the top, fed over its M9 pins
      - 1.19% VDD (8.33 mV, at ``u_partition_3``), 1.03% VSS (7.19 mV, at ``u_partition_0``),
        an estimate
      - 2%
      - met
-     - top-error-3, sign-off ir
+     - top-error-8, sign-off ir
    * - Static IR drop inside a partition
      - 0.39% VDD, 0.41% VSS, an estimate
      - 1%
@@ -710,7 +734,10 @@ sign-off's pending list or among the open items of the README, Status.
      - release-1, the partition's sign-off of release 1.1
    * - Static IR drop of the top, fed from 45 um bumps
      - 3.09% VDD, 2.96% VSS, and 2.2% with M8 at a 5.4 um pitch. The package is not known.
-       Not read again on top-error-3, whose grid is that of top-route-2.
+       This is a scratch analysis, not a target of the project, so it was not run on
+       top-error-8. Its grid is the one analysed: the ECO places cells in the rows and
+       routes only signal and clock nets, and top-error-8's drop over its M9 pins equals the
+       analysis's figure for that grid (1.19% and 1.03%).
      - 2%
      - open
      - scratch analysis of the built grid on the top-route-2 database
@@ -719,19 +746,21 @@ sign-off's pending list or among the open items of the README, Status.
        run, and the macros' power is what their model states.
      -
      -
-     - top-error-3, sign-off power
+     - top-error-8, sign-off power
    * - Scan shift and four-state reset
      - 12 chains and 47,207 scan flops shift through the final netlist. The 14 control
        outputs are known for 40 cycles after reset is released, ``ahb_hresp`` at 0.
      - every chain, no unknown
      - met
-     - top-error-3, scan shift and reset simulations
+     - top-error-8, scan shift and reset simulations
    * - Sign-off in one piece
-     - not run for release 1.1. The ECO's sign-off and the partition's ran each on its own.
-       Release 1.0 passed ``make signoff`` in a fresh clone and ``--release`` at both levels.
+     - not yet for release 1.1. Its release run, ``make signoff`` in one invocation from a
+       fresh rebuild, has not finished. The sign-off of top-error-8 and the partition's ran
+       each on its own. Release 1.0 passed ``make signoff`` in a fresh clone and
+       ``--release`` at both levels.
      - one run
      - open
-     - release-1
+     - top-error-8 and release-1
    * - Mutant survivors of the ECO
      - survivors 0 and 4 (``u_ahb_slave.scan_en`` stuck at 0 at the ``scan_en`` pins of
        ``u_config_crossing`` and ``u_north_output_0``) and 5 (``config_valid`` stuck at 1 at
@@ -739,7 +768,7 @@ sign-off's pending list or among the open items of the README, Status.
        30 and 20 of 20. The three are not on the pending list.
      - the bars of sign-off
      - listed
-     - top-error-3, sign-off mutants
+     - top-error-8, sign-off mutants
    * - Mutant survivors, regular draws
      - top survivor 99 (``event_counter``, the ``HITS1`` carry into the upper half, first
        reached after over 8 million ``core_clk`` cycles, which ``make test-long-count``
@@ -748,7 +777,9 @@ sign-off's pending list or among the open items of the README, Status.
        reaches, proof not ended within its minute) and partition survivor 6
        (``row_scalar``, only when a configuration set changes under a row). The top catches
        29 of 30 and 19 of 20 (release-1), the partition 28 of 30 and 20 of 20 (its sign-off
-       of release 1.1).
+       of release 1.1). Not drawn again on top-error-8, whose sign-off draws only from the
+       register slave and the top's glue because every other module is unchanged since
+       release 1.0.
      - the bars of sign-off
      - listed
      - release-1 and the partition's sign-off of release 1.1, mutants
@@ -757,7 +788,8 @@ sign-off's pending list or among the open items of the README, Status.
        did not end within 1,800 s) and partition survivor 24 (``bf16_round``, proved
        equivalent by the project's proof, though sign-off's proof does not end within its
        minute). The draw catches
-       30 of 30 and 19 of 20 at the top, 29 of 30 and 20 of 20 in the partition.
+       30 of 30 and 19 of 20 at the top, 29 of 30 and 20 of 20 in the partition. Not drawn
+       again on top-error-8, for the reason above.
      - the bars of sign-off
      - listed
      - release-1, sign-off mutants, review draw

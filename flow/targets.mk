@@ -218,6 +218,16 @@ HTREE_SLEW_OUT ?= $(FLOW_BUILD)/htree_slew
 HTREE_SLEW_SDC ?= $(FLOW_ROOT)/constraints/row_updater.func.sdc
 HTREE_SLEW_CORES ?= 4
 HTREE_SLEW_CORNERS := SS FF
+# The scripts run from the flow's folder: make every path absolute
+override HOLD_CLASSES_ODB := $(abspath $(HOLD_CLASSES_ODB))
+override HOLD_CLASSES_SPEF_SS := $(abspath $(HOLD_CLASSES_SPEF_SS))
+override HOLD_CLASSES_SPEF_FF := $(abspath $(HOLD_CLASSES_SPEF_FF))
+override HOLD_CLASSES_OUT := $(abspath $(HOLD_CLASSES_OUT))
+override HTREE_SLEW_ODB := $(abspath $(HTREE_SLEW_ODB))
+override HTREE_SLEW_SPEF_SS := $(abspath $(HTREE_SLEW_SPEF_SS))
+override HTREE_SLEW_SPEF_FF := $(abspath $(HTREE_SLEW_SPEF_FF))
+override HTREE_SLEW_OUT := $(abspath $(HTREE_SLEW_OUT))
+override HTREE_SLEW_SDC := $(abspath $(HTREE_SLEW_SDC))
 # ORFS library set of each corner
 HOLD_SLEW_LIBRARIES_SS := WC
 HOLD_SLEW_LIBRARIES_FF := BC

@@ -1,4 +1,4 @@
-H-tree slew of ``top-error-3`` and ``top-eco-9``
+H-tree slew of ``top-error-8`` and ``top-eco-9``
 ================================================
 
 The core clock's H-tree runs a 148 um trunk on M7 from the root buffer at the south edge to
@@ -8,7 +8,7 @@ not been read again on the released top. flow/scripts/report_htree_slew.tcl read
 and output slew of every H-tree buffer and the slew at the four taps (``u_partition_*/clk``),
 in ``func`` with extracted parasitics, one corner per session, and judges the worst against
 the SDC's slew limit on clock paths. It has been run on the top of release 1.0
-(``top-eco-9``) and on the top of release 1.1 (``top-error-3``, the ERROR response ECO of
+(``top-eco-9``) and on the top of release 1.1 (``top-error-8``, the ERROR response ECO of
 ``top-eco-9``), each with its own sign-off extraction.
 
 The script finds the tree by connectivity, as the target checks do. It walks back from each
@@ -25,7 +25,7 @@ sets.
 Run
 ---
 
-Release 1.1, ``top-error-3`` with the extraction of its sign-off run:
+Release 1.1, ``top-error-8`` with the extraction of its sign-off run:
 
 .. code-block:: shell
 
@@ -33,7 +33,7 @@ Release 1.1, ``top-error-3`` with the extraction of its sign-off run:
      HTREE_SLEW_ODB=$PWD/build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.odb \
      HTREE_SLEW_SPEF_SS=$PWD/build/signoff/row_updater_eco/parasitics/SS.spef \
      HTREE_SLEW_SPEF_FF=$PWD/build/signoff/row_updater_eco/parasitics/FF.spef \
-     HTREE_SLEW_OUT=$PWD/build/records/htree_slew_11
+     HTREE_SLEW_OUT=$PWD/build/f2/htree_slew HTREE_SLEW_CORES=4
 
 Release 1.0, ``top-eco-9`` with the extraction of release-1:
 
@@ -45,83 +45,71 @@ Release 1.0, ``top-eco-9`` with the extraction of release-1:
      HTREE_SLEW_SPEF_FF=$PWD/build/signoff/row_updater/parasitics/FF.spef \
      HTREE_SLEW_OUT=$PWD/build/records/htree_slew
 
-In both runs the partitions are timed through their views of release-1, which release 1.1
-keeps. The sign-off database of ``top-error-3`` has the checksum of ahb_error/6_final.odb,
-and its SS, TT and FF SPEF files are one extraction (one checksum). The two sessions of
-``top-error-3`` took 60 s in all with 4 threads, while sign-off ran on the same machine, and
-their memory was not recorded. Those of ``top-eco-9`` took 53 s, at most 1.2 GB.
+Give every path absolute, because each session runs in ORFS's flow folder. In both runs the
+partitions are timed through their views of release-1, which release 1.1 keeps. The
+database of ``top-error-8`` is the one that its sign-off read (the record lists the checksum
+of ahb_error/6_final.odb), and its SS, TT and FF SPEF files are one extraction (one
+checksum). The two sessions of ``top-error-8`` took 25 s each with 4 threads, 51 s in all
+and at most 1.20 GB, while the release run of release 1.1 ran on the same machine. Those of
+``top-eco-9`` took 53 s, at most 1.2 GB.
 
 Results
 -------
 
 Slews are the worse of rise and fall, late, in ps. The pad buffers are grouped: the two
-``BUFx4`` ahead of each tap, and the chains ahead of the spine's local-tree roots.
+``BUFx4`` ahead of each tap, and the chains ahead of the spine's local-tree roots. Every
+figure of ``top-error-8`` below equals that of ``top-eco-9``, and the two runs' tables
+differ only in the names of the database and the SPEF.
 
-SS (WC libraries):
-
-========================================  ============  ============  ============  ============
-Buffer                                    In,           In,           Out,          Out,
-                                          top-eco-9     top-error-3   top-eco-9     top-error-3
-========================================  ============  ============  ============  ============
-``htree_root``                            26.4          26.4          20.0          20.0
-``htree_centre_spine``                    86.3          86.3          14.1          14.0
-``htree_centre_north``                    86.2          86.2          18.6          18.6
-``htree_centre_south``                    85.7          85.7          19.2          19.2
-``htree_north``                           27.0          27.0          16.4          16.4
-``htree_south``                           28.3          28.3          20.5          20.5
-first pad ahead of a tap (4)              17.0 to 22.3  17.0 to 22.3  12.6 to 12.7  12.6 to 12.7
-second pad ahead of a tap (4)             12.6 to 12.7  12.6 to 12.7  38.2 to 38.6  38.2 to 38.6
-pads ahead of the local-tree roots (5)    12.7 to 16.7  12.7 to 16.7  12.7 to 13.5  12.7 to 13.5
-========================================  ============  ============  ============  ============
-
-FF (BC libraries):
-
-========================================  ============  ============  ============  ============
-Buffer                                    In,           In,           Out,          Out,
-                                          top-eco-9     top-error-3   top-eco-9     top-error-3
-========================================  ============  ============  ============  ============
-``htree_root``                            13.2          13.2          9.0           9.0
-``htree_centre_spine``                    86.3          86.3          8.7           8.7
-``htree_centre_north``                    86.2          86.2          11.0          11.0
-``htree_centre_south``                    85.6          85.6          11.1          11.1
-``htree_north``                           22.4          22.4          9.6           9.6
-``htree_south``                           23.6          23.6          11.9          11.9
-first pad ahead of a tap (4)              10.6 to 14.9  10.6 to 14.9  6.3 to 6.4    6.3 to 6.4
-second pad ahead of a tap (4)             6.3 to 6.4    6.3 to 6.4    19.5 to 19.6  19.5 to 19.6
-pads ahead of the local-tree roots (5)    6.3 to 10.2   6.3 to 10.2   6.3 to 6.8    6.3 to 6.8
-========================================  ============  ============  ============  ============
+==============================  ============  ============  ============  ============
+Buffer                          In, SS        Out, SS       In, FF        Out, FF
+==============================  ============  ============  ============  ============
+``htree_root``                  26.4          20.0          13.2          9.0
+``htree_centre_spine``          86.3          14.1          86.3          8.7
+``htree_centre_north``          86.2          18.6          86.2          11.0
+``htree_centre_south``          85.7          19.2          85.6          11.1
+``htree_north``                 27.0          16.4          22.4          9.6
+``htree_south``                 28.3          20.5          23.6          11.9
+first pad ahead of a tap (4)    17.0 to 22.3  12.6 to 12.7  10.6 to 14.9  6.3 to 6.4
+second pad ahead of a tap (4)   12.6 to 12.7  38.2 to 38.6  6.3 to 6.4    19.5 to 19.6
+pads ahead of the local-tree    12.7 to 16.7  12.7 to 13.5  6.3 to 10.2   6.3 to 6.8
+roots (5)
+==============================  ============  ============  ============  ============
 
 The script does not run at TT. The TT column below is read from the clock pins' slews that
 sign-off's timing writes for each register and macro clock pin (timing/func/TT/sta.tsv of
-each sign-off run), and sign-off's SS and FF figures for the taps equal the script's.
+the ECO's sign-off run), and sign-off's SS and FF figures for the taps equal the script's.
+``top-eco-9`` reads the same at every corner (release-1's sta.tsv).
 
-=================  ============  ============  ============  ============  ============  ============
-Tap                SS,           SS,           TT,           TT,           FF,           FF,
-                   top-eco-9     top-error-3   top-eco-9     top-error-3   top-eco-9     top-error-3
-=================  ============  ============  ============  ============  ============  ============
-``u_partition_0``  38.6          38.6          26.3          26.3          19.8          19.8
-``u_partition_1``  38.3          38.3          26.1          26.1          19.6          19.6
-``u_partition_2``  38.4          38.4          26.2          26.2          19.7          19.7
-``u_partition_3``  38.2          38.2          26.1          26.1          19.6          19.6
-=================  ============  ============  ============  ============  ============  ============
+=================  ============  ============  ============
+Tap                SS            TT            FF
+=================  ============  ============  ============
+``u_partition_0``  38.6          26.3          19.8
+``u_partition_1``  38.3          26.1          19.6
+``u_partition_2``  38.4          26.2          19.7
+``u_partition_3``  38.2          26.1          19.6
+=================  ============  ============  ============
 
 .. code-block:: text
 
-   top-error-3, SS and FF:
+   top-error-8, SS and FF:
+   H-tree: 19 buffers on 20 nets, 4 of 4 taps, local-tree roots at spine_root_centre/A, spine_root_north/A, spine_root_south/A
    Verdict: NONE: row_updater.func.sdc sets no slew limit on clock paths; worst 86.3 ps at htree_centre_spine/A, not judged
 
-The ECO of release 1.1 changed no H-tree wire, and every figure but one is that of
-``top-eco-9``. The output of ``htree_centre_spine`` reads 14.0 ps at SS against 14.1 ps,
-and its output net ``htree_branch_centre`` has 1.5883 fF in the new extraction against
-1.5888 fF. Which neighbouring wire changed that coupling was not traced.
+The ECO of release 1.1 changed no H-tree wire. On ``top-error-3``, an earlier run of the ECO
+whose sign-off failed, the output of ``htree_centre_spine`` read 14.0 ps at SS, and every
+other figure was the same as here. That run routed 38 nets again where ``top-error-8``
+routed 51, and which neighbouring wire changed the coupling of the centre buffer's output
+net was not traced.
 
 The worst slew is at the centre buffers' inputs, 85.7 to 86.3 ps, 2 ps more than on
 ``top-eco-8``. It is the same at FF because the trunk's wire sets it: 19.0 fF of wire on one
-net, with one extraction for both corners. In a trial session on ``top-eco-9`` with the
-Arnoldi delay calculator, ``htree_centre_north/A`` read 89.9 ps at SS and 87.1 ps at FF. The
-centre buffers restore the edge to 14 to 19 ps at SS. The taps read 38 ps at SS because the
-corrected views load each ``clk`` pin with 9.89 fF (1.65 fF in the views written without
-parasitics), on the output of a ``BUFx4`` pad.
+net (``htree_trunk`` in the sign-off extraction of ``top-error-8``), with one extraction for
+both corners. In a trial session on ``top-eco-9`` with the Arnoldi delay calculator,
+``htree_centre_north/A`` read 89.9 ps at SS and 87.1 ps at FF. The centre buffers restore
+the edge to 14 to 19 ps at SS. The taps read 38 ps at SS because the corrected views load
+each ``clk`` pin with 9.89 fF (1.65 fF in the views written without parasitics), on the
+output of a ``BUFx4`` pad.
 
 The SDC sets no slew limit on clock paths, so no verdict against a limit is given. Sign-off
 holds every pin, the H-tree's included, to 0.32 ns, and the register clock pins to 60 ps at
@@ -131,7 +119,7 @@ Failing inputs
 --------------
 
 Each bad input was run on ``top-eco-9`` with ``make htree-slew-SS`` and the same settings
-otherwise. Every run stopped with exit status 2. They were not repeated on ``top-error-3``,
+otherwise. Every run stopped with exit status 2. They were not repeated on ``top-error-8``,
 since the script is unchanged.
 
 .. list-table::

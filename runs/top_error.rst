@@ -154,7 +154,9 @@ Runs
   holds them so by default now.
 * ``top-error-8`` (scripts as of commit 128cc9a) held the other nets as obstructions. Its 51 touched nets routed with no
   router violation and no new marker in the first round (10 minutes on 8 threads), the
-  extraction called for no repair, and the whole ECO took 24 minutes.
+  extraction called for no repair, and the whole ECO took 24 minutes. Sign-off's frozen
+  check counts 50 nets rerouted against the script's 51 routed nets; which of the 51 it
+  finds unchanged was not traced.
 
   .. code-block:: text
 
@@ -259,7 +261,7 @@ The decode adds no load to the ``ahb_hrdata[9]`` path, whose data arcs are the s
 three. On ``top-error-8`` its launch clock comes 0.5 ps later, because the two new flops
 load the fabric clock's leaf ``clknet_2_2__leaf_fabric_clk_regs`` and the root buffer's
 load grows from 8.03 to 8.09 fF, and the slack is 0.7 ps less on the flow's extraction.
-Sign-off's own figure is in the sign-off section below.
+Sign-off's own figure is in the sign-off section above.
 
 Pictures
 --------

@@ -40,9 +40,8 @@ The project's scripts pass on it: target checks, flat timing with the budgets of
 scan shift through every chain (chain 11 now 1,791 flops) and four-state reset. The
 partition passes its sign-off with the new budgets (SIGNOFF PASS, 28 passed). The release
 run, `make signoff` in one invocation from a clean checkout followed by `--release` on the
-partition, the ECO's top and the top of release 1.0, and `make handoff-eco`, has not been
-run, and the integration notes still give the figures of `top-error-3`, an earlier run of
-the ECO whose routing failed.
+partition, the ECO's top and the top of release 1.0, and `make handoff-eco`, has not
+finished. The integration notes are read on `top-error-8`.
 
 ## Release 1.0
 
@@ -141,9 +140,6 @@ Closed:
 Open (each listed in signoff/pending with its figure, or here):
 - Release 1.1: `make signoff` in one invocation from a clean checkout, `--release` on the
   partition, the ECO's top and the top of release 1.0, and `make handoff-eco`.
-- The integration notes give the figures of `top-error-3`, an earlier run of the ECO whose
-  sign-off failed on routing, LVS and DRC; they are to be read again on `top-error-8`
-  (review finding F2).
 - The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
   budget on the built layouts; every whole path keeps at least +8.9 ps (doc/budgets.rst).
 - Twelve clock gates take their enable from a row port, and their gates' clocks arrive
