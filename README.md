@@ -140,6 +140,11 @@ Closed:
 Open (each listed in signoff/pending with its figure, or here):
 - Release 1.1: `make signoff` in one invocation from a clean checkout, `--release` on the
   partition, the ECO's top and the top of release 1.0, and `make handoff-eco`.
+- The ECO leaves `ahb_hrdata[9]` 0.7 ps worse than release 1.0 at SS (+26.9 against
+  +27.6 ps), through the routing of the fabric clock leaf that it extends to its two new
+  flops; the decode does not reach the path (signoff/pending, runs/top_error.rst).
+- The ECO's inverter on the `ahb_hready` input net reads the top's worst slew, 0.310 ns at
+  SS against the 0.32 ns limit (0.274 ns in release 1.0), in the sign-off of `top-error-8`.
 - The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
   budget on the built layouts; every whole path keeps at least +8.9 ps (doc/budgets.rst).
 - Twelve clock gates take their enable from a row port, and their gates' clocks arrive
