@@ -10,12 +10,12 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Release 1.1 is not released yet. Its ECO, run top-error-8, passes sign-off (SIGNOFF PASS,
-30 checks), and its release run, a fresh rebuild that is expected to reproduce top-error-8
-exactly, has not finished. Until the release run has written its hand-off, the hand-off of
-release 1.0 is the one to integrate, and its ports behave as release 1.0's interface
-description gave them (every response OKAY). These notes are read on top-error-8, so that
-you can plan for release 1.1.
+Release 1.1 is the release to integrate. Its release run, release-1.1 at commit eed2abf,
+rebuilt the partition, the top of release 1.0 and the ECO from an empty build folder, and
+the DEF and netlist of each equal those of the development runs, so its top is the layout of
+run top-error-8. These notes are read on top-error-8's records, whose sign-off figures the
+release run's equal. Release 1.0's hand-off stays buildable by ``make handoff``, and its
+slave answers every access with OKAY.
 
 Run top-error-8 (flow variant ``ahb_error``) is a functional ECO of top-eco-9, the top of
 release 1.0, that adds the AHB-Lite ERROR response (the interface description, Responses).
@@ -52,8 +52,8 @@ adds the partition's sign-off constraints (``update_partition.func.signoff.sdc``
 ``eco-top`` and the partition's steps, so on a build that is not current it runs the flow
 for hours. It then compares the manifest with the inputs recorded by the ECO's sign-off run
 and by the partition's sign-off run, and accepts a verdict of PASS or OPEN only. Both
-records read PASS, for top-error-8 and for release-1's partition. The hand-off of release
-1.1 to integrate is the one that its release run writes, and that run has not finished.
+records read PASS. In run release-1.1 every compared file matches the sign-off records of
+the ECO's top and of the partition.
 ``make handoff`` writes the hand-off of release 1.0
 (top-eco-9) into build/handoff, and in run release-1 every compared file of it matches the
 sign-off records.
@@ -754,18 +754,16 @@ pending list or among the open items of the README, Status.
      - met
      - top-error-8, scan shift and reset simulations
    * - Sign-off in one piece
-     - not yet for release 1.1. Its release run, ``make signoff`` in one invocation from a
-       fresh rebuild, has not finished. The sign-off of top-error-8 and the partition's ran
-       each on its own. Release 1.0 passed ``make signoff`` in a fresh clone and
-       ``--release`` at both levels.
+     - ``make signoff`` in one invocation from a fresh clone passed every step, and
+       ``--release`` passes on the partition, the ECO's top and the top of release 1.0.
      - one run
-     - open
-     - top-error-8 and release-1
+     - met
+     - release-1.1
    * - Mutant survivors of the ECO
      - survivors 0 and 4 (``u_ahb_slave.scan_en`` stuck at 0 at the ``scan_en`` pins of
        ``u_config_crossing`` and ``u_north_output_0``) and 5 (``config_valid`` stuck at 1 at
        ``u_dispatcher_2``). The draw from the register slave and the top's glue catches 27 of
-       30 and 20 of 20. The three are not on the pending list.
+       30 and 20 of 20. The three are on the pending list with their reasons.
      - the bars of sign-off
      - listed
      - top-error-8, sign-off mutants

@@ -353,6 +353,17 @@ decided something.
      - 0
      - 8,484
      - top_error.rst
+   * - ``release-1.1`` (8), at commit eed2abf
+     - the partition, ``top-eco-9`` and the ECO's top rebuilt from an empty build folder,
+       each equal to its development run by DEF and netlist; ``make signoff`` and
+       ``--release`` on the three configurations
+     - 0 (+0.0269, ECO's top)
+     - 0
+     - +0.0036 at FF
+     - not read
+     - 0
+     - 8,484
+     - release11.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.
