@@ -47,6 +47,9 @@ ECO_WORK := $(ECO_HOME)/flow
 ECO_RESULTS := $(FLOW_BUILD)/row_updater/results/asap7/row_updater/ahb_error
 ECO_PHASE_REGISTER := u_ahb_slave.phase_error_q$$_DFFE_PP_
 ECO_SECOND_REGISTER := u_ahb_slave.error_second_q$$_*
+# The worst setup path of release 1.0 ends at this port; the ECO must not make it worse, and
+# its last logic gate is given the x2 size in place (flow/scripts/eco_ahb_error.tcl).
+ECO_KEEP_PORT := ahb_hrdata[9]
 eco_script = PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,WORK_HOME=$(ECO_WORK) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3))
 
@@ -61,7 +64,7 @@ eco-edit: eco-synth
 	$(PYTHON) $(FLOW_ROOT)/flow/scripts/eco_cone.py $(ECO_SYNTH_NETLIST) '$(ECO_PHASE_REGISTER)' \
 	  --named '$(ECO_SECOND_REGISTER)' > $(ECO_WORK)/cone.txt
 	$(call eco_script,eco_ahb_error.tcl,eco_edit,ECO_INPUT_ODB=$(ECO_RELEASED_ODB) \
-	  ECO_CONE=$(ECO_WORK)/cone.txt \
+	  ECO_CONE=$(ECO_WORK)/cone.txt 'ECO_KEEP_PORT=$(ECO_KEEP_PORT)' \
 	  ECO_TOUCHED=$(ECO_WORK)/touched.txt ECO_OUTPUT_ODB=$(ECO_WORK)/eco_edit.odb) \
 	  2>&1 | tee $(ECO_WORK)/eco_edit.log; status=$${PIPESTATUS[0]}; [ $$status = 0 ] || exit $$status; \
 	$(call eco_overlaps,$(ECO_RELEASED_ODB),$(ECO_WORK)/eco_edit.odb,$(ECO_WORK)/touched.txt) \
@@ -103,7 +106,7 @@ eco_repair = $(call eco_script,eco_repair.tcl,extract_$(1),ECO_INPUT_ODB=$(2) EC
 .PHONY: eco-top
 eco-top: SHELL := /bin/bash
 eco-top: eco-edit
-	source="$$(cat $(ECO_RELEASED_ODB) $(ECO_WORK)/cone.txt $(ECO_SCRIPTS) | sha256sum) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUTE_ROUNDS)"; \
+	source="$$(cat $(ECO_RELEASED_ODB) $(ECO_WORK)/cone.txt $(ECO_SCRIPTS) | sha256sum) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUTE_ROUNDS) $(ECO_KEEP_PORT)"; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$source" = "$$(cat $(ECO_RESULTS)/source.sha256 2>/dev/null)" ]; then \
 	  echo "eco-top: up to date"; exit 0; fi; \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS); \

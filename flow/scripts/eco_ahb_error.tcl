@@ -1,6 +1,7 @@
 # ERROR response ECO on the released top
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_fill.tcl]
 read_db $::env(ECO_INPUT_ODB)
 set db [ord::get_db]
@@ -82,6 +83,7 @@ proc connect {inst pin net} {
 }
 
 set ::eco_new_insts {}
+set ::eco_resized {}
 set ::eco_touched {}
 
 # Find the register slave's address phase and its clock and scan nets
@@ -268,11 +270,136 @@ set gate [new_inst [[$ready_buffer getMaster] getName] eco_ahb_hresp_buffer]
 connect $gate A $response
 connect $gate Y $response_port_net
 
+# The clock tree builder balanced the leaf's load with a dummy load (an inverter with no
+# output). The two new clock pins take part of its place: it gets the largest size of its own
+# family and threshold whose input capacitance, with theirs, does not exceed its own, at the
+# larger of the two corners' figures. Run top-error-10 showed the cost of leaving it: the
+# leaf's flops launched about 6 ps later, every fabric read data path from them among them.
+proc lib_pin_cap {cell pin} {
+  set caps {}
+  foreach lib_pin [get_lib_pins -quiet */$cell/$pin] {
+    lappend caps [get_property $lib_pin capacitance]
+  }
+  if {![llength $caps]} {
+    error "ECO: no Liberty pin $cell/$pin"
+  }
+  return [tcl::mathfunc::max {*}$caps]
+}
+set added_cap 0.0
+foreach inst [list $error_phase_reg $second_reg] {
+  set added_cap [expr {$added_cap + [lib_pin_cap [[$inst getMaster] getName] CLK]}]
+}
+set dummies {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clkload* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    lappend dummies $inst
+  }
+}
+if {[llength $dummies] != 1} {
+  error "ECO: [llength $dummies] dummy loads on [$clock_net getName], not one"
+}
+set dummy [lindex $dummies 0]
+set dummy_master [[$dummy getMaster] getName]
+if {![regexp {^INVx[0-9]+(_ASAP7_75t_[A-Z]+)$} $dummy_master -> threshold]} {
+  error "ECO: dummy load [$dummy getName] is a $dummy_master"
+}
+set budget [expr {[lib_pin_cap $dummy_master A] - $added_cap}]
+set best {}
+set best_cap 0.0
+foreach size {1 2 3 4 5 6 8 11 13} {
+  set name INVx$size$threshold
+  if {[$db findMaster $name] eq "NULL"} continue
+  set cap [lib_pin_cap $name A]
+  if {$cap <= $budget && $cap > $best_cap} {
+    set best $name
+    set best_cap $cap
+  }
+}
+if {$best eq ""} {
+  error "ECO: no size of [$dummy getName] fits [format %.3f $budget] fF"
+}
+if {$best ne $dummy_master} {
+  if {[[$db findMaster $best] getWidth] > [[$dummy getMaster] getWidth]} {
+    error "ECO: $best is wider than $dummy_master"
+  }
+  if {![$dummy swapMaster [$db findMaster $best]]} {
+    error "ECO: cannot give [$dummy getName] the cell $best"
+  }
+  lappend ::eco_resized $dummy
+}
+puts "ECO: dummy load [$dummy getName] on [$clock_net getName] from $dummy_master to $best\
+  ([format %.3f [lib_pin_cap $dummy_master A]] to [format %.3f $best_cap] fF, new clock pins [format %.3f $added_cap] fF)"
+
 # Stitch both new registers into the fabric clock's chain just ahead of the address phase.
 connect $error_phase_reg SI $scan_before
 connect $second_reg SI $error_phase_n
 connect $valid_reg SI $second_n
 puts "ECO: scan [$scan_before getName] -> [$error_phase_reg getName] -> [$second_reg getName] -> [$valid_reg getName]"
+
+# Keep the release's worst setup path from getting worse. The ECO's wires cross the net of
+# that path's last logic gate (a NAND2x1 at 141 ps of slew on 12 fF in release 1.0) and add
+# about 0.09 fF to it, which cost 0.6 ps in run top-error-9. Follow ECO_KEEP_PORT back
+# through its buffer chain to that gate, and give it the x2 size of its own family and
+# threshold in place, in room taken from the fill beside it in its row.
+if {[info exists ::env(ECO_KEEP_PORT)] && $::env(ECO_KEEP_PORT) ne ""} {
+  set port [$block findBTerm $::env(ECO_KEEP_PORT)]
+  if {$port eq "NULL"} {
+    error "ECO: no port $::env(ECO_KEEP_PORT)"
+  }
+  set gate [net_driver [$port getNet]]
+  while {[string match BUF* [[$gate getMaster] getName]]} {
+    set gate [net_driver [pin_net $gate A]]
+  }
+  set old_master [[$gate getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x1(_ASAP7_75t_[A-Z]+)$} $old_master -> family threshold]} {
+    error "ECO: $::env(ECO_KEEP_PORT) is driven through [$gate getName] ($old_master), not an x1 gate"
+  }
+  set new_master [$db findMaster ${family}x2$threshold]
+  if {$new_master eq "NULL"} {
+    error "ECO: no cell ${family}x2$threshold for [$gate getName]"
+  }
+  set room [expr {[$new_master getWidth] - [[$gate getMaster] getWidth]}]
+  lassign [$gate getLocation] gate_x gate_y
+  if {[$gate getOrient] ne "R0" && [$gate getOrient] ne "MX"} {
+    error "ECO: [$gate getName] has orientation [$gate getOrient]"
+  }
+  # Fill cells that abut the gate on its right, in order, until they give the room
+  set edge [[$gate getBBox] xMax]
+  set freed {}
+  set width 0
+  while {$width < $room} {
+    set next {}
+    foreach inst [$block getInsts] {
+      if {![string match FILLER_* [$inst getName]]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] == $edge && [$box yMin] == [[$gate getBBox] yMin]} {
+        set next $inst
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "ECO: only $width of $room DBU of fill beside [$gate getName]"
+    }
+    lappend freed $next
+    incr width [[$next getMaster] getWidth]
+    set edge [[$next getBBox] xMax]
+  }
+  foreach inst $freed {
+    odb::dbInst_destroy $inst
+  }
+  if {![$gate swapMaster $new_master]} {
+    error "ECO: cannot give [$gate getName] the cell ${family}x2$threshold"
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend ::eco_touched [[$iterm getNet] getName]
+    }
+  }
+  puts "ECO: [$gate getName] on the path of $::env(ECO_KEEP_PORT) from $old_master to ${family}x2$threshold in place, [llength $freed] fill cells ($width DBU) freed beside it"
+  # The fill left over beside it is placed again with the new cells' gaps.
+  lappend ::eco_resized $gate
+}
 
 # Place the new cells by the old ready's driver, in room freed from the fill there, with
 # every other cell locked.
@@ -300,6 +427,6 @@ foreach name $touched {
   puts $stream $name
 }
 close $stream
-puts "ECO: [llength $::eco_new_insts] cells added, [llength $touched] nets to route"
+puts "ECO: [llength $::eco_new_insts] cells added, [llength $::eco_resized] resized, [llength $touched] nets to route"
 
 write_db $::env(ECO_OUTPUT_ODB)

@@ -97,6 +97,12 @@ def hold(input_odb, listing, guard_file, scratch_odb):
     if hold_as not in ("obstruction", "special"):
         sys.exit(f"ERROR: ROUTE_HOLD_AS is {hold_as}, not obstruction or special")
     as_obstructions = hold_as == "obstruction"
+    # A net with a non-default rule (the clock trees' upper levels, CTS_NDR_*) keeps its
+    # rule's spacing: the router keeps only a layer's default spacing to an obstruction, so
+    # each of its shapes is held widened by the rule's spacing less the default one. Held
+    # at their own size, a touched net ran at 24 nm beside clknet_0_fabric_clk_regs on M4
+    # (48 nm by its rule) in top-error-8, and the root's load grew by 0.065 fF.
+    widened = 0
     held = unwired = shape_count = 0
     for net in block.getNets():
         net.clearGuides()
@@ -107,16 +113,24 @@ def hold(input_odb, listing, guard_file, scratch_odb):
             if net.getITermCount() + net.getBTermCount() > 1:
                 unwired += 1
         elif as_obstructions:
+            rule = net.getNonDefaultRule()
+            if rule is not None:
+                widened += 1
             for shape in wire_shapes(wire):
                 if shape[0] == "via":
                     _, via, x, y = shape
                     for box in via.getBoxes():
                         layer = box.getTechLayer()
                         if layer is not None:
-                            odb.dbObstruction.create(block, layer, x + box.xMin(), y + box.yMin(),
-                                                     x + box.xMax(), y + box.yMax())
+                            extra = ndr_extra(rule, layer)
+                            odb.dbObstruction.create(block, layer, x + box.xMin() - extra,
+                                                     y + box.yMin() - extra, x + box.xMax() + extra,
+                                                     y + box.yMax() + extra)
                 else:
-                    odb.dbObstruction.create(block, *shape[1:])
+                    _, layer, x1, y1, x2, y2 = shape
+                    extra = ndr_extra(rule, layer)
+                    odb.dbObstruction.create(block, layer, x1 - extra, y1 - extra, x2 + extra,
+                                             y2 + extra)
                 shape_count += 1
             odb.dbWire.destroy(wire)
         else:
@@ -152,9 +166,84 @@ def hold(input_odb, listing, guard_file, scratch_odb):
 
     odb.write_db(db, scratch_odb)
     print(f"route_touched: {held} nets held as special with {shape_count} shapes "
-          f"({unwired} of them without a wire), {guards} guards ({obstructions} as obstructions), "
+          f"({unwired} of them without a wire, {widened} widened by their non-default rule), "
+          f"{guards} guards ({obstructions} as obstructions), "
           f"{len(names)} nets to route, "
           f"{time.time() - started:.0f} s")
+
+
+def ndr_extra(rule, layer):
+    # Return how much wider than the layer's default spacing the rule's spacing is, or 0
+    # for a net without a rule or a layer that the rule does not name.
+    if rule is None or layer.getType() != "ROUTING":
+        return 0
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is None:
+        return 0
+    return max(0, layer_rule.getSpacing() - layer.getSpacing())
+
+
+def net_rects(net):
+    # Return the metal rectangles of a net's wire as (layer name, x1, y1, x2, y2).
+    rects = []
+    for shape in wire_shapes(net.getWire()) if net.getWire() is not None else []:
+        if shape[0] == "via":
+            _, via, x, y = shape
+            rects.extend((box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x,
+                          box.yMax() + y) for box in via.getBoxes()
+                         if box.getTechLayer() is not None
+                         and box.getTechLayer().getType() == "ROUTING")
+        else:
+            rects.append(shape[1:])
+    return [(layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in rects]
+
+
+def ndr_spacing(database, listing):
+    # Check that no wire of a listed (routed) net comes nearer to a wire of another net with
+    # a non-default rule than that rule's spacing on the layer. Return the failures.
+    db, block = read_block(database) if isinstance(database, str) else (None, database)
+    tech = block.getDataBase().getTech()
+    names = set(read_names(listing))
+    routed = []
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"ERROR: net {name} is not in the database")
+        routed.extend((name, rect) for rect in net_rects(net))
+    failures = []
+    rule_nets = 0
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if rule is None or net.getName() in names or net.getWire() is None:
+            continue
+        rule_nets += 1
+        for layer_name, x1, y1, x2, y2 in net_rects(net):
+            layer = tech.findLayer(layer_name)
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is None:
+                continue
+            spacing = layer_rule.getSpacing()
+            for name, (other_layer, a1, b1, a2, b2) in routed:
+                if other_layer != layer_name:
+                    continue
+                dx = max(0, a1 - x2, x1 - a2)
+                dy = max(0, b1 - y2, y1 - b2)
+                if dx * dx + dy * dy < spacing * spacing:
+                    failures.append(f"{name} is {(dx * dx + dy * dy) ** 0.5:.0f} DBU from "
+                                    f"{net.getName()} on {layer_name} at ({a1} {b1} {a2} {b2}), "
+                                    f"where its rule {rule.getName()} asks {spacing}")
+    return failures, rule_nets
+
+
+def check_ndr(database, listing):
+    # The non-default spacing check on its own, for a database and its routed nets
+    failures, rule_nets = ndr_spacing(database, listing)
+    print(f"route_touched: {len(failures)} routed wires within the spacing of the "
+          f"{rule_nets} nets with a non-default rule")
+    for failure in failures[:50]:
+        print(f"ERROR: {failure}")
+    if failures:
+        sys.exit(1)
 
 
 def splice(input_odb, routed_odb, listing, output_odb):
@@ -312,6 +401,10 @@ def verify(input_odb, output_odb, listing, input_report, output_report, guard_fi
             failures.append(f"net {name} is open: its {pins} pins fall in {groups} groups")
             opens += 1
 
+    # Check the non-default spacing of the held nets with a rule against the routed wires
+    ndr_failures, rule_nets = ndr_spacing(output_block, listing)
+    failures.extend(ndr_failures)
+
     # Compare the markers of both checks, and guard each new one for the next round
     before = read_markers(input_report)
     after = read_markers(output_report)
@@ -329,7 +422,8 @@ def verify(input_odb, output_odb, listing, input_report, output_report, guard_fi
     print(f"route_touched: {compared} other nets compared unchanged, {moved} instances moved, "
           f"{len(names) - opens} of {len(names)} routed nets connected, "
           f"markers in the window {sum(before.values())} before and {sum(after.values())} "
-          f"after, {sum(added.values())} new, {time.time() - started:.0f} s")
+          f"after, {sum(added.values())} new, {len(ndr_failures)} routed wires within the "
+          f"non-default spacing of {rule_nets} nets, {time.time() - started:.0f} s")
     for failure in failures[:50]:
         print(f"ERROR: {failure}")
     if failures:
@@ -463,9 +557,9 @@ def release(input_odb, listing, guard_file, output_odb, output_listing):
 
 if __name__ == "__main__":
     commands = {"hold": (hold, 4), "splice": (splice, 4), "window": (window, 3),
-                "verify": (verify, 6), "release": (release, 5)}
+                "verify": (verify, 6), "release": (release, 5), "ndr": (check_ndr, 2)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands \
             or len(sys.argv) != commands[sys.argv[1]][1] + 2:
-        sys.exit("usage: route_touched.py hold|splice|window|verify|release ARGUMENTS")
+        sys.exit("usage: route_touched.py hold|splice|window|verify|release|ndr ARGUMENTS")
     function, _ = commands[sys.argv[1]]
     function(*sys.argv[2:])

@@ -42,6 +42,10 @@ if {$step eq "route"} {
   } else {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
+  # A clock net routed again takes the signal layers too. The released top's leaf nets lie
+  # on M2 and M3 (clknet_2_2__leaf_fabric_clk_regs: 46.3 of 50.9 um on M3), and from M4 up
+  # that leaf came back on M5 with 7 um more wire and 3.3 fF more capacitance (top-error-9).
+  set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set started [clock seconds]
   global_route -allow_congestion -verbose
   set arguments [list -output_drc $::env(ROUTE_SCRATCH_DRC) -verbose 1]
