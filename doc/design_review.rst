@@ -279,7 +279,9 @@ Release 1.0 review findings
 ---------------------------
 
 F1 to F5 were found by reading the hand-off of release 1.0 (run ``release-1``) against its
-own reports. Each row names the run or the check that shows the result.
+own reports, F6 by reading every fabric read data port on the ECO's top of the first release
+run of 1.1 (``release-1.1``, the layout of ``top-error-8``). Each row names the run or the
+check that shows the result.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +339,24 @@ own reports. Each row names the run or the check that shows the result.
      - ``make htree-slew`` reads every H-tree buffer's input and output slew and the taps'
        at SS and FF, and fails when it cannot find the tree or its parasitics.
      - runs/htree_slew.rst (``top-error-8`` and ``top-eco-9``); doc/integration.rst
+   * - F6
+     - On ``top-error-8`` the fabric read data ports launched from the leaf
+       ``clknet_2_2__leaf_fabric_clk_regs`` were about 6 ps worse than in release 1.0
+       (``ahb_hrdata[7]`` +34.96 to +28.87 ps on the flow's extraction), ``ahb_hrdata[9]``
+       0.7 ps worse, and 12 routed wires came within the clock trees' non-default spacing
+       (``net4898`` at 24 nm from the root ``clknet_0_fabric_clk_regs``, whose rule asks
+       48 nm). The record said that the path's data arcs were unchanged; they were not.
+     - route_touched held the nets with a non-default rule at their own size, and the
+       router keeps only the default spacing to an obstruction. The leaf that the new
+       registers join was routed again on the flow's clock layers (M4 up) and came back on
+       M5 with 7 um more wire; with the two new clock pins its load rose from 12.25 to
+       16.41 fF. Routed nets that cross ``ahb_hrdata[9]``'s net ``net1140`` added 0.09 fF.
+     - Commit 4eb46e6: rule nets are held widened by their rule's spacing, and the
+       verification fails on a routed wire within a rule's spacing; clock nets routed again
+       take the signal layers; the leaf's dummy load is resized by the new clock pins; the
+       last gate of ``ahb_hrdata[9]`` gets the x2 size in place.
+     - run ``top-error-11`` (runs/top_error.rst, Paths before and after): the leaf's load
+       12.30 fF, every read data port's setup at SS within 3 ps of release 1.0 but
+       ``ahb_hrdata[1]`` (-13.9 ps) and ``ahb_hrdata[6]`` (-4.9 ps), which keep +123.3 and
+       +140.9 ps; ``make eco-ports``; ``route_touched.py ndr`` fails on
+       ``top-error-8``'s routed database (12 wires)

@@ -175,3 +175,48 @@ handoff-eco: eco-top
 	$(MAKE) --no-print-directory handoff TOP_SIGNOFF_VARIANT=ahb_error HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  HANDOFF_TOP_RECORD=$(FLOW_ROOT)/build/signoff/row_updater_eco/report.json FLAT_HOME=$(ECO_HOME)/flat \
 	  'HANDOFF_PARTITION_INPUTS=$(ECO_HANDOFF_PARTITION_INPUTS)' 'HANDOFF_FILES=$(ECO_HANDOFF_FILES)'
+
+# Layout pictures of the register slave's window before and after the ECO (runs/images,
+# drawn by flow/scripts/dump_layout.tcl and flow/save_layout.py): the ECO's new and resized
+# cells in red, and the wires of every net that it routed again.
+ECO_PICTURE_WINDOW ?= 132,122,160,152
+ECO_PICTURE_DIR ?= $(ECO_HOME)/pictures
+.PHONY: eco-pictures
+eco-pictures: SHELL := /bin/bash
+eco-pictures:
+	@mkdir -p $(ECO_PICTURE_DIR)
+	resized="$$(sed -n 's/^ECO: \([^ ]*\) on the path of .* in place.*/\1/p; s/^ECO: dummy load \([^ ]*\) on .* to .*/\1/p' $(ECO_WORK)/eco_edit.log | tr '\n' ' ')"; \
+	[ -n "$$resized" ] || { echo "eco-pictures: no resized cell in $(ECO_WORK)/eco_edit.log"; exit 1; }; \
+	nets="$$(cat $(ECO_WORK)/touched.txt $(wildcard $(ECO_WORK)/touched_*.txt) | sort -u | tr '\n' ' ')"; \
+	cells="eco_* u_ahb_slave.phase_error_q* u_ahb_slave.error_second_q* $$resized"; \
+	for stage in before after; do \
+	  database=$$([ $$stage = before ] && echo $(ECO_RELEASED_ODB) || echo $(ECO_RESULTS)/6_final.odb); \
+	  LAYOUT_ODB=$$database LAYOUT_DUMP=$(ECO_PICTURE_DIR)/eco_slave_$$stage.layout \
+	    LAYOUT_HIGHLIGHT="$$cells" LAYOUT_NETS="$$nets" \
+	    openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/dump_layout.tcl \
+	    > $(ECO_PICTURE_DIR)/eco_slave_$$stage.log 2>&1 || { tail -5 $(ECO_PICTURE_DIR)/eco_slave_$$stage.log; exit 1; }; \
+	  $(PYTHON_EXE) $(FLOW_ROOT)/flow/save_layout.py $(ECO_PICTURE_DIR)/eco_slave_$$stage.layout \
+	    $(ECO_PICTURE_DIR)/eco_slave_$$stage.png --window $(ECO_PICTURE_WINDOW) \
+	    --without strap_M5,strap_M6,strap_M7,strap_M8,strap_M9 || exit 1; \
+	done
+	@echo "eco-pictures: $(ECO_PICTURE_DIR)/eco_slave_before.png $(ECO_PICTURE_DIR)/eco_slave_after.png"
+
+# Worst setup and hold slack at every fabric read data port and at both responses, on the
+# released top and on the ECO's, each with the flow's extraction (runs/top_error.rst, Paths
+# before and after): $(ECO_HOME)/ports/released.txt and ahb_error.txt side by side in
+# ports.txt
+ECO_PORTS_DIR ?= $(ECO_HOME)/ports
+port_slack = $(call eco_script,report_port_slack.tcl,ports_$(1),PORTS_ODB=$(2) PORTS_SPEF=$(3) \
+	PORTS_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc PORTS_OUT=$(ECO_PORTS_DIR)/$(1).txt) \
+	> $(ECO_PORTS_DIR)/$(1).log 2>&1 || { tail -5 $(ECO_PORTS_DIR)/$(1).log; exit 1; }
+.PHONY: eco-ports
+eco-ports: SHELL := /bin/bash
+eco-ports:
+	@mkdir -p $(ECO_PORTS_DIR)
+	$(call port_slack,released,$(dir $(ECO_RELEASED_ODB))6_final.odb,$(dir $(ECO_RELEASED_ODB))6_final.spef)
+	$(call port_slack,ahb_error,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef)
+	paste $(ECO_PORTS_DIR)/released.txt $(ECO_PORTS_DIR)/ahb_error.txt | awk '{ \
+	  if ($$1 != $$5 || $$2 != $$6 || $$3 != $$7) { print "eco-ports: the reports differ in order"; exit 1 } \
+	  change = ($$4 == "none" || $$8 == "none") ? "-" : sprintf("%+.2f", $$8 - $$4); \
+	  print $$1, $$2, $$3, $$4, $$8, change }' > $(ECO_PORTS_DIR)/ports.txt
+	@echo "eco-ports: $(ECO_PORTS_DIR)/ports.txt (corner, check, port, released, ECO, change in ps)"

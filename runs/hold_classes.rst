@@ -4,11 +4,13 @@ Hold endpoints and hold buffers by class
 Both levels meet hold with buffers that ``repair_timing`` inserts and names ``hold<N>``.
 flow/scripts/report_hold_classes.tcl sorts every hold endpoint of a database by the class of
 its worst hold path, and every hold buffer by the classes of the endpoints that it feeds.
-This record gives its figures for ``top-error-8``, the top of release 1.1 (the ERROR
+This record gives its figures for ``top-error-11``, the top of release 1.1 (the ERROR
 response ECO of ``top-eco-9``), and for ``top-eco-9``, the top of release 1.0. Both are timed
 with the partition's views of release-1, which carry the partition's wire parasitics and
-which release 1.1 keeps. The table of ``top-error-3``, an earlier run of the ECO whose
-sign-off failed, is kept at the end for comparison only.
+which release 1.1 keeps. The figures of ``top-error-8``, the ECO's top of the first release
+run of 1.1, which ``top-error-11`` replaces (runs/top_error.rst), and the table of
+``top-error-3``, an earlier run of the ECO whose sign-off failed, are kept for comparison
+only.
 
 =====================  ==================================================================
 Class                  Worst hold path of the endpoint
@@ -61,8 +63,46 @@ way round, the helper chose other registers, and the port-launched paths of
 worst slacks equal sign-off's. The placement and global-route estimates still follow the SDC,
 because they need the clocks.
 
-Run ``top-error-8`` (release 1.1)
----------------------------------
+Run ``top-error-11`` (release 1.1)
+----------------------------------
+
+.. code-block:: shell
+
+   make hold-classes \
+     HOLD_CLASSES_ODB=$PWD/build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.odb \
+     HOLD_CLASSES_SPEF_SS=$PWD/build/signoff/row_updater_eco/parasitics/SS.spef \
+     HOLD_CLASSES_SPEF_FF=$PWD/build/signoff/row_updater_eco/parasitics/FF.spef \
+     HOLD_CLASSES_OUT=$PWD/build/f2_11/hold_classes HOLD_CLASSES_CORES=4
+
+The database is the one that the ECO's sign-off of ``top-error-11`` read, and the parasitics
+are that run's extraction. In every session each driver with a load was annotated (1,153
+drivers have no load). The endpoint counts are those of ``func`` at SS. At FF 60 endpoints
+move from port to inside. In ``shift`` the port class holds 15,981 endpoints at SS and
+15,979 at FF, and the spine-to-partition class 1,052.
+
+====================  =========  ==============  ==============  ==============  ==============
+Class                 Endpoints  func, SS        func, FF        shift, SS       shift, FF
+====================  =========  ==============  ==============  ==============  ==============
+scan hop              13,235     0 / +9.29       0 / +6.69       0 / +9.29       0 / +6.69
+spine to partition    1,048      0 / +140.57     0 / +53.29      0 / +140.57     0 / +53.29
+partition to spine    3,096      0 / +45.99      0 / +17.90      0 / +45.99      0 / +17.90
+port                  2,649      0 / +33.02      0 / +4.57       0 / +33.02      0 / +4.57
+inside                6,652      0 / +32.42      0 / +10.30      0 / +32.42      0 / +10.30
+====================  =========  ==============  ==============  ==============  ==============
+
+The worst endpoints are those of release 1.0 with release 1.0's slack: +9.29 ps at SS
+(``scan_in[9]`` to the ``SI`` pin of ``u_merge_2.gen_entry[2].data_q[125]``) and +4.57 ps
+at FF (``rin2_valid`` to ``u_south_input_2.beat_valid``). The reference registers of the
+port budgets are release 1.0's again (``u_south_input_0.beat_data[81]`` and
+``u_status_crossing.status_q[53]`` at SS, ``u_south_input_3.skid_data_q[145]`` and
+``u_status_crossing.status_q[53]`` at FF), and the 1.0 to 1.4 ps by which the port-launched
+paths of ``top-error-8`` read less (below) are gone. Against ``top-eco-9`` the scan hop
+from ``u_status_crossing`` into ``u_config_crossing`` reads +6.69 against +6.66 ps at FF, and
+the inside class +32.42 against +32.79 ps at SS and +10.30 against +10.49 ps at FF. The
+hold buffers are release 1.0's 4,108, 402.6 of 8,483.8 um2 of cells (4.75%).
+
+Run ``top-error-8`` (first release run of 1.1, replaced by ``top-error-11``)
+----------------------------------------------------------------------------
 
 .. code-block:: shell
 
@@ -182,9 +222,11 @@ Hold buffers
 ------------
 
 ``top-eco-9`` holds 4,108 hold buffers, 402.6 of 8,481.6 um2 of cells (4.75%), against
-6,167 (6.77%) in ``top-route-4`` and 11,492 (9.43%) in ``top-route-3``. ``top-error-8`` holds
-the same 4,108 buffers, 402.6 of 8,483.8 um2 (4.75%), since the ECO repaired nothing. By
-class, in every session of ``top-eco-9`` and in both SS sessions of ``top-error-8``:
+6,167 (6.77%) in ``top-route-4`` and 11,492 (9.43%) in ``top-route-3``. ``top-error-11`` and
+``top-error-8`` hold the same 4,108 buffers, 402.6 of 8,483.8 um2 (4.75%), since the ECO
+repaired nothing. By class, in every session of ``top-eco-9`` and in both SS sessions of
+``top-error-8`` (``top-error-11`` counts 1,531 buffers in several classes, 1,400 of them
+port and inside, in each session; its per-class table was not written out here):
 
 ====================  =======  ==========  =======  =======  ==========  =======
 Class                 Buffers  Area (um2)  Share    Alone    Area (um2)  Share
@@ -213,7 +255,8 @@ Partition clock latency
 The timer keeps a partition's own clock latency inside its view's arcs, so the script adds
 the midway of the view's early and late clock-tree paths to the clock pin's arrival when it
 lists a partition's clock group. The release-1 views are the ones read in the runs of
-``top-eco-9``, ``top-error-3`` and ``top-error-8``, and all three give these figures.
+``top-eco-9``, ``top-error-3``, ``top-error-8`` and ``top-error-11``, and all four give
+these figures.
 
 =========================================  ============  ============
 View                                       SS            FF
@@ -273,13 +316,15 @@ What was not checked
 
 * The TT corner was not run, nor ``shift`` on ``top-route-5``, nor the partition on its
   own.
-* On ``top-error-8`` the new endpoints other than the two scan hops were not named, and
-  the ECO's own hold paths are not among the ten worst of any session, so their slack is
-  not given here.
-* The shift of the ``core_clk`` port-launched hold paths by 1.36 ps (SS) and 1.01 ps (FF)
-  against ``top-eco-9`` was not traced, nor checked beyond the ten worst of each session.
+* On ``top-error-8`` and ``top-error-11`` the new endpoints other than the two scan hops
+  were not named, and the ECO's own hold paths are not among the ten worst of any session,
+  so their slack is not given here.
+* The shift of the ``core_clk`` port-launched hold paths of ``top-error-8`` by 1.36 ps (SS)
+  and 1.01 ps (FF) against ``top-eco-9`` went with another choice of reference registers;
+  on ``top-error-11`` the references and the slacks are release 1.0's again. Why the
+  reference moved in ``top-error-8`` was not traced.
 * The partition-to-spine class reads +45.99 ps at SS and +17.90 ps at FF through the views,
-  where the flat timing of ``top-error-8`` with the partition gives +30.6 and +8.9 ps on
+  where the flat timing of ``top-error-8`` and ``top-error-11`` with the partition gives +30.6 and +8.9 ps on
   those crossings (build/eco/flat, as for release-1 in the document Partition budgets).
   Through the views these crossings read about 15 ps (SS) and 9 ps (FF) better for hold
   than flat. The cause was not traced.

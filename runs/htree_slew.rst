@@ -1,5 +1,5 @@
-H-tree slew of ``top-error-8`` and ``top-eco-9``
-================================================
+H-tree slew of ``top-error-11`` and ``top-eco-9``
+==================================================
 
 The core clock's H-tree runs a 148 um trunk on M7 from the root buffer at the south edge to
 three ``BUFx16f`` at the centre of the spine, which drive the two branches and the spine's
@@ -8,8 +8,9 @@ not been read again on the released top. flow/scripts/report_htree_slew.tcl read
 and output slew of every H-tree buffer and the slew at the four taps (``u_partition_*/clk``),
 in ``func`` with extracted parasitics, one corner per session, and judges the worst against
 the SDC's slew limit on clock paths. It has been run on the top of release 1.0
-(``top-eco-9``) and on the top of release 1.1 (``top-error-8``, the ERROR response ECO of
-``top-eco-9``), each with its own sign-off extraction.
+(``top-eco-9``) and on the top of release 1.1 (``top-error-11``, the ERROR response ECO of
+``top-eco-9``), each with its own sign-off extraction, and before that on ``top-error-8``,
+the ECO's top of the first release run of 1.1, which ``top-error-11`` replaces.
 
 The script finds the tree by connectivity, as the target checks do. It walks back from each
 partition's ``clk`` pin through buffers to ``core_clk``, then traces forward from
@@ -25,7 +26,8 @@ sets.
 Run
 ---
 
-Release 1.1, ``top-error-8`` with the extraction of its sign-off run:
+Release 1.1, ``top-error-11`` with the extraction of its sign-off run (``top-error-8`` was
+run the same way with HTREE_SLEW_OUT=$PWD/build/f2/htree_slew):
 
 .. code-block:: shell
 
@@ -33,7 +35,7 @@ Release 1.1, ``top-error-8`` with the extraction of its sign-off run:
      HTREE_SLEW_ODB=$PWD/build/flow/row_updater/results/asap7/row_updater/ahb_error/6_final.odb \
      HTREE_SLEW_SPEF_SS=$PWD/build/signoff/row_updater_eco/parasitics/SS.spef \
      HTREE_SLEW_SPEF_FF=$PWD/build/signoff/row_updater_eco/parasitics/FF.spef \
-     HTREE_SLEW_OUT=$PWD/build/f2/htree_slew HTREE_SLEW_CORES=4
+     HTREE_SLEW_OUT=$PWD/build/f2_11/htree_slew HTREE_SLEW_CORES=4
 
 Release 1.0, ``top-eco-9`` with the extraction of release-1:
 
@@ -47,9 +49,8 @@ Release 1.0, ``top-eco-9`` with the extraction of release-1:
 
 Give every path absolute, because each session runs in ORFS's flow folder. In both runs the
 partitions are timed through their views of release-1, which release 1.1 keeps. The
-database of ``top-error-8`` is the one that its sign-off read (the record lists the checksum
-of ahb_error/6_final.odb), and its SS, TT and FF SPEF files are one extraction (one
-checksum). The two sessions of ``top-error-8`` took 25 s each with 4 threads, 51 s in all
+database of ``top-error-11`` (and of ``top-error-8`` before it) is the one that its sign-off
+read, and its SS, TT and FF SPEF files are one extraction (one checksum). The two sessions of ``top-error-8`` took 25 s each with 4 threads, 51 s in all
 and at most 1.20 GB, while the release run of release 1.1 ran on the same machine. Those of
 ``top-eco-9`` took 53 s, at most 1.2 GB.
 
@@ -59,7 +60,8 @@ Results
 Slews are the worse of rise and fall, late, in ps. The pad buffers are grouped: the two
 ``BUFx4`` ahead of each tap, and the chains ahead of the spine's local-tree roots. Every
 figure of ``top-error-8`` below equals that of ``top-eco-9``, and the two runs' tables
-differ only in the names of the database and the SPEF.
+differ only in the names of the database and the SPEF. ``top-error-11`` reads the same but
+the output of ``htree_centre_spine`` at SS, 14.0 ps.
 
 ==============================  ============  ============  ============  ============
 Buffer                          In, SS        Out, SS       In, FF        Out, FF
@@ -92,15 +94,15 @@ Tap                SS            TT            FF
 
 .. code-block:: text
 
-   top-error-8, SS and FF:
+   top-error-11, SS and FF (top-error-8 the same):
    H-tree: 19 buffers on 20 nets, 4 of 4 taps, local-tree roots at spine_root_centre/A, spine_root_north/A, spine_root_south/A
    Verdict: NONE: row_updater.func.sdc sets no slew limit on clock paths; worst 86.3 ps at htree_centre_spine/A, not judged
 
-The ECO of release 1.1 changed no H-tree wire. On ``top-error-3``, an earlier run of the ECO
-whose sign-off failed, the output of ``htree_centre_spine`` read 14.0 ps at SS, and every
-other figure was the same as here. That run routed 38 nets again where ``top-error-8``
-routed 51, and which neighbouring wire changed the coupling of the centre buffer's output
-net was not traced.
+The ECO of release 1.1 changed no H-tree wire. On ``top-error-11`` and on ``top-error-3``,
+an earlier run of the ECO whose sign-off failed, the output of ``htree_centre_spine`` reads
+14.0 ps at SS, and 14.1 ps on ``top-error-8`` and ``top-eco-9``; every other figure is the
+same. The runs route 56, 38 and 51 nets again, and which neighbouring wire changes the
+coupling of the centre buffer's output net was not traced.
 
 The worst slew is at the centre buffers' inputs, 85.7 to 86.3 ps, 2 ps more than on
 ``top-eco-8``. It is the same at FF because the trunk's wire sets it: 19.0 fF of wire on one
@@ -119,7 +121,7 @@ Failing inputs
 --------------
 
 Each bad input was run on ``top-eco-9`` with ``make htree-slew-SS`` and the same settings
-otherwise. Every run stopped with exit status 2. They were not repeated on ``top-error-8``,
+otherwise. Every run stopped with exit status 2. They were not repeated on ``top-error-8`` or ``top-error-11``,
 since the script is unchanged.
 
 .. list-table::

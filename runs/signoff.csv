@@ -16,19 +16,19 @@ row_updater,timed_endpoints,70220
 row_updater,wire_length_um,499511
 row_updater_eco,bench_latency_cycles,30
 row_updater_eco,bench_row_interval_cycles,32
-row_updater_eco,cell_area_um2,8483.8
+row_updater_eco,cell_area_um2,8483.82
 row_updater_eco,core_area_um2,96741
 row_updater_eco,die_area_um2,99450.3
 row_updater_eco,excepted_endpoints,36900
 row_updater_eco,exceptions,16
-row_updater_eco,hold_slack_ns,0.00356
+row_updater_eco,hold_slack_ns,0.00457
 row_updater_eco,max_delays_ns,13.111
 row_updater_eco,period_ns,1.111
-row_updater_eco,power_mw,297.25
-row_updater_eco,setup_slack_ns,0.026889
+row_updater_eco,power_mw,297.248
+row_updater_eco,setup_slack_ns,0.034924
 row_updater_eco,synth_cells,40802
 row_updater_eco,timed_endpoints,70232
-row_updater_eco,wire_length_um,499897
+row_updater_eco,wire_length_um,499894
 update_partition,bench_latency_cycles,30
 update_partition,bench_row_interval_cycles,32
 update_partition,cell_area_um2,7748.7
