@@ -176,9 +176,10 @@ handoff-eco: eco-top
 	  HANDOFF_TOP_RECORD=$(FLOW_ROOT)/build/signoff/row_updater_eco/report.json FLAT_HOME=$(ECO_HOME)/flat \
 	  'HANDOFF_PARTITION_INPUTS=$(ECO_HANDOFF_PARTITION_INPUTS)' 'HANDOFF_FILES=$(ECO_HANDOFF_FILES)'
 
-# Layout pictures of the register slave's window before and after the ECO (runs/images,
-# drawn by flow/scripts/dump_layout.tcl and flow/save_layout.py): the ECO's new and resized
-# cells in red, and the wires of every net that it routed again.
+# Layout pictures of the register slave's window before and after the ECO, and of the ECO's
+# whole top with its H-tree (runs/images, drawn by flow/scripts/dump_layout.tcl and
+# flow/save_layout.py): the ECO's new and resized cells in red, and in the window the wires
+# of every net that it routed again.
 ECO_PICTURE_WINDOW ?= 132,122,160,152
 ECO_PICTURE_DIR ?= $(ECO_HOME)/pictures
 .PHONY: eco-pictures
@@ -198,8 +199,14 @@ eco-pictures:
 	  $(PYTHON_EXE) $(FLOW_ROOT)/flow/save_layout.py $(ECO_PICTURE_DIR)/eco_slave_$$stage.layout \
 	    $(ECO_PICTURE_DIR)/eco_slave_$$stage.png --window $(ECO_PICTURE_WINDOW) \
 	    --without strap_M5,strap_M6,strap_M7,strap_M8,strap_M9 || exit 1; \
-	done
-	@echo "eco-pictures: $(ECO_PICTURE_DIR)/eco_slave_before.png $(ECO_PICTURE_DIR)/eco_slave_after.png"
+	done; \
+	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_DUMP=$(ECO_PICTURE_DIR)/eco_top.layout \
+	  LAYOUT_HIGHLIGHT="$$cells" LAYOUT_NETS="htree_*" \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/dump_layout.tcl \
+	  > $(ECO_PICTURE_DIR)/eco_top.log 2>&1 || { tail -5 $(ECO_PICTURE_DIR)/eco_top.log; exit 1; }; \
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/save_layout.py $(ECO_PICTURE_DIR)/eco_top.layout \
+	  $(ECO_PICTURE_DIR)/eco_top.png --without strap_M5,strap_M6,strap_M7,strap_M8,strap_M9
+	@echo "eco-pictures: $(ECO_PICTURE_DIR)/eco_slave_before.png $(ECO_PICTURE_DIR)/eco_slave_after.png $(ECO_PICTURE_DIR)/eco_top.png"
 
 # Worst setup and hold slack at every fabric read data port and at both responses, on the
 # released top and on the ECO's, each with the flow's extraction (runs/top_error.rst, Paths

@@ -9,7 +9,7 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level of release 1.1 (run release-1.1, the layout of top-error-8): the ERROR response ECO on the top of release 1.0, whose cells are the small mark at the register slave, middle left of the spine](runs/images/release11_top.png)
+![Top level of release 1.1 (run top-error-11, drawn by make eco-pictures): the ERROR response ECO on the top of release 1.0, whose cells are the small mark at the register slave, middle left of the spine](runs/images/release11b_top.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
@@ -29,27 +29,24 @@ new flops into the fabric clock's chain, and routes only the nets that it touche
 (runs/top_error.rst). The partition is release 1.0's database, and its sign-off now reads
 the partition budgets of release 1.1 (doc/plan.rst, Timing budgets).
 
-Release 1.1 is commit eed2abf, built and signed off by run `release-1.1`
-(runs/release11.rst): `make signoff` in a fresh clone on an empty build folder (every step
-passed, 4 h 33 min), then `signoff run ... --release` on the partition, on the ECO's top
-and on the top of release 1.0 (SIGNOFF PASS on each: 29, 31 and 30 checks passed), then `make handoff-eco` (27 files under build/handoff_1.1, and every one of the 14 compared files matches the sign-off records).
-The run rebuilt the partition, the top of release 1.0 and the ECO exactly: the DEF and
-netlist of each equal those of the development runs, and so the ECO's top is the layout
-of run `top-error-8` (runs/top_error.rst), whose figures below are those of the release.
-
-The ECO passes its own sign-off configuration (signoff/row_updater_eco.toml, 31 checks with `--release`).
-Its `[frozen]` check holds pins, pin order, outline and placement to the top of release 1.0
-with only the tie cell of `ahb_hresp` excepted, and its targets are met (20 cells added, one
-removed, none moved, 50 nets routed again). Setup at SS is +26.9 ps (`ahb_hrdata[9]`, +27.6 ps
-in release 1.0) and hold +3.6 ps at FF (+4.6 ps in release 1.0, on the same path from
-`rin2_valid`, which the ECO does not touch; the 1 ps was not traced). The decode does not
-reach the `ahb_hrdata[9]` path, but that path is 0.7 ps worse than in release 1.0, against
-the rule that the ECO must not make it worse: its launch clock comes 0.5 ps later through
-the fabric clock leaf that the ECO routes again to its two new flops. That is listed as
-open. The project's scripts pass on the ECO's top: target checks, flat timing with the
-budgets of release 1.1, scan shift through every chain (chain 11 now 1,791 flops) and
+The ECO's top of release 1.1 is run `top-error-11` (runs/top_error.rst), at commit 4eb46e6.
+It passes its own sign-off configuration (signoff/row_updater_eco.toml, SIGNOFF PASS, 30
+checks with `--record`). Its `[frozen]` check holds pins, pin order, outline and placement to
+the top of release 1.0 with only the tie cell of `ahb_hresp` excepted, and its targets are
+met (20 cells added, one removed, two resized in place, none moved, 55 nets routed again).
+Setup at SS is +34.9 ps (`ahb_hrdata[7]`; `ahb_hrdata[9]`, the worst path of release 1.0 at
++27.6 ps, now reads +41.2 ps), and hold is release 1.0's at every corner (+9.3 / +7.9 /
++4.6 ps at SS / TT / FF). The project's scripts pass on it: target checks, flat timing with
+the budgets of release 1.1, scan shift through every chain (chain 11 now 1,791 flops) and
 four-state reset. The partition passes its sign-off with the new budgets. The integration
-notes are read on `top-error-8`.
+notes are read on `top-error-11`.
+
+A first release run of 1.1, `release-1.1` at commit eed2abf (runs/release11.rst), signed off
+an earlier ECO, `top-error-8`, whose routing made the fabric read data paths worse: the ports
+launched from the fabric clock leaf that the new registers join read about 6 ps less than in
+release 1.0, `ahb_hrdata[9]` 0.7 ps less, and 12 routed wires broke the clock trees'
+non-default spacing (doc/design_review.rst, F6). Commit 4eb46e6 fixes the ECO's routing and
+resizes two cells in place, and release 1.1 is built again from it as run `release-1.1b`.
 
 ## Release 1.0
 
@@ -65,11 +62,11 @@ unchanged by their content stamps.
 
 ## Targets and results
 
-These are the figures of release 1.1, run `release-1.1` at commit eed2abf: the partition
-of release 1.0 signed off with the budgets of release 1.1, and the ECO's top (variant
-`ahb_error`, the layout of `top-error-8`). Where a row's figure is unchanged from release
-1.0 the last column names `release-1` or `top-eco-9`; runs/release.rst gives release 1.0's
-figures. Sign-off is the machine's `signoff` command.
+These are the figures of release 1.1: the partition of release 1.0 signed off with the
+budgets of release 1.1 (run `release-1.1`), and the ECO's top (variant `ahb_error`, run
+`top-error-11` at commit 4eb46e6). Where a row's figure is unchanged from release 1.0 the
+last column names `release-1` or `top-eco-9`; runs/release.rst gives release 1.0's figures.
+Sign-off is the machine's `signoff` command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -78,27 +75,27 @@ figures. Sign-off is the machine's `signoff` command.
 | Setup, partition, routed, SS / TT / FF | at least 0 | +0.0368 / +0.120 / +0.146 ns | `release-1.1`, sign-off with the budgets of release 1.1 |
 | Hold, partition, routed, SS / TT / FF | at least 0 | +0.0206 / +0.0150 / +0.0068 ns | `release-1.1`, sign-off |
 | Slew, partition | 0.32 ns | no pin over | `release-1.1`, sign-off |
-| Setup, top, routed, SS / TT / FF | at least 0 | +0.0269 / +0.189 / +0.265 ns (`ahb_hrdata[9]` at SS, +0.0276 ns in release 1.0) | `release-1.1`, sign-off of the ECO's top |
-| Hold, top, routed, SS / TT / FF | at least 0 | +0.0079 / +0.0080 / +0.0036 ns | `release-1.1`, sign-off |
-| Slew, top | 0.32 ns | no pin over, worst 0.310 ns (the ECO's inverter on the `ahb_hready` input net) | `release-1.1`, sign-off |
-| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +26.9 ps at SS, hold +3.6 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `release-1.1`, `make flat-timing-signoff` on the ECO's top |
+| Setup, top, routed, SS / TT / FF | at least 0 | +0.0349 / +0.189 / +0.266 ns (`ahb_hrdata[7]` at SS; release 1.0 +0.0276 ns at `ahb_hrdata[9]`) | `top-error-11`, sign-off of the ECO's top |
+| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0079 / +0.0046 ns (release 1.0's) | `top-error-11`, sign-off |
+| Slew, top | 0.32 ns | no pin over, worst 0.274 ns | `top-error-11`, sign-off |
+| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +34.9 ps at SS, hold +4.6 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `top-error-11`, `make flat-timing-signoff` on the ECO's top |
 | Partition budgets | every side within its share | met but the spine's update-out hold at FF, 2.3 ps short with its reason | doc/budgets.rst, `make flat-budgets-signoff` |
 | Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `release-1.1` |
-| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.1` |
-| SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1.1` |
-| Insertion delay at SS | at most 600 ps | 434.9 ps mean, 470.2 ps at most, over all levels (partition alone 239.7 ps mean) | `release-1.1`, ECO's top |
-| Skew at SS | at most 100 ps over all levels | 67.9 ps (partition alone 46.7 ps) | `release-1.1`, ECO's top |
-| Tap arrivals at SS | within 15 ps | 5.2 ps (199.7, 194.5, 198.6, 194.6 ps) | `release-1.1`, ECO's top |
-| H-tree layers | M7, and M6 inside the spine | trunk 148.3 um and branches 74.2 / 74.5 um on M7, bars on M6 in the spine, lower layers only in stacks at the pins | `release-1.1`, target `htree_layers` |
-| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1.1`, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | partition 4.1%, top 4.75% (4,108) | `release-1.1` |
-| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.1`, sign-off |
-| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.1` |
-| ECO, frozen and targets | pins, pin order, outline, placement kept; at most 120 cells added, 100 removed, 0 moved, 70 nets rerouted | kept but the tie cell of `ahb_hresp`; 20 added, 1 removed, 0 moved, 50 rerouted | `release-1.1`, sign-off `frozen` and `goals` |
+| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.1`, `top-error-11` |
+| SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1.1`, `top-error-11` |
+| Insertion delay at SS | at most 600 ps | 434.8 ps mean, 470.2 ps at most, over all levels (partition alone 239.7 ps mean) | `top-error-11`, target checks |
+| Skew at SS | at most 100 ps over all levels | 67.9 ps (partition alone 46.7 ps) | `top-error-11`, target checks |
+| Tap arrivals at SS | within 15 ps | 5.2 ps | `top-error-11`, target checks |
+| H-tree layers | M7, and M6 inside the spine | trunk 148.3 um and branches 74.2 / 74.5 um on M7, bars on M6 in the spine, lower layers only in stacks at the pins | `top-error-11`, target `htree_layers` |
+| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1.1` (partition), `top-error-11`, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | partition 4.1%, top 4.75% (4,108) | `release-1.1`, `top-error-11` |
+| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.1`, `top-error-11`, sign-off |
+| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.1`, `top-error-11` |
+| ECO, frozen and targets | pins, pin order, outline, placement kept; at most 120 cells added, 100 removed, 0 moved, 70 nets rerouted | kept but the tie cell of `ahb_hresp`; 20 added, 1 removed, 2 resized, 0 moved, 55 rerouted | `top-error-11`, sign-off `frozen` and `goals` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels and on the patched RTL, exclusions in signoff/ | sign-off `coverage` |
 | Mutants caught | the bars of `signoff` | pass on every configuration (ECO's top 27 of 30 and 20 of 20, release 1.0's top 29 of 30 and 19 of 20); survivors listed in signoff/pending | sign-off `mutants` |
 | Gate-level runs | every bench run on both netlists | 24 of 24 on the ECO's top (with `ahb_error`), 22 of 22 on release 1.0's, all at the partition | sign-off `gatesim` |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (ECO's top: 12 chains, 47,207 scan flops) | `release-1.1`, tests/netlist |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (ECO's top: 12 chains, 47,207 scan flops) | `release-1.1`, `top-error-11`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
 allowed, a partition has 48,827 cells against 24,000 estimated and the top's own logic
@@ -136,12 +133,14 @@ Closed:
 - The ERROR response: specification, RTL patch, bench run `ahb_error` and the ECO's
   mutants, the ECO script on the released top (`make eco-top`) with the synthesis of the
   patched RTL, and its own sign-off configuration with a `[frozen]` table and targets
-  (runs/top_error.rst), signed off on `top-error-8`.
-- Release 1.1: `make signoff` in one invocation from a fresh clone at commit eed2abf,
-  `--release` on the partition, the ECO's top and the top of release 1.0, and
-  `make handoff-eco` (run `release-1.1`, runs/release11.rst).
-- Integration notes, hold classes and H-tree slew read on the top of release 1.1 (review
-  findings F2, F4 and F5).
+  (runs/top_error.rst), signed off on `top-error-11`. The ECO's routing keeps the clock
+  trees' non-default spacing and checks it, and the fabric read data paths keep their
+  release 1.0 timing (review finding F6).
+- Release 1.1, first run: `make signoff` in one invocation from a fresh clone at commit
+  eed2abf, `--release` on the partition, the ECO's top (`top-error-8`) and the top of
+  release 1.0, and `make handoff-eco` (run `release-1.1`, runs/release11.rst). Its ECO's top
+  is replaced by `top-error-11`.
+- Hold classes and H-tree slew read on `top-error-11` (review findings F4 and F5).
 - Partition budgets derived again (review finding F3) and signed off on the released
   partition; every side meets its budget but one, which carries its reason (doc/budgets.rst).
 - Flat timing at SS and FF in both modes passes on the release databases, with every driver
@@ -151,17 +150,21 @@ Closed:
   files that sign-off read.
 
 Open (each listed in signoff/pending with its figure, or here):
-- The ECO leaves `ahb_hrdata[9]` 0.7 ps worse than release 1.0 at SS (+26.9 against
-  +27.6 ps), through the routing of the fabric clock leaf that it extends to its two new
-  flops; the decode does not reach the path (signoff/pending, runs/top_error.rst).
-- The ECO's inverter on the `ahb_hready` input net reads the top's worst slew, 0.310 ns at
-  SS against the 0.32 ns limit (0.274 ns in release 1.0), in the sign-off of release 1.1.
+- Release 1.1 from commit 4eb46e6 (run `release-1.1b`): `make signoff` from an empty build
+  folder, `--release` on the three configurations and `make handoff-eco` are not yet on
+  record, and the integration notes are not yet read again on `top-error-11` (review
+  finding F2 for the new top).
+- Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
+  that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.4 ps (+137.2 ps in
+  release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
+  (runs/top_error.rst).
 - The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
   budget on the built layouts; every whole path keeps at least +8.9 ps (doc/budgets.rst).
 - Twelve clock gates take their enable from a row port, and their gates' clocks arrive
   about 170 ps before the registers that the port budgets refer to. On the top of release
-  1.1 the worst of them (`rout0_ready` to the skid gate of `u_north_output_0`) keeps
-  +52.1 ps at SS, the core clock's worst path (+53.2 ps in release 1.0); on the earlier
+  1.1 (`top-error-11`) the worst of them (`rout0_ready` to the skid gate of
+  `u_north_output_0`) keeps +53.1 ps at SS, the core clock's worst path (+53.2 ps in
+  release 1.0); on the earlier
   `top-eco-8` it kept +9.0 ps. One
   attempt (the skid gate without the ready) did not help and was not adopted
   (doc/design_review.rst, C6; runs/top_c6.rst).
