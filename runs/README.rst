@@ -353,10 +353,40 @@ decided something.
      - 0
      - 8,484
      - top_error.rst
+   * - ``top-error-9`` (8)
+     - stopped at the extraction: non-default spacing kept, ``ahb_hrdata[9]`` still 0.6 ps
+       worse than in release 1.0
+     - 0 (+0.0271, flow's extraction)
+     - 0
+     - +0.0005 at FF (flow's extraction)
+     - not read
+     - 0
+     - not read
+     - top_error.rst
+   * - ``top-error-10`` (8)
+     - stopped at the extraction: the fabric clock leaf on M5, its registers' read data
+       paths 6 ps worse
+     - 0 (+0.0283, flow's extraction)
+     - 0
+     - +0.0005 at FF (flow's extraction)
+     - not read
+     - 0
+     - not read
+     - top_error.rst
+   * - ``top-error-11`` (8), at commit 4eb46e6
+     - GDS, whole sign-off: SIGNOFF PASS, 30 passed
+     - 0 (+0.0349)
+     - 0
+     - +0.0046 at FF
+     - not read
+     - 0
+     - 8,484
+     - top_error.rst
    * - ``release-1.1`` (8), at commit eed2abf
      - the partition, ``top-eco-9`` and the ECO's top rebuilt from an empty build folder,
        each equal to its development run by DEF and netlist; ``make signoff`` and
-       ``--release`` on the three configurations
+       ``--release`` on the three configurations; its ECO's top (``top-error-8``) is
+       replaced by ``top-error-11``
      - 0 (+0.0269, ECO's top)
      - 0
      - +0.0036 at FF
