@@ -179,8 +179,8 @@ Runs
 * ``top-error-8`` (scripts as of commit 128cc9a) held the other nets as obstructions. Its 51 touched nets routed with no
   router violation and no new marker in the first round (10 minutes on 8 threads), the
   extraction called for no repair, and the whole ECO took 24 minutes. Sign-off's frozen
-  check counts 50 nets rerouted against the script's 51 routed nets; which of the 51 it
-  finds unchanged was not traced.
+  check counts 50 nets rerouted against the script's 51 routed nets: ``_34633_`` came back
+  on its old wires (see the sign-off of ``top-error-11``).
 
   .. code-block:: text
 
@@ -273,8 +273,9 @@ fabric clock insertion, mean / max      311.4 / 350.5 ps                    312.
 Release 1.0 reads +27.6 / +189.0 / +266.3 ps of setup and +9.3 / +7.9 / +4.6 ps of hold
 (run ``release-1``), so the ECO's top keeps release 1.0's hold at every corner and gains
 7.3 ps of setup at SS. Sign-off counts 55 rerouted nets against the script's 56 routed
-nets, as it counted 50 against 51 on ``top-error-8``; which net it finds unchanged was not
-traced. The ECO's inverter on the ``ahb_hready`` input net, whose 0.310 ns of slew at SS was
+nets, as it counted 50 against 51 on ``top-error-8``. In both, one of the nets taken off for
+running near a new cell, ``_34633_``, came back on exactly its old wires (a comparison of
+every routed net's shapes between ``top-eco-9`` and each ECO's final database). The ECO's inverter on the ``ahb_hready`` input net, whose 0.310 ns of slew at SS was
 the top's worst on ``top-error-8``, is no longer the worst; its own figure was not read.
 
 Sign-off of top-error-8
