@@ -306,8 +306,9 @@ check that shows the result.
      - The notes were not read again after the release's top was built.
      - Every row is read again from the ECO's top, each with its run, and the notes on
        the ERROR response follow the interface description.
-     - doc/integration.rst, every top row read on run ``top-error-8`` (the ECO that
-       passes sign-off) and the partition's rows on ``release-1``, each named with its run
+     - doc/integration.rst, every top row read on run ``top-error-11`` (the ECO's top of
+       release 1.1, which replaced ``top-error-8``) and the partition's rows on
+       ``release-1``, each named with its run
    * - F3
      - The partition budgets were broken on their own sides: update-out hold outside
        -37.9 ps at SS and -22.3 ps at FF, scan setup outside in both modes, ``scan_in``
@@ -330,7 +331,7 @@ check that shows the result.
      - The record was not run again after the views were corrected. The script also read
        the SDC before the SPEF, so its port paths read up to 3 ps better than sign-off.
      - ``make hold-classes`` takes any database; the script reads the SPEF first.
-     - runs/hold_classes.rst (``top-error-8`` and ``top-eco-9``, each equal to its
+     - runs/hold_classes.rst (``top-error-11`` and ``top-eco-9``, each equal to its
        sign-off's hold)
    * - F5
      - The trunk's slew at SS (84 ps at the centre buffers on ``top-eco-8``) was not read
@@ -338,7 +339,7 @@ check that shows the result.
      - No check reads it, because the constraints set no slew limit on clock paths.
      - ``make htree-slew`` reads every H-tree buffer's input and output slew and the taps'
        at SS and FF, and fails when it cannot find the tree or its parasitics.
-     - runs/htree_slew.rst (``top-error-8`` and ``top-eco-9``); doc/integration.rst
+     - runs/htree_slew.rst (``top-error-11`` and ``top-eco-9``); doc/integration.rst
    * - F6
      - On ``top-error-8`` the fabric read data ports launched from the leaf
        ``clknet_2_2__leaf_fabric_clk_regs`` were about 6 ps worse than in release 1.0

@@ -140,7 +140,8 @@ Closed:
   eed2abf, `--release` on the partition, the ECO's top (`top-error-8`) and the top of
   release 1.0, and `make handoff-eco` (run `release-1.1`, runs/release11.rst). Its ECO's top
   is replaced by `top-error-11`.
-- Hold classes and H-tree slew read on `top-error-11` (review findings F4 and F5).
+- Integration notes, hold classes and H-tree slew read on `top-error-11` (review findings
+  F2, F4 and F5).
 - Partition budgets derived again (review finding F3) and signed off on the released
   partition; every side meets its budget but one, which carries its reason (doc/budgets.rst).
 - Flat timing at SS and FF in both modes passes on the release databases, with every driver
@@ -152,10 +153,9 @@ Closed:
 Open (each listed in signoff/pending with its figure, or here):
 - Release 1.1 from commit 4eb46e6 (run `release-1.1b`): `make signoff` from an empty build
   folder, `--release` on the three configurations and `make handoff-eco` are not yet on
-  record, and the integration notes are not yet read again on `top-error-11` (review
-  finding F2 for the new top).
+  record.
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
-  that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.4 ps (+137.2 ps in
+  that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.3 ps (+137.2 ps in
   release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
   (runs/top_error.rst).
 - The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
