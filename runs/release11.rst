@@ -1,5 +1,11 @@
-Release 1.1 run (``release-1.1``)
-=================================
+Release 1.1, first run (``release-1.1``)
+========================================
+
+This run's ECO's top, ``top-error-8``, was replaced after the run: its routing left the
+fabric read data paths with less setup than in release 1.0 and broke the clock trees'
+non-default spacing (doc/design_review.rst, F6; runs/top_error.rst). Release 1.1 is built
+again from commit 4eb46e6 as run ``release-1.1b`` (runs/release11b.rst). This record is kept
+as it was written, for the run at eed2abf.
 
 ``release-1.1`` is ``make signoff`` at commit eed2abf in a fresh clone of the repository,
 with build/ a link to a new, empty folder and 8 threads for the flow, followed by
