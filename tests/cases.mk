@@ -44,6 +44,7 @@ latency-trace:
 
 # Proofs behind mutants that no test can catch, each with a task that must fail
 test-proofs:
-	@echo "test: proofs of the adder's zero results and of apply's feed"
+	@echo "test: proofs of the adder's zero results, of apply's feed and of the dispatcher's config_valid"
 	sby -f --prefix build/verif/formal/adder_zero tb/formal/adder_zero.sby
 	sby -f --prefix build/verif/formal/apply_feed tb/formal/apply_feed.sby
+	sby -f --prefix build/verif/formal/config_valid tb/formal/config_valid.sby

@@ -169,7 +169,9 @@ Open (each listed in signoff/pending with its figure, or here):
   attempt (the skid gate without the ready) did not help and was not adopted
   (doc/design_review.rst, C6; runs/top_c6.rst).
 - Mutant survivors that stand in sign-off, each with its test or argument (signoff/pending),
-  three of them in the ECO's draw.
+  three of them in the ECO's draw; of those, survivor 5 is proved equivalent by the project's
+  own proof (`make test-proofs`), and survivors 0 and 4 change only clock gates' test
+  enables.
 - At two lanes the block gives a row every 20 to 22.5 cycles against 16 (two data credits at
   a partition's input); `LANES` is 1.
 - Fed from 45 um bumps in place of its M9 pins, the top's grid reads 3.1% of drop in a
