@@ -394,6 +394,18 @@ decided something.
      - 0
      - 8,484
      - release11.rst
+   * - ``release-1.1b`` (8), at commit 4eb46e6
+     - every level rebuilt from an empty build folder, each equal to its development run by
+       DEF and netlist; ``make signoff`` passed every step but the 1.0 top's sign-off, killed
+       for lack of memory; partition ``--release`` PASS; the tops' ``--release`` runs not on
+       record
+     - 0 (+0.0349, ECO's top)
+     - 0
+     - +0.0046 at FF
+     - not read
+     - 0
+     - 8,484
+     - release11b.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -6,10 +6,127 @@ with build/ a link to a new, empty folder and 8 threads for the flow, followed b
 ``signoff run signoff/NAME.toml --release`` on the partition, on the ECO's top and on the
 top of release 1.0, each with its own --out, and ``make handoff-eco``. Commit 4eb46e6 is the
 first release run's commit (eed2abf, run ``release-1.1``, runs/release11.rst) with the ECO's
-routing and resizing fixed (doc/design_review.rst, F6), so its ECO's top is that of the
-development run ``top-error-11``.
+routing and resizing fixed (doc/design_review.rst, F6). The commits after it change
+documents, records and targets that report on the databases (``make eco-ports``,
+``make eco-pictures``, the proofs of ``make test-proofs``), and no input of the build.
 
-The run began at 21:49 UTC. The partition was built from RTL to GDS with its views in
-60 minutes, and its DEF, netlist, LEF and the three Liberty views equal those of release-1
-by SHA-256. Its sign-off with ``--record`` passed (SIGNOFF PASS, 28 passed). The rest of
-the run is not yet on record here.
+How it ran
+----------
+
+- ``make signoff`` began at 21:49 UTC. It built the partition from RTL to GDS with its
+  views in 60 minutes and ran the partition's steps while it built the top of release 1.0
+  from synthesis (``top-route-5``) and its ECO (``top-eco-9``), which were done at 01:54.
+  The ERROR response ECO (``eco-top``) was done at 02:00. The 1.0 top's steps and the
+  ECO's steps then ran side by side, each sign-off run on 7 cores. Every step of the
+  partition and of the 1.0 top passed but the 1.0 top's ``--record`` sign-off
+  (``signoff-top``), which the kernel killed (below). The ECO's ``--record`` sign-off passed
+  (SIGNOFF PASS, 30 passed) at 02:41,
+  and the project's scripts on the ECO's top passed (``eco-checks``: target checks, flat
+  timing with the budgets of release 1.1 at SS and FF in both modes, scan shift through 12
+  chains and 47,207 scan flops, four-state reset). ``make signoff`` ended after 5 h 02 min,
+  26.3 GB at most, with ``signoff: failed: signoff-top``.
+
+  .. code-block:: text
+
+     SIGNOFF PASS update_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     SIGNOFF PASS row_updater_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+     eco-checks: every step passed
+     signoff: failed: signoff-top
+     Elapsed (wall clock) time (h:mm:ss or m:ss): 5:01:33
+
+- The ``--release`` runs were started as soon as their databases were final, beside the
+  ``--record`` runs, on 4 cores each: the partition's at 22:55, the 1.0 top's at 01:55 and
+  the ECO's at 02:00. The partition's passed (SIGNOFF PASS, 29 passed). With two
+  ``--release`` runs beside the two ``--record`` runs of the tops and the flat timing, the
+  machine ran out of memory at about 02:05, and the kernel killed the 1.0 top's
+  ``--record`` run (``signoff-top``, after its rtl check) and one OpenROAD session. Both
+  tops' ``--release`` runs were then stopped, so that the steps of ``make signoff`` could
+  end. They are not on record.
+- ``make handoff-eco`` has not been run.
+
+The same design as the development runs
+---------------------------------------
+
+The flow runs at a fixed thread count, so the release run rebuilt the design of the
+development runs exactly. Files that carry no date or path were compared by SHA-256 with
+those of the development build folder, which holds release-1's partition and top and the
+ECO's run ``top-error-11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release run against the development build
+   * - partition ``6_final.def``, ``6_final.v``
+     - equal (release-1's partition)
+   * - partition views ``update_partition_{WC,TC,BC}.lib``, ``update_partition.lef``
+     - equal (release-1's views)
+   * - routed top ``top-route-5`` ``6_final.def``, ``6_final.v``
+     - equal
+   * - top of release 1.0 (``top-eco-9``) ``6_final.def``, ``6_final.v``
+     - equal (release-1's top)
+   * - ECO's cone (``cone.txt``) and its 56 touched nets
+     - equal to ``top-error-11``'s
+   * - ECO's top (variant ``ahb_error``) ``6_final.def``, ``6_final.v``
+     - equal to ``top-error-11``'s
+
+The ECO's timing before repair reads as in ``top-error-11`` (setup +35.0421 ps, hold
++0.5177 ps on the flow's extraction, nothing to repair). The GDS files differ in bytes: a
+comparison record by record of the ECO's GDS finds the same 15,826,037 records, and only
+the library header and the 248 structure headers differ, which hold the write date.
+The ECO's ``--record`` sign-off gives the same 99 figures as that of ``top-error-11`` but the
+bench's run time, and the partition's the same 86 figures as in ``release-1.1`` but the
+bench's run time.
+
+The partition
+-------------
+
+Sign-off with the budgets of release 1.1: ``--record`` SIGNOFF PASS (28 passed), and
+``--release`` SIGNOFF PASS (29 passed). Setup +36.8 / +120.0 / +145.7 ps at SS / TT / FF,
+hold +20.6 / +15.0 / +6.8 ps, as in release-1.1.
+
+The ECO's top
+-------------
+
+The ECO's top is the layout of ``top-error-11``; runs/top_error.rst gives its figures and
+its development sign-off (SIGNOFF PASS, 30 passed). In this run its ``--record`` sign-off passed (SIGNOFF PASS, 30 passed; 2,406 s for its
+slowest check, drc): setup +34.9 / +189.0 / +266.3 ps at SS / TT / FF, hold +9.3 / +7.9 /
++4.6 ps, worst slew 0.274 ns, IR drop 1.19% / 1.03%, 20 cells added, 1 removed, 2 resized,
+none moved, 55 nets rerouted, mutants 27 of 30 and 20 of 20, gate-level runs 24 of 24. Its
+``--release`` run is not on record (see How it ran).
+
+The top of release 1.0
+----------------------
+
+``top-eco-9`` was rebuilt equal to release-1's by DEF and netlist. Its ``--record`` run in
+``make signoff`` (``signoff-top``) passed every check that it reached (lock to rtl, 25
+checks) before the kernel killed it for lack of memory, and its ``--release`` run was
+stopped, so neither is on record here. The project's scripts on it passed: target checks
+and their planted faults, flat timing in both modes at SS and FF and its planted fault,
+scan shift and four-state reset.
+
+Pictures
+--------
+
+The ECO's top equals ``top-error-11`` by DEF, so its pictures show the release's top
+(``make eco-pictures``).
+
+.. figure:: images/release11b_top.png
+
+   The top of release 1.1 (``top-error-11``): partitions, the spine's cells and the H-tree's
+   wires, with the ECO's cells at the register slave.
+
+.. figure:: images/eco_slave_after.png
+
+   The register slave's window after the ECO, its new and resized cells marked
+   (``top-error-11``); images/eco_slave_before.png shows the same window in ``top-eco-9``.
+
+What is left
+------------
+
+Release 1.1 is not signed off at commit 4eb46e6 until these run on this build folder:
+``make signoff-top`` (the 1.0 top's ``--record`` sign-off), ``signoff run
+signoff/row_updater_eco.toml --release`` and ``signoff run signoff/row_updater.toml
+--release`` (each with its own --out, side by side, about an hour), and ``make
+handoff-eco``. Nothing in the databases waits on them.
+

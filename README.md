@@ -46,7 +46,13 @@ an earlier ECO, `top-error-8`, whose routing made the fabric read data paths wor
 launched from the fabric clock leaf that the new registers join read about 6 ps less than in
 release 1.0, `ahb_hrdata[9]` 0.7 ps less, and 12 routed wires broke the clock trees'
 non-default spacing (doc/design_review.rst, F6). Commit 4eb46e6 fixes the ECO's routing and
-resizes two cells in place, and release 1.1 is built again from it as run `release-1.1b`.
+resizes two cells in place, and release 1.1 is built again from it as run `release-1.1b`
+(runs/release11b.rst). That run rebuilt the partition, the top of release 1.0 and the ECO
+from an empty build folder, each equal by DEF and netlist to its development run, so its
+ECO's top is the layout of `top-error-11`. Its record is not complete: the `--record`
+sign-off of the 1.0 top was killed for lack of memory, the `--release` runs of both tops
+and `make handoff-eco` are not on record, and release 1.1 is therefore not yet signed off
+at this commit (see Status).
 
 ## Release 1.0
 
@@ -151,9 +157,13 @@ Closed:
   files that sign-off read.
 
 Open (each listed in signoff/pending with its figure, or here):
-- Release 1.1 from commit 4eb46e6 (run `release-1.1b`): `make signoff` from an empty build
-  folder, `--release` on the three configurations and `make handoff-eco` are not yet on
-  record.
+- Release 1.1 from commit 4eb46e6 (run `release-1.1b`, runs/release11b.rst). `make
+  signoff` rebuilt every level from an empty build folder equal to the development runs, and
+  the partition passes `--release` (29 passed). The 1.0 top's `--record` sign-off was killed
+  for lack of memory when `--release` runs were started beside it, and the `--release` runs
+  of the ECO's top and of the 1.0 top and `make handoff-eco` are not on record. They need
+  about 1.5 hours on that build folder (`make signoff-top`, the two `--release` runs one
+  beside the other, then `make handoff-eco`).
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
   that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.3 ps (+137.2 ps in
   release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
