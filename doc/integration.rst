@@ -150,10 +150,11 @@ span of the west edge, between y = 145.134 and 155.136 um. The east edge has no 
 block uses M1 to M7 for signals and M8 and M9 for its supply mesh. The pin script fixes the
 regions below, and the pin placer chooses the place and layer of each bit within them. The
 counts and spans below, and the places above, were read on the database of top-error-11
-with the odb scripts of build/records/pin_map_11, and its dump equals that of top-error-8
-(build/f2/pin_map) line for line. Every one of the 1,992 pin shapes of the 1,934 ports and
-every partition's place is the same as in top-eco-9, which the ECO's sign-off holds
-frozen.
+by ``make eco-pin-map`` (flow/scripts/dump_pins.tcl and pin_map.py), which also compares the
+dump with that of top-eco-9: every one of the 1,992 pin shapes of the 1,934 ports and every
+partition's place is the same as in top-eco-9, which the ECO's sign-off holds frozen. The
+target fails on a dump with an unparsed line, on a dump without pins and on a database
+without the four partitions.
 
 .. list-table::
    :header-rows: 1

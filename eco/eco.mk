@@ -227,3 +227,33 @@ eco-ports:
 	  change = ($$4 == "none" || $$8 == "none") ? "-" : sprintf("%+.2f", $$8 - $$4); \
 	  print $$1, $$2, $$3, $$4, $$8, change }' > $(ECO_PORTS_DIR)/ports.txt
 	@echo "eco-ports: $(ECO_PORTS_DIR)/ports.txt (corner, check, port, released, ECO, change in ps)"
+
+# Pin map of the ECO's top (doc/integration.rst, Pins): pins and places dumped from the
+# released top and from the ECO's (flow/scripts/dump_pins.tcl), compared line for line, and
+# summed by edge, layer and channel (flow/scripts/pin_map.py). The summary script is first
+# run on two planted bad dumps, on which it must fail.
+ECO_PIN_MAP_DIR ?= $(ECO_HOME)/pin_map
+.PHONY: eco-pin-map
+eco-pin-map: SHELL := /bin/bash
+eco-pin-map:
+	@mkdir -p $(ECO_PIN_MAP_DIR)
+	printf 'die 0 0 10 10\npin a SIGNAL INPUT M4 0 1 0.1 1.1\ngarbage line\n' > $(ECO_PIN_MAP_DIR)/bad_unparsed.txt
+	printf 'die 0 0 10 10\n' > $(ECO_PIN_MAP_DIR)/bad_empty.txt
+	for bad in unparsed empty; do \
+	  if python3 $(FLOW_ROOT)/flow/scripts/pin_map.py $(ECO_PIN_MAP_DIR)/bad_$$bad.txt > /dev/null; then \
+	    echo "eco-pin-map: the pin map passed the bad dump $$bad"; exit 1; fi; \
+	done
+	@echo "eco-pin-map: the pin map failed both bad dumps, as it must"
+	for stage in released ahb_error; do \
+	  database=$$([ $$stage = released ] && echo $(ECO_RELEASED_ODB) || echo $(ECO_RESULTS)/6_final.odb); \
+	  PIN_MAP_ODB=$$database PIN_MAP_PINS=$(ECO_PIN_MAP_DIR)/pins_$$stage.txt \
+	    PIN_MAP_PLACES=$(ECO_PIN_MAP_DIR)/places_$$stage.txt \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/scripts/dump_pins.tcl \
+	    > $(ECO_PIN_MAP_DIR)/dump_$$stage.log 2>&1 || { tail -5 $(ECO_PIN_MAP_DIR)/dump_$$stage.log; exit 1; }; \
+	done
+	cmp $(ECO_PIN_MAP_DIR)/pins_released.txt $(ECO_PIN_MAP_DIR)/pins_ahb_error.txt
+	grep '^partition' $(ECO_PIN_MAP_DIR)/places_released.txt > $(ECO_PIN_MAP_DIR)/partitions_released.txt
+	grep '^partition' $(ECO_PIN_MAP_DIR)/places_ahb_error.txt | cmp - $(ECO_PIN_MAP_DIR)/partitions_released.txt
+	python3 $(FLOW_ROOT)/flow/scripts/pin_map.py $(ECO_PIN_MAP_DIR)/pins_ahb_error.txt > $(ECO_PIN_MAP_DIR)/pin_map.txt
+	cat $(ECO_PIN_MAP_DIR)/places_ahb_error.txt $(ECO_PIN_MAP_DIR)/pin_map.txt
+	@echo "eco-pin-map: pins and partitions equal to the released top's; $(ECO_PIN_MAP_DIR)/pin_map.txt"

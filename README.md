@@ -211,6 +211,7 @@ pytest, and rumur for `make model`.
 | `make eco-src`, `make eco-synth` | the patched copy of the sources under build/eco/src with its design.json, and its synthesis, which the ECO copies its decode from and its sign-off proves the ECO against |
 | `make eco-top` | the ERROR response ECO on the top of release 1.0, as the flow variant `ahb_error`: the edit, the nets that run over its cells, routing of the touched nets alone, timing and repair on the extraction, and the finishing steps (about 20 minutes on 8 threads) |
 | `make signoff-eco`, `make eco-checks`, `make handoff-eco` | sign-off of the ECO's top (signoff/row_updater_eco.toml), the project's scripts on it (targets, flat timing with the budgets of release 1.1, scan shift, four-state reset), and the hand-off of release 1.1 under build/handoff_1.1 |
+| `make eco-ports`, `make eco-pictures`, `make eco-pin-map` | every read data port's worst setup and hold before and after the ECO, the layout pictures of runs/images, and the pin map and partition places of the ECO's top compared with release 1.0's (doc/integration.rst) |
 | `make eco-paths` | the worst fabric read data path, both responses, the new registers and the register slave's scan hops on any database (ECO_PATHS_ODB, ECO_PATHS_SPEF) |
 | `make hold-classes`, `make htree-slew` | hold endpoints and buffers by class, and every H-tree buffer's and tap's slew, at SS and FF on any database |
 | `make flat-timing-signoff`, `make flat-budgets-signoff` | flat timing against the partition budgets of release 1.1, and their tables (doc/budgets.rst) |
