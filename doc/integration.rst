@@ -61,8 +61,9 @@ adds the partition's sign-off constraints (``update_partition.func.signoff.sdc``
 for hours. It then compares the manifest with the inputs recorded by the ECO's sign-off run
 and by the partition's sign-off run, and accepts a verdict of PASS or OPEN only. Both
 records read PASS. In run release-1.1 every compared file matched the sign-off records of
-its ECO's top (the layout of top-error-8) and of the partition. The hand-off of run
-release-1.1b is not yet on record.
+its ECO's top (the layout of top-error-8) and of the partition. In run release-1.1b, the
+release, every one of the 14 compared files matched the sign-off records of its ECO's top
+(the layout of top-error-11) and of the partition.
 ``make handoff`` writes the hand-off of release 1.0
 (top-eco-9) into build/handoff, and in run release-1 every compared file of it matches the
 sign-off records.
@@ -765,18 +766,21 @@ pending list or among the open items of the README, Status.
      - met
      - top-error-11, scan shift and reset simulations
    * - Sign-off in one piece
-     - In run release-1.1 at commit eed2abf ``make signoff`` in one invocation from a fresh
-       clone passed every step, and ``--release`` passed on the partition, on its ECO's top
-       (the layout of top-error-8) and on the top of release 1.0. Run release-1.1b at commit
-       4eb46e6 is not yet on record.
+     - In run release-1.1b at commit 4eb46e6, ``make signoff`` in one invocation from a
+       fresh clone on an empty build folder rebuilt every level equal to its development
+       run. Sign-off passed with ``--record`` and with ``--release`` on the partition, on
+       the ECO's top (the layout of top-error-11) and on the top of release 1.0; the 1.0
+       top's ``--record`` run, killed for lack of memory in the first invocation, and the
+       ``--release`` runs were run afterwards on the same build folder.
      - one run
-     - open
-     - release-1.1
+     - met
+     - release-1.1b
    * - Mutant survivors of the ECO
      - survivors 0 and 4 (``u_ahb_slave.scan_en`` stuck at 0 at the ``scan_en`` pins of
        ``u_config_crossing`` and ``u_north_output_0``) and 5 (``config_valid`` stuck at 1 at
        ``u_dispatcher_2``). The draw from the register slave and the top's glue catches 27 of
-       30 and 20 of 20. The three are on the pending list with their reasons.
+       30 and 20 of 20. The three are on the pending list with their reasons; survivor 5 is
+       also proved equivalent by the project's own proof (``make test-proofs``).
      - the bars of sign-off
      - listed
      - top-error-11, sign-off mutants

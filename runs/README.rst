@@ -395,10 +395,11 @@ decided something.
      - 8,484
      - release11.rst
    * - ``release-1.1b`` (8), at commit 4eb46e6
-     - every level rebuilt from an empty build folder, each equal to its development run by
-       DEF and netlist; ``make signoff`` passed every step but the 1.0 top's sign-off, killed
-       for lack of memory; partition ``--release`` PASS; the tops' ``--release`` runs not on
-       record
+     - the release of 1.1: every level rebuilt from an empty build folder, each equal to its
+       development run by DEF and netlist; ``make signoff`` passed every step but the 1.0
+       top's sign-off, killed for lack of memory and run again on the same folder;
+       ``--record`` and ``--release`` SIGNOFF PASS on the partition, the ECO's top and the
+       1.0 top; ``make handoff-eco`` matches all 14 compared files
      - 0 (+0.0349, ECO's top)
      - 0
      - +0.0046 at FF

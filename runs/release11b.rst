@@ -8,7 +8,8 @@ top of release 1.0, each with its own --out, and ``make handoff-eco``. Commit 4e
 first release run's commit (eed2abf, run ``release-1.1``, runs/release11.rst) with the ECO's
 routing and resizing fixed (doc/design_review.rst, F6). The commits after it change
 documents, records and targets that report on the databases (``make eco-ports``,
-``make eco-pictures``, the proofs of ``make test-proofs``), and no input of the build.
+``make eco-pictures``, ``make eco-pin-map``, the proofs of ``make test-proofs``), and no
+input of the build. Release 1.1 is signed off at commit 4eb46e6 (tag v1.1) by this run.
 
 How it ran
 ----------
@@ -42,7 +43,20 @@ How it ran
   ``--record`` run (``signoff-top``, after its rtl check) and one OpenROAD session. Both
   tops' ``--release`` runs were then stopped, so that the steps of ``make signoff`` could
   end. They are not on record.
-- ``make handoff-eco`` has not been run.
+- The steps left were run on the same build folder and clone the next day, after no other
+  change to either. ``make signoff-top`` (the 1.0 top's ``--record`` sign-off, 7 cores) and
+  the ECO's ``--release`` run (7 cores) ran side by side from 03:22 UTC, with no other run
+  on the machine; together they took up to 42.7 GB of the machine's 47. The first passed at
+  04:04 (SIGNOFF PASS, 29 passed), the second at 04:02 (SIGNOFF PASS, 31 passed). The 1.0
+  top's ``--release`` run (7 cores) and ``make handoff-eco`` then ran side by side from
+  04:04: the hand-off took 3 min 40 s and the sign-off ended at 04:47 (SIGNOFF PASS, 30 passed).
+
+  .. code-block:: text
+
+     SIGNOFF PASS row_updater: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     SIGNOFF PASS row_updater_eco: 31 passed; not applicable: antenna, rebuilt, faults
+     SIGNOFF PASS row_updater: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     handoff: every file matches the sign-off records
 
 The same design as the development runs
 ---------------------------------------
@@ -89,21 +103,26 @@ The ECO's top
 -------------
 
 The ECO's top is the layout of ``top-error-11``; runs/top_error.rst gives its figures and
-its development sign-off (SIGNOFF PASS, 30 passed). In this run its ``--record`` sign-off passed (SIGNOFF PASS, 30 passed; 2,406 s for its
-slowest check, drc): setup +34.9 / +189.0 / +266.3 ps at SS / TT / FF, hold +9.3 / +7.9 /
-+4.6 ps, worst slew 0.274 ns, IR drop 1.19% / 1.03%, 20 cells added, 1 removed, 2 resized,
-none moved, 55 nets rerouted, mutants 27 of 30 and 20 of 20, gate-level runs 24 of 24. Its
-``--release`` run is not on record (see How it ran).
+its development sign-off (SIGNOFF PASS, 30 passed). In this run its ``--record`` sign-off
+passed (SIGNOFF PASS, 30 passed; 2,406 s for its slowest check, drc), and so did its
+``--release`` run (SIGNOFF PASS, 31 passed, the record check comparing its 17 figures with
+runs/signoff.csv; 2,394 s for drc): setup +34.9 / +189.0 / +266.3 ps at SS / TT / FF, hold
++9.3 / +7.9 / +4.6 ps, worst slew 0.274 ns, IR drop 1.19% / 1.03%, 20 cells added, 1
+removed, 2 resized, none moved, 55 nets rerouted, mutants 27 of 30 and 20 of 20, gate-level
+runs 24 of 24. Its ``--release`` report gives the same 99 figures as the development
+sign-off of ``top-error-11`` but the bench's run time.
 
 The top of release 1.0
 ----------------------
 
-``top-eco-9`` was rebuilt equal to release-1's by DEF and netlist. Its ``--record`` run in
-``make signoff`` (``signoff-top``) passed every check that it reached (lock to rtl, 25
-checks) before the kernel killed it for lack of memory, and its ``--release`` run was
-stopped, so neither is on record here. The project's scripts on it passed: target checks
-and their planted faults, flat timing in both modes at SS and FF and its planted fault,
-scan shift and four-state reset.
+``top-eco-9`` was rebuilt equal to release-1's by DEF and netlist. Its ``--record`` sign-off
+(``make signoff-top``) passed (SIGNOFF PASS, 29 passed; 2,550 s for drc), and so did its
+``--release`` run (SIGNOFF PASS, 30 passed, the record check comparing its 17 figures with runs/signoff.csv; 2,521 s for drc). Both give release 1.0's figures: setup +27.6 ps at SS
+(``ahb_hrdata[9]``), hold +4.6 ps at FF, mutants 29 of 30 and 19 of 20, gate-level runs 22
+of 22; the ``--record`` report gives the same 94 figures as the development sign-off of
+``top-eco-9`` but the bench's run time. The project's scripts on it passed in
+``make signoff``: target checks and their planted faults, flat timing in both modes at SS
+and FF and its planted fault, scan shift and four-state reset.
 
 Pictures
 --------
@@ -121,12 +140,11 @@ The ECO's top equals ``top-error-11`` by DEF, so its pictures show the release's
    The register slave's window after the ECO, its new and resized cells marked
    (``top-error-11``); images/eco_slave_before.png shows the same window in ``top-eco-9``.
 
-What is left
-------------
+Hand-off
+--------
 
-Release 1.1 is not signed off at commit 4eb46e6 until these run on this build folder:
-``make signoff-top`` (the 1.0 top's ``--record`` sign-off), ``signoff run
-signoff/row_updater_eco.toml --release`` and ``signoff run signoff/row_updater.toml
---release`` (each with its own --out, side by side, about an hour), and ``make
-handoff-eco``. Nothing in the databases waits on them.
-
+``make handoff-eco`` wrote the views of release 1.1 under build/handoff_1.1: both levels'
+database, DEF, GDS, netlists, SPEF at three corners and constraints, the partition's LEF and
+Liberty views, and the flat timing, 27 files in MANIFEST.csv. It compared 14 of them with
+the files that the ``--record`` sign-off runs of the partition and of the ECO's top read, and
+every one matches.

@@ -41,18 +41,23 @@ the budgets of release 1.1, scan shift through every chain (chain 11 now 1,791 f
 four-state reset. The partition passes its sign-off with the new budgets. The integration
 notes are read on `top-error-11`.
 
+Release 1.1 is commit 4eb46e6, built and signed off by run `release-1.1b`
+(runs/release11b.rst): `make signoff` in a fresh clone on an empty build folder rebuilt the
+partition, the top of release 1.0 and the ECO, each equal by DEF and netlist to its
+development run, so that the ECO's top is the layout of `top-error-11`. Sign-off passed on
+every level, with `--record` and with `--release`: the partition (28 and 29 checks passed),
+the ECO's top (30 and 31) and the top of release 1.0 (29 and 30). `make
+handoff-eco` wrote the views of release 1.1 under build/handoff_1.1, and every file that it
+compares matches the sign-off records. The later commits change documents, records and
+targets that report on the databases, and no input of the build.
+
 A first release run of 1.1, `release-1.1` at commit eed2abf (runs/release11.rst), signed off
 an earlier ECO, `top-error-8`, whose routing made the fabric read data paths worse: the ports
 launched from the fabric clock leaf that the new registers join read about 6 ps less than in
 release 1.0, `ahb_hrdata[9]` 0.7 ps less, and 12 routed wires broke the clock trees'
 non-default spacing (doc/design_review.rst, F6). Commit 4eb46e6 fixes the ECO's routing and
-resizes two cells in place, and release 1.1 is built again from it as run `release-1.1b`
-(runs/release11b.rst). That run rebuilt the partition, the top of release 1.0 and the ECO
-from an empty build folder, each equal by DEF and netlist to its development run, so its
-ECO's top is the layout of `top-error-11`. Its record is not complete: the `--record`
-sign-off of the 1.0 top was killed for lack of memory, the `--release` runs of both tops
-and `make handoff-eco` are not on record, and release 1.1 is therefore not yet signed off
-at this commit (see Status).
+resizes two cells in place; `release-1.1` is replaced by `release-1.1b`. The tag v1.1 names
+commit 4eb46e6, and v1.1-first-run the commit of the replaced run.
 
 ## Release 1.0
 
@@ -68,9 +73,10 @@ unchanged by their content stamps.
 
 ## Targets and results
 
-These are the figures of release 1.1: the partition of release 1.0 signed off with the
-budgets of release 1.1 (run `release-1.1`), and the ECO's top (variant `ahb_error`, run
-`top-error-11` at commit 4eb46e6). Where a row's figure is unchanged from release 1.0 the
+These are the figures of release 1.1, commit 4eb46e6: the partition of release 1.0 signed
+off with the budgets of release 1.1, and the ECO's top (variant `ahb_error`, run
+`top-error-11`), both rebuilt equal and signed off again by the release run `release-1.1b`,
+whose reports give the same figures but the bench's run time. Where a row's figure is unchanged from release 1.0 the
 last column names `release-1` or `top-eco-9`; runs/release.rst gives release 1.0's figures.
 Sign-off is the machine's `signoff` command.
 
@@ -78,30 +84,30 @@ Sign-off is the machine's `signoff` command.
 |---|---|---|---|
 | Latency, last element in to first element out | 32 cycles | 30 cycles (26 at two lanes) | bench `workload` in sign-off, `make test-lanes2` |
 | Throughput at 1 lane | a row every 32 cycles | a row every 32 cycles | bench `workload` in sign-off |
-| Setup, partition, routed, SS / TT / FF | at least 0 | +0.0368 / +0.120 / +0.146 ns | `release-1.1`, sign-off with the budgets of release 1.1 |
-| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0206 / +0.0150 / +0.0068 ns | `release-1.1`, sign-off |
-| Slew, partition | 0.32 ns | no pin over | `release-1.1`, sign-off |
+| Setup, partition, routed, SS / TT / FF | at least 0 | +0.0368 / +0.120 / +0.146 ns | `release-1.1b`, sign-off with the budgets of release 1.1 |
+| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0206 / +0.0150 / +0.0068 ns | `release-1.1b`, sign-off |
+| Slew, partition | 0.32 ns | no pin over | `release-1.1b`, sign-off |
 | Setup, top, routed, SS / TT / FF | at least 0 | +0.0349 / +0.189 / +0.266 ns (`ahb_hrdata[7]` at SS; release 1.0 +0.0276 ns at `ahb_hrdata[9]`) | `top-error-11`, sign-off of the ECO's top |
 | Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0079 / +0.0046 ns (release 1.0's) | `top-error-11`, sign-off |
 | Slew, top | 0.32 ns | no pin over, worst 0.274 ns | `top-error-11`, sign-off |
 | Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +34.9 ps at SS, hold +4.6 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `top-error-11`, `make flat-timing-signoff` on the ECO's top |
 | Partition budgets | every side within its share | met but the spine's update-out hold at FF, 2.3 ps short with its reason | doc/budgets.rst, `make flat-budgets-signoff` |
-| Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `release-1.1` |
-| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.1`, `top-error-11` |
-| SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1.1`, `top-error-11` |
+| Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `release-1.1b` |
+| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.1b`, `top-error-11` |
+| SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1.1b`, `top-error-11` |
 | Insertion delay at SS | at most 600 ps | 434.8 ps mean, 470.2 ps at most, over all levels (partition alone 239.7 ps mean) | `top-error-11`, target checks |
 | Skew at SS | at most 100 ps over all levels | 67.9 ps (partition alone 46.7 ps) | `top-error-11`, target checks |
 | Tap arrivals at SS | within 15 ps | 5.2 ps | `top-error-11`, target checks |
 | H-tree layers | M7, and M6 inside the spine | trunk 148.3 um and branches 74.2 / 74.5 um on M7, bars on M6 in the spine, lower layers only in stacks at the pins | `top-error-11`, target `htree_layers` |
-| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1.1` (partition), `top-error-11`, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | partition 4.1%, top 4.75% (4,108) | `release-1.1`, `top-error-11` |
-| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.1`, `top-error-11`, sign-off |
-| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.1`, `top-error-11` |
+| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1.1b` (partition), `top-error-11`, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | partition 4.1%, top 4.75% (4,108) | `release-1.1b`, `top-error-11` |
+| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.1b`, `top-error-11`, sign-off |
+| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.1b`, `top-error-11` |
 | ECO, frozen and targets | pins, pin order, outline, placement kept; at most 120 cells added, 100 removed, 0 moved, 70 nets rerouted | kept but the tie cell of `ahb_hresp`; 20 added, 1 removed, 2 resized, 0 moved, 55 rerouted | `top-error-11`, sign-off `frozen` and `goals` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels and on the patched RTL, exclusions in signoff/ | sign-off `coverage` |
 | Mutants caught | the bars of `signoff` | pass on every configuration (ECO's top 27 of 30 and 20 of 20, release 1.0's top 29 of 30 and 19 of 20); survivors listed in signoff/pending | sign-off `mutants` |
 | Gate-level runs | every bench run on both netlists | 24 of 24 on the ECO's top (with `ahb_error`), 22 of 22 on release 1.0's, all at the partition | sign-off `gatesim` |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (ECO's top: 12 chains, 47,207 scan flops) | `release-1.1`, `top-error-11`, tests/netlist |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (ECO's top: 12 chains, 47,207 scan flops) | `release-1.1b`, `top-error-11`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
 allowed, a partition has 48,827 cells against 24,000 estimated and the top's own logic
@@ -142,10 +148,11 @@ Closed:
   (runs/top_error.rst), signed off on `top-error-11`. The ECO's routing keeps the clock
   trees' non-default spacing and checks it, and the fabric read data paths keep their
   release 1.0 timing (review finding F6).
-- Release 1.1, first run: `make signoff` in one invocation from a fresh clone at commit
-  eed2abf, `--release` on the partition, the ECO's top (`top-error-8`) and the top of
-  release 1.0, and `make handoff-eco` (run `release-1.1`, runs/release11.rst). Its ECO's top
-  is replaced by `top-error-11`.
+- Release 1.1: `make signoff` in one invocation from a fresh clone at commit 4eb46e6 on an
+  empty build folder, `--record` and `--release` sign-off of the partition, the ECO's top
+  and the top of release 1.0, and `make handoff-eco` (run `release-1.1b`,
+  runs/release11b.rst). The first run at eed2abf (`release-1.1`, runs/release11.rst) signed
+  off the replaced ECO `top-error-8`.
 - Integration notes, hold classes and H-tree slew read on `top-error-11` (review findings
   F2, F4 and F5).
 - Partition budgets derived again (review finding F3) and signed off on the released
@@ -157,13 +164,6 @@ Closed:
   files that sign-off read.
 
 Open (each listed in signoff/pending with its figure, or here):
-- Release 1.1 from commit 4eb46e6 (run `release-1.1b`, runs/release11b.rst). `make
-  signoff` rebuilt every level from an empty build folder equal to the development runs, and
-  the partition passes `--release` (29 passed). The 1.0 top's `--record` sign-off was killed
-  for lack of memory when `--release` runs were started beside it, and the `--release` runs
-  of the ECO's top and of the 1.0 top and `make handoff-eco` are not on record. They need
-  about 1.5 hours on that build folder (`make signoff-top`, the two `--release` runs one
-  beside the other, then `make handoff-eco`).
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
   that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.3 ps (+137.2 ps in
   release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
@@ -206,7 +206,7 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top of release 1.0 is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default); then the ERROR response ECO, its sign-off and the project's scripts on it, beside the 1.0 top's steps. 4 h 33 min from an empty build folder on 8 threads for the flow (run `release-1.1`), 26 GB at most |
+| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top of release 1.0 is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default); then the ERROR response ECO, its sign-off and the project's scripts on it, beside the 1.0 top's steps. 4 h 33 min (run `release-1.1`) and 5 h 02 min (run `release-1.1b`) from an empty build folder on 8 threads for the flow, 26 GB at most |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources under build/eco/src with its design.json, and its synthesis, which the ECO copies its decode from and its sign-off proves the ECO against |
 | `make eco-top` | the ERROR response ECO on the top of release 1.0, as the flow variant `ahb_error`: the edit, the nets that run over its cells, routing of the touched nets alone, timing and repair on the extraction, and the finishing steps (about 20 minutes on 8 threads) |
