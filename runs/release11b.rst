@@ -112,6 +112,45 @@ removed, 2 resized, none moved, 55 nets rerouted, mutants 27 of 30 and 20 of 20,
 runs 24 of 24. Its ``--release`` report gives the same 99 figures as the development
 sign-off of ``top-error-11`` but the bench's run time.
 
+The check lines of its ``--release`` run, each with the time at which it ended:
+
+.. code-block:: text
+
+     N/A   rebuilt      no [[rebuilt]] view is listed
+     PASS  lock         1 of 1 items passed, 0 s
+     N/A   antenna      the kit has no antenna rules
+     PASS  placement    4 of 4 items passed, 32 s
+     PASS  size         2 of 2 items passed, 43 s
+     PASS  grid         7 of 7 items passed, 55 s
+     PASS  structure    7 of 7 items passed, 72 s
+     PASS  macros       7 of 7 items passed, 146 s
+     PASS  design       14 of 14 items passed, 146 s
+     PASS  crossings    10 of 10 items passed, 156 s
+     PASS  parasitics   3 of 3 items passed, 162 s
+     PASS  electrical   13 of 13 items passed, 164 s
+     PASS  frozen       5 of 5 items passed, 168 s
+     PASS  equiv        6 of 6 items passed, 174 s
+     PASS  corners      11 of 11 items passed, 182 s
+     PASS  slack        36 of 36 items passed, 182 s
+     PASS  bench        16 of 16 items passed, 224 s
+     PASS  coverage     9 of 9 items passed, 478 s
+     PASS  power        4 of 4 items passed, 524 s
+     PASS  lvs          7 of 7 items passed, 700 s
+     PASS  rtl          6 of 6 items passed, 721 s
+     PASS  routing      6 of 6 items passed, 812 s
+     PASS  ir           2 of 2 items passed, 861 s
+     PASS  gatesim      24 of 24 items passed, 898 s
+     PASS  exceptions   3 of 3 items passed, 1113 s
+     PASS  clocks       16 of 16 items passed, 1113 s
+     PASS  constrained  19 of 19 items passed, 1113 s
+     PASS  sdc          21 of 21 items passed, 1115 s
+     PASS  mutants      11 of 11 items passed, 1372 s
+     PASS  drc          3 of 3 items passed, 2394 s
+     PASS  levels       1 of 1 items passed, 0 s
+     PASS  goals        7 of 7 items passed, 0 s
+     N/A   faults       no [[fault]] is listed for this run
+     PASS  record       17 of 17 items passed, 0 s
+
 The top of release 1.0
 ----------------------
 
