@@ -17,7 +17,7 @@ include eco/eco.mk
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function test-eco cases-check model-test test-lanes2 partition-gpl test-early test-check-fails test-netlist test-mutants
+test: test-function test-eco cases-check model-test test-lanes2 test-proofs partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels, and RTL coverage at the top, whose bench

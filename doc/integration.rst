@@ -799,10 +799,10 @@ pending list or among the open items of the README, Status.
      - listed
      - release-1 and the partition's sign-off of release 1.1, mutants
    * - Mutant survivors, review draw (``--seed 2``)
-     - top survivor 94 (``apply_control``, equivalent at one lane by argument, whose proof
-       did not end within 1,800 s) and partition survivor 24 (``bf16_round``, proved
-       equivalent by the project's proof, though sign-off's proof does not end within its
-       minute). The draw catches
+     - top survivor 94 (``apply_control``) and partition survivor 24 (``bf16_round``), both
+       proved equivalent by the project's proofs (``make test-proofs``, survivor 94 at one
+       lane), though sign-off's own prover does not decide them within its minute. The draw
+       catches
        30 of 30 and 19 of 20 at the top, 29 of 30 and 20 of 20 in the partition. Not drawn
        again on top-error-11, for the reason above.
      - the bars of sign-off

@@ -178,10 +178,11 @@ Open (each listed in signoff/pending with its figure, or here):
   `top-eco-8` it kept +9.0 ps. One
   attempt (the skid gate without the ready) did not help and was not adopted
   (doc/design_review.rst, C6; runs/top_c6.rst).
-- Mutant survivors that stand in sign-off, each with its test or argument (signoff/pending),
-  three of them in the ECO's draw; of those, survivor 5 is proved equivalent by the project's
-  own proof (`make test-proofs`), and survivors 0 and 4 change only clock gates' test
-  enables.
+- Mutant survivors that stand in sign-off, each with its test, proof or argument
+  (signoff/pending). Three are in the ECO's draw: survivor 5 is proved equivalent by the
+  project's own proof, and survivors 0 and 4 change only clock gates' test enables. In the
+  review draw, survivor 94 of the top and survivor 24 of the partition are proved equivalent
+  (`make test-proofs`, in CI); sign-off's own prover decides none of these.
 - At two lanes the block gives a row every 20 to 22.5 cycles against 16 (two data credits at
   a partition's input); `LANES` is 1.
 - Fed from 45 um bumps in place of its M9 pins, the top's grid reads 3.1% of drop in a
@@ -197,9 +198,9 @@ pytest, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the ECO's bench on the patched copy, the vectors against the model, the model's unit tests, every bench run at two lanes, the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
+| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the ECO's bench on the patched copy, the vectors against the model, the model's unit tests, every bench run at two lanes, the mutant equivalence proofs (`make test-proofs`, about 30 s), the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
 | `make model` | Murphi models with rumur (about five minutes) |
-| `make test-long-count`, `make test-proofs`, `make latency-trace` | the event counter past 65,536 events (5 minutes), the mutant equivalence proofs, and the edge-by-edge latency trace; outside CI |
+| `make test-long-count`, `make latency-trace` | the event counter past 65,536 events (5 minutes) and the edge-by-edge latency trace; outside CI |
 | `make partition-final` | partition from RTL to GDS, restarting at the first step whose inputs changed |
 | `make top-record` | top level placed from the partition's views, with its report and picture |
 | `make top-final` | top level to GDS |
