@@ -207,7 +207,7 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top of release 1.0 is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default); then the ERROR response ECO, its sign-off and the project's scripts on it, beside the 1.0 top's steps. 4 h 33 min (run `release-1.1`) and 5 h 02 min (run `release-1.1b`) from an empty build folder on 8 threads for the flow, 26 GB at most |
+| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top of release 1.0 is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default); then the ERROR response ECO, its sign-off and the project's scripts on it, beside the 1.0 top's steps. 4 h 33 min (run `release-1.1`) and 5 h 02 min (run `release-1.1b`) from an empty build folder on 8 threads for the flow, 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine (runs/release11b.rst) |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources under build/eco/src with its design.json, and its synthesis, which the ECO copies its decode from and its sign-off proves the ECO against |
 | `make eco-top` | the ERROR response ECO on the top of release 1.0, as the flow variant `ahb_error`: the edit, the nets that run over its cells, routing of the touched nets alone, timing and repair on the extraction, and the finishing steps (about 20 minutes on 8 threads) |
