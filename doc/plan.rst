@@ -1228,3 +1228,143 @@ The holding set and the status snapshot stay unchanged from before their request
 until the acknowledge, so their paths are bounded at one period of the receiving clock
 (1.111 ns into the core, 2.000 ns into the fabric side). Every bit has then settled before
 the receiver can see the synchronized request.
+
+Spare cells
+-----------
+
+Release 1.2 places spare cells in the base layers of both levels, so that a small fix after
+tape-out can be made in metal alone. The spares are added by a scripted stage on each
+released database (``make spares-partition`` and ``make spares-top``), which moves no cell
+of the release and changes no function. A metal-only change then joins spares to the
+design with wires and vias, and leaves every cell, the fill included, where it is.
+
+Kinds
+^^^^^
+
+The kinds follow from the fixes that the design has needed and is likely to need. The
+ERROR response ECO of release 1.1 used 11 decode gates (OA21, AO21, AOI21, NOR2, OR3, OR4,
+NAND2, INV and BUF), 6 response gates, two ``SDFHx1`` scan flops and an output buffer. Each
+of those gates can be built from NAND2, NOR2, INV, AOI21 and OAI21. A fix in the partition's
+datapath needs XOR2 or XNOR2 for arithmetic, AOI22 or OAI22 for a two-input mux, and a
+stronger buffer for a long net. Every cluster therefore holds the same 16 cells.
+
+=========================  =====  ==========  ===========  ====================================
+Cell                       Count  Threshold   Area (um^2)  Use
+=========================  =====  ==========  ===========  ====================================
+``SDFHx1``                     1  LVT              0.3645  register, scan flop of the design's family
+``XOR2x1``, ``XNOR2x1``      1+1  SLVT             0.3499  arithmetic, compare
+``AOI22x1``, ``OAI22x1``     1+1  SLVT             0.2916  two-input mux, and-or terms
+``AOI21x1``, ``OAI21x1``     1+1  SLVT             0.2333  decode, and-or terms
+``BUFx4``                      1  SLVT             0.1021  long net, output or fan-out
+``NAND2x1``                    2  SLVT             0.1750  decode, any function
+``NOR2x1``                     2  SLVT             0.1750  decode, any function
+``INVx1``                      2  SLVT             0.0875  polarity
+``TIEHIx1``, ``TIELOx1``     1+1  LVT              0.0875  ties of the cluster's inputs
+total                         16                   1.8662
+=========================  =====  ==========  ===========  ====================================
+
+Every cell is outside the flow's dont-use list. The gates are SLVT, because a fix that lands
+on a near-critical path must not make it slower than the logic it replaces, and the
+threshold cannot be changed in metal. SLVT leaks about ten times as much as LVT (5 nW for a
+NAND2x1 at the typical corner), which over all spares of a level is a few microwatts. Each
+level's SLVT share stays far below the 25% limit, since the spares add 2% to the cell count
+at most. The flop is LVT like every register of the design, and the tie cells are LVT.
+
+Amount and grid
+^^^^^^^^^^^^^^^
+
+The clusters stand on a regular grid over each level's standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid (um)
+     - Clusters
+     - Cells
+     - Area (um^2)
+     - Cell area
+   * - partition
+     - 9 x 8 points, 13.392 x 17.5 apart, from (11.956, 10.165)
+     - 72
+     - 1,152
+     - 134.4
+     - 1.73%
+   * - top
+     - 4 x 16 points, 17.52 x 18.5 apart, from (139.34, 11.37), and 4 on each side along the
+       channel, 30 apart
+     - 72
+     - 1,152
+     - 134.4
+     - 1.58%
+
+The share is of each level's standard-cell area without taps and spares (7,749 um^2 in the
+partition and 8,484 um^2 at the top). In the partition the columns stand in the channels
+east of the four macro columns and on their 13.392 um pitch, so that the cells in those
+channels have spares in them, and the other five columns continue the pitch eastward. At
+the top the four columns cover the spine, whose cells hold every unit (south inputs,
+dispatcher and row table, merge, north outputs, crossings and the register slave by the
+channel's west end), and a row of four clusters on each side of the spine covers the cells
+in the channel between the north and south partitions (x = 16.16 to 106.16 and 225.08 to
+315.08 um, at the channel's middle height of 150.135 um).
+
+The bound is 25 um (Manhattan) from every standard cell to the nearest spare of each kind.
+A fix with a spare at that distance routes up to 50 um of M2 and M3 to it and back, about
+8.5 fF and 2 kOhm with the flow's layer figures. At SS a ``NAND2x1`` (SLVT) takes about
+4.3 ps more for each femtofarad, so the detour costs it about 45 ps, or 4% of the core
+clock's period, of which 8.5 ps is the wire itself. Driven by the cluster's ``BUFx4`` the
+same detour costs about 20 ps. A fix on a path with less slack than that takes a closer
+cluster. The grid's half pitches (6.7 and 8.75 um in the partition, 8.76 and 9.25 um at the
+top) leave room for the spread of a cluster around its point.
+
+Placement
+^^^^^^^^^
+
+Each cell of a cluster takes the legal site, in a gap of the fill, whose cost is least. The
+cost is the Manhattan distance of the cell's centre from the cluster's point, plus 8 um for
+each net whose wire must be taken off for the cell. A wire must come off when it comes
+within reach of the cell's pins or obstructions on M1 or M2 (the larger of the layer's
+spacing and two pitches), or when it blocks the last free M2 track over one of the cell's
+pins, since the tie net reaches an M1 pin only through M2. A clock net is never displaced,
+and the largest cells are placed first. Two sites stay free on each side of a spare,
+because a flop or an XOR2 has M2 obstructions within 16 nm of its edge, and the tie nets
+could not reach the pins of a cell that abutted one. The fill under the spares is taken out
+and the gaps are filled again.
+
+A cell may go at most 18 um from its point in the partition and 12 um at the top. In the
+partition's narrow channels between the macro columns a flop found no room within 12 um. In
+the top's spine a flop went 24.9 um from its point when 25 um was allowed, and left cells
+28.8 um from the nearest spare flop. Trials on the partition settled the other figures. With
+a cost of 4 um the clusters displaced 185 nets. Without the M2 track over each pin, a batch
+of 16 clusters routed with 30 violations left after five passes, at held wires over the
+pins. Without the padding the router left shorts at the obstructions of the flops.
+
+These are the placement step's figures, which set the stage's targets before it routes.
+
+=========  ============================  ==============  ===========================
+Level      Farthest cell (um)            Displaced nets  Nets to route
+=========  ============================  ==============  ===========================
+partition  16.69 (``spare_x025_y080``)   39              183 (with the 144 tie nets)
+top        11.97 (``spare_x157_y067``)   27              171 (with the 144 tie nets)
+=========  ============================  ==============  ===========================
+
+Routing a whole level at once took the detailed router past 40 GB, so the nets are routed
+in batches of 12 clusters from west to east, each with the displaced nets of its clusters,
+each batch on the result of the one before.
+
+Connection
+^^^^^^^^^^
+
+The inputs of every spare are tied to the tie cells of its own cluster, never to a supply
+rail. NAND2, AOI21 and AOI22 inputs go to the tie-high net, and the others, with the flop's
+D, SI, SE and CLK, to the tie-low net, so that every spare holds a known output. Every
+output is left open. Spares and their tie nets are ``dont_touch``, so that no repair or
+buffering step takes them up, and they are not in any scan chain, whose lengths stay those
+of release 1.1.
+
+Names follow the cluster's point in whole micrometres. Cluster ``spare_x139_y011`` contains
+the instances ``spare_x139_y011_<kind>``, with kind one of ``flop``, ``xor2``, ``xnor2``,
+``aoi22``, ``oai22``, ``aoi21``, ``oai21``, ``buf``, ``nand2_0``, ``nand2_1``, ``nor2_0``,
+``nor2_1``, ``inv_0``, ``inv_1``, ``tiehi`` and ``tielo``, and the tie nets
+``spare_x139_y011_one`` and ``spare_x139_y011_zero``. An ECO's ``except`` list finds them
+all as ``spare_*``.

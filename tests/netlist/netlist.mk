@@ -57,18 +57,20 @@ $(NETLIST_BUILD)/row_updater.v:
 netlist_sim = mkdir -p $(NETLIST_BUILD)/$(2) && TMPDIR=/tmp $(PYTHON) $(NETLIST_DIR)/$(1) $(3) \
 	--work $(NETLIST_BUILD)/$(2) 2>&1 | tee $(NETLIST_BUILD)/$(2)/run.log; exit $${PIPESTATUS[0]}
 
-# Scan shift
+# Scan shift; SCAN_SPARES names the spare scan flops (release 1.2), which are on no chain
+SCAN_SPARES ?=
 scan-shift-partition: $(PARTITION_NETLIST)
-	$(call netlist_sim,scan_shift.py,scan_partition,$(PARTITION_NETLIST) --jobs $(NETLIST_JOBS))
+	$(call netlist_sim,scan_shift.py,scan_partition,$(PARTITION_NETLIST) --jobs $(NETLIST_JOBS) \
+	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)'))
 
 scan-shift-top: $(TOP_NETLIST) $(PARTITION_NETLIST)
 	$(call netlist_sim,scan_shift.py,scan_top,$(TOP_NETLIST) --partition $(PARTITION_NETLIST) \
-	  --jobs $(NETLIST_JOBS))
+	  --jobs $(NETLIST_JOBS) $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)'))
 
 # The shift must fail with one SI of partition chain 1 tied low, while chain 0 still passes.
 scan-shift-bad: $(PARTITION_NETLIST)
 	if ($(call netlist_sim,scan_shift.py,scan_bad,$(PARTITION_NETLIST) --break-chain 1 \
-	    --jobs $(NETLIST_JOBS))); then \
+	    --jobs $(NETLIST_JOBS) $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)'))); then \
 	  echo "scan-shift-bad: the shift passed a broken chain"; exit 1; fi
 	grep -q "^check: chain 0: PASS" $(NETLIST_BUILD)/scan_bad/run.log
 	grep "^check: chain 1: FAIL" $(NETLIST_BUILD)/scan_bad/run.log

@@ -2,6 +2,7 @@
 """Scan shift through every chain of a netlist"""
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -91,14 +92,20 @@ class Tracer:
         fail(f"{module.name}: chain from {net} does not end")
 
 
-def scan_flops(modules, module):
-    count = 0
-    for master, _, _ in module.instances:
+def scan_flops(modules, module, spares=None):
+    # Count the scan flops below module, and the spare ones apart: a spare flop is on no chain
+    count, spare = 0, 0
+    for master, name, _ in module.instances:
         if master in modules:
-            count += scan_flops(modules, modules[master])
+            inner, inner_spare = scan_flops(modules, modules[master], spares)
+            count += inner
+            spare += inner_spare
         elif master.startswith("SDFH"):
-            count += 1
-    return count
+            if spares and fnmatch.fnmatchcase(name, spares):
+                spare += 1
+            else:
+                count += 1
+    return count, spare
 
 
 # Deliberately broken copy: one flop's SI tied low
@@ -190,6 +197,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--spares", metavar="GLOB",
+                        help="instance names of spare scan flops, which belong to no chain")
     parser.add_argument("--break-chain", type=int, metavar="BIT",
                         help="tie off one SI on this chain in a copy and expect the check to fail")
     args = parser.parse_args()
@@ -241,9 +250,13 @@ def main():
         traced[bit] = (flops, parity)
         say(f"trace: chain {bit}: {flops} flops from {start_bit}, "
             f"{'inverting' if parity else 'not inverting'}")
-    total = scan_flops(modules, top)
+    total, spare = scan_flops(modules, top, args.spares)
     on_chains = sum(flops for flops, _ in traced.values())
     say(f"trace: {on_chains} of {total} scan flops on traced chains")
+    if args.spares:
+        say(f"trace: {spare} spare scan flops ({args.spares}) left out")
+        if not spare:
+            failures.append(f"no spare scan flop matches {args.spares}")
     if not failures and on_chains != total:
         failures.append(f"{total - on_chains} scan flops are on no chain")
 
