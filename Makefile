@@ -11,13 +11,16 @@ include flow/flow.mk
 include flow/targets.mk
 include tests/netlist/netlist.mk
 include eco/eco.mk
+include eco/spares.mk
+include flow/spares_map.mk
+include flow/ndr.mk
 
 .PHONY: all test test-function test-mutants test-early test-check-fails test-netlist signoff
 
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function test-eco cases-check model-test test-lanes2 test-proofs partition-gpl test-early test-check-fails test-netlist test-mutants
+test: test-function test-eco test-spares cases-check model-test test-lanes2 test-proofs partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels, and RTL coverage at the top, whose bench
@@ -62,45 +65,77 @@ test-netlist: partition-gpl
 	@echo "test: scan shift and four-state reset on the partition's netlist"
 	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad
 
-# Every level from its sources to GDS, the ECO of release 1.1 on the released top, the
-# sign-off command on each, and the project's own scripts. The partition's steps run while the top is built (without entering the partition's
-# flow again); the top's steps and the ECO's follow, side by side. Each
-# step runs even when an earlier one fails, and the target fails at the end.
-SIGNOFF_PARTITION_STEPS := signoff-partition targets-partition views-bad scan-shift-partition \
-	scan-shift-bad reset-x-partition reset-x-bad
-SIGNOFF_TOP_STEPS := signoff-top targets-top targets-bad flat-timing flat-timing-bad scan-shift-top reset-x-top
-# Release 1.1: the ERROR response ECO on the released top, its sign-off and the project's
-# scripts on its databases (eco/eco.mk)
-SIGNOFF_ECO_STEPS := eco-top signoff-eco eco-checks
-SIGNOFF_STEPS := $(SIGNOFF_PARTITION_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_ECO_STEPS)
+# Release 1.2: every level from its sources to GDS, the ECO of release 1.1 on the released
+# top, the spares of release 1.2 on both levels (eco/spares.mk), the sign-off command on the
+# 1.2 levels and the project's scripts on their databases. The partition's chain (its spares,
+# views, sign-off and scripts) runs while the top is built; the top's spares follow, then its
+# sign-off beside its scripts. At most one top-level sign-off runs at a time. Each step runs
+# even when an earlier one fails, and the target fails at the end. SIGNOFF_FLAG is --record
+# for make signoff and --release for make release.
+SIGNOFF_FLAG ?= --record
+SIGNOFF_PARTITION_STEPS := spares-partition spares-views signoff-spares-partition $(SPARES_PARTITION_CHECKS)
+SIGNOFF_TOP_STEPS := $(SPARES_TOP_CHECKS)
 SIGNOFF_LOG := $(FLOW_BUILD)/signoff_partition_steps.log
 SIGNOFF_TOP_LOG := $(FLOW_BUILD)/signoff_top_steps.log
-# The 1.0 top's steps and the ECO's steps run side by side, each sign-off run on 7 cores
-SIGNOFF_SHARED_JOBS := 7
+# The top's sign-off runs on 8 cores beside its scripts, which take up to 7 more.
+SIGNOFF_TOP_JOBS := 8
 SIGNOFF_JOBS ?=
 signoff_steps = failed=""; for step in $(1); do \
-	  $(MAKE) --no-print-directory $$step $(2) PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
-	    TOP_NETLIST=$(TOP_SIGNOFF_RESULTS)/6_final.v || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step $(2) || failed="$$failed $$step"; \
 	done
 signoff: SHELL := /bin/bash
 signoff: partition-final
-	rm -f $(SIGNOFF_LOG).failed
-	( $(call signoff_steps,$(SIGNOFF_PARTITION_STEPS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_LOG).failed ) \
-	  > $(SIGNOFF_LOG) 2>&1 & partition_steps=$$!; \
-	$(MAKE) --no-print-directory $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final) || top_failed=1; \
+	rm -f $(SIGNOFF_LOG).failed $(SIGNOFF_TOP_LOG).failed
+	( $(call signoff_steps,$(SIGNOFF_PARTITION_STEPS),SKIP_PARTITION=1 SIGNOFF_FLAG=$(SIGNOFF_FLAG)); \
+	  echo "$$failed" > $(SIGNOFF_LOG).failed ) > $(SIGNOFF_LOG) 2>&1 & partition_steps=$$!; \
+	failed=""; \
+	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	[ -n "$$failed" ] || $(MAKE) --no-print-directory eco-top || failed="$$failed eco-top"; \
 	wait $$partition_steps; cat $(SIGNOFF_LOG); \
 	[ -f $(SIGNOFF_LOG).failed ] || { echo "signoff: the partition's steps left no result"; exit 1; }; \
-	[ -z "$$top_failed" ] || { echo "signoff: the top was not built"; exit 1; }; \
-	rm -f $(SIGNOFF_TOP_LOG).failed; \
-	( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS)); echo "$$failed" > $(SIGNOFF_TOP_LOG).failed ) \
+	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }; \
+	$(MAKE) --no-print-directory spares-top SKIP_PARTITION=1 || { echo "signoff: failed: spares-top"; exit 1; }; \
+	( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_TOP_LOG).failed ) \
 	  > $(SIGNOFF_TOP_LOG) 2>&1 & top_steps=$$!; \
-	failed=""; for step in $(SIGNOFF_ECO_STEPS); do \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(SIGNOFF_SHARED_JOBS) || failed="$$failed $$step"; done; \
+	$(MAKE) --no-print-directory signoff-spares-top SIGNOFF_FLAG=$(SIGNOFF_FLAG) SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  || failed="$$failed signoff-spares-top"; \
 	wait $$top_steps; cat $(SIGNOFF_TOP_LOG); \
 	[ -f $(SIGNOFF_TOP_LOG).failed ] || { echo "signoff: the top's steps left no result"; exit 1; }; \
 	failed="$$(cat $(SIGNOFF_LOG).failed)$$(cat $(SIGNOFF_TOP_LOG).failed)$$failed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
+
+# The release: the chain of make signoff with the release bars of sign-off at both 1.2
+# levels, then the hand-off of release 1.2, in one invocation
+.PHONY: release
+release: SHELL := /bin/bash
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAG=--release
+	$(MAKE) --no-print-directory handoff-spares SKIP_PARTITION=1
+	@echo "release: release 1.2 built, signed off and handed off"
+
+# Sign-off of the earlier releases on the same build folder: release 1.0's partition and top,
+# and release 1.1's top (its partition is release 1.0's). Each builds what it lacks first.
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0 signoff-1.1: SHELL := /bin/bash
+signoff-1.0: top-eco
+	$(MAKE) --no-print-directory signoff-partition SKIP_PARTITION=1
+	$(MAKE) --no-print-directory signoff-top SKIP_PARTITION=1 TOP_SIGNOFF_VARIANT=eco
+
+signoff-1.1: eco-top
+	$(MAKE) --no-print-directory signoff-eco
+
+# The project's scripts on the databases of release 1.0 and of release 1.1 (eco-checks)
+CHECKS_1.0 := targets-partition views-bad scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad \
+	targets-top targets-bad flat-timing flat-timing-bad scan-shift-top reset-x-top
+.PHONY: checks-1.0
+checks-1.0: SHELL := /bin/bash
+checks-1.0:
+	$(call signoff_steps,$(CHECKS_1.0),SKIP_PARTITION=1 TOP_SIGNOFF_VARIANT=eco \
+	  PARTITION_NETLIST=$(call FLOW_RESULTS,update_partition)/6_final.v \
+	  TOP_NETLIST=$(FLOW_BUILD)/row_updater/results/asap7/row_updater/eco/6_final.v); \
+	if [ -n "$$failed" ]; then echo "checks-1.0: failed:$$failed"; exit 1; fi
+	@echo "checks-1.0: every step passed"
 
 signoff-partition:
 	$(SIGNOFF) run signoff/update_partition.toml --record

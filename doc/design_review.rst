@@ -361,3 +361,62 @@ check that shows the result.
        ``ahb_hrdata[1]`` (-13.9 ps) and ``ahb_hrdata[6]`` (-4.9 ps), which keep +123.3 and
        +140.9 ps; ``make eco-ports``; ``route_touched.py ndr`` fails on
        ``top-error-8``'s routed database (12 wires)
+
+Release 1.1 review findings
+---------------------------
+
+G1 to G4 were found by reading the release run of 1.1 (``release-1.1b``) and its hand-off
+against the way a release is meant to be made. Each row names the run or the check that
+shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 26 22 17
+
+   * - ID
+     - Failing case
+     - Cause as found
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1 was not signed off by one invocation that passed. In ``release-1.1b``
+       the ``--release`` runs were started by hand beside ``make signoff``, the machine ran
+       out of memory, the kernel killed the 1.0 top's ``--record`` run, and that step was
+       run again the next day.
+     - No command made the release, so its sign-off runs were scheduled by hand, and four
+       top-level runs stood on a machine that holds two.
+     - ``make release``: the build, ``--release`` sign-off at both 1.2 levels, the
+       project's scripts on the 1.2 databases and the hand-off, in one invocation, with at
+       most one top-level sign-off run at a time. Release 1.2 is signed off only by one
+       invocation that passes with no step run again.
+     - the release run of 1.2 (runs/release12.rst)
+   * - G2
+     - ``make signoff`` signed off every release built so far and took 5 h 02 min for
+       1.1. A third top's sign-off would take it past six hours.
+     - Each release added its sign-off and scripts to the one target.
+     - ``make signoff`` builds the chain through release 1.2 and signs off the 1.2 levels.
+       ``make signoff-1.0`` and ``make signoff-1.1`` sign off the earlier releases on the
+       same build folder, and ``make checks-1.0`` and ``make eco-checks`` run their scripts.
+     - ``make signoff-1.0`` and ``make signoff-1.1`` at the release commit (runs/release12.rst)
+   * - G3
+     - doc/budgets.rst, which the hand-off of 1.1 carries, gives its tables from the
+       databases of release-1 (``top-eco-9``), while the top of 1.1 is ``top-error-11``.
+     - The tables were written once, when the budgets were derived, and not again on the
+       top that was handed off.
+     - The tables are written again from the databases that release 1.2 hands off, and
+       name them.
+     - ``make flat-budgets-signoff`` on the 1.2 databases (doc/budgets.rst)
+   * - G4
+     - The clock trees' non-default spacing was checked only on the nets that an ECO
+       routes again. Over every rule net of release 1.0's partition and release 1.1's top,
+       890 and 1,701 pairs of shapes stand nearer than the rule (runs/ndr_spacing.rst).
+     - The check was written for the ECO's routing step only. Every pair found is a piece
+       of a rule net within 85 nm of its own M1 pin, where the net drops to a cell pin
+       beside an M2 rail or a neighbouring wire, and each keeps the layer's default
+       spacing.
+     - flow/scripts/check_ndr_spacing.py checks every rule net against all other metal of
+       a database and fails on a planted wire (``make ndr-check``, ``make ndr-check-bad``).
+       Within 0.1 um of the net's own pin the rule tapers to the default spacing, as a
+       router tapers a rule at its pins, and those pairs are counted apart. Nothing else
+       is exempt.
+     - runs/ndr_spacing.rst, on both released databases and both 1.2 databases
