@@ -69,7 +69,8 @@ test-netlist: partition-gpl
 # top, the spares of release 1.2 on both levels (eco/spares.mk), the sign-off command on the
 # 1.2 levels and the project's scripts on their databases. The partition's chain (its spares,
 # views, sign-off and scripts) runs while the top is built; the top's spares follow, then its
-# sign-off beside its scripts. At most one top-level sign-off runs at a time. Each step runs
+# sign-off beside its scripts, and the flat timing last. At most one top-level sign-off runs
+# at a time. Each step runs
 # even when an earlier one fails, and the target fails at the end. SIGNOFF_FLAG is --record
 # for make signoff and --release for make release.
 SIGNOFF_FLAG ?= --record
@@ -101,7 +102,8 @@ signoff: partition-final
 	  || failed="$$failed signoff-spares-top"; \
 	wait $$top_steps; cat $(SIGNOFF_TOP_LOG); \
 	[ -f $(SIGNOFF_TOP_LOG).failed ] || { echo "signoff: the top's steps left no result"; exit 1; }; \
-	failed="$$(cat $(SIGNOFF_LOG).failed)$$(cat $(SIGNOFF_TOP_LOG).failed)$$failed"; \
+	signoff_failed="$$failed"; $(call signoff_steps,$(SPARES_TOP_LATE_CHECKS),SKIP_PARTITION=1 FLAT_SIGNOFF_JOBS=4); \
+	failed="$$(cat $(SIGNOFF_LOG).failed)$$(cat $(SIGNOFF_TOP_LOG).failed)$$signoff_failed$$failed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 

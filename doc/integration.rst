@@ -557,6 +557,62 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
   has counted every header that it gathered. From the flush on it waits for a row's last
   write-back before it reads that row again.
 
+Metal-only ECOs
+---------------
+
+Both levels of release 1.2 carry spare cells in their base layers, so that a fix after
+tape-out can be made in the metal layers alone. The partition has 72 clusters and the top
+75, each of the same 16 cells, on a regular grid over the level's standard-cell area (the
+plan, Spare cells). A cluster holds
+one ``SDFHx1`` scan flop (LVT), an ``XOR2x1``, an ``XNOR2x1``, an ``AOI22x1``, an
+``OAI22x1``, an ``AOI21x1``, an ``OAI21x1``, a ``BUFx4``, two each of ``NAND2x1``,
+``NOR2x1`` and ``INVx1`` (all SLVT), and its own ``TIEHIx1`` and ``TIELOx1``. Every spare
+input is tied to the cluster's tie-high net (NAND2, AOI21, AOI22) or tie-low net (every
+other input, the flop's D, SI, SE and CLK among them), every output is open, and spares and
+tie nets are ``dont_touch``.
+
+A cluster is named by its planned point in whole micrometres: the instances of cluster
+``spare_x157_y141`` are ``spare_x157_y141_<kind>`` and its tie nets ``spare_x157_y141_one``
+and ``spare_x157_y141_zero``. In the partition the points are 13.392 um apart in x from
+11.956 um and 17.5 um apart in y from 10.165 um, nine columns by eight rows. At the top they
+are 17.52 um apart in x from 139.34 um and 18.5 um apart in y from 11.37 um, four columns by
+16 rows in the spine, with a row of 11 across the die at 150.135 um, 30 um apart from
+16.16 um, along the channel and through the middle of the spine. ``make spare-map SPARE_MAP_ODB=DATABASE SPARE_MAP_OUT=FOLDER`` lists every spare
+of a database with its master, place, orientation and the tie net of each input, gives the
+worst distance from a standard cell to each kind, and fails if a spare is missing, tied
+wrongly or connected, or if any cell is more than 25 um from its nearest spare of a kind.
+
+What a metal-only change may use:
+
+=========  ===================================  ============================================
+Level      Layers that may change               Layers that must stay
+=========  ===================================  ============================================
+partition  V1 to M6: signal wiring and vias     every cell and its place, the fill, M1, and
+                                                the supply straps and pins
+top        V1 to M7: signal wiring and vias     every cell and its place, the fill, M1, the
+                                                supply straps, M8 and M9, and every partition
+=========  ===================================  ============================================
+
+A spare's pins are on M1 inside the cell, and a change reaches them from M2 through V1. The
+placement of the spares keeps at least one M2 track over every pin free of other wires in
+the released layout, and its two tie nets are short. To use a spare, take its inputs off the
+tie net, connect them and its output to the design's nets, and route those nets alone, as
+``make eco-top`` does for the ECO of release 1.1 (flow/scripts/route_touched.tcl). A tie
+net that keeps no load can stay. A sign-off configuration for the change keeps
+``base_layers`` under ``[frozen]`` and lists the used spares under ``except`` only if their
+connections must be excepted.
+
+A spare flop joins its clock tree at the nearest leaf net of its clock (``core_clk`` in the
+partition and in the spine, ``fabric_clk`` for the register slave), by a wire from the leaf's
+nearest buffer output. No buffer or dummy load can be resized in metal, so the leaf's load
+grows by the flop's clock pin (0.46 fF at SS) and its flops clock a little later: time the
+change at FF for hold on the leaf's paths. Connect SE to ``scan_en`` and put the flop into
+the chain of its own clock domain by a hop from a neighbouring flop: its SI takes that
+flop's scan output and the flop that followed it takes the spare's ``QN``. The chain grows
+by one flop and its polarity inverts, since ``SDFHx1`` shifts out on ``QN``, so the scan
+shift simulation (``make scan-shift-top``) and the test patterns need the new length and
+polarity.
+
 Figures and open items
 ----------------------
 

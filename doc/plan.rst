@@ -1291,12 +1291,12 @@ The clusters stand on a regular grid over each level's standard-cell area.
      - 134.4
      - 1.73%
    * - top
-     - 4 x 16 points, 17.52 x 18.5 apart, from (139.34, 11.37), and 4 on each side along the
-       channel, 30 apart
-     - 72
-     - 1,152
-     - 134.4
-     - 1.58%
+     - 4 x 16 points, 17.52 x 18.5 apart, from (139.34, 11.37), and a row of 11 points,
+       30 apart, from (16.16, 150.135)
+     - 75
+     - 1,200
+     - 140.0
+     - 1.65%
 
 The share is of each level's standard-cell area without taps and spares (7,749 um^2 in the
 partition and 8,484 um^2 at the top). In the partition the columns stand in the channels
@@ -1304,9 +1304,10 @@ east of the four macro columns and on their 13.392 um pitch, so that the cells i
 channels have spares in them, and the other five columns continue the pitch eastward. At
 the top the four columns cover the spine, whose cells hold every unit (south inputs,
 dispatcher and row table, merge, north outputs, crossings and the register slave by the
-channel's west end), and a row of four clusters on each side of the spine covers the cells
-in the channel between the north and south partitions (x = 16.16 to 106.16 and 225.08 to
-315.08 um, at the channel's middle height of 150.135 um).
+channel's west end). A row of 11 clusters across the die at the channel's middle height of
+150.135 um covers the cells in the channel between the north and south partitions, four on
+each side of the spine, and puts three more in the middle of the spine, by the register
+slave and the crossings.
 
 The bound is 25 um (Manhattan) from every standard cell to the nearest spare of each kind.
 A fix with a spare at that distance routes up to 50 um of M2 and M3 to it and back, about
@@ -1345,12 +1346,17 @@ These are the placement step's figures, which set the stage's targets before it 
 Level      Farthest cell (um)            Displaced nets  Nets to route
 =========  ============================  ==============  ===========================
 partition  16.69 (``spare_x025_y080``)   39              183 (with the 144 tie nets)
-top        11.97 (``spare_x157_y067``)   27              171 (with the 144 tie nets)
+top        11.97 (``spare_x157_y067``)   27              177 (with the 150 tie nets)
 =========  ============================  ==============  ===========================
 
-Routing a whole level at once took the detailed router past 40 GB, so the nets are routed
-in batches of 12 clusters from west to east, each with the displaced nets of its clusters,
-each batch on the result of the one before.
+The nets are routed in batches, each from one grid entry and with the displaced nets of
+its clusters, each on the result of the one before. The router's memory grows with the
+clusters of a batch and with its threads, and every batch spends about two minutes on the
+pin access of every cell of the level. The partition's spares are routed beside the top's
+flow in a release, in three batches of 24 clusters at 8 threads (about 24 GB at most). The
+top's are routed while nothing else runs, in two batches of 32 clusters for the spine and
+one for the channel's row, at 12 threads. In trials, all of the partition's spares at once
+took the router past 40 GB, and the top's 64 spine clusters at 15 threads reached 41 GB.
 
 Connection
 ^^^^^^^^^^
@@ -1360,7 +1366,9 @@ rail. NAND2, AOI21 and AOI22 inputs go to the tie-high net, and the others, with
 D, SI, SE and CLK, to the tie-low net, so that every spare holds a known output. Every
 output is left open. Spares and their tie nets are ``dont_touch``, so that no repair or
 buffering step takes them up, and they are not in any scan chain, whose lengths stay those
-of release 1.1.
+of release 1.1. Sign-off's frozen check counts each spare flop as a register added to the
+logic and a sink added to the clock tree, although its clock is tied low, so the stage's
+sign-off keeps pins, pin order, outline and placement, and not the clock tree and logic.
 
 Names follow the cluster's point in whole micrometres. Cluster ``spare_x139_y011`` contains
 the instances ``spare_x139_y011_<kind>``, with kind one of ``flop``, ``xor2``, ``xnor2``,

@@ -445,6 +445,10 @@ def name_point(cluster):
 
 
 def remove_cluster(level, cluster):
+    for value in TIES:
+        net = level.tie_nets.get(cluster + "_" + value)
+        if net is not None:
+            net.setDoNotTouch(False)
     for spare in level.clusters[cluster].values():
         spare.inst.setDoNotTouch(False)
         odb.dbInst.destroy(spare.inst)
@@ -456,14 +460,20 @@ def remove_cluster(level, cluster):
 
 def reconnect(iterm, net):
     # Lift dont_touch while the pin changes net and set it again after. odb aborts the
-    # whole process (ODB-0370) on a change to a dont_touch instance.
+    # whole process (ODB-0370, ODB-0372) on a change to a dont_touch instance or net.
     inst = iterm.getInst()
+    nets = [other for other in (iterm.getNet(), net) if other is not None]
+    touched = [(other, other.isDoNotTouch()) for other in nets]
     touch = inst.isDoNotTouch()
     inst.setDoNotTouch(False)
+    for other, _ in touched:
+        other.setDoNotTouch(False)
     iterm.disconnect()
     if net is not None:
         iterm.connect(net)
     inst.setDoNotTouch(touch)
+    for other, flag in touched:
+        other.setDoNotTouch(flag)
 
 
 def plant(arguments):
@@ -546,6 +556,9 @@ def plant(arguments):
         say("swapped %s to INVx2_ASAP7_75t_SL" % inst.getName())
     elif fault == "missing":
         members["xor2"].inst.setDoNotTouch(False)
+        for iterm in members["xor2"].inst.getITerms():
+            if iterm.getNet() is not None:
+                iterm.getNet().setDoNotTouch(False)
         odb.dbInst.destroy(members["xor2"].inst)
         say("removed %s" % members["xor2"].name)
     elif fault == "name":

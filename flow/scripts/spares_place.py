@@ -6,10 +6,11 @@
 # wire of the release has to be taken off for it. Its inputs are tied to the cluster's own
 # tie cells, its outputs are left open, and every spare and tie net is set dont_touch.
 #
-# openroad -python spares_place.py INPUT_ODB GRID SEARCH OUTPUT_ODB NET_LIST
+# openroad -python spares_place.py INPUT_ODB GRID SEARCH BATCH OUTPUT_ODB NET_LIST
 #   GRID: entries "x0 x_pitch columns y0 y_pitch rows" in um, separated by ';'
 #   SEARCH: how far from its point a cell may go (um, Manhattan, cell centre); a cell that
 #   finds no room within it stops the stage
+#   BATCH: clusters routed together at most, each batch from one grid entry
 
 import bisect
 import os
@@ -55,7 +56,6 @@ ACCESS_TRACKS = 1
 # pins of a cell beside a flop or an XOR2, whose M2 obstructions come within 16 nm of its
 # edge, and the router left shorts there in a trial on the partition.
 PADDING_SITES = 2
-BATCH_CLUSTERS = 12
 BUCKET = 1000
 
 
@@ -72,15 +72,16 @@ def is_fill(inst):
 
 
 def read_grid(text, dbu):
+    # Return the points as (x, y, entry), entry the index of the grid entry
     points = []
-    for entry in text.split(";"):
+    for number, entry in enumerate(text.split(";")):
         values = entry.split()
         if len(values) != 6:
             fail("grid entry '%s' is not x0 x_pitch columns y0 y_pitch rows" % entry)
         x0, x_pitch, columns, y0, y_pitch, rows = (float(value) for value in values)
         for row in range(int(rows)):
             for column in range(int(columns)):
-                points.append((x0 + column * x_pitch, y0 + row * y_pitch))
+                points.append((x0 + column * x_pitch, y0 + row * y_pitch, number))
     return points
 
 
@@ -288,10 +289,11 @@ def find_room(rows, wires, master, point_x, point_y, search, penalty):
 
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: spares_place.py INPUT_ODB GRID SEARCH OUTPUT_ODB NET_LIST")
-    input_odb, grid, search, output_odb, listing = sys.argv[1:]
+    if len(sys.argv) != 7:
+        sys.exit("usage: spares_place.py INPUT_ODB GRID SEARCH BATCH OUTPUT_ODB NET_LIST")
+    input_odb, grid, search, batch_clusters, output_odb, listing = sys.argv[1:]
     search = float(search)
+    batch_clusters = int(batch_clusters)
     db, block = route_touched.read_block(input_odb)
     tech = db.getTech()
     dbu = block.getDefUnits()
@@ -310,7 +312,7 @@ def main():
             box = inst.getBBox()
             macros.append((box.xMin() - dbu, box.yMin() - dbu, box.xMax() + dbu, box.yMax() + dbu, inst.getName()))
     points = []
-    for x, y in read_grid(grid, dbu):
+    for x, y, entry in read_grid(grid, dbu):
         x_dbu, y_dbu = round(x * dbu), round(y * dbu)
         if not (core.xMin() <= x_dbu <= core.xMax() and core.yMin() <= y_dbu <= core.yMax()):
             say("point (%g, %g) is outside the core, dropped" % (x, y))
@@ -319,7 +321,7 @@ def main():
         if on:
             say("point (%g, %g) is on %s, dropped" % (x, y, on[0]))
             continue
-        points.append((x, y, x_dbu, y_dbu))
+        points.append((x, y, x_dbu, y_dbu, entry))
     say("%d clusters" % len(points))
 
     rows = Rows(block)
@@ -336,7 +338,7 @@ def main():
     clusters = []
     cluster_displaced = {}
     worst = 0
-    for x, y, x_dbu, y_dbu in points:
+    for x, y, x_dbu, y_dbu, entry in points:
         cluster = "spare_x%03d_y%03d" % (round(x), round(y))
         clusters.append(cluster)
         cluster_displaced[cluster] = set()
@@ -415,14 +417,18 @@ def main():
     with open(listing, "w") as stream:
         stream.write("\n".join(nets + sorted(displaced_nets)) + "\n")
 
-    # List the nets to route in batches of BATCH_CLUSTERS clusters taken from west to east.
-    # Routing a whole level at once took the detailed router past 40 GB.
-    order = sorted(range(len(points)), key=lambda index: (points[index][0], points[index][1]))
+    # List the nets to route in batches of at most batch_clusters clusters of one grid entry,
+    # taken from west to east.
     listed = set()
     batches = 0
-    for start in range(0, len(order), BATCH_CLUSTERS):
+    chunks = []
+    for entry in sorted({point[4] for point in points}):
+        order = sorted((index for index in range(len(points)) if points[index][4] == entry),
+                       key=lambda index: (points[index][0], points[index][1]))
+        chunks += [order[start:start + batch_clusters] for start in range(0, len(order), batch_clusters)]
+    for chunk in chunks:
         batch = []
-        for index in order[start:start + BATCH_CLUSTERS]:
+        for index in chunk:
             cluster = clusters[index]
             batch += ["%s_one" % cluster, "%s_zero" % cluster]
             batch += sorted(cluster_displaced[cluster] - listed)
