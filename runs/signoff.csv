@@ -43,3 +43,17 @@ update_partition,setup_slack_ns,0.036755
 update_partition,synth_cells,48827
 update_partition,timed_endpoints,44781
 update_partition,wire_length_um,273419
+update_partition_spares,bench_latency_cycles,30
+update_partition_spares,bench_row_interval_cycles,32
+update_partition_spares,cell_area_um2,7883.07
+update_partition_spares,core_area_um2,17759.9
+update_partition_spares,die_area_um2,18341.1
+update_partition_spares,excepted_endpoints,0
+update_partition_spares,exceptions,1
+update_partition_spares,hold_slack_ns,0.006621
+update_partition_spares,period_ns,1.111
+update_partition_spares,power_mw,72.4798
+update_partition_spares,setup_slack_ns,0.036894
+update_partition_spares,synth_cells,48827
+update_partition_spares,timed_endpoints,44781
+update_partition_spares,wire_length_um,275716

@@ -43,3 +43,92 @@ set its placement rules and its routing, and none of their databases is kept.
   held net to release or guard, and the first batch of the partition came back with the
   same five markers in its second round. The stage now guards every new marker
   (``ROUTE_MARKERS=guard``).
+
+The partition (``spares-partition-1``)
+--------------------------------------
+
+The placement step put the 72 clusters within 16.69 um of their points (7.0 um on average),
+displaced 39 nets and took 1,284 fill cells out from under the spares. The second search
+for wires over them found none. The 183 nets were routed in three batches of 24 clusters.
+The first two batches each took a second round for five and six new markers (end-of-line
+keep-outs on M2 between routed nets, and one against a held net), which the guards cleared,
+and the third routed in one round. Every round's check found the other 54,093 to 54,113
+nets unchanged and no routed wire within the clock trees' non-default spacing. Routing took
+47 minutes beside the top's routing and a sign-off run. The views written again have the
+released abstract exactly (``cmp``), so the top's database keeps its partition master.
+
+.. code-block:: text
+
+   spares: 1152 cells in 72 clusters, every cell within 16.69 um of its cluster's point
+   spares: 39 nets displaced
+   spares_overlaps: 0 nets added to .../update_partition/nets.txt
+   route_touched: .../routed_1.odb written in round 2, 884 s
+   route_touched: .../routed_2.odb written in round 2, 1197 s
+   route_touched: .../routed_3.odb written in round 1, 737 s
+   spares-views: views in .../views_spares, abstract equal to the released one
+
+Sign-off (signoff/update_partition_spares.toml, ``--record``) passed with 29 checks. Its
+first run failed on ``frozen`` alone: sign-off counts each spare flop as a register added
+to the logic and a sink added to the clock tree (72 changes in each), so the configuration
+keeps pins, pin order, outline and placement only. Every goal is met exactly.
+
+.. code-block:: text
+
+   frozen   pins 0 changes; pin_order 0 changes; outline 0 changes; placement 0 changes
+   goals    cells_added 1152 (at least 1152, at most 1152); cells_removed 0; cells_moved 0;
+            nets_rerouted 183 (at most 183)
+   SIGNOFF PASS update_partition_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Against the partition of release 1.1 (the same database as release 1.0's, signed off with the
+budgets of release 1.1), from the two sign-off runs' reports:
+
+=======================================  ==============  ==============  ========
+Figure                                   Release 1.1     Release 1.2     Change
+=======================================  ==============  ==============  ========
+setup, func, SS / TT / FF (ps)           36.76 / 119.97  36.89 / 119.57  +0.14 /
+                                         / 145.70        / 146.87        -0.39 /
+                                                                         +1.17
+setup, shift, SS / FF (ps)               2,860.1 /       2,863.4 /       +3.3 /
+                                         3,085.3         3,083.9         -1.4
+hold, SS / TT / FF, both modes (ps)      20.62 / 14.98   20.31 / 14.74   -0.31 /
+                                         / 6.78          / 6.62          -0.24 /
+                                                                         -0.16
+worst slew at SS (ns)                    0.2814          0.2815          +0.0001
+clock-pin slew at TT (ps)                26.73           26.74           +0.01
+static IR drop (VDD / VSS)               0.394% /        0.394% /        0
+                                         0.405%          0.405%
+cells, cell area (um^2)                  54,116,         55,268,         +1,152,
+                                         7,748.7         7,883.1         +134.4
+SLVT share (cells)                       9.19%           10.69%          +1.50
+hold buffers (cell area)                 4.12%           4.05%           -0.07
+utilization (sign-off, final)            56.88%          57.64%          +0.76
+utilization (plan: scan netlist, taps    53.2%           53.9%           +0.7
+and macros, with the spares)
+leakage at TT (mW)                       1.1231          1.1334          +0.0103
+power on the workload at TT (mW)         72.467          72.480          +0.013
+=======================================  ==============  ==============  ========
+
+Every worst setup and hold is within 1 ps of release 1.1 but the shift mode's setup at FF,
+which loses 1.4 ps of its 3,085 ps. Its path runs from ``scan_en`` to the test enable of a
+clock gate, and its arrival counts from the partition's mean clock arrival at the port
+registers. The spares' wires beside the clock tree raised the load on ``clk`` from 10.20 to
+10.23 fF, and the reference register's clock arrived 1.3 ps later (174.3 to 175.6 ps), which
+is most of the change. The spares add 10.3 uW of leakage, 0.9% of the partition's, and
+13 uW to the power on the workload. The project's scripts passed on the partition of
+release 1.2: target checks (utilization 53.9%, insertion delay 239.9 ps mean, skew 46.7 ps),
+scan shift through both chains with the 72 spare flops left out, four-state reset, each with
+its bad input, ``make spare-map`` and its 13 planted faults, and the non-default spacing
+check (the same 886 exempt and 890 taper pairs as release 1.0's partition, no violation).
+
+.. figure:: images/spares_partition.png
+   :width: 60%
+
+   The partition of release 1.2 (``spares-partition-1``, drawn by ``make spare-pictures``),
+   spares in red: the 72 clusters on their grid, the four columns in the channels east of
+   the macro columns.
+
+.. figure:: images/spares_partition_window.png
+   :width: 60%
+
+   The partition around the cluster ``spare_x106_y063`` (97 to 115 um by 54 to 72 um), its
+   16 cells in red among the released cells and fill.
