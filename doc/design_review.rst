@@ -389,7 +389,7 @@ shows the result.
        project's scripts on the 1.2 databases and the hand-off, in one invocation, with at
        most one top-level sign-off run at a time. Release 1.2 is signed off only by one
        invocation that passes with no step run again.
-     - the release run of 1.2 (runs/release12.rst)
+     - the release run of 1.2, not yet made (README, Status)
    * - G2
      - ``make signoff`` signed off every release built so far and took 5 h 02 min for
        1.1. A third top's sign-off would take it past six hours.
@@ -397,7 +397,8 @@ shows the result.
      - ``make signoff`` builds the chain through release 1.2 and signs off the 1.2 levels.
        ``make signoff-1.0`` and ``make signoff-1.1`` sign off the earlier releases on the
        same build folder, and ``make checks-1.0`` and ``make eco-checks`` run their scripts.
-     - ``make signoff-1.0`` and ``make signoff-1.1`` at the release commit (runs/release12.rst)
+     - ``make signoff-1.0`` and ``make signoff-1.1`` at the release commit of 1.2, not yet
+       run (README, Status)
    * - G3
      - doc/budgets.rst, which the hand-off of 1.1 carries, gives its tables from the
        databases of release-1 (``top-eco-9``), while the top of 1.1 is ``top-error-11``.
@@ -405,7 +406,8 @@ shows the result.
        top that was handed off.
      - The tables are written again from the databases that release 1.2 hands off, and
        name them.
-     - ``make flat-budgets-signoff`` on the 1.2 databases (doc/budgets.rst)
+     - ``make flat-budgets-signoff`` on ``spares-top-1`` with the partition of
+       ``spares-partition-1`` (doc/budgets.rst, runs/spares.rst)
    * - G4
      - The clock trees' non-default spacing was checked only on the nets that an ECO
        routes again. Over every rule net of release 1.0's partition and release 1.1's top,

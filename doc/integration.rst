@@ -19,6 +19,12 @@ ECO left the fabric read data paths with less setup than in release 1.0 (the des
 finding F6). Release 1.0's hand-off stays buildable by ``make handoff``, and its slave
 answers every access with OKAY.
 
+Release 1.2 adds spare cells to both levels and changes no function, pin, outline or cell
+place of release 1.1 (Metal-only ECOs below). Its levels are the runs ``spares-partition-1``
+and ``spares-top-1`` (runs/spares.rst), signed off in the development build. Until a release
+run signs release 1.2 off, release 1.1 stays the one to integrate, and the figures of these
+notes are release 1.1's unless a row names a run of release 1.2.
+
 Run top-error-11 (flow variant ``ahb_error``) is a functional ECO of top-eco-9, the top of
 release 1.0, that adds the AHB-Lite ERROR response (the interface description, Responses).
 It adds 20 cells by the register slave and removes the tie cell of ``ahb_hresp``. Two cells

@@ -407,6 +407,27 @@ decided something.
      - 0
      - 8,484
      - release11b.rst
+   * - ``spares-partition-1`` (8), development
+     - release 1.2's partition: 1,152 spares on release 1.0's partition, 183 nets routed
+       again in three batches; SIGNOFF PASS (``--record``, signoff/update_partition_spares.toml)
+     - 0 (+0.0369)
+     - 0
+     - +0.0066 at FF
+     - not read
+     - 0
+     - 7,883
+     - spares.rst
+   * - ``spares-top-1`` (12 for routing), development
+     - release 1.2's top: 1,200 spares on release 1.1's top (``top-error-11``) with the
+       partition of ``spares-partition-1``, 177 nets routed again in three batches; SIGNOFF
+       PASS (``--record``, signoff/row_updater_spares.toml)
+     - 0 (+0.0356)
+     - 0
+     - +0.0037 at FF
+     - not read
+     - 0
+     - 8,624
+     - spares.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -29,6 +29,21 @@ row_updater_eco,setup_slack_ns,0.034924
 row_updater_eco,synth_cells,40802
 row_updater_eco,timed_endpoints,70232
 row_updater_eco,wire_length_um,499894
+row_updater_spares,bench_latency_cycles,30
+row_updater_spares,bench_row_interval_cycles,32
+row_updater_spares,cell_area_um2,8623.79
+row_updater_spares,core_area_um2,96741
+row_updater_spares,die_area_um2,99450.3
+row_updater_spares,excepted_endpoints,36900
+row_updater_spares,exceptions,16
+row_updater_spares,hold_slack_ns,0.003687
+row_updater_spares,max_delays_ns,13.111
+row_updater_spares,period_ns,1.111
+row_updater_spares,power_mw,297.313
+row_updater_spares,setup_slack_ns,0.035604
+row_updater_spares,synth_cells,40802
+row_updater_spares,timed_endpoints,70232
+row_updater_spares,wire_length_um,501640
 update_partition,bench_latency_cycles,30
 update_partition,bench_row_interval_cycles,32
 update_partition,cell_area_um2,7748.7

@@ -132,3 +132,108 @@ check (the same 886 exempt and 890 taper pairs as release 1.0's partition, no vi
 
    The partition around the cluster ``spare_x106_y063`` (97 to 115 um by 54 to 72 um), its
    16 cells in red among the released cells and fill.
+
+The top (``spares-top-1``)
+--------------------------
+
+The placement step put the 75 clusters within 11.97 um of their points (4.3 um on average)
+and displaced 27 nets, and the second search found no other. The 177 nets were routed in
+three batches at 12 threads: the spine's two batches of 32 clusters each took a second round
+for four new markers (1,527 s and 1,236 s, the router at 25.9 GB at most), and the channel's
+row routed in one round (291 s). Routing took 51 minutes, of which the checks of the
+routed windows took more than half. Every round's check found the other 50,163 to 50,221
+nets unchanged and no routed wire within the clock trees' non-default spacing. With its flow
+extraction the top reads +35.7 ps of setup and +0.5 ps of hold, as the top of release 1.1
+did with the same extraction.
+
+.. code-block:: text
+
+   spares: 1200 cells in 75 clusters, every cell within 11.97 um of its cluster's point
+   spares: 27 nets displaced
+   route_touched: .../row_updater/routed_1.odb written in round 2, 1527 s
+   route_touched: .../row_updater/routed_2.odb written in round 2, 1236 s
+   route_touched: .../row_updater/routed_3.odb written in round 1, 291 s
+   spares: row_updater with its flow extraction: setup 35.7224, hold 0.5144 (ps)
+
+Sign-off (signoff/row_updater_spares.toml, ``--record``, 12 threads) passed with 30 checks in
+34 minutes. Its ``levels`` check reads the partition's sign-off of ``spares-partition-1`` as
+PASS, and every goal is met exactly.
+
+.. code-block:: text
+
+   frozen   pins 0 changes; pin_order 0 changes; outline 0 changes; placement 0 changes
+   goals    cells_added 1200 (at least 1200, at most 1200); cells_removed 0; cells_moved 0;
+            nets_rerouted 177 (at most 177)
+   levels   update_partition: build/signoff/update_partition_spares/report.json says PASS
+   SIGNOFF PASS row_updater_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Against the top of release 1.1 (``top-error-11``), from the two sign-off runs' reports and
+the target checks:
+
+=======================================  ==============  ==============  ========
+Figure                                   Release 1.1     Release 1.2     Change
+=======================================  ==============  ==============  ========
+setup, func, SS / TT / FF (ps)           34.92 / 188.97  35.60 / 189.22  +0.68 /
+                                         / 266.31        / 264.80        +0.25 /
+                                                                         -1.51
+setup, shift, SS / TT / FF (ps)          3,308.5 /       3,308.3 /       -0.2 /
+                                         4,273.6 /       4,273.1 /       -0.5 /
+                                         4,812.6         4,812.0         -0.6
+hold, SS / TT / FF, both modes (ps)      9.29 / 7.90     9.28 / 8.79     -0.01 /
+                                         / 4.57          / 3.69          +0.88 /
+                                                                         -0.88
+worst slew at SS (ns)                    0.2744          0.2744          0
+clock-pin slew at TT (ps)                35.50           35.51           +0.02
+static IR drop (VDD / VSS)               1.189% /        1.190% /        +0.0003 /
+                                         1.027%          1.027%          +0.0002
+top cells, cell area (um^2)              49,340,         50,540,         +1,200,
+                                         8,483.8         8,623.8         +140.0
+SLVT share (cells)                       6.18%           7.96%           +1.78
+hold buffers (cell area)                 4.75%           4.67%           -0.08
+core clock insertion, mean / max (ps)    434.8 / 470.2   435.0 / 470.3   +0.2 / +0.1
+core clock skew, tap spread (ps)         67.9, 5.2       68.4, 5.2       +0.5, 0
+leakage of the top's own cells, TT (mW)  0.0898          0.1005          +0.0107
+power on the workload at TT (mW)         297.248         297.313         +0.065
+flat timing, setup SS / hold FF (ps)     34.9 / 4.6      35.6 / 3.7      +0.7 /
+                                                                         -0.9
+=======================================  ==============  ==============  ========
+
+Every worst setup and hold is within 1 ps of release 1.1 but the functional setup at FF,
+which loses 1.5 ps of its 266 ps. Its path is the C6 class's worst, ``rout0_ready`` to the
+skid clock gate of ``u_north_output_0``. The input's external delay counts from the mean
+arrival at the port registers, whose reference register now clocks 0.9 ps later (279.3 to
+280.2 ps), and the spares' wires beside the ready net's buffer ``wire3257`` raised its load
+from 27.17 to 27.28 fF, which adds 0.5 ps more. The spares add 10.7 uW of leakage at the
+top, 12% of its own cells' (the partitions' are counted in their own power), and 65 uW to
+the power on the workload.
+
+The project's scripts passed on the top of release 1.2: target checks with their planted
+faults, flat timing with the partition budgets of release 1.1 at SS and FF in both modes
+(doc/budgets.rst is written from it) and its bad input, scan shift through all 12 chains
+(47,207 scan flops, with the 363 spare flops of both levels left out), four-state reset,
+``make spare-map`` (worst distance 23.6 um, from a cell to an AOI21) with its 13 planted
+faults, and the non-default spacing check (the same 1,618 exempt and 1,701 taper pairs as
+release 1.1's top, no violation).
+
+.. figure:: images/spares_top.png
+   :width: 60%
+
+   The top of release 1.2 (``spares-top-1``, drawn by ``make spare-pictures``): the spares'
+   clusters are the white marks on the spine's grid and along the channel.
+
+.. figure:: images/spares_top_window.png
+   :width: 60%
+
+   The top around the register slave and the middle of the spine (130 to 168 um by 136 to
+   166 um), spares in red: clusters in open rows stay within a few micrometres of their
+   point, those among the spine's cells spread to the nearest clear room.
+
+What was not run
+----------------
+
+``make release`` has not been run, and neither level of release 1.2 has been through
+``--release``. ``make signoff-1.0`` and ``make signoff-1.1`` were not run on this build
+folder for release 1.2. The partition's placement and routing were done before the stage's
+final scripts, which differ from them only in the batch size and thread count that the
+make variables now pass (24 clusters and 8 threads, as the run used), so its stage stamp
+was written again by hand rather than the stage run a second time.

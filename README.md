@@ -11,10 +11,51 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 
 ![Top level of release 1.1 (run top-error-11, drawn by make eco-pictures): the ERROR response ECO on the top of release 1.0, whose cells are the small mark at the register slave, middle left of the spine](runs/images/release11b_top.png)
 
+Release 1.2 adds spare cells to the base layers of the partition and the top, so that a
+later fix can be made in metal alone (Release 1.2 below).
+
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
 block, doc/budgets.rst the partition budgets, and doc/design_review.rst keeps the review
 findings with the test or run that covers each.
+
+## Release 1.2
+
+Release 1.2 places 72 clusters of 16 spare cells in the partition and 75 at the top, each
+cluster a scan flop of the design's `SDFHx1` family, XOR2, XNOR2, AOI22, OAI22, AOI21,
+OAI21, a `BUFx4`, two each of NAND2, NOR2 and INV, and its own tie cells, on a regular grid
+that puts every standard cell within 25 um of a spare of each kind (doc/plan.rst, Spare
+cells). They add 1.73% and 1.65% to the levels' cell area and change no function. A
+metal-only change can use them with wires and vias from V1 up (doc/integration.rst,
+Metal-only ECOs). The spares are added by a scripted stage on each released database, so
+that releases 1.0 and 1.1 stay buildable as they are: `make spares-partition` on the
+partition of release 1.0, and `make spares-top` on the top of release 1.1 (`top-error-11`)
+with the partition of release 1.2 (runs/spares.rst). Each stage places the spares in the
+fill where they displace the fewest wires, routes their tie nets and the displaced nets
+alone, and keeps every other cell and wire. Each level has its own sign-off configuration,
+signoff/update_partition_spares.toml and signoff/row_updater_spares.toml, with the level's
+locked limits, a `[frozen]` table and its own targets.
+
+Both levels of release 1.2 are built and signed off in the development build, at the
+commit that this README lands with: the partition as run `spares-partition-1` and the top as
+run `spares-top-1` (runs/spares.rst), each SIGNOFF PASS with `--record` (29 and 30 checks).
+Their `[frozen]` checks find no change of pins, pin order, outline or placement, and every
+target is met exactly: 1,152 and 1,200 cells added, none removed or moved, and 183 and 177
+nets routed again, the spares' tie nets and the nets whose wires they displaced. Sign-off
+counts each spare flop against the clock tree and the logic, although its clock is tied low,
+so neither is kept. Against release 1.1 every worst setup and hold is within 1 ps but two
+paths with their reasons: the partition's shift setup at FF (-1.4 ps of 3,085 ps) and the
+top's functional setup at FF (-1.5 ps of 266 ps, `rout0_ready`), both from a reference
+clock arrival about 1 ps later. Slew, IR drop and the hold-buffer share are as before, the
+SLVT share rises to 10.7% and 8.0%, and the spares add 10.3 and 10.7 uW of leakage. The
+project's scripts pass on both levels: target checks, flat timing with the partition budgets
+of release 1.1 (setup +35.6 ps at SS, hold +3.7 ps at FF), scan shift with the spare flops
+left out, four-state reset, the spare map (worst distance 24.3 um in the partition and 23.6
+um at the top) and the non-default spacing check. doc/budgets.rst is written from these
+databases (review finding G3). Release 1.2 has no release run yet (Status), so release 1.1
+stays the release to integrate.
+
+![Top level of release 1.2 (run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
 
 ## Release 1.1
 
@@ -162,8 +203,24 @@ Closed:
   and H-tree slew are read on any database (`make hold-classes`, `make htree-slew`).
 - `make handoff` writes both levels' views with a manifest and checks them against the
   files that sign-off read.
+- Spare cells of release 1.2: the plan, the scripted stage on both released databases, both
+  levels' sign-off configurations with `[frozen]` and targets, the spare map and its planted
+  faults, and the integration notes' section on metal-only ECOs. The clock trees'
+  non-default spacing is checked over every rule net of a database (review finding G4).
+  `make release` makes a release in one invocation with one top-level sign-off at a time
+  (G1), `make signoff` signs off the 1.2 levels and each earlier release has targets of its
+  own (G2).
 
 Open (each listed in signoff/pending with its figure, or here):
+- Release 1.2 has no release run yet (review finding G1): `make release` has not been run
+  from a fresh clone. From the development runs it would take about six hours: the chain to
+  the top of release 1.0 took 4 h 05 min in `release-1.1b`, the ERROR response ECO 6 min, the
+  top's spare stage 61 min (`spares-top-1`, 51 min of it routing, with a second round in
+  each spine batch), its sign-off 25 to 35 min and its flat timing and hand-off about 12
+  min. That leaves no room in a six-hour session, and the top's spare routing, whose window
+  checks take more than half of it, is the step to cut before the run.
+- `make signoff-1.0` and `make signoff-1.1` have not been run at a release commit of 1.2
+  (G2). Their configurations and databases are those of `release-1.1b`, which passed them.
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
   that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.3 ps (+137.2 ps in
   release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
@@ -198,7 +255,7 @@ pytest, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the ECO's bench on the patched copy, the vectors against the model, the model's unit tests, every bench run at two lanes, the mutant equivalence proofs (`make test-proofs`, about 30 s), the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
+| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the bench of the ECO's and of both 1.2 configurations on the patched copy, the vectors against the model, the model's unit tests, every bench run at two lanes, the mutant equivalence proofs (`make test-proofs`, about 30 s), the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
 | `make model` | Murphi models with rumur (about five minutes) |
 | `make test-long-count`, `make latency-trace` | the event counter past 65,536 events (5 minutes) and the edge-by-edge latency trace; outside CI |
 | `make partition-final` | partition from RTL to GDS, restarting at the first step whose inputs changed |
@@ -207,7 +264,13 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, `signoff run --record` on each, and the project's scripts (targets, the view annotation check `views-bad`, flat timing, scan shift, four-state reset, each with its planted fault); the partition's steps run while the top is built; the top of release 1.0 is signed off on its ECO (`TOP_SIGNOFF_VARIANT=eco`, the default); then the ERROR response ECO, its sign-off and the project's scripts on it, beside the 1.0 top's steps. 4 h 33 min (run `release-1.1`) and 5 h 02 min (run `release-1.1b`) from an empty build folder on 8 threads for the flow, 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine (runs/release11b.rst) |
+| `make signoff` | every level to GDS, the ERROR response ECO of release 1.1 and the spares of release 1.2, `signoff run --record` on both 1.2 levels, and the project's scripts on their databases (target checks, flat timing with the budgets of release 1.1, scan shift, four-state reset, the spare map and the non-default spacing check, each with its planted fault); the partition's chain runs while the top is built, and one top-level sign-off runs at a time. Before release 1.2 it also signed off the earlier releases: 5 h 02 min for release 1.1 (run `release-1.1b`), 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine |
+| `make release` | the release in one invocation: the chain of `make signoff` with `--release` at both 1.2 levels, then `make handoff-spares` |
+| `make signoff-1.0`, `make signoff-1.1`, `make checks-1.0` | sign-off of release 1.0's partition and top and of release 1.1's top on the same build folder, and release 1.0's scripts (release 1.1's are `make eco-checks`) |
+| `make spares-partition`, `make spares-views`, `make spares-top` | the spare stage on the partition of release 1.0, its views, and the stage on the top of release 1.1 with the partition of release 1.2, each as the flow variant `spares` (eco/spares.mk) |
+| `make signoff-spares-partition`, `make signoff-spares-top`, `make spares-checks`, `make handoff-spares` | sign-off of the 1.2 levels, the project's scripts on them, and the hand-off of release 1.2 under build/handoff_1.2 |
+| `make spare-map`, `make spare-map-bad`, `make spare-pictures` | the list of every spare with its place and tie nets and the worst distance from a cell to each kind (bound 25 um), its 13 planted faults, and the layout picture with the spares marked, on the database SPARE_MAP_ODB |
+| `make ndr-check`, `make ndr-check-bad` | the clock trees' non-default spacing over every rule net of the database NDR_ODB, and its failure on planted wires (runs/ndr_spacing.rst) |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources under build/eco/src with its design.json, and its synthesis, which the ECO copies its decode from and its sign-off proves the ECO against |
 | `make eco-top` | the ERROR response ECO on the top of release 1.0, as the flow variant `ahb_error`: the edit, the nets that run over its cells, routing of the touched nets alone, timing and repair on the extraction, and the finishing steps (about 20 minutes on 8 threads) |
