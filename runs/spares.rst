@@ -5,8 +5,7 @@ Spare cells of release 1.2 (``spares-partition-1``, ``spares-top-1``)
 of release 1.0 (run ``release-1``, the partition that release 1.1 also holds), and
 ``spares-top-1`` is ``make spares-top`` on the top of release 1.1 (run ``top-error-11``,
 variant ``ahb_error``) with the partition of ``spares-partition-1``. Both ran in the
-development build folder at 8 threads, with the scripts of the commit that this record
-lands with. The plan, Spare cells, gives the kinds, grid and bound, and the stage's design.
+development build folder, with the scripts and configurations of commit 46c45f6. The plan, Spare cells, gives the kinds, grid and bound, and the stage's design.
 
 Trials that set the stage
 -------------------------

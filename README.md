@@ -36,8 +36,9 @@ alone, and keeps every other cell and wire. Each level has its own sign-off conf
 signoff/update_partition_spares.toml and signoff/row_updater_spares.toml, with the level's
 locked limits, a `[frozen]` table and its own targets.
 
-Both levels of release 1.2 are built and signed off in the development build, at the
-commit that this README lands with: the partition as run `spares-partition-1` and the top as
+Both levels of release 1.2 are built and signed off in the development build, with the
+scripts and configurations of commit 46c45f6 (later commits change only documents, records
+and pictures): the partition as run `spares-partition-1` and the top as
 run `spares-top-1` (runs/spares.rst), each SIGNOFF PASS with `--record` (29 and 30 checks).
 Their `[frozen]` checks find no change of pins, pin order, outline or placement, and every
 target is met exactly: 1,152 and 1,200 cells added, none removed or moved, and 183 and 177
