@@ -227,6 +227,10 @@ release 1.1's top, no violation).
    166 um), spares in red: clusters in open rows stay within a few micrometres of their
    point, those among the spine's cells spread to the nearest clear room.
 
+``make handoff-spares`` then wrote the hand-off of release 1.2 from these two runs under
+build/handoff_1.2: 27 files, and all 14 that it compares match the files that the two
+sign-off runs read (``handoff: every file matches the sign-off records``).
+
 What was not run
 ----------------
 

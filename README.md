@@ -53,8 +53,9 @@ project's scripts pass on both levels: target checks, flat timing with the parti
 of release 1.1 (setup +35.6 ps at SS, hold +3.7 ps at FF), scan shift with the spare flops
 left out, four-state reset, the spare map (worst distance 24.3 um in the partition and 23.6
 um at the top) and the non-default spacing check. doc/budgets.rst is written from these
-databases (review finding G3). Release 1.2 has no release run yet (Status), so release 1.1
-stays the release to integrate.
+databases (review finding G3), and `make handoff-spares` writes their hand-off, whose 14
+compared files all match the two sign-off records. Release 1.2 has no release run yet
+(Status), so release 1.1 stays the release to integrate.
 
 ![Top level of release 1.2 (run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
 
