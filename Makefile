@@ -69,8 +69,8 @@ test-netlist: partition-gpl
 # top, the spares of release 1.2 on both levels (eco/spares.mk), the sign-off command on the
 # 1.2 levels and the project's scripts on their databases. The partition's chain (its spares,
 # views, sign-off and scripts) runs while the top is built; the top's spares follow, then its
-# sign-off beside its scripts, and the flat timing last. At most one top-level sign-off runs
-# at a time. Each step runs
+# sign-off beside its scripts and, once the sign-off has timed the top, its flat timing. At
+# most one top-level sign-off runs at a time. Each step runs
 # even when an earlier one fails, and the target fails at the end. SIGNOFF_FLAG is --record
 # for make signoff and --release for make release.
 SIGNOFF_FLAG ?= --record
@@ -78,6 +78,10 @@ SIGNOFF_PARTITION_STEPS := spares-partition spares-views signoff-spares-partitio
 SIGNOFF_TOP_STEPS := $(SPARES_TOP_CHECKS)
 SIGNOFF_LOG := $(FLOW_BUILD)/signoff_partition_steps.log
 SIGNOFF_TOP_LOG := $(FLOW_BUILD)/signoff_top_steps.log
+SIGNOFF_LATE_LOG := $(FLOW_BUILD)/signoff_flat_steps.log
+# The flat timing shows the top sign-off's reference registers, so it starts once that run
+# has written its timing tables.
+SIGNOFF_TOP_TIMING := $(FLOW_ROOT)/build/signoff/row_updater_spares/timing
 # The top's sign-off runs on 8 cores beside its scripts, which take up to 7 more.
 SIGNOFF_TOP_JOBS := 8
 SIGNOFF_JOBS ?=
@@ -86,7 +90,7 @@ signoff_steps = failed=""; for step in $(1); do \
 	done
 signoff: SHELL := /bin/bash
 signoff: partition-final
-	rm -f $(SIGNOFF_LOG).failed $(SIGNOFF_TOP_LOG).failed
+	rm -f $(SIGNOFF_LOG).failed $(SIGNOFF_TOP_LOG).failed $(SIGNOFF_LATE_LOG).failed
 	( $(call signoff_steps,$(SIGNOFF_PARTITION_STEPS),SKIP_PARTITION=1 SIGNOFF_FLAG=$(SIGNOFF_FLAG)); \
 	  echo "$$failed" > $(SIGNOFF_LOG).failed ) > $(SIGNOFF_LOG) 2>&1 & partition_steps=$$!; \
 	failed=""; \
@@ -98,12 +102,20 @@ signoff: partition-final
 	$(MAKE) --no-print-directory spares-top SKIP_PARTITION=1 || { echo "signoff: failed: spares-top"; exit 1; }; \
 	( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_TOP_LOG).failed ) \
 	  > $(SIGNOFF_TOP_LOG) 2>&1 & top_steps=$$!; \
+	rm -rf $(SIGNOFF_TOP_TIMING); \
 	$(MAKE) --no-print-directory signoff-spares-top SIGNOFF_FLAG=$(SIGNOFF_FLAG) SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
-	  || failed="$$failed signoff-spares-top"; \
+	  & signoff_run=$$!; \
+	for run in func/SS func/FF shift/SS shift/FF; do \
+	  while [ ! -f $(SIGNOFF_TOP_TIMING)/$$run/sta.tsv ] && kill -0 $$signoff_run 2>/dev/null; do sleep 20; done; \
+	done; \
+	( $(call signoff_steps,$(SPARES_TOP_LATE_CHECKS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_LATE_LOG).failed ) \
+	  > $(SIGNOFF_LATE_LOG) 2>&1 & late_steps=$$!; \
+	wait $$signoff_run || failed="$$failed signoff-spares-top"; \
 	wait $$top_steps; cat $(SIGNOFF_TOP_LOG); \
 	[ -f $(SIGNOFF_TOP_LOG).failed ] || { echo "signoff: the top's steps left no result"; exit 1; }; \
-	signoff_failed="$$failed"; $(call signoff_steps,$(SPARES_TOP_LATE_CHECKS),SKIP_PARTITION=1 FLAT_SIGNOFF_JOBS=4); \
-	failed="$$(cat $(SIGNOFF_LOG).failed)$$(cat $(SIGNOFF_TOP_LOG).failed)$$signoff_failed$$failed"; \
+	wait $$late_steps; cat $(SIGNOFF_LATE_LOG); \
+	[ -f $(SIGNOFF_LATE_LOG).failed ] || { echo "signoff: the flat timing left no result"; exit 1; }; \
+	failed="$$(cat $(SIGNOFF_LOG).failed)$$(cat $(SIGNOFF_TOP_LOG).failed)$$(cat $(SIGNOFF_LATE_LOG).failed)$$failed"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 

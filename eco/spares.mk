@@ -195,7 +195,8 @@ SPARES_PARTITION_CHECKS := $(addprefix spares-partition-check-,targets-partition
 	scan-shift-bad reset-x-partition reset-x-bad spare-map spare-map-bad spare-pictures ndr-check ndr-check-bad)
 SPARES_TOP_CHECKS := $(addprefix spares-top-check-,targets-top targets-bad scan-shift-top reset-x-top \
 	spare-map spare-map-bad spare-pictures ndr-check)
-# The flat timing shows the top sign-off's reference registers, so it runs once that is done.
+# The flat timing shows the top sign-off's reference registers, so make signoff starts it
+# once that run has timed the top.
 SPARES_TOP_LATE_CHECKS := $(addprefix spares-top-check-,flat-timing-signoff flat-timing-bad)
 
 .PHONY: spares-checks $(SPARES_PARTITION_CHECKS) $(SPARES_TOP_CHECKS) $(SPARES_TOP_LATE_CHECKS)
