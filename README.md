@@ -215,12 +215,13 @@ Closed:
 
 Open (each listed in signoff/pending with its figure, or here):
 - Release 1.2 has no release run yet (review finding G1): `make release` has not been run
-  from a fresh clone. From the development runs it would take about six hours: the chain to
+  from a fresh clone. From the development runs it would take about 5 h 50 min: the chain to
   the top of release 1.0 took 4 h 05 min in `release-1.1b`, the ERROR response ECO 6 min, the
   top's spare stage 61 min (`spares-top-1`, 51 min of it routing, with a second round in
-  each spine batch), its sign-off 25 to 35 min and its flat timing and hand-off about 12
-  min. That leaves no room in a six-hour session, and the top's spare routing, whose window
-  checks take more than half of it, is the step to cut before the run.
+  each spine batch), its sign-off 34 min at 12 threads with the flat timing beside it, and
+  the hand-off about 4 min. That leaves little room in a six-hour session, and the top's
+  spare routing, whose checks of the routed windows take more than half of it, is the step
+  to cut before the run.
 - `make signoff-1.0` and `make signoff-1.1` have not been run at a release commit of 1.2
   (G2). Their configurations and databases are those of `release-1.1b`, which passed them.
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
