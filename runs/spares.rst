@@ -235,8 +235,10 @@ What was not run
 ----------------
 
 ``make release`` has not been run, and neither level of release 1.2 has been through
-``--release``. ``make signoff-1.0`` and ``make signoff-1.1`` were not run on this build
-folder for release 1.2. The partition's placement and routing were done before the stage's
+``--release``. Of the earlier releases' sign-off on this build folder, the configuration of
+release 1.0's partition (``make signoff-partition``, the first half of ``make signoff-1.0``)
+passed again at commit 269650b (SIGNOFF PASS, 28 checks, the recorded figures unchanged).
+Release 1.0's top and release 1.1's top were not signed off again here. The partition's placement and routing were done before the stage's
 final scripts, which differ from them only in the batch size and thread count that the
 make variables now pass (24 clusters and 8 threads, as the run used), so its stage stamp
 was written again by hand rather than the stage run a second time.
