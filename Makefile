@@ -82,16 +82,20 @@ SIGNOFF_LATE_LOG := $(FLOW_BUILD)/signoff_flat_steps.log
 # The flat timing shows the top sign-off's reference registers, so it starts once that run
 # has written its timing tables.
 SIGNOFF_TOP_TIMING := $(FLOW_ROOT)/build/signoff/row_updater_spares/timing
-# The top's sign-off runs on 8 cores beside its scripts, which take up to 7 more.
-SIGNOFF_TOP_JOBS := 8
+# The top's sign-off runs on 12 cores beside its scripts, as in its development run
+# (spares-top-1), whose drc, the longest check, spreads its windows over every core it has.
+SIGNOFF_TOP_JOBS := 12
 SIGNOFF_JOBS ?=
 signoff_steps = failed=""; for step in $(1); do \
-	  $(MAKE) --no-print-directory $$step $(2) || failed="$$failed $$step"; \
+	  $(3) $(MAKE) --no-print-directory $$step $(2) || failed="$$failed $$step"; \
 	done
+# The partition's chain runs at a lower priority than the top's build beside it, which is the
+# release's critical path. Priority changes no result, since every step's thread count is fixed.
+SIGNOFF_PARTITION_NICE := nice -n 10
 signoff: SHELL := /bin/bash
 signoff: partition-final
 	rm -f $(SIGNOFF_LOG).failed $(SIGNOFF_TOP_LOG).failed $(SIGNOFF_LATE_LOG).failed
-	( $(call signoff_steps,$(SIGNOFF_PARTITION_STEPS),SKIP_PARTITION=1 SIGNOFF_FLAG=$(SIGNOFF_FLAG)); \
+	( $(call signoff_steps,$(SIGNOFF_PARTITION_STEPS),SKIP_PARTITION=1 SIGNOFF_FLAG=$(SIGNOFF_FLAG),$(SIGNOFF_PARTITION_NICE)); \
 	  echo "$$failed" > $(SIGNOFF_LOG).failed ) > $(SIGNOFF_LOG) 2>&1 & partition_steps=$$!; \
 	failed=""; \
 	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \

@@ -188,13 +188,15 @@ SPARES_CHECK_SETTINGS = SKIP_PARTITION=1 TOP_SIGNOFF_VARIANT=spares PARTITION_VI
 	FLAT_PARTITION_SPEF=$(call SPARES_RESULTS,update_partition)/6_final.spef \
 	FLAT_SIGNOFF_TIMING=$(FLOW_ROOT)/build/signoff/row_updater_spares/timing FLAT_SIGNOFF_BUDGETS=$(SPARES_HOME)/budgets.rst
 SPARES_LEVEL_SETTINGS_partition = SPARE_MAP_ODB=$(SPARES_PARTITION_ODB) SPARE_MAP_OUT=$(SPARES_HOME)/spare_map/update_partition \
-	NDR_ODB=$(SPARES_PARTITION_ODB) NDR_OUT=$(SPARES_HOME)/ndr/update_partition
+	NDR_ODB=$(SPARES_PARTITION_ODB) NDR_OUT=$(SPARES_HOME)/ndr/update_partition \
+	NDR_WAIVERS=$(FLOW_ROOT)/flow/ndr_waivers_partition.txt
 SPARES_LEVEL_SETTINGS_top = SPARE_MAP_ODB=$(SPARES_TOP_ODB) SPARE_MAP_OUT=$(SPARES_HOME)/spare_map/row_updater \
-	NDR_ODB=$(SPARES_TOP_ODB) NDR_OUT=$(SPARES_HOME)/ndr/row_updater
+	NDR_ODB=$(SPARES_TOP_ODB) NDR_OUT=$(SPARES_HOME)/ndr/row_updater \
+	NDR_WAIVERS=$(FLOW_ROOT)/flow/ndr_waivers_top.txt
 SPARES_PARTITION_CHECKS := $(addprefix spares-partition-check-,targets-partition views-bad scan-shift-partition \
 	scan-shift-bad reset-x-partition reset-x-bad spare-map spare-map-bad spare-pictures ndr-check ndr-check-bad)
 SPARES_TOP_CHECKS := $(addprefix spares-top-check-,targets-top targets-bad scan-shift-top reset-x-top \
-	spare-map spare-map-bad spare-pictures ndr-check)
+	spare-map spare-map-bad spare-pictures ndr-check ndr-check-bad)
 # The flat timing shows the top sign-off's reference registers, so make signoff starts it
 # once that run has timed the top.
 SPARES_TOP_LATE_CHECKS := $(addprefix spares-top-check-,flat-timing-signoff flat-timing-bad)

@@ -30,6 +30,28 @@ class CannotRun(Exception):
     pass
 
 
+def read_waivers(path):
+    # Read a waiver file: one pair a line, tab-separated, as layer, rule net, rule shape,
+    # rule shape box, other shape and the reason; blank lines and lines that start with '#'
+    # are comments. Every field must be given.
+    waivers = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 6 or not all(field.strip() for field in fields):
+                raise CannotRun(f"{path}:{number} is not layer, net, shape, box, other and reason")
+            key = tuple(fields[:5])
+            if key in waivers:
+                raise CannotRun(f"{path}:{number} repeats a waiver")
+            waivers[key] = fields[5]
+    if not waivers:
+        raise CannotRun(f"{path} waives nothing")
+    return waivers
+
+
 def say(text):
     print("check_ndr_spacing: " + text, flush=True)
 
@@ -174,20 +196,30 @@ def pin_access(kind, rule_box, other_box, square, pins):
     return False
 
 
-def in_taper(rule_box, square, layer, all_pins, dbu):
-    # Keep only the layer's default spacing where a rule net reaches its own pin: a shape
-    # within TAPER_UM of one of the net's pins, on any layer, is in the taper. The rule's
+def in_taper(rule_box, other_box, square, spacing, layer, all_pins, dbu):
+    # Keep only the layer's default spacing where a rule net reaches its own pin. The rule's
     # spacing cannot be kept in the via stack down to an M1 pin that the cell puts beside a
     # supply rail or another net's pin, and a router tapers a non-default rule to the
-    # default one at the pin for that reason. The default spacing still holds there.
+    # default one at the pin for that reason. The default spacing still holds there. The
+    # pair is judged by the part of the rule shape that comes nearer to the other shape
+    # than the rule (the rule shape clipped to the other shape grown by the rule spacing):
+    # it is in the taper only if that whole part lies within TAPER_UM of one of the net's
+    # pins, on any layer. A long wire that ends at a pin is thus in the taper only where it
+    # is at the pin, and not along its length.
     if square < layer.getSpacing() ** 2:
         return False
-    reach = (TAPER_UM * dbu) ** 2
-    return any(gap_square(pin, rule_box) <= reach for pin in all_pins)
+    near = (max(rule_box[0], other_box[0] - spacing), max(rule_box[1], other_box[1] - spacing),
+            min(rule_box[2], other_box[2] + spacing), min(rule_box[3], other_box[3] + spacing))
+    if near[0] > near[2] or near[1] > near[3]:
+        raise CannotRun(f"a pair too near has no near part: {rule_box} {other_box}")
+    reach = TAPER_UM * dbu
+    return any(pin[0] - reach <= near[0] and pin[1] - reach <= near[1] and
+               near[2] <= pin[2] + reach and near[3] <= pin[3] + reach for pin in all_pins)
 
 
-def check(database, output):
+def check(database, output, waiver_file=None):
     started = time.time()
+    waivers = read_waivers(waiver_file) if waiver_file else {}
     say(f"reading {database}")
     db, block = read_database(database)
     tech = db.getTech()
@@ -351,7 +383,7 @@ def check(database, output):
         if net_index not in pins:
             pins[net_index] = own_pins(net)
         exempt = pin_access(kind, rule_box, box, square, pins[net_index][layer_name])
-        taper = not exempt and in_taper(rule_box, square, tech.findLayer(layer_name),
+        taper = not exempt and in_taper(rule_box, box, square, spacing, tech.findLayer(layer_name),
                                         [pin for boxes in pins[net_index].values() for pin in boxes], dbu)
         gap = math.sqrt(square)
         x, y = gap_middle(rule_box, box)
@@ -359,6 +391,19 @@ def check(database, output):
                      f"{spacing * 1000 / dbu:.0f}", net.getName(), rule.getName(), kind,
                      box_text(rule_box), text, other_kind, box_text(box), f"{x / dbu:.3f}",
                      f"{y / dbu:.3f}"))
+    # A violation that the waiver file names, with its reason, is counted apart. A waiver
+    # that names no violation of this database is an error, so that none is left behind
+    # when the layout changes.
+    used = set()
+    for number, row in enumerate(rows):
+        key = (row[1], row[4], row[6], row[7], row[8])
+        if row[0] == "violation" and key in waivers:
+            rows[number] = ("waived",) + row[1:]
+            used.add(key)
+    unused = [key for key in waivers if key not in used]
+    if unused:
+        raise CannotRun(f"{len(unused)} waivers of {waiver_file} name no violation of {database}, "
+                        f"first: {' '.join(unused[0])}")
     rows.sort(key=lambda row: (row[0] != "violation", row[0], row[4], row[1], float(row[2]), row[7], row[8]))
     with open(output, "w") as stream:
         stream.write(HEADER + "\n")
@@ -375,6 +420,8 @@ def check(database, output):
     print(f"  violations             {len(rows)}")
     print(f"  exempt (pin access)    {sum(row[0] == 'exempt' for row in rows)}")
     print(f"  in the taper at a pin  {sum(row[0] == 'taper' for row in rows)}")
+    print(f"  waived                 {sum(row[0] == 'waived' for row in rows)}"
+          f"{' (' + waiver_file + ')' if waiver_file else ' (no waiver file)'}")
     print(f"  not exempt             {len(faults)}")
     print(f"  rule nets not exempt   {len({row[4] for row in faults})}")
     print(f"  rule shapes not exempt {len({(row[4], row[1], row[7]) for row in faults})}")
@@ -390,7 +437,8 @@ def check(database, output):
         print(f"... {len(faults) - SHOWN} more in {output}")
     say(f"{'FAIL' if faults else 'PASS'}: {len(faults)} violations not exempt, "
         f"{sum(row[0] == 'exempt' for row in rows)} exempt, "
-        f"{sum(row[0] == 'taper' for row in rows)} in the taper, list in {output}")
+        f"{sum(row[0] == 'taper' for row in rows)} in the taper, "
+        f"{sum(row[0] == 'waived' for row in rows)} waived, list in {output}")
     return 1 if faults else 0
 
 
@@ -489,8 +537,10 @@ def plant(database, output_odb):
 
 def main():
     commands = {"check": check, "plant": plant}
-    if len(sys.argv) != 4 or sys.argv[1] not in commands:
-        say("usage: check_ndr_spacing.py check ODB LIST | plant ODB OUTPUT_ODB")
+    arguments = len(sys.argv) - 2
+    if sys.argv[1:2] not in (["check"], ["plant"]) or not (arguments == 2 or
+                                                            (arguments == 3 and sys.argv[1] == "check")):
+        say("usage: check_ndr_spacing.py check ODB LIST [WAIVERS] | plant ODB OUTPUT_ODB")
         return 2
     try:
         return commands[sys.argv[1]](*sys.argv[2:])
