@@ -35,14 +35,27 @@ Two classes are not violations, and the summary counts each apart.
   another shape when that pin already stands nearer than the rule to the same shape, and
   the enclosure comes no nearer to it than the pin does. The cell's layout sets that gap,
   and the net's metal at that place is no closer than its own pin.
-* Taper (``taper``). A rule shape within 0.1 um of one of its own net's pins, on any
-  layer, is held to the layer's default spacing only. That is where the net drops through
-  its via stack to an M1 pin that the cell puts beside an M2 rail or another net's pin, and
-  a router tapers a non-default rule to the default one at the pins for that reason. A
-  taper shape nearer than the default spacing is still a violation.
+* Taper (``taper``). Where a rule net reaches its own pin, it is held to the layer's
+  default spacing only. That is where the net drops through its via stack to an M1 pin
+  that the cell puts beside an M2 rail or another net's pin, and a router tapers a
+  non-default rule to the default one at the pins for that reason. The pair is judged by
+  the part of the rule shape that is nearer to the other shape than the rule (the rule
+  shape clipped to the other shape grown by the rule spacing): it is in the taper only if
+  that whole part lies within 0.1 um of one of the net's pins, on any layer. A taper pair
+  nearer than the default spacing is still a violation.
+
+Until commit 1ddded3 the taper took a whole rule shape when any of it came within 0.1 um of
+one of the net's pins. A long segment that ends at a pin was then in the taper along its
+whole length, and ``ndr-check-bad`` passed the planted copy of the 1.2 partition (Failing
+input, below).
+
+A violation can be waived by a line of a waiver file (``NDR_WAIVERS``, flow/ndr_waivers_partition.txt
+and flow/ndr_waivers_top.txt) that names its layer, rule net, rule shape with its box and the
+other shape, with the reason. Waived pairs are counted apart, and a waiver that names no
+violation of the database ends the check with status 2, so that none is left behind.
 
 Every other shape that is too near is a violation. The list file marks each line
-``exempt``, ``taper`` or ``violation``.
+``exempt``, ``taper``, ``waived`` or ``violation``.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +181,39 @@ supply rails, supply pins and cell obstructions.
    violation  M3  35.0  36  clknet_0_u_merge_3.gen_entry\[1\].u_entry_clock_gate.gclk  CTS_NDR_84  wire  (189900 257405 189918 257414)  via of _04417_  wire  (189900 257449 189918 257477)
    check_ndr_spacing: FAIL: 1701 violations not exempt, 1618 exempt, list in /var/cache/row_updater/ndr_dev/top/ndr_spacing.txt
 
-These pieces were then held to the taper rule above, since each keeps the layer's default
-spacing (18 nm on M2 and M3) and lies within 0.1 um of its own pin. The router could have
-reached some pins farther from the rail or the neighbouring wire, and a rerouting of the
-released trees to do so is not part of release 1.2. No piece of any rule net away from its
-pins comes nearer than its rule.
+These pieces were then held to the taper, since each keeps the layer's default spacing
+(18 nm on M2 and M3) and lies within 0.1 um of its own pin. The router could have reached
+some pins farther from the rail or the neighbouring wire, and a rerouting of the released
+trees to do so is not part of release 1.2.
+
+The taper judged at the pair (commit 1ddded3)
+---------------------------------------------
+
+With the taper judged by the part of the rule shape that is too near, both released
+databases and both databases of release 1.2 (runs ``spares-partition-1`` and
+``spares-top-1``) show the same pairs outside the two classes: 6 in the partition (3 rule
+shapes of 2 nets) and 18 at the top (10 rule shapes of 5 nets), all on M2. Each is the piece
+by which a clock net reaches the input pin A of a clock buffer one track away: an M2 piece
+of 126 to 159 nm and its V1 enclosure, 36 to 117 nm from the M1 pin. Their part beside the
+other shape (an M2 supply rail at 27 nm in 10 rule shapes, a signal net's wire or via at
+18 nm in 3) reaches 108 to 113 nm from the pin box, 8 to 13 nm beyond the taper's reach, and every
+gap keeps the default spacing. They are listed with that reason in the levels' waiver files,
+which are written from the check's own lists of release 1.0's partition and release 1.1's
+top.
+
+.. code-block:: text
+
+   check_ndr_spacing: PASS: 0 violations not exempt, 886 exempt, 884 in the taper, 6 waived, list in .../ndr_dev3/p10/ndr_spacing.txt
+   check_ndr_spacing: PASS: 0 violations not exempt, 886 exempt, 884 in the taper, 6 waived, list in .../ndr_dev3/p12/ndr_spacing.txt
+   check_ndr_spacing: PASS: 0 violations not exempt, 1618 exempt, 1683 in the taper, 18 waived, list in .../ndr_dev3/t11/ndr_spacing.txt
+   check_ndr_spacing: PASS: 0 violations not exempt, 1618 exempt, 1683 in the taper, 18 waived, list in .../ndr_dev3/t12/ndr_spacing.txt
+
+(p10: release 1.0's partition, p12: ``spares-partition-1``, t11: ``top-error-11``, t12:
+``spares-top-1``; the same four through ``make spares-partition-check-ndr-check`` and
+``spares-top-check-ndr-check`` on the development build folder agree.) Without the waiver
+files the check fails on all four with exactly these pairs. With the partition's waivers on
+the top's database it ends with status 2 (``6 waivers of flow/ndr_waivers_partition.txt name
+no violation``), and so it does on a waiver file with a line of three fields.
 
 Failing input
 -------------
@@ -182,8 +223,9 @@ the rule to the middle of a rule net's longest segment. The first is a 200 nm wi
 signal net ``ndr_planted_signal``, written with ``dbWireEncoder``. The second is a special
 wire of a new special net ``ndr_planted_special`` (a ``dbSBox``) beside another rule net.
 The target requires the check to end with status 1 and to list both shapes with the expected
-boxes and gap. On release 1.0's partition (run release-1) it passed (41 s), and the copy's
-list has exactly the two planted lines more than the released partition's:
+boxes and gap. On release 1.0's partition (run release-1), with the check as it was before
+the taper class, it passed (41 s), and the copy's list had exactly the two planted lines
+more than the released partition's:
 
 .. code-block:: text
 
@@ -192,7 +234,23 @@ list has exactly the two planted lines more than the released partition's:
    check_ndr_spacing: FAIL: 892 violations not exempt, 886 exempt, list in /var/cache/row_updater/ndr_dev/partition/bad/ndr_spacing.txt
    ndr-check-bad: PASS: the check failed on the planted copy and listed both planted shapes
 
-The target itself was run with two broken copies of the script. One skipped special wiring
+With the first taper class, ``ndr-check-bad`` failed on the partition of release 1.2, in the
+development build (``spares-partition-1``'s checks, where it was missed) and in the first
+release run (``release-1.2-first``, runs/release12_first.rst): both planted segments end at
+a pin, so they were wholly in the taper, and the check passed the copy
+(``PASS: 0 violations not exempt, 886 exempt, 892 in the taper``). With the taper judged at
+the pair (commit 1ddded3), the target passes on all four databases, the top's included:
+
+.. code-block:: text
+
+   check_ndr_spacing: FAIL: 2 violations not exempt, 886 exempt, 884 in the taper, 6 waived, list in .../update_partition/bad/ndr_spacing.txt
+   ndr-check-bad: PASS: the check failed on the planted copy and listed both planted shapes
+   check_ndr_spacing: planted M4 47.0 48 net6698 CTS_NDR_6 wire (50109 145872 117273 145896) wire of ndr_planted_signal wire (83591 145943 83791 145967)
+   check_ndr_spacing: planted M4 47.0 48 fabric_clk CTS_NDR_6 wire (576 150768 49704 150792) special wire of ndr_planted_special special (25040 150697 25240 150721)
+   check_ndr_spacing: FAIL: 2 violations not exempt, 1618 exempt, 1683 in the taper, 18 waived, list in .../row_updater/bad/ndr_spacing.txt
+   ndr-check-bad: PASS: the check failed on the planted copy and listed both planted shapes
+
+The target itself was run with two broken copies of the script, before the taper class. One skipped special wiring
 and the other compared against the spacing less one nm. ``ndr-check-bad`` failed on both
 (``not listed: ... special wire of ndr_planted_special`` and ``not listed: ... wire of
 ndr_planted_signal``). The script ended with status 2 on a path that does not exist, and on
@@ -209,5 +267,4 @@ What was not checked
   widest rule spacing, because cells are selected by their boxes.
 * The paths that end with status 2 on a shape without a layer, or on a rule shape on a layer
   that the check cannot classify, were not exercised, since no such shape was planted.
-* The top was not run through ``ndr-check-bad``. The planting code does not depend on the
-  level.
+* The broken copies of the script were not run again with the taper judged at the pair.
