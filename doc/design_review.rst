@@ -389,7 +389,9 @@ shows the result.
        project's scripts on the 1.2 databases and the hand-off, in one invocation, with at
        most one top-level sign-off run at a time. Release 1.2 is signed off only by one
        invocation that passes with no step run again.
-     - the release run of 1.2, not yet made (README, Status)
+     - open: the first release run of 1.2 (``release-1.2-first``, commit 2da6ce4) was
+       stopped after 2 h 53 min, when ``ndr-check-bad`` had failed on the 1.2 partition
+       (G4 below, runs/release12_first.rst); no release run has passed
    * - G2
      - ``make signoff`` signed off every release built so far and took 5 h 02 min for
        1.1. A third top's sign-off would take it past six hours.
@@ -397,8 +399,9 @@ shows the result.
      - ``make signoff`` builds the chain through release 1.2 and signs off the 1.2 levels.
        ``make signoff-1.0`` and ``make signoff-1.1`` sign off the earlier releases on the
        same build folder, and ``make checks-1.0`` and ``make eco-checks`` run their scripts.
-     - ``make signoff-1.0`` and ``make signoff-1.1`` at the release commit of 1.2, not yet
-       run (README, Status)
+     - release 1.0's partition and top and release 1.1's top signed off at commit 1ddded3,
+       whose build inputs the release of 1.2 keeps, on the development build folder (README,
+       Release 1.2)
    * - G3
      - doc/budgets.rst, which the hand-off of 1.1 carries, gives its tables from the
        databases of release-1 (``top-eco-9``), while the top of 1.1 is ``top-error-11``.
@@ -420,5 +423,10 @@ shows the result.
        a database and fails on a planted wire (``make ndr-check``, ``make ndr-check-bad``).
        Within 0.1 um of the net's own pin the rule tapers to the default spacing, as a
        router tapers a rule at its pins, and those pairs are counted apart. Nothing else
-       is exempt.
-     - runs/ndr_spacing.rst, on both released databases and both 1.2 databases
+       is exempt. That taper first took a whole rule shape when any of it came near a pin,
+       and so passed the planted copy of the 1.2 partition (``release-1.2-first``); it now
+       takes only the part of the shape that is too near, which must lie within 0.1 um of
+       a pin. The 6 and 18 pairs that this finds, pin access of clock buffers 8 to 13 nm
+       beyond the taper, are waived by name with their reason (flow/ndr_waivers_*.txt).
+     - runs/ndr_spacing.rst, on both released databases and both 1.2 databases, each with
+       its planted copy

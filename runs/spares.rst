@@ -117,7 +117,9 @@ is most of the change. The spares add 10.3 uW of leakage, 0.9% of the partition'
 release 1.2: target checks (utilization 53.9%, insertion delay 239.9 ps mean, skew 46.7 ps),
 scan shift through both chains with the 72 spare flops left out, four-state reset, each with
 its bad input, ``make spare-map`` and its 13 planted faults, and the non-default spacing
-check (the same 886 exempt and 890 taper pairs as release 1.0's partition, no violation).
+check (the same 886 exempt and 890 taper pairs as release 1.0's partition, no violation; with
+the check of commit 1ddded3, 884 taper pairs and the same 6 waived pairs as release 1.0's
+partition, runs/ndr_spacing.rst).
 
 .. figure:: images/spares_partition.png
    :width: 60%
@@ -212,7 +214,8 @@ faults, flat timing with the partition budgets of release 1.1 at SS and FF in bo
 (47,207 scan flops, with the 363 spare flops of both levels left out), four-state reset,
 ``make spare-map`` (worst distance 23.6 um, from a cell to an AOI21) with its 13 planted
 faults, and the non-default spacing check (the same 1,618 exempt and 1,701 taper pairs as
-release 1.1's top, no violation).
+release 1.1's top, no violation; with the check of commit 1ddded3, 1,683 taper pairs and the
+same 18 waived pairs as release 1.1's top).
 
 .. figure:: images/spares_top.png
    :width: 60%
@@ -234,11 +237,24 @@ sign-off runs read (``handoff: every file matches the sign-off records``).
 What was not run
 ----------------
 
-``make release`` has not been run, and neither level of release 1.2 has been through
-``--release``. Of the earlier releases' sign-off on this build folder, the configuration of
-release 1.0's partition (``make signoff-partition``, the first half of ``make signoff-1.0``)
-passed again at commit 269650b (SIGNOFF PASS, 28 checks, the recorded figures unchanged).
-Release 1.0's top and release 1.1's top were not signed off again here. The partition's placement and routing were done before the stage's
-final scripts, which differ from them only in the batch size and thread count that the
-make variables now pass (24 clusters and 8 threads, as the run used), so its stage stamp
-was written again by hand rather than the stage run a second time.
+No release run of 1.2 has passed. The first, ``release-1.2-first`` at commit 2da6ce4
+(runs/release12_first.rst), rebuilt the partition of this record equal by DEF, netlist and
+views, and its ``--release`` sign-off passed, before ``ndr-check-bad`` failed and the run was
+stopped in the top's routing. The top's ``--release`` sign-off has not been run.
+
+The earlier releases' configurations were signed off again on this build folder at commit
+1ddded3, whose build inputs the release of 1.2 keeps, with ``--record`` and their recorded
+figures unchanged: release 1.0's partition (``make signoff-partition``, SIGNOFF PASS, 28
+checks) and top (``make signoff-top`` with the variant ``eco``, SIGNOFF PASS, 29), and
+release 1.1's top (``make signoff-eco``, SIGNOFF PASS, 30). These are the steps of
+``make signoff-1.0`` and ``make signoff-1.1``, run without their build prerequisites, which
+the folder already held. Release 1.1's top was first run beside release 1.0's partition, whose
+sign-off empties its own report folder first: it read no partition report, counted the
+partitions' power as nothing (7.38 mW in place of 297.25 mW) and failed ``levels`` (``no run
+of its own has judged this GDS``). Its figures were not kept, and it was run again alone.
+
+The partition's placement and routing in this record were done before the stage's final
+scripts, which differ from them only in the batch size and thread count that the make
+variables now pass (24 clusters and 8 threads, as the run used), so its stage stamp was
+written again by hand rather than the stage run a second time. ``release-1.2-first`` then
+made the stage from nothing with the final scripts and came to the same layout.

@@ -52,10 +52,23 @@ SLVT share rises to 10.7% and 8.0%, and the spares add 10.3 and 10.7 uW of leaka
 project's scripts pass on both levels: target checks, flat timing with the partition budgets
 of release 1.1 (setup +35.6 ps at SS, hold +3.7 ps at FF), scan shift with the spare flops
 left out, four-state reset, the spare map (worst distance 24.3 um in the partition and 23.6
-um at the top) and the non-default spacing check. doc/budgets.rst is written from these
+um at the top) and the non-default spacing check (since commit 1ddded3 with 6 and 18 pairs
+of pin access waived by name, runs/ndr_spacing.rst). doc/budgets.rst is written from these
 databases (review finding G3), and `make handoff-spares` writes their hand-off, whose 14
-compared files all match the two sign-off records. Release 1.2 has no release run yet
-(Status), so release 1.1 stays the release to integrate.
+compared files all match the two sign-off records.
+
+Release 1.2 has no release run that passed, so release 1.1 stays the release to integrate.
+The first release run, `release-1.2-first` (`make release` at commit 2da6ce4 on an empty
+build folder, runs/release12_first.rst), rebuilt the partition of release 1.2 equal by DEF,
+netlist and views to `spares-partition-1`, and its `--release` sign-off passed (SIGNOFF PASS,
+30 checks, the record check comparing 16 figures). Its last partition step,
+`ndr-check-bad`, failed: the non-default spacing check passed the copy with planted wires,
+because its taper class took a whole rule segment when one end was near a pin. The same
+step had failed unseen in the development checks of `spares-partition-1`. The run was
+stopped after 2 h 53 min, in the top's routing. Commit 1ddded3 judges the taper at the pair
+and waives by name, with the reason, the 6 and 18 pairs of pin access that it then finds on
+both releases' databases (runs/ndr_spacing.rst); both planted copies of both levels fail as
+they must. Commit 1ddded3 also fixes every input of the 1.2 build for its release run.
 
 ![Top level of release 1.2 (run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
 
@@ -212,18 +225,24 @@ Closed:
   `make release` makes a release in one invocation with one top-level sign-off at a time
   (G1), `make signoff` signs off the 1.2 levels and each earlier release has targets of its
   own (G2).
+- The earlier releases' configurations pass at commit 1ddded3, whose build inputs the
+  release of 1.2 keeps, on the development build folder with `--record` and their recorded
+  figures unchanged: release 1.0's partition (SIGNOFF PASS, 28 checks) and top (29) by the
+  steps of `make signoff-1.0`, and release 1.1's top (30) by that of `make signoff-1.1`
+  (G2; runs/spares.rst tells of a first 1.1 run that was started beside the partition's
+  sign-off and failed `levels`).
+- The non-default spacing check judges its taper at the pair, and both levels' planted
+  copies fail it (G4, commit 1ddded3).
 
 Open (each listed in signoff/pending with its figure, or here):
-- Release 1.2 has no release run yet (review finding G1): `make release` has not been run
-  from a fresh clone. From the development runs it would take about 5 h 50 min: the chain to
-  the top of release 1.0 took 4 h 05 min in `release-1.1b`, the ERROR response ECO 6 min, the
-  top's spare stage 61 min (`spares-top-1`, 51 min of it routing, with a second round in
-  each spine batch), its sign-off 34 min at 12 threads with the flat timing beside it, and
-  the hand-off about 4 min. That leaves little room in a six-hour session, and the top's
-  spare routing, whose checks of the routed windows take more than half of it, is the step
-  to cut before the run.
-- `make signoff-1.0` and `make signoff-1.1` have not been run at a release commit of 1.2
-  (G2). Their configurations and databases are those of `release-1.1b`, which passed them.
+- Release 1.2 has no release run that passed (review finding G1). The first,
+  `release-1.2-first` at 2da6ce4, was stopped when `ndr-check-bad` failed (above). The next
+  is `make release` at commit 1ddded3 or a later commit with the same build inputs, with no
+  other run on the machine: from `release-1.1b` (4 h 11 min to the top of release 1.1), the
+  top's spare stage (61 min in `spares-top-1`), its sign-off (32 min on 12 cores) and the
+  hand-off (about 4 min), about 5 h 50 min, close to the six hours allowed. The top's spare
+  routing, whose checks of the routed windows take more than half of it, is the step that
+  could be cut, at the price of a new layout of the 1.2 top.
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
   that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.3 ps (+137.2 ps in
   release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
@@ -267,13 +286,13 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, the ERROR response ECO of release 1.1 and the spares of release 1.2, `signoff run --record` on both 1.2 levels, and the project's scripts on their databases (target checks, flat timing with the budgets of release 1.1, scan shift, four-state reset, the spare map and the non-default spacing check, each with its planted fault); the partition's chain runs while the top is built, and one top-level sign-off runs at a time. Before release 1.2 it also signed off the earlier releases: 5 h 02 min for release 1.1 (run `release-1.1b`), 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine |
+| `make signoff` | every level to GDS, the ERROR response ECO of release 1.1 and the spares of release 1.2, `signoff run --record` on both 1.2 levels, and the project's scripts on their databases (target checks, flat timing with the budgets of release 1.1, scan shift, four-state reset, the spare map and the non-default spacing check, each with its planted fault); the partition's chain runs while the top is built, at a lower priority, and one top-level sign-off runs at a time, on 12 cores. Before release 1.2 it also signed off the earlier releases: 5 h 02 min for release 1.1 (run `release-1.1b`), 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine |
 | `make release` | the release in one invocation: the chain of `make signoff` with `--release` at both 1.2 levels, then `make handoff-spares` |
-| `make signoff-1.0`, `make signoff-1.1`, `make checks-1.0` | sign-off of release 1.0's partition and top and of release 1.1's top on the same build folder, and release 1.0's scripts (release 1.1's are `make eco-checks`) |
+| `make signoff-1.0`, `make signoff-1.1`, `make checks-1.0` | sign-off of release 1.0's partition and top and of release 1.1's top on the same build folder, and release 1.0's scripts (release 1.1's are `make eco-checks`). A top's sign-off reads the report of the partition's: start it only once no sign-off of that partition is running, since a run empties its folder first |
 | `make spares-partition`, `make spares-views`, `make spares-top` | the spare stage on the partition of release 1.0, its views, and the stage on the top of release 1.1 with the partition of release 1.2, each as the flow variant `spares` (eco/spares.mk) |
 | `make signoff-spares-partition`, `make signoff-spares-top`, `make spares-checks`, `make handoff-spares` | sign-off of the 1.2 levels, the project's scripts on them, and the hand-off of release 1.2 under build/handoff_1.2 |
 | `make spare-map`, `make spare-map-bad`, `make spare-pictures` | the list of every spare with its place and tie nets and the worst distance from a cell to each kind (bound 25 um), its 13 planted faults, and the layout picture with the spares marked, on the database SPARE_MAP_ODB |
-| `make ndr-check`, `make ndr-check-bad` | the clock trees' non-default spacing over every rule net of the database NDR_ODB, and its failure on planted wires (runs/ndr_spacing.rst) |
+| `make ndr-check`, `make ndr-check-bad` | the clock trees' non-default spacing over every rule net of the database NDR_ODB, with the pairs that NDR_WAIVERS names (flow/ndr_waivers_partition.txt, flow/ndr_waivers_top.txt) counted apart, and its failure on planted wires (runs/ndr_spacing.rst) |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources under build/eco/src with its design.json, and its synthesis, which the ECO copies its decode from and its sign-off proves the ECO against |
 | `make eco-top` | the ERROR response ECO on the top of release 1.0, as the flow variant `ahb_error`: the edit, the nets that run over its cells, routing of the touched nets alone, timing and repair on the extraction, and the finishing steps (about 20 minutes on 8 threads) |
