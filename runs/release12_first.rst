@@ -79,3 +79,34 @@ min at 12 cores with the project's scripts beside it; the hand-off takes about 4
 is about 5 h 50 min. Commit 1ddded3 runs the partition's chain at a lower priority than the
 top's build and gives the top's sign-off 12 cores, neither of which changes a result. No
 other run may share the machine during the release run.
+
+``make release`` on the development build folder (commit 599902c)
+------------------------------------------------------------------
+
+To try the release's own steps before the next release run, ``make release`` was run once at
+commit 599902c (build inputs those of 1ddded3) on the development build folder, which holds
+``spares-partition-1`` and ``spares-top-1`` and every database before them. Every build step
+found its inputs unchanged by their content stamps, so this is not a release run: it ran the
+partition's chain at the lower priority, both levels' ``--release`` sign-off, the project's
+scripts with the new spacing check and its waivers, and the hand-off. It began at 16:47 UTC
+and ended after 34 min 10 s, at 12.3 GB at most, with every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS update_partition_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check_ndr_spacing: PASS: 0 violations not exempt, 886 exempt, 884 in the taper, 6 waived, ...
+   ndr-check-bad: PASS: the check failed on the planted copy and listed both planted shapes
+   SIGNOFF PASS row_updater_spares: 31 passed; not applicable: antenna, rebuilt, faults
+   check_ndr_spacing: PASS: 0 violations not exempt, 1618 exempt, 1683 in the taper, 18 waived, ...
+   ndr-check-bad: PASS: the check failed on the planted copy and listed both planted shapes
+   signoff: every step passed
+   handoff: every file matches the sign-off records
+   release: release 1.2 built, signed off and handed off
+
+Both ``--release`` runs' record checks compared their figures with runs/signoff.csv (16 at
+the partition, 17 at the top) and found them equal. The top's ``--release`` sign-off took
+1,203 s for its slowest check, drc, on 12 cores beside its scripts. Its ``levels`` check read
+the partition's ``--release`` report of the same invocation. The flat timing with the budgets
+of release 1.1 passed as in ``spares-top-1`` (setup +35.6 ps at SS, hold +3.7 ps at FF). The
+target checks, scan shift (12 chains, 47,207 scan flops at the top), four-state reset, the
+spare map and each planted fault passed at both levels.

@@ -68,7 +68,12 @@ step had failed unseen in the development checks of `spares-partition-1`. The ru
 stopped after 2 h 53 min, in the top's routing. Commit 1ddded3 judges the taper at the pair
 and waives by name, with the reason, the 6 and 18 pairs of pin access that it then finds on
 both releases' databases (runs/ndr_spacing.rst); both planted copies of both levels fail as
-they must. Commit 1ddded3 also fixes every input of the 1.2 build for its release run.
+they must. Commit 1ddded3 also fixes every input of the 1.2 build for its release run. At
+commit 599902c (the same build inputs), `make release` on the development build folder,
+where every build step was up to date, passed every step in 34 min: both levels'
+`--release` sign-off (SIGNOFF PASS, 30 and 31 checks, their record checks finding the
+figures of runs/signoff.csv), the project's scripts and the hand-off. It is not a release
+run, since it built nothing (runs/release12_first.rst).
 
 ![Top level of release 1.2 (run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
 
