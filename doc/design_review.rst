@@ -391,7 +391,9 @@ shows the result.
        invocation that passes with no step run again.
      - open: the first release run of 1.2 (``release-1.2-first``, commit 2da6ce4) was
        stopped after 2 h 53 min, when ``ndr-check-bad`` had failed on the 1.2 partition
-       (G4 below, runs/release12_first.rst); no release run has passed
+       (G4 below, runs/release12_first.rst); no release run has passed. ``make release`` on
+       the development build folder at 599902c, with every build step up to date, passed
+       every step in 34 min
    * - G2
      - ``make signoff`` signed off every release built so far and took 5 h 02 min for
        1.1. A third top's sign-off would take it past six hours.

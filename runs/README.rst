@@ -428,6 +428,18 @@ decided something.
      - 0
      - 8,624
      - spares.rst
+   * - ``release-1.2-first`` (8), at commit 2da6ce4
+     - ``make release`` from an empty build folder, stopped after 2 h 53 min in the top's
+       detailed routing once ``ndr-check-bad`` had failed on the 1.2 partition; the 1.2
+       partition rebuilt equal to ``spares-partition-1`` by DEF, netlist and views, its
+       ``--release`` sign-off SIGNOFF PASS (30)
+     - 0 (+0.0369, partition)
+     - 0
+     - +0.0066 at FF
+     - not read
+     - 0
+     - 7,883
+     - release12_first.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.
