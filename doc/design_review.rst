@@ -389,11 +389,12 @@ shows the result.
        project's scripts on the 1.2 databases and the hand-off, in one invocation, with at
        most one top-level sign-off run at a time. Release 1.2 is signed off only by one
        invocation that passes with no step run again.
-     - open: the first release run of 1.2 (``release-1.2-first``, commit 2da6ce4) was
-       stopped after 2 h 53 min, when ``ndr-check-bad`` had failed on the 1.2 partition
-       (G4 below, runs/release12_first.rst); no release run has passed. ``make release`` on
-       the development build folder at 599902c, with every build step up to date, passed
-       every step in 34 min
+     - ``release-1.2`` (runs/release12.rst): ``make release`` at commit 8795823, whose build
+       inputs are those of 1ddded3, in a fresh clone on an empty build folder, passed every
+       step with none run again, in 6 h 02 min (2 min 24 s over the six hours that the
+       release was to end within, listed in the README, Status). The first release run of 1.2
+       (``release-1.2-first``, commit 2da6ce4) was stopped after 2 h 53 min, when
+       ``ndr-check-bad`` had failed on the 1.2 partition (G4 below, runs/release12_first.rst)
    * - G2
      - ``make signoff`` signed off every release built so far and took 5 h 02 min for
        1.1. A third top's sign-off would take it past six hours.

@@ -10,20 +10,25 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Release 1.1 is the release to integrate. Its release run, release-1.1b at commit 4eb46e6,
-rebuilds the partition, the top of release 1.0 and the ECO from an empty build folder, and
-its top is the layout of run top-error-11. These notes are read on top-error-11's records,
-whose figures the release run's equal. An earlier release run at commit eed2abf,
-release-1.1, took the layout of run top-error-8 as its top. It was replaced, because that
-ECO left the fabric read data paths with less setup than in release 1.0 (the design review,
-finding F6). Release 1.0's hand-off stays buildable by ``make handoff``, and its slave
-answers every access with OKAY.
+Release 1.2 is the release to integrate. Its release run, release-1.2 at commit 8795823,
+rebuilds from an empty build folder the partition and the top of release 1.0, the ECO of
+release 1.1 and the spare stages of both levels, and signs both levels off with
+``--release``. Its levels are the layouts of the runs spares-partition-1 and spares-top-1
+(runs/spares.rst). Release 1.2 adds spare cells to both levels and changes no function, pin,
+outline or cell place of release 1.1 (Metal-only ECOs below). The figures of these notes
+were read on release 1.1's top, top-error-11, and the partition of release-1, unless a row
+names a run of release 1.2. runs/spares.rst compares every sign-off figure of both levels of
+release 1.2 with release 1.1: every worst setup and hold is within 1 ps but the partition's
+shift setup at FF (-1.4 ps of 3,085 ps) and the top's functional setup at FF (-1.5 ps of 266
+ps), and the spares add 10.3 and 10.7 uW of leakage.
 
-Release 1.2 adds spare cells to both levels and changes no function, pin, outline or cell
-place of release 1.1 (Metal-only ECOs below). Its levels are the runs ``spares-partition-1``
-and ``spares-top-1`` (runs/spares.rst), signed off in the development build. Until a release
-run signs release 1.2 off, release 1.1 stays the one to integrate, and the figures of these
-notes are release 1.1's unless a row names a run of release 1.2.
+Release 1.1's release run, release-1.1b at commit 4eb46e6, rebuilt the partition, the top
+of release 1.0 and the ECO from an empty build folder, and its top is the layout of run
+top-error-11, whose figures the release run's equal. An earlier release run of 1.1 at commit
+eed2abf, release-1.1, took the layout of run top-error-8 as its top. It was replaced, because
+that ECO left the fabric read data paths with less setup than in release 1.0 (the design
+review, finding F6). Release 1.0's hand-off stays buildable by ``make handoff``, and its
+slave answers every access with OKAY.
 
 Run top-error-11 (flow variant ``ahb_error``) is a functional ECO of top-eco-9, the top of
 release 1.0, that adds the AHB-Lite ERROR response (the interface description, Responses).
@@ -58,6 +63,11 @@ Instantiation
 the partition's default), and every netlist and view of the hand-off holds that build.
 Another lane count needs both levels built again. Connect every port of the interface
 description, Ports. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
+
+``make handoff-spares`` writes the hand-off of release 1.2 into build/handoff_1.2: the same
+files as below, from the top of the flow variant ``spares`` and the partition of the same
+variant, with the partition's sign-off constraints. In run release-1.2, the release, all 14
+compared files matched the records of the two ``--release`` sign-off runs of release 1.2.
 
 ``make handoff-eco`` writes the hand-off of release 1.1 into build/handoff_1.1. It takes the
 top of the flow variant ``ahb_error`` and the partition from release-1, and
@@ -828,15 +838,15 @@ pending list or among the open items of the README, Status.
      - met
      - top-error-11, scan shift and reset simulations
    * - Sign-off in one piece
-     - In run release-1.1b at commit 4eb46e6, ``make signoff`` in one invocation from a
-       fresh clone on an empty build folder rebuilt every level equal to its development
-       run. Sign-off passed with ``--record`` and with ``--release`` on the partition, on
-       the ECO's top (the layout of top-error-11) and on the top of release 1.0; the 1.0
-       top's ``--record`` run, killed for lack of memory in the first invocation, and the
-       ``--release`` runs were run afterwards on the same build folder.
+     - In run release-1.2 at commit 8795823, ``make release`` in one invocation from a fresh
+       clone on an empty build folder rebuilt every level with the figures of its development run, signed
+       off both levels of release 1.2 with ``--release``, ran the project's scripts on them and
+       wrote the hand-off, and every step passed with none run again. Release 1.1 was made
+       by run release-1.1b, whose ``--release`` runs and one ``--record`` run were run after
+       its first invocation.
      - one run
      - met
-     - release-1.1b
+     - release-1.2
    * - Mutant survivors of the ECO
      - survivors 0 and 4 (``u_ahb_slave.scan_en`` stuck at 0 at the ``scan_en`` pins of
        ``u_config_crossing`` and ``u_north_output_0``) and 5 (``config_valid`` stuck at 1 at

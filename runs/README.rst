@@ -440,6 +440,19 @@ decided something.
      - 0
      - 7,883
      - release12_first.rst
+   * - ``release-1.2`` (8), at commit 8795823
+     - ``make release`` from an empty build folder in one invocation, every step passed in
+       6 h 02 min: the partition, the 1.0 top, the 1.1 ECO and both levels' spares rebuilt with the figures of
+       their development runs; ``--release`` SIGNOFF PASS at the 1.2 partition (30) and the
+       1.2 top (31); the project's scripts; ``make handoff-spares`` matches all 14 compared
+       files
+     - 0 (+0.0356, top)
+     - 0
+     - +0.0037 at FF
+     - not read
+     - 0
+     - 8,624
+     - release12.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

@@ -5,8 +5,8 @@ First release run of 1.2 (``release-1.2-first``, stopped)
 repository, with build/ a link to a new, empty folder and 8 threads for the flow. It began at
 12:38 UTC and was stopped by hand at 15:31, after 2 h 53 min, once one of its steps had
 failed, so that the invocation could no longer pass (review finding G1 asks for one that
-passes with no step run again). It is not a release: release 1.2 has no release run that
-passed.
+passes with no step run again). It is not a release: release 1.2 was
+built and signed off by the later run ``release-1.2`` (runs/release12.rst).
 
 What it did
 -----------

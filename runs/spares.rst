@@ -237,10 +237,12 @@ sign-off runs read (``handoff: every file matches the sign-off records``).
 What was not run
 ----------------
 
-No release run of 1.2 has passed. The first, ``release-1.2-first`` at commit 2da6ce4
+The first release run of 1.2, ``release-1.2-first`` at commit 2da6ce4
 (runs/release12_first.rst), rebuilt the partition of this record equal by DEF, netlist and
 views, and its ``--release`` sign-off passed, before ``ndr-check-bad`` failed and the run was
-stopped in the top's routing. The top's ``--release`` sign-off has not been run.
+stopped in the top's routing. The release run ``release-1.2`` at commit 8795823
+(runs/release12.rst) rebuilt both levels of this record and signed them off with
+``--release``.
 
 The earlier releases' configurations were signed off again on this build folder at commit
 1ddded3, whose build inputs the release of 1.2 keeps, with ``--record`` and their recorded

@@ -9,10 +9,11 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 900 MHz core clock: four hardened `update_partition` instances, each with eight
 `fakeregfile_128x64` macros, stand around a spine in the top level `row_updater`.
 
-![Top level of release 1.1 (run top-error-11, drawn by make eco-pictures): the ERROR response ECO on the top of release 1.0, whose cells are the small mark at the register slave, middle left of the spine](runs/images/release11b_top.png)
+![Top level of release 1.2 (run release-1.2, the layout of run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
 
-Release 1.2 adds spare cells to the base layers of the partition and the top, so that a
-later fix can be made in metal alone (Release 1.2 below).
+Release 1.2, the release to integrate, adds spare cells to the base layers of the partition
+and the top, so that a later fix can be made in metal alone (Release 1.2 below). The top of
+release 1.1 is drawn in runs/images/release11b_top.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
@@ -36,46 +37,44 @@ alone, and keeps every other cell and wire. Each level has its own sign-off conf
 signoff/update_partition_spares.toml and signoff/row_updater_spares.toml, with the level's
 locked limits, a `[frozen]` table and its own targets.
 
-Both levels of release 1.2 are built and signed off in the development build, with the
-scripts and configurations of commit 46c45f6 (later commits change only documents, records
-and pictures): the partition as run `spares-partition-1` and the top as
-run `spares-top-1` (runs/spares.rst), each SIGNOFF PASS with `--record` (29 and 30 checks).
-Their `[frozen]` checks find no change of pins, pin order, outline or placement, and every
-target is met exactly: 1,152 and 1,200 cells added, none removed or moved, and 183 and 177
-nets routed again, the spares' tie nets and the nets whose wires they displaced. Sign-off
-counts each spare flop against the clock tree and the logic, although its clock is tied low,
-so neither is kept. Against release 1.1 every worst setup and hold is within 1 ps but two
-paths with their reasons: the partition's shift setup at FF (-1.4 ps of 3,085 ps) and the
-top's functional setup at FF (-1.5 ps of 266 ps, `rout0_ready`), both from a reference
-clock arrival about 1 ps later. Slew, IR drop and the hold-buffer share are as before, the
-SLVT share rises to 10.7% and 8.0%, and the spares add 10.3 and 10.7 uW of leakage. The
-project's scripts pass on both levels: target checks, flat timing with the partition budgets
-of release 1.1 (setup +35.6 ps at SS, hold +3.7 ps at FF), scan shift with the spare flops
-left out, four-state reset, the spare map (worst distance 24.3 um in the partition and 23.6
-um at the top) and the non-default spacing check (since commit 1ddded3 with 6 and 18 pairs
-of pin access waived by name, runs/ndr_spacing.rst). doc/budgets.rst is written from these
-databases (review finding G3), and `make handoff-spares` writes their hand-off, whose 14
-compared files all match the two sign-off records.
+Both levels of release 1.2 were first built and signed off in the development build, with
+the scripts and configurations of commit 46c45f6: the partition as run `spares-partition-1`
+and the top as run `spares-top-1` (runs/spares.rst), each SIGNOFF PASS with `--record` (29
+and 30 checks). Their `[frozen]` checks find no change of pins, pin order, outline or
+placement, and every target is met exactly: 1,152 and 1,200 cells added, none removed or
+moved, and 183 and 177 nets routed again, the spares' tie nets and the nets whose wires they
+displaced. Sign-off counts each spare flop against the clock tree and the logic, although
+its clock is tied low, so neither is kept. Against release 1.1 every worst setup and hold is
+within 1 ps but two paths with their reasons: the partition's shift setup at FF (-1.4 ps of
+3,085 ps) and the top's functional setup at FF (-1.5 ps of 266 ps, `rout0_ready`), both from
+a reference clock arrival about 1 ps later. Slew, IR drop and the hold-buffer share are as
+before, the SLVT share rises to 10.7% and 8.0%, and the spares add 10.3 and 10.7 uW of
+leakage. The project's scripts pass on both levels: target checks, flat timing with the
+partition budgets of release 1.1 (setup +35.6 ps at SS, hold +3.7 ps at FF), scan shift with
+the spare flops left out, four-state reset, the spare map (worst distance 24.3 um in the
+partition and 23.6 um at the top) and the non-default spacing check (since commit 1ddded3
+with 6 and 18 pairs of pin access waived by name, runs/ndr_spacing.rst). doc/budgets.rst is
+written from these databases (review finding G3).
 
-Release 1.2 has no release run that passed, so release 1.1 stays the release to integrate.
-The first release run, `release-1.2-first` (`make release` at commit 2da6ce4 on an empty
-build folder, runs/release12_first.rst), rebuilt the partition of release 1.2 equal by DEF,
-netlist and views to `spares-partition-1`, and its `--release` sign-off passed (SIGNOFF PASS,
-30 checks, the record check comparing 16 figures). Its last partition step,
-`ndr-check-bad`, failed: the non-default spacing check passed the copy with planted wires,
-because its taper class took a whole rule segment when one end was near a pin. The same
-step had failed unseen in the development checks of `spares-partition-1`. The run was
-stopped after 2 h 53 min, in the top's routing. Commit 1ddded3 judges the taper at the pair
-and waives by name, with the reason, the 6 and 18 pairs of pin access that it then finds on
-both releases' databases (runs/ndr_spacing.rst); both planted copies of both levels fail as
-they must. Commit 1ddded3 also fixes every input of the 1.2 build for its release run. At
-commit 599902c (the same build inputs), `make release` on the development build folder,
-where every build step was up to date, passed every step in 34 min: both levels'
-`--release` sign-off (SIGNOFF PASS, 30 and 31 checks, their record checks finding the
-figures of runs/signoff.csv), the project's scripts and the hand-off. It is not a release
-run, since it built nothing (runs/release12_first.rst).
+Release 1.2 is commit 8795823 (tag v1.2), built and signed off by run `release-1.2`
+(runs/release12.rst): `make release` in one invocation, in a fresh clone on an empty build
+folder with no other run on the machine. It rebuilt the partition and the top of release
+1.0, the ECO of release 1.1 and the spare stages of both levels, signed off both 1.2 levels
+with `--release` (SIGNOFF PASS, 30 and 31 checks, whose record checks find the figures
+of runs/signoff.csv that the development runs wrote), ran the project's scripts on them
+and wrote the hand-off under build/handoff_1.2, whose 14 compared files match the two
+sign-off records. Every step passed and none was run again, in 6 h 02 min, its largest process at 25.2 GB and 41.5 GB in use on the machine at most
+(review finding G1), 2 min 24 s over the six hours that the release was to end within (Status). Commit 8795823 has the build inputs of commit 1ddded3: the commits
+between change only documents and records. The development build folder was not on the machine of the release run, so its layouts were compared with the development runs by their figures and pictures, not file by file: both record checks find the recorded figures (16 and 17) equal, the spare stages print the same placement, displacement and extraction figures as `spares-partition-1` and `spares-top-1`, and both levels' spare pictures are byte-equal to those of runs/images.
 
-![Top level of release 1.2 (run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
+Two earlier release runs of 1.2 did not pass. The first, `release-1.2-first` at commit
+2da6ce4 (runs/release12_first.rst), was stopped after 2 h 53 min when `ndr-check-bad` had
+failed: the non-default spacing check passed the copy with planted wires, because its taper
+class took a whole rule segment when one end was near a pin. Commit 1ddded3 judges the taper
+at the pair and waives by name, with the reason, the 6 and 18 pairs of pin access that it
+then finds on both releases' databases (runs/ndr_spacing.rst). A second start of
+`make release` at commit 8795823 ended after about one hour, when the machine that it ran on
+was shut down; nothing of it is on record.
 
 ## Release 1.1
 
@@ -134,41 +133,42 @@ unchanged by their content stamps.
 
 ## Targets and results
 
-These are the figures of release 1.1, commit 4eb46e6: the partition of release 1.0 signed
-off with the budgets of release 1.1, and the ECO's top (variant `ahb_error`, run
-`top-error-11`), both rebuilt equal and signed off again by the release run `release-1.1b`,
-whose reports give the same figures but the bench's run time. Where a row's figure is unchanged from release 1.0 the
-last column names `release-1` or `top-eco-9`; runs/release.rst gives release 1.0's figures.
+These are the figures of release 1.2, commit 8795823, from the reports of run `release-1.2`
+(its two `--release` sign-off runs and the project's scripts on the 1.2 databases): the
+partition with its spares (variant `spares`, the layout of `spares-partition-1`) and the top
+with its spares (variant `spares`, the layout of `spares-top-1`). runs/spares.rst compares
+each with release 1.1, and runs/release.rst gives release 1.0's figures.
 Sign-off is the machine's `signoff` command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Latency, last element in to first element out | 32 cycles | 30 cycles (26 at two lanes) | bench `workload` in sign-off, `make test-lanes2` |
 | Throughput at 1 lane | a row every 32 cycles | a row every 32 cycles | bench `workload` in sign-off |
-| Setup, partition, routed, SS / TT / FF | at least 0 | +0.0368 / +0.120 / +0.146 ns | `release-1.1b`, sign-off with the budgets of release 1.1 |
-| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0206 / +0.0150 / +0.0068 ns | `release-1.1b`, sign-off |
-| Slew, partition | 0.32 ns | no pin over | `release-1.1b`, sign-off |
-| Setup, top, routed, SS / TT / FF | at least 0 | +0.0349 / +0.189 / +0.266 ns (`ahb_hrdata[7]` at SS; release 1.0 +0.0276 ns at `ahb_hrdata[9]`) | `top-error-11`, sign-off of the ECO's top |
-| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0079 / +0.0046 ns (release 1.0's) | `top-error-11`, sign-off |
-| Slew, top | 0.32 ns | no pin over, worst 0.274 ns | `top-error-11`, sign-off |
-| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +34.9 ps at SS, hold +4.6 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `top-error-11`, `make flat-timing-signoff` on the ECO's top |
-| Partition budgets | every side within its share | met but the spine's update-out hold at FF, 2.3 ps short with its reason | doc/budgets.rst, `make flat-budgets-signoff` |
-| Partition utilization | 53% | 53.2% of the scan netlist and macros (56.9% final) | `release-1.1b` |
-| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.1b`, `top-error-11` |
-| SLVT share of cells | at most 25% per level | partition 9.2%, top 6.2% | `release-1.1b`, `top-error-11` |
-| Insertion delay at SS | at most 600 ps | 434.8 ps mean, 470.2 ps at most, over all levels (partition alone 239.7 ps mean) | `top-error-11`, target checks |
-| Skew at SS | at most 100 ps over all levels | 67.9 ps (partition alone 46.7 ps) | `top-error-11`, target checks |
-| Tap arrivals at SS | within 15 ps | 5.2 ps | `top-error-11`, target checks |
-| H-tree layers | M7, and M6 inside the spine | trunk 148.3 um and branches 74.2 / 74.5 um on M7, bars on M6 in the spine, lower layers only in stacks at the pins | `top-error-11`, target `htree_layers` |
-| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1.1b` (partition), `top-error-11`, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | partition 4.1%, top 4.75% (4,108) | `release-1.1b`, `top-error-11` |
-| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.1b`, `top-error-11`, sign-off |
-| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.1b`, `top-error-11` |
-| ECO, frozen and targets | pins, pin order, outline, placement kept; at most 120 cells added, 100 removed, 0 moved, 70 nets rerouted | kept but the tie cell of `ahb_hresp`; 20 added, 1 removed, 2 resized, 0 moved, 55 rerouted | `top-error-11`, sign-off `frozen` and `goals` |
+| Setup, partition, routed, SS / TT / FF | at least 0 | +0.0369 / +0.120 / +0.147 ns | `release-1.2`, sign-off with the budgets of release 1.1 |
+| Hold, partition, routed, SS / TT / FF | at least 0 | +0.0203 / +0.0147 / +0.0066 ns | `release-1.2`, sign-off |
+| Slew, partition | 0.32 ns | no pin over, worst 0.2815 ns | `release-1.2`, sign-off |
+| Setup, top, routed, SS / TT / FF | at least 0 | +0.0356 / +0.189 / +0.265 ns (`ahb_hrdata[7]` at SS; release 1.1 +0.0349 ns, release 1.0 +0.0276 ns) | `release-1.2`, sign-off |
+| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0088 / +0.0037 ns (release 1.1 +0.0093 / +0.0079 / +0.0046 ns) | `release-1.2`, sign-off |
+| Slew, top | 0.32 ns | no pin over, worst 0.2744 ns | `release-1.2`, sign-off |
+| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +35.6 ps at SS, hold +3.7 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `release-1.2`, `make flat-timing-signoff` |
+| Partition budgets | every side within its share | met but the spine's update-out hold at FF, 2.1 ps short with its reason | doc/budgets.rst (from `spares-top-1`), `make flat-budgets-signoff` |
+| Partition utilization | 53% | 53.9% of the scan netlist, taps, macros and spares (53.2% without the spares; 57.6% final) | `release-1.2`, target checks |
+| Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.2`, sign-off `frozen` |
+| SLVT share of cells | at most 25% per level | partition 10.7%, top 8.0% | `release-1.2`, target checks |
+| Insertion delay at SS | at most 600 ps | 435.0 ps mean, 470.3 ps at most, over all levels (partition alone 239.9 ps mean) | `release-1.2`, target checks |
+| Skew at SS | at most 100 ps over all levels | 68.4 ps (partition alone 46.7 ps) | `release-1.2`, target checks |
+| Tap arrivals at SS | within 15 ps | 5.2 ps | `release-1.2`, target checks |
+| H-tree layers | M7, and M6 inside the spine | trunk 148.3 um and branches 74.2 / 74.5 um on M7, bars on M6 in the spine, lower layers only in stacks at the pins | `release-1.2`, target `htree_layers` |
+| Clock-pin slew at TT | 60 ps | partition 26.7 ps; top 35.5 ps | `release-1.2`, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | partition 4.05%, top 4.67% | `release-1.2`, target checks |
+| Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.2`, sign-off |
+| DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.2` |
+| Spares, frozen and targets | pins, pin order, outline, placement kept; cells added equal to the plan's count, none removed or moved, nets rerouted at most the plan's count | kept; partition 1,152 added, 0 removed, 0 moved, 183 rerouted; top 1,200 added, 0 removed, 0 moved, 177 rerouted | `release-1.2`, sign-off `frozen` and `goals` |
+| Spare map | every standard cell within 25 um of a spare of each kind | worst 24.25 um in the partition, 23.62 um at the top | `release-1.2`, `make spare-map` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels and on the patched RTL, exclusions in signoff/ | sign-off `coverage` |
-| Mutants caught | the bars of `signoff` | pass on every configuration (ECO's top 27 of 30 and 20 of 20, release 1.0's top 29 of 30 and 19 of 20); survivors listed in signoff/pending | sign-off `mutants` |
-| Gate-level runs | every bench run on both netlists | 24 of 24 on the ECO's top (with `ahb_error`), 22 of 22 on release 1.0's, all at the partition | sign-off `gatesim` |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (ECO's top: 12 chains, 47,207 scan flops) | `release-1.1b`, `top-error-11`, tests/netlist |
+| Mutants caught | the bars of `signoff` | pass on both 1.2 configurations (partition 27 of 30 caught (1 proved equivalent), control 20 of 20 caught, top 27 of 30 caught, control 20 of 20 caught); survivors listed in signoff/pending | `release-1.2`, sign-off `mutants` |
+| Gate-level runs | every bench run on both netlists | 22 of 22 on the 1.2 partition, 24 of 24 on the 1.2 top (with ahb_error) | `release-1.2`, sign-off `gatesim` |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (top: 12 chains, 47,207 scan flops, spare flops left out) | `release-1.2`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
 allowed, a partition has 48,827 cells against 24,000 estimated and the top's own logic
@@ -238,27 +238,30 @@ Closed:
   sign-off and failed `levels`).
 - The non-default spacing check judges its taper at the pair, and both levels' planted
   copies fail it (G4, commit 1ddded3).
+- Release 1.2: `make release` in one invocation from a fresh clone at commit 8795823 (the
+  build inputs of 1ddded3) on an empty build folder, in which every step passed and none was
+  run again: the build, `--release` sign-off of both 1.2 levels, the project's scripts on them
+  and `make handoff-spares` (run `release-1.2`, runs/release12.rst; review finding G1).
 
 Open (each listed in signoff/pending with its figure, or here):
-- Release 1.2 has no release run that passed (review finding G1). The first,
-  `release-1.2-first` at 2da6ce4, was stopped when `ndr-check-bad` failed (above). The next
-  is `make release` at commit 1ddded3 or a later commit with the same build inputs, with no
-  other run on the machine: from `release-1.1b` (4 h 11 min to the top of release 1.1), the
-  top's spare stage (61 min in `spares-top-1`), its sign-off (32 min on 12 cores) and the
-  hand-off (about 4 min), about 5 h 50 min, close to the six hours allowed. The top's spare
-  routing, whose checks of the routed windows take more than half of it, is the step that
-  could be cut, at the price of a new layout of the 1.2 top.
+- The release run `release-1.2` took 6 h 02 min 24 s, over the six hours within which the
+  release of 1.2 was to end. Its critical path is the top's chain: the partition (57 min),
+  the top of release 1.0 to GDS (1 h 49 min), the ECO of release 1.0 with its full detailed
+  route (1 h 22 min), the ECO of release 1.1 (19 min), the top's spares (59 min) and the top's
+  sign-off (35 min) with the hand-off (2 min). Nothing was shortened, since each step rebuilds
+  a released database at its fixed thread count (runs/release12.rst).
 - Two read data ports of the ECO's top keep less setup than in release 1.0, because nets
   that the ECO routes again now run beside theirs: `ahb_hrdata[1]` +123.3 ps (+137.2 ps in
   release 1.0) and `ahb_hrdata[6]` +140.9 ps (+145.8 ps) at SS on the flow's extraction
   (runs/top_error.rst).
-- The spine's hold on the update outputs at FF stays 2.3 ps short of its share of the new
-  budget on the built layouts; every whole path keeps at least +8.9 ps (doc/budgets.rst).
+- The spine's hold on the update outputs at FF stays 2.1 ps short of its share of the new
+  budget on the layouts of release 1.2 (2.3 ps on those of release 1.1); every whole path
+  keeps at least +8.9 ps (doc/budgets.rst).
 - Twelve clock gates take their enable from a row port, and their gates' clocks arrive
   about 170 ps before the registers that the port budgets refer to. On the top of release
-  1.1 (`top-error-11`) the worst of them (`rout0_ready` to the skid gate of
-  `u_north_output_0`) keeps +53.1 ps at SS, the core clock's worst path (+53.2 ps in
-  release 1.0); on the earlier
+  1.2 the worst of them (`rout0_ready` to the skid gate of `u_north_output_0`) keeps +52.4 ps
+  at SS, the core clock's worst path (+53.1 ps on the top of release 1.1, `top-error-11`, and
+  +53.2 ps in release 1.0); on the earlier
   `top-eco-8` it kept +9.0 ps. One
   attempt (the skid gate without the ready) did not help and was not adopted
   (doc/design_review.rst, C6; runs/top_c6.rst).
@@ -292,7 +295,7 @@ pytest, and rumur for `make model`.
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
 | `make signoff` | every level to GDS, the ERROR response ECO of release 1.1 and the spares of release 1.2, `signoff run --record` on both 1.2 levels, and the project's scripts on their databases (target checks, flat timing with the budgets of release 1.1, scan shift, four-state reset, the spare map and the non-default spacing check, each with its planted fault); the partition's chain runs while the top is built, at a lower priority, and one top-level sign-off runs at a time, on 12 cores. Before release 1.2 it also signed off the earlier releases: 5 h 02 min for release 1.1 (run `release-1.1b`), 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine |
-| `make release` | the release in one invocation: the chain of `make signoff` with `--release` at both 1.2 levels, then `make handoff-spares` |
+| `make release` | the release in one invocation: the chain of `make signoff` with `--release` at both 1.2 levels, then `make handoff-spares`; 6 h 02 min for release 1.2 from an empty build folder (run `release-1.2`), with no other run on the machine, its largest process at 25.2 GB and 41.5 GB in use at most |
 | `make signoff-1.0`, `make signoff-1.1`, `make checks-1.0` | sign-off of release 1.0's partition and top and of release 1.1's top on the same build folder, and release 1.0's scripts (release 1.1's are `make eco-checks`). A top's sign-off reads the report of the partition's: start it only once no sign-off of that partition is running, since a run empties its folder first |
 | `make spares-partition`, `make spares-views`, `make spares-top` | the spare stage on the partition of release 1.0, its views, and the stage on the top of release 1.1 with the partition of release 1.2, each as the flow variant `spares` (eco/spares.mk) |
 | `make signoff-spares-partition`, `make signoff-spares-top`, `make spares-checks`, `make handoff-spares` | sign-off of the 1.2 levels, the project's scripts on them, and the hand-off of release 1.2 under build/handoff_1.2 |
