@@ -110,7 +110,8 @@ added here.
        and the partition used a gathered row read before the previous write-back completed.
      - serious
      - A miss takes only an invalid entry or one with count 0 and age 7, so an entry
-       survives the next eight headers of its channel. The gather engine may read a row
+       survives the next seven headers of its channel after its last use, and only the
+       eighth or a later one can take it. The gather engine may read a row
        only if the previous header of that row is at most eight headers back or its
        write-back has completed.
      - ``test=eviction``, ``test=flush``

@@ -218,8 +218,9 @@ On the west edge the clocks, resets, test and scan pins are all on M4. Of the 86
 AHB-Lite port
 -------------
 
-The register slave is an AHB-Lite slave with no wait state of its own, except while a commit
-waits for a busy transfer and while the fabric reset is asserted. Connect it as follows.
+The register slave is an AHB-Lite slave with no wait state of its own, except for any
+``CTRL`` write, whatever its bits, while a transfer is busy, and while the fabric reset is
+asserted. Connect it as follows.
 
 ====================  ===  ==============================================================
 Port                  Dir  Connect to
@@ -540,9 +541,9 @@ Reset             Minimum length             Effect
 * The slave holds ``ahb_hreadyout`` low in any data phase until its synchronized reset has
   been released, two or three ``fabric_clk`` edges after ``fabric_rst_n`` rises. An access
   of the ERROR kind then takes both cycles of the ERROR response.
-* ``ahb_hresp`` falls with the fabric reset. A reset asserted in the first cycle of an ERROR
-  response turns that cycle into a wait state, and the response starts again from its first
-  cycle once the reset has been released. A reset asserted in the second cycle lets the
+* A fabric reset asserted in the first cycle of an ERROR response drops ``ahb_hresp`` and
+  turns that cycle into a wait state, and the response starts again from its first cycle
+  once the reset has been released. A reset asserted in the second cycle lets the
   response end at its edge, and an address phase sampled there waits until the reset has
   been released. A core reset does not affect the response, because the register slave and
   its address decode are in the fabric domain.
@@ -557,8 +558,9 @@ No row enters before the first commit. After power-up, or after both resets toge
 ``rin<c>_ready`` stays low until software has written every register and committed, by
 ``CTRL`` = 1 (``CTRL.COMMIT``) or ``CTRL`` = 3 to commit and flush. After a fabric reset alone
 the core keeps its set and rows keep flowing, but every software register reads 0. Write
-every register and commit again then, since until that commit a core reset leaves
-``rin<c>_ready`` low. After a core reset alone no new commit is needed, because the fabric
+every register and commit again then, with ``FLUSH`` if a flush may not have reached the
+core, since until that commit a core reset leaves ``rin<c>_ready`` low. After a core reset
+alone no new commit is needed, because the fabric
 side sends the last committed set again once ``STATUS.CORE_READY`` rises. Read
 ``STATUS.BUSY`` until it is 0 before and after each commit. The interface description,
 Programming, gives the whole sequence. Every access of that sequence ends with OKAY, so an
@@ -571,7 +573,8 @@ The gather engine must keep two rules (the plan, Staged rows and the in-flight t
   left the block and its write-back has completed.
 * Before software writes ``CTRL.FLUSH``, the gather engine stops and waits until ``ROWS<c>``
   has counted every header that it gathered. From the flush on it waits for a row's last
-  write-back before it reads that row again.
+  write-back before it reads that row again. A core reset breaks the eight-header window as
+  a flush does.
 
 Metal-only ECOs
 ---------------
@@ -881,9 +884,12 @@ pending list or among the open items of the README, Status.
      - listed
      - release-1, sign-off mutants, review draw
    * - Row rate at two lanes
-     - a row every 20.0 cycles with hits, 22.5 with misses only and 20.7 in the workload
-       run. The two data credits at a partition's input allow a data beat every 2.5 cycles.
-       This is a figure of the RTL, not of a database.
+     - a row every 20.0 cycles with hits in the same slot, at worst 25.25 to 28.1 with hits
+       at distances 3 to 8 or misses only, 35.75 with two IDs alternating in the two slots
+       of one bank, and 20.7 in the workload run (the specification, Latency and
+       throughput). The two data credits at a partition's input allow a data beat every 2.5
+       cycles, and a row that follows the other slot of its bank waits for that row's
+       write-back. This is a figure of the RTL, not of a database.
      - a row every 16 cycles
      - open
      - ``make test-lanes2``, ``LANES`` is 1

@@ -49,11 +49,11 @@ Offset   Name              Acc   Contents
 =======  ================  ====  ========================================================
 0x000    ``CTRL``          W     bit 0 ``COMMIT``, bit 1 ``FLUSH``. Writing either bit as 1
                                  starts a commit; with ``FLUSH`` the commit also clears the
-                                 staged copies. Reads 0.
+                                 staged copies. Bits 31:2 are ignored. Reads 0.
 0x004    ``STATUS``        R     bit 0 ``BUSY`` (a transfer is in progress or waiting),
                                  bit 1 ``CORE_READY`` (the core is out of reset),
                                  bit 2 ``HOLDING_VALID``, bit 3 ``CONFIG_VALID`` (the core's
-                                 flag, from the last status transfer)
+                                 flag, from the last status transfer). Bits 31:4 read 0.
 0x008    ``BETA1``         RW    FP32
 0x00C    ``BETA2``         RW    FP32
 0x010    ``BETA1_C``       RW    FP32, normally 1 - ``BETA1``
@@ -61,7 +61,8 @@ Offset   Name              Acc   Contents
 0x018    ``EPSILON``       RW    FP32
 0x01C    ``STEP``          RW    32-bit step, copied into every output header
 0x020    ``BIAS``          RW    FP32 Adam bias-correction factor
-0x024    ``OPTIMIZER``     RW    bits 15:0, bit ``t`` = 1 selects Adam for table ``t``
+0x024    ``OPTIMIZER``     RW    bits 15:0, bit ``t`` = 1 selects Adam for table ``t``.
+                                 Bits 31:16 read 0.
 0x040    ``RATE<t>``       RW    FP32 learning rate of table ``t``, at 0x040 + 4t, t = 0..15
 0x080    ``ROWS<c>``       R     rows accepted on channel ``c``, at 0x080 + 4c
 0x090    ``HITS<c>``       R     hit rows on channel ``c``, at 0x090 + 4c
@@ -73,8 +74,17 @@ Such a write changes no register and starts no commit, and such a read returns 0
 other access ends with OKAY, a read of ``CTRL`` among them, which returns 0.
 
 ``ROWS<c>`` and ``HITS<c>`` count headers sent to the partition and wrap at 2^32. They are
-cleared by core reset and reach the registers by the status transfer, so a read shows a
-value a few cycles old. After a fabric reset they read 0 until the next status transfer.
+cleared by core reset and reach the registers by the status transfer, which the core repeats
+continuously. A read of ``ROWS<c>``, ``HITS<c>`` or ``CONFIG_VALID`` returns the core's value
+from at most 10 ``core_clk`` cycles plus 12 ``fabric_clk`` cycles before the edge that ends
+its data phase. After a fabric reset they read 0 until the next status transfer.
+
+``BUSY`` is 1 from a commit until the core has captured its set, a core reset between them
+included, and, while ``HOLDING_VALID`` is 1, from each rise of ``CORE_READY`` until the
+resent set has been captured. It falls once the acknowledge of the transfer has fallen.
+``CORE_READY`` reads 0 from at most 1 ``core_clk`` cycle plus 3 ``fabric_clk`` cycles after
+``core_rst_n`` falls, and reads 1 again from at most 12 ``core_clk`` cycles plus 3
+``fabric_clk`` cycles after ``core_rst_n`` rises.
 
 Responses
 ---------
@@ -103,8 +113,8 @@ samples the address phase.
    * - OKAY after wait states
      - ``ahb_hreadyout`` 0, ``ahb_hresp`` 0, repeated while the wait lasts, then as OKAY
      -
-     - a ``CTRL`` write while a transfer is busy, and any access while the fabric reset is
-       asserted (see Where requests meet)
+     - any ``CTRL`` write, whatever its bits, while a transfer is busy, and any access while
+       the fabric reset is asserted (see Where requests meet)
    * - ERROR
      - ``ahb_hreadyout`` 0, ``ahb_hresp`` 1
      - ``ahb_hreadyout`` 1, ``ahb_hresp`` 1
@@ -135,7 +145,8 @@ the rows before the commit, and rows use each committed set whole.
 ``EPSILON`` is one value for all tables. When Adagrad and Adam tables are in use together,
 the Adagrad rows also add eps x (1 - beta2^t). Flush (step 5) before you rewrite a table
 in memory outside the block. After a fabric reset every software register reads 0 and
-``HOLDING_VALID`` is 0, so write every register and commit again.
+``HOLDING_VALID`` is 0, so write every register and commit again, with ``FLUSH`` if a flush
+may not have reached the core.
 
 Where requests meet
 -------------------
@@ -161,10 +172,11 @@ state when the hit's header is sent decides how its gradient reaches the slot.
      - They alternate on even and odd cycles of the bank's write port. Neither waits, and
        the channel keeps a row every 128 cycles. Which of them takes the even cycles is free.
    * - Ingest and apply write-back in one bank, two lanes
-     - Apply writes and ingest waits for the cycle. This happens only when a miss finds no
-       slot in an idle bank or a hit follows its previous row closely. ``rin<c>_ready`` can
-       then fall for the cycles lost, so the channel runs below two elements a cycle. The
-       data do not change.
+     - Apply writes and ingest waits for the cycle. Ingest of a row waits for every write-back
+       cycle of the row before it on the channel when that row is in the other slot of the
+       same bank, whether either row is a hit or a miss. ``rin<c>_ready`` falls for the
+       cycles lost, so the channel runs below two elements a cycle. The worst rates are in
+       the specification, Latency and throughput. The data do not change.
    * - Hit, the previous row of the slot is queued (in the partition, not yet in apply)
      - Each gradient word waits in the delay buffer and is written in the previous row's
        write-back of that word. If the buffer fills, which happens only while apply is held
@@ -187,6 +199,11 @@ state when the hit's header is sent decides how its gradient reaches the slot.
    * - Miss with no entry that it may take
      - The channel holds the header until an entry is invalid or has count 0 and age 7.
        ``rin<c>_ready`` falls as soon as the beats behind the header fill the south stage.
+       The south stage holds the header and one data beat.
+   * - Header of a miss and the last output beat of a row whose entry it may take
+     - A header finds the row's count at 0 when it moves on ``rin<c>`` at a later edge than
+       the row's last output beat moves on ``rout<c>``. A header that moves at the same edge
+       or earlier may find either, and the slot that it takes may differ, but not its data.
    * - Miss that takes a staged copy
      - The copy is gone. The next header of that row is a miss and uses its gathered weight,
        moment and row state.
@@ -211,11 +228,15 @@ Registers and commits
    * - Commit while a transfer is busy
      - The data phase of the ``CTRL`` write is extended (``ahb_hreadyout`` low) until the
        transfer has ended. The commit then copies the software registers into the holding
-       set and completes with OKAY. A transfer ends only after the core has captured the
-       set, and the core captures only once every channel has sent the configuration beat of
-       the previous capture. While write-back holds ``rout<c>_ready`` low the wait can
-       therefore last as long as the back-pressure. Read ``BUSY`` before you commit to
-       avoid it.
+       set and completes with OKAY. A transfer is busy from the edge that ends a commit's
+       data phase, so a commit written in the next cycle waits and the core captures both
+       sets in order, with the flush of either. While ``HOLDING_VALID`` is 1 a transfer is
+       also busy from the cycle in which ``CORE_READY`` rises until the resent set has been
+       captured. A transfer ends only after the core has captured the set and the
+       acknowledge has fallen, and the core captures only once every channel has sent the
+       configuration beat of the previous capture. While write-back holds ``rout<c>_ready``
+       low the wait can therefore last as long as the back-pressure. Read ``BUSY`` before
+       you commit to avoid it.
    * - Register write right after a commit
      - The write changes only the software register. The holding set keeps the values that
        were present when the commit was written, so the core captures exactly those. The new
@@ -271,8 +292,9 @@ Resets
        in the fabric domain.
    * - AHB access in the first cycle after core reset
      - The slave is in the fabric domain and completes the access without extra wait
-       states, with OKAY or ERROR as in any other cycle. ``CORE_READY`` reads 0 until the core's ready level has passed the
-       synchronizer. ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` keep their last values
+       states, with OKAY or ERROR as in any other cycle. ``CORE_READY`` reads 1 again from
+       at most 12 ``core_clk`` cycles plus 3 ``fabric_clk`` cycles after ``core_rst_n``
+       rises (see Registers). ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` keep their last values
        until the first status transfer after the reset.
    * - Row beat offered in the first cycle after core reset
      - It is not taken. ``rin<c>_ready`` stays low until the core has captured its first

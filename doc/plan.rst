@@ -253,21 +253,24 @@ partition. An entry holds a valid bit, the table and row ID, a count of its rows
 the partition, and an age.
 
 * The count rises when a header is sent to the partition and falls when the merge passes
-  that row's last output beat.
+  that row's last output beat. At the ports, a header finds a row's count at 0 when it
+  moves on ``rin<c>`` at a later edge than that row's last output beat moves on
+  ``rout<c>``. A header that moves at the same edge or earlier may find either.
 * The age counts the headers sent on the channel since the entry was last used (allocated
   or hit), saturating at 7.
 * A header whose table and row ID match a valid entry is a hit. It goes to that entry's
   slot and resets the age.
 * A miss may take only an entry that is invalid, or whose count is 0 and whose age is 7.
   Among those it takes, in this order of preference, an entry in a bank where no entry has
-  a count above 0, then the oldest, then the lowest slot number. An invalid entry counts as
-  age 7. If no entry qualifies, the channel is held until one does. Configuration beats do
-  not age the entries.
+  a count above 0, then the oldest, then the lowest slot number. An invalid entry ranks by
+  its own age, which core reset sets to 0 and a flush leaves unchanged. If no entry
+  qualifies, the channel is held until one does. Configuration beats do not age the entries.
 
 Because at most seven entries can have been used by the last seven headers, an entry that
-qualifies always exists once the counts have drained. An entry survives at least the next
-eight headers of its channel after its last use, so a header always hits when the previous
-header of the same table and row ID on that channel is at most eight headers earlier.
+qualifies always exists once the counts have drained. An entry survives the next seven
+headers of its channel after its last use, and only the eighth or a later one can take it,
+so a header always hits when the previous header of the same table and row ID on that
+channel is at most eight headers earlier.
 
 The gather engine must follow one rule. It may read a row from the embedding table for a
 header only if the previous header of that row on the channel is at most eight headers
@@ -275,6 +278,7 @@ earlier, or if the last output beat of that previous row has left the block and 
 write-back has completed. In the first case the block ignores the gathered weight, moment
 and row state and uses its staged copy. A hit beyond eight headers, which happens when the
 entry has not been reused, also uses the staged copy, which then equals the written-back row.
+A core reset breaks the window as a flush does.
 
 Within the partition a row is either a miss, which takes its weight, moment and row state
 from the input, or a hit, which takes them from its slot and the slot's row-state register
@@ -332,9 +336,12 @@ two lanes.
 
 A bank's read port serves apply. Its write port is shared by ingest and apply. At one lane
 each needs it every second cycle, and a fixed even and odd alternation serves both when they
-meet in one bank. At two lanes both need it every cycle. Apply then has priority and ingest
-waits, which lowers the rate only when a miss finds no slot in an idle bank or a hit
-follows its predecessor closely.
+meet in one bank. At two lanes both need it every cycle. Apply then has priority, and
+ingest of a row waits while apply writes back the row before it on the channel when that
+row is in the other slot of the same bank. A hit in the same slot as the row before it
+does not wait for the words that it merges, and the credit limit below hides its other
+waits. A hit keeps the slot of its entry, and a miss avoids the wait only when an entry
+that it may take lies in a bank with no row in the partition.
 
 The delay buffer holds 16 gradient words at one lane and 32 at two. A partition holds at most
 four rows between ingest and the end of apply. Ingest waits for a gradient word while the
@@ -364,7 +371,7 @@ sets of the global values.
   the first copy. The fabric side sends the holding set only while this flag is set.
 * The core captures a set into its set that is not current, and only when every channel has
   sent the configuration beat of the previous capture. It then makes the captured set
-  current.
+  current. Core reset makes set 0 current, so the first capture after it loads set 1.
 * After a capture, each channel holds its next header until it has sent its configuration
   beat for the new set. It sends that beat only when no row of the channel that uses the
   partition set it overwrites is still in the partition (and, for a flush, when all its
@@ -423,6 +430,10 @@ Latency and throughput
 
 Latency counts from the edge that captures a row's last data beat in the south input
 register to the edge that launches its first data beat from the north output register.
+The latency holds for every row of a channel whose ``rout<c>_ready`` has stayed high since
+the channel last held no row. After ``rout<c>_ready`` has been low, rows that follow at the
+full input rate keep the delay that the stall added, because ingest and apply both take 128
+cycles a row at one lane.
 
 ==========================================================================  ======
 Step                                                                        Cycles
@@ -453,12 +464,32 @@ channel sustains a row every 128 cycles and the block a row every 32 cycles. The
 run measures a row every 32 cycles across the block (``FIGURE row_interval_cycles``).
 
 At two lanes (``make test-lanes2``) the latency is 26 cycles, and the block should give a
-row every 16 cycles. It gives one every 20.0 cycles when every row is a hit, whether the
-hit comes one, two, four or eight headers after its predecessor, every 22.5 cycles when
-every row is a miss, and every 20.7 cycles in the workload run. The partition's input holds
-two data credits, and each credit takes five cycles around its loop through the spine, so a
-channel sends a data beat only every 2.5 cycles and a row takes 80 cycles. That limit hides
-the wait of a hit for apply's write cycles.
+row every 16 cycles. The partition's input holds two data credits, and each credit takes
+five cycles around its loop through the spine, so a channel sends a data beat only every 2.5
+cycles and a row takes at least 80 cycles. A row that follows a row of the other slot of its
+bank waits for that row's 64 write-back cycles, which adds 63 to 65 cycles. The worst rates
+below hold for four channels that each repeat a rotation of ``d`` row IDs at the full input
+rate with ``rout<c>_ready`` high. They come from the worst placement of the rotation's
+slots, in which as many rows as possible follow the other slot of their bank, and were
+measured in that placement by a scratch probe (runs, Directed tests, Two lanes).
+
+====================================  ======================  ==========================
+Rows                                  Such rows per rotation  Worst, cycles a row (block)
+====================================  ======================  ==========================
+hits, ``d`` = 1 (same slot)            0                       20.0
+hits, ``d`` = 2                        2 of 2                  35.75
+hits, ``d`` = 3                        1 of 3                  25.25
+hits, ``d`` = 4, 6 or 8                ``d`` / 2 of ``d``      28.1
+hits, ``d`` = 5                        2 of 5                  26.1
+hits, ``d`` = 7                        3 of 7                  26.9
+misses only (``d`` of 9 or more)       4 of 8                  28.1
+====================================  ======================  ==========================
+
+A stream of misses repeats its slots every eight rows, because each miss can take only the
+entry that was used eight headers earlier, so at most four rows in eight follow the other
+slot of their bank. No traffic is slower than a row every 143 cycles on a channel (35.75
+across the block), which needs two IDs that alternate in the two slots of one bank. The
+workload run gives a row every 20.7 cycles.
 
 Floorplan
 ---------

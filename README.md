@@ -270,8 +270,12 @@ Open (each listed in signoff/pending with its figure, or here):
   project's own proof, and survivors 0 and 4 change only clock gates' test enables. In the
   review draw, survivor 94 of the top and survivor 24 of the partition are proved equivalent
   (`make test-proofs`, in CI); sign-off's own prover decides none of these.
-- At two lanes the block gives a row every 20 to 22.5 cycles against 16 (two data credits at
-  a partition's input); `LANES` is 1.
+- At two lanes the block gives a row every 20.0 cycles at best against 16, because the two
+  data credits at a partition's input allow a data beat every 2.5 cycles, and at worst every
+  35.75 cycles, when two row IDs alternate in the two slots of one bank, since a row waits
+  for the write-back of the row before it in the other slot of its bank (25.25 to 28.1 at
+  hit distances 3 to 8 and with misses only; doc/plan.rst, Latency and throughput). `LANES`
+  is 1.
 - Fed from 45 um bumps in place of its M9 pins, the top's grid reads 3.1% of drop in a
   scratch analysis on `top-route-2` (doc/plan.rst, Power grid); the package is not known.
 - The project checks `rebuilt` and `faults` have no entries.
