@@ -12,6 +12,7 @@ include flow/targets.mk
 include tests/netlist/netlist.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/ctrl_wait.mk
 include flow/spares_map.mk
 include flow/ndr.mk
 
@@ -20,7 +21,7 @@ include flow/ndr.mk
 all: partition-record top-record
 
 # CI: everything that runs in well under an hour on a fresh checkout
-test: test-function test-eco test-spares cases-check model-test test-lanes2 test-proofs partition-gpl test-early test-check-fails test-netlist test-mutants
+test: test-function test-eco test-spares test-ctrl test-ctrl-bad cases-check model-test test-lanes2 test-proofs partition-gpl test-early test-check-fails test-netlist test-mutants
 	@echo "test: all checks passed"
 
 # lock, design.json and the bench on both levels, and RTL coverage at the top, whose bench

@@ -1,0 +1,114 @@
+# CTRL wait of release 1.3: a metal-only ECO on the top of release 1.2
+
+# The frozen RTL and bench stay as they are. The copy under CTRL_SOURCES takes the ERROR
+# response patch of release 1.1 and then the CTRL wait patch, and the ECO's synthesis,
+# sign-off and tests read it.
+CTRL_HOME := $(FLOW_ROOT)/build/ctrl_wait
+CTRL_SOURCES := $(CTRL_HOME)/src
+CTRL_PATCHES := $(FLOW_ROOT)/eco/ahb_error.patch $(FLOW_ROOT)/eco/ctrl_wait.patch
+CTRL_DESIGN := $(CTRL_HOME)/design.json
+
+.PHONY: ctrl-src ctrl-synth ctrl-edit ctrl-top test-ctrl test-ctrl-bad
+ctrl-src ctrl-synth ctrl-edit ctrl-top test-ctrl test-ctrl-bad: SHELL := /bin/bash
+
+ctrl-src:
+	rm -rf $(CTRL_SOURCES) && mkdir -p $(CTRL_SOURCES)
+	cp -r $(addprefix $(FLOW_ROOT)/,$(ECO_COPY)) $(CTRL_SOURCES)/
+	for patch in $(CTRL_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(CTRL_SOURCES) < $$patch || exit 1; \
+	done
+	$(PYTHON) $(FLOW_ROOT)/eco/design_copy.py $(CTRL_SOURCES)/design.json \
+	  --prefix $(patsubst $(FLOW_ROOT)/%,%,$(abspath $(CTRL_SOURCES))) > $(CTRL_DESIGN)
+	@echo "ctrl-src: patched sources in $(CTRL_SOURCES)"
+
+# CI: the configuration's lock, design and bench on the patched copy
+test-ctrl: ctrl-src
+	@echo "test: signoff function checks of the CTRL wait"
+	$(SIGNOFF) run signoff/row_updater_ctrl_wait.toml --only lock,design,bench \
+	  --out build/signoff/row_updater_ctrl_wait.function
+
+# The bench run commits must fail on the configuration crossing of release 1.2, which lets a
+# CTRL write in the cycle after a commit overwrite the holding set.
+CTRL_BAD_SOURCES := $(CTRL_HOME)/src_bad
+test-ctrl-bad: ctrl-src
+	@echo "test: bench run commits on the configuration crossing of release 1.2"
+	rm -rf $(CTRL_BAD_SOURCES) && cp -r $(CTRL_SOURCES) $(CTRL_BAD_SOURCES)
+	cp $(FLOW_ROOT)/rtl/config_crossing.sv $(CTRL_BAD_SOURCES)/rtl/config_crossing.sv
+	if (cd $(CTRL_BAD_SOURCES) && $(PYTHON) tb/run_bench.py --work $(CTRL_HOME)/bench_bad --jobs $(BENCH_JOBS) \
+	    --run +test=commits) > $(CTRL_HOME)/bench_bad.log 2>&1; then \
+	  echo "test: commits passed on the crossing of release 1.2"; exit 1; fi
+	grep "BENCH FAIL" $(CTRL_HOME)/bench_bad/run.test=commits.log
+	@echo "test: commits failed on the crossing of release 1.2, as it must"
+
+# Synthesis of the patched RTL with the top's own settings, which the ECO's equivalence check
+# compares with the changed database. It runs again only when the content of what it reads
+# changes.
+CTRL_SYNTH_HOME := $(CTRL_HOME)/synth
+CTRL_SYNTH_NETLIST := $(CTRL_SYNTH_HOME)/results/asap7/row_updater/base/1_2_yosys.v
+CTRL_SYNTH_INPUTS = $(CTRL_SOURCES)/rtl/*.sv $(PARTITION_STUB) $(FLOW_ROOT)/flow/row_updater/config.mk \
+	$(FLOW_ROOT)/flow/row_updater/flow.sdc $(FLOW_ROOT)/constraints/row_updater.func.sdc \
+	$(SPARES_VIEWS)/update_partition_WC.lib $(SPARES_VIEWS)/update_partition_BC.lib
+ctrl-synth: ctrl-src partition-stub
+	source="$$(cat $(CTRL_SYNTH_INPUTS) | sha256sum)"; \
+	if [ -f $(CTRL_SYNTH_NETLIST) ] && [ "$$source" = "$$(cat $(CTRL_SYNTH_HOME)/source.sha256 2>/dev/null)" ]; then \
+	  echo "ctrl-synth: up to date"; exit 0; fi; \
+	rm -rf $(CTRL_SYNTH_HOME) && mkdir -p $(CTRL_SYNTH_HOME); \
+	sources="$$(ls $(CTRL_SOURCES)/rtl/*.sv | grep -v '/update_partition.sv$$' | tr '\n' ' ')$(PARTITION_STUB)"; \
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,WORK_HOME=$(CTRL_SYNTH_HOME) PARTITION_VIEWS=$(SPARES_VIEWS) \
+	  "VERILOG_FILES=$$sources" $(CTRL_SYNTH_HOME)/results/asap7/row_updater/base/1_synth.odb) \
+	  > $(CTRL_SYNTH_HOME)/make_synth.log 2>&1; status=$$?; [ $$status = 0 ] || { tail -20 $(CTRL_SYNTH_HOME)/make_synth.log; exit $$status; }; \
+	echo "$$source" > $(CTRL_SYNTH_HOME)/source.sha256
+	@echo "ctrl-synth: $(CTRL_SYNTH_NETLIST)"
+
+# The edit on the top of release 1.2: the new logic made from spare cells near the
+# configuration crossing, their tie inputs freed, and the wires of every touched net taken
+# off (flow/scripts/eco_ctrl_wait.tcl)
+CTRL_RELEASED_ODB := $(SPARES_TOP_ODB)
+CTRL_WORK := $(CTRL_HOME)/flow
+CTRL_RESULTS := $(FLOW_BUILD)/row_updater/results/asap7/row_updater/ctrl_wait
+CTRL_SCRIPTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_ctrl_wait.tcl route_touched.tcl route_touched.py eco_repair.tcl)
+CTRL_ROUTE_ROUNDS ?= 10
+CTRL_ROUTE_CORES ?= 8
+ctrl_script = PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,WORK_HOME=$(CTRL_WORK) $(SPARES_SETTINGS_row_updater) \
+	run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3))
+
+ctrl-edit:
+	@mkdir -p $(CTRL_WORK)
+	test -f $(CTRL_RELEASED_ODB) || { echo "ctrl-edit: no released database $(CTRL_RELEASED_ODB)"; exit 1; }
+	$(call ctrl_script,eco_ctrl_wait.tcl,ctrl_edit,ECO_INPUT_ODB=$(CTRL_RELEASED_ODB) \
+	  ECO_TOUCHED=$(CTRL_WORK)/touched.txt ECO_OUTPUT_ODB=$(CTRL_WORK)/edit.odb) \
+	  > $(CTRL_WORK)/edit.log 2>&1 || { tail -20 $(CTRL_WORK)/edit.log; exit 1; }
+	grep "^ECO" $(CTRL_WORK)/edit.log
+
+# Route the touched nets alone, time the result on its extraction, and finish it as the flow
+# variant ctrl_wait. No cell is added, so nothing is repaired: a miss stops the stage. It runs
+# again only when the released database or a script of the ECO changes.
+ctrl-top: ctrl-edit spares-views
+	source="$$(cat $(CTRL_RELEASED_ODB) $(CTRL_SCRIPTS) | sha256sum) $(CTRL_ROUTE_ROUNDS) $(CTRL_ROUTE_CORES)"; \
+	if [ -f $(CTRL_RESULTS)/6_final.gds ] && [ "$$source" = "$$(cat $(CTRL_RESULTS)/source.sha256 2>/dev/null)" ]; then \
+	  echo "ctrl-top: up to date"; exit 0; fi; \
+	rm -rf $(CTRL_RESULTS) && mkdir -p $(CTRL_RESULTS); \
+	echo "ctrl-top: routing the $$(wc -l < $(CTRL_WORK)/touched.txt) touched nets"; \
+	$(call ctrl_script,route_touched.tcl,ctrl_route,ROUTE_INPUT_ODB=$(CTRL_WORK)/edit.odb \
+	  ROUTE_NETS=$(CTRL_WORK)/touched.txt ROUTE_OUTPUT_ODB=$(CTRL_WORK)/routed.odb \
+	  ROUTE_WORK_DIR=$(CTRL_WORK)/route ROUTE_ROUNDS=$(CTRL_ROUTE_ROUNDS) ROUTE_MARKERS=guard \
+	  NUM_CORES=$(CTRL_ROUTE_CORES)) > $(CTRL_WORK)/route.log 2>&1 || { tail -20 $(CTRL_WORK)/route.log; exit 1; }; \
+	grep "^route_touched:" $(CTRL_WORK)/route.log | tail -2; \
+	$(call ctrl_script,eco_repair.tcl,ctrl_extract,ECO_INPUT_ODB=$(CTRL_WORK)/routed.odb ECO_EXTRACT_ONLY=1 \
+	  ECO_SDC=$(dir $(CTRL_RELEASED_ODB))6_final.sdc ECO_SPEF=$(CTRL_WORK)/routed.spef) \
+	  > $(CTRL_WORK)/extract.log 2>&1 || { tail -20 $(CTRL_WORK)/extract.log; exit 1; }; \
+	$(call ctrl_script,eco_repair.tcl,ctrl_timing,ECO_INPUT_ODB=$(CTRL_WORK)/routed.odb ECO_REPORT_ONLY=1 \
+	  ECO_SDC=$(dir $(CTRL_RELEASED_ODB))6_final.sdc ECO_SPEF=$(CTRL_WORK)/routed.spef \
+	  ECO_REPORT=$(CTRL_WORK)/paths.txt) \
+	  > $(CTRL_WORK)/timing.log 2>&1 || { tail -20 $(CTRL_WORK)/timing.log; exit 1; }; \
+	slack="$$(grep "^ECO before: setup" $(CTRL_WORK)/timing.log)"; \
+	[ -n "$$slack" ] || { echo "ctrl-top: no slack line in $(CTRL_WORK)/timing.log"; exit 1; }; \
+	echo "$$slack" | sed 's/^ECO before/ctrl-top: with its flow extraction/'; \
+	echo "$$slack" | awk '{ sub(",", "", $$4); if ($$4 + 0 < 0 || $$6 + 0 < 0) exit 1 }' || \
+	  { echo "ctrl-top: the ECO misses timing on its flow extraction"; exit 1; }; \
+	cp $(CTRL_WORK)/routed.odb $(CTRL_RESULTS)/5_route.odb; \
+	cp $(dir $(CTRL_RELEASED_ODB))6_final.sdc $(CTRL_RESULTS)/5_route.sdc; \
+	PROJECT_ROOT=$(FLOW_ROOT) $(call FLOW_ORFS,row_updater,$(SPARES_SETTINGS_row_updater) FLOW_VARIANT=ctrl_wait do-finish do-gds) \
+	  > $(CTRL_WORK)/finish.log 2>&1 || { tail -20 $(CTRL_WORK)/finish.log; exit 1; }; \
+	echo "$$source" > $(CTRL_RESULTS)/source.sha256
+	@echo "ctrl-top: $(CTRL_RESULTS)/6_final.odb"
