@@ -280,6 +280,10 @@ Resets
        for an access of the ERROR kind, with the two cycles of the ERROR response. A write
        takes effect, and a read returns the value after reset. The software registers read 0, and
        ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` read 0 until the next status transfer.
+       ``CORE_READY`` reads 0 until the core's ready level has passed its synchronizer again,
+       two ``fabric_clk`` edges after the release. In the first cycle after the release
+       ``BUSY`` reads 1 and a ``CTRL`` write waits, while the sender checks that the
+       acknowledge is low.
    * - Fabric reset asserted in cycle 1 of an ERROR response
      - ``ahb_hresp`` falls with the reset, so the edge that ends cycle 1 sees a wait state
        with OKAY. The access then waits as any access in reset does, and once the reset has
