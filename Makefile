@@ -66,23 +66,24 @@ test-netlist: partition-gpl
 	@echo "test: scan shift and four-state reset on the partition's netlist"
 	$(MAKE) --no-print-directory scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad
 
-# Release 1.2: every level from its sources to GDS, the ECO of release 1.1 on the released
-# top, the spares of release 1.2 on both levels (eco/spares.mk), the sign-off command on the
-# 1.2 levels and the project's scripts on their databases. The partition's chain (its spares,
-# views, sign-off and scripts) runs while the top is built; the top's spares follow, then its
-# sign-off beside its scripts and, once the sign-off has timed the top, its flat timing. At
-# most one top-level sign-off runs at a time. Each step runs
-# even when an earlier one fails, and the target fails at the end. SIGNOFF_FLAG is --record
-# for make signoff and --release for make release.
+# Release 1.3: every level from its sources to GDS, the ECO of release 1.1 on the released
+# top, the spares of release 1.2 on both levels (eco/spares.mk), the CTRL wait of release 1.3
+# on the top (eco/ctrl_wait.mk), the sign-off command on the 1.3 levels (the partition of
+# release 1.2 and the top of release 1.3) and the project's scripts on their databases. The
+# partition's chain (its spares, views, sign-off and scripts) runs while the top is built;
+# the top's spares and CTRL wait follow, then its sign-off beside its scripts and, once the
+# sign-off has timed the top, its flat timing. At most one top-level sign-off runs at a time.
+# Each step runs even when an earlier one fails, and the target fails at the end.
+# SIGNOFF_FLAG is --record for make signoff and --release for make release.
 SIGNOFF_FLAG ?= --record
 SIGNOFF_PARTITION_STEPS := spares-partition spares-views signoff-spares-partition $(SPARES_PARTITION_CHECKS)
-SIGNOFF_TOP_STEPS := $(SPARES_TOP_CHECKS)
+SIGNOFF_TOP_STEPS := $(CTRL_TOP_CHECKS)
 SIGNOFF_LOG := $(FLOW_BUILD)/signoff_partition_steps.log
 SIGNOFF_TOP_LOG := $(FLOW_BUILD)/signoff_top_steps.log
 SIGNOFF_LATE_LOG := $(FLOW_BUILD)/signoff_flat_steps.log
 # The flat timing shows the top sign-off's reference registers, so it starts once that run
 # has written its timing tables.
-SIGNOFF_TOP_TIMING := $(FLOW_ROOT)/build/signoff/row_updater_spares/timing
+SIGNOFF_TOP_TIMING := $(FLOW_ROOT)/build/signoff/row_updater_ctrl_wait/timing
 # The top's sign-off runs on 12 cores beside its scripts, as in its development run
 # (spares-top-1), whose drc, the longest check, spreads its windows over every core it has.
 SIGNOFF_TOP_JOBS := 12
@@ -105,17 +106,18 @@ signoff: partition-final
 	[ -f $(SIGNOFF_LOG).failed ] || { echo "signoff: the partition's steps left no result"; exit 1; }; \
 	[ -z "$$failed" ] || { echo "signoff: failed:$$failed"; exit 1; }; \
 	$(MAKE) --no-print-directory spares-top SKIP_PARTITION=1 || { echo "signoff: failed: spares-top"; exit 1; }; \
+	$(MAKE) --no-print-directory ctrl-top SKIP_PARTITION=1 || { echo "signoff: failed: ctrl-top"; exit 1; }; \
 	( $(call signoff_steps,$(SIGNOFF_TOP_STEPS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_TOP_LOG).failed ) \
 	  > $(SIGNOFF_TOP_LOG) 2>&1 & top_steps=$$!; \
 	rm -rf $(SIGNOFF_TOP_TIMING); \
-	$(MAKE) --no-print-directory signoff-spares-top SIGNOFF_FLAG=$(SIGNOFF_FLAG) SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
+	$(MAKE) --no-print-directory signoff-ctrl-top SIGNOFF_FLAG=$(SIGNOFF_FLAG) SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
 	  & signoff_run=$$!; \
 	for run in func/SS func/FF shift/SS shift/FF; do \
 	  while [ ! -f $(SIGNOFF_TOP_TIMING)/$$run/sta.tsv ] && kill -0 $$signoff_run 2>/dev/null; do sleep 20; done; \
 	done; \
-	( $(call signoff_steps,$(SPARES_TOP_LATE_CHECKS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_LATE_LOG).failed ) \
+	( $(call signoff_steps,$(CTRL_TOP_LATE_CHECKS),SKIP_PARTITION=1); echo "$$failed" > $(SIGNOFF_LATE_LOG).failed ) \
 	  > $(SIGNOFF_LATE_LOG) 2>&1 & late_steps=$$!; \
-	wait $$signoff_run || failed="$$failed signoff-spares-top"; \
+	wait $$signoff_run || failed="$$failed signoff-ctrl-top"; \
 	wait $$top_steps; cat $(SIGNOFF_TOP_LOG); \
 	[ -f $(SIGNOFF_TOP_LOG).failed ] || { echo "signoff: the top's steps left no result"; exit 1; }; \
 	wait $$late_steps; cat $(SIGNOFF_LATE_LOG); \
@@ -124,25 +126,29 @@ signoff: partition-final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 
-# The release: the chain of make signoff with the release bars of sign-off at both 1.2
-# levels, then the hand-off of release 1.2, in one invocation
+# The release: the chain of make signoff with the release bars of sign-off at both 1.3
+# levels, then the hand-off of release 1.3, in one invocation
 .PHONY: release
 release: SHELL := /bin/bash
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAG=--release
-	$(MAKE) --no-print-directory handoff-spares SKIP_PARTITION=1
-	@echo "release: release 1.2 built, signed off and handed off"
+	$(MAKE) --no-print-directory handoff-ctrl SKIP_PARTITION=1
+	@echo "release: release 1.3 built, signed off and handed off"
 
 # Sign-off of the earlier releases on the same build folder: release 1.0's partition and top,
-# and release 1.1's top (its partition is release 1.0's). Each builds what it lacks first.
-.PHONY: signoff-1.0 signoff-1.1
-signoff-1.0 signoff-1.1: SHELL := /bin/bash
+# release 1.1's top (its partition is release 1.0's) and release 1.2's top (its partition is
+# that of release 1.3). Each builds what it lacks first.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+signoff-1.0 signoff-1.1 signoff-1.2: SHELL := /bin/bash
 signoff-1.0: top-eco
 	$(MAKE) --no-print-directory signoff-partition SKIP_PARTITION=1
 	$(MAKE) --no-print-directory signoff-top SKIP_PARTITION=1 TOP_SIGNOFF_VARIANT=eco
 
 signoff-1.1: eco-top
 	$(MAKE) --no-print-directory signoff-eco
+
+signoff-1.2: spares-top
+	$(MAKE) --no-print-directory signoff-spares-top SKIP_PARTITION=1
 
 # The project's scripts on the databases of release 1.0 and of release 1.1 (eco-checks)
 CHECKS_1.0 := targets-partition views-bad scan-shift-partition scan-shift-bad reset-x-partition reset-x-bad \

@@ -76,7 +76,7 @@ ctrl-edit:
 	@mkdir -p $(CTRL_WORK)
 	test -f $(CTRL_RELEASED_ODB) || { echo "ctrl-edit: no released database $(CTRL_RELEASED_ODB)"; exit 1; }
 	$(call ctrl_script,eco_ctrl_wait.tcl,ctrl_edit,ECO_INPUT_ODB=$(CTRL_RELEASED_ODB) \
-	  ECO_TOUCHED=$(CTRL_WORK)/touched.txt ECO_OUTPUT_ODB=$(CTRL_WORK)/edit.odb) \
+	  ECO_TOUCHED=$(CTRL_WORK)/touched.txt ECO_USED=$(CTRL_WORK)/used.txt ECO_OUTPUT_ODB=$(CTRL_WORK)/edit.odb) \
 	  > $(CTRL_WORK)/edit.log 2>&1 || { tail -20 $(CTRL_WORK)/edit.log; exit 1; }
 	grep "^ECO" $(CTRL_WORK)/edit.log
 
@@ -112,3 +112,78 @@ ctrl-top: ctrl-edit spares-views
 	  > $(CTRL_WORK)/finish.log 2>&1 || { tail -20 $(CTRL_WORK)/finish.log; exit 1; }; \
 	echo "$$source" > $(CTRL_RESULTS)/source.sha256
 	@echo "ctrl-top: $(CTRL_RESULTS)/6_final.odb"
+
+# Sign-off of the top of release 1.3: SIGNOFF_FLAG is --record, or --release for make release
+.PHONY: signoff-ctrl-top ctrl-checks ctrl-spare-map-bad
+signoff-ctrl-top ctrl-checks ctrl-spare-map-bad: SHELL := /bin/bash
+signoff-ctrl-top:
+	$(SIGNOFF) run signoff/row_updater_ctrl_wait.toml $(SIGNOFF_FLAG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+# The project's scripts on the top of release 1.3, each with its results under CTRL_HOME:
+# target checks, flat timing with the partition budgets of release 1.1, scan shift through
+# every chain with the spare flops left out, four-state reset, the spare map with the spares
+# that the ECO uses, and the non-default spacing check, each with its bad input
+CTRL_TOP_ODB := $(CTRL_RESULTS)/6_final.odb
+CTRL_USED := $(CTRL_WORK)/used.txt
+CTRL_CHECK_SETTINGS = SKIP_PARTITION=1 TOP_SIGNOFF_VARIANT=ctrl_wait PARTITION_VIEWS=$(SPARES_VIEWS) \
+	TARGETS_HOME=$(CTRL_HOME)/targets TARGETS_PARTITION_ODB=$(SPARES_PARTITION_ODB) \
+	TARGETS_TOP_ODB=$(CTRL_TOP_ODB) TARGETS_PARTITION_SUMMARY=$(CTRL_HOME)/targets/targets_partition.txt \
+	NETLIST_BUILD=$(CTRL_HOME)/netlist_sims SCAN_SPARES='$(SPARES_SCAN_FLOPS)' \
+	PARTITION_NETLIST=$(call SPARES_RESULTS,update_partition)/6_final.v TOP_NETLIST=$(CTRL_RESULTS)/6_final.v \
+	FLAT_HOME=$(CTRL_HOME)/flat_bad FLAT_SIGNOFF_HOME=$(CTRL_HOME)/flat \
+	FLAT_TOP_NETLIST=$(CTRL_RESULTS)/6_final.v FLAT_TOP_SPEF=$(CTRL_RESULTS)/6_final.spef \
+	FLAT_PARTITION_NETLIST=$(call SPARES_RESULTS,update_partition)/6_final.v \
+	FLAT_PARTITION_SPEF=$(call SPARES_RESULTS,update_partition)/6_final.spef \
+	FLAT_SIGNOFF_TIMING=$(FLOW_ROOT)/build/signoff/row_updater_ctrl_wait/timing FLAT_SIGNOFF_BUDGETS=$(CTRL_HOME)/budgets.rst \
+	SPARE_MAP_ODB=$(CTRL_TOP_ODB) SPARE_MAP_OUT=$(CTRL_HOME)/spare_map SPARE_MAP_USED=$(CTRL_USED) \
+	NDR_ODB=$(CTRL_TOP_ODB) NDR_OUT=$(CTRL_HOME)/ndr NDR_WAIVERS=$(FLOW_ROOT)/flow/ndr_waivers_top.txt
+CTRL_TOP_CHECKS := $(addprefix ctrl-top-check-,targets-top targets-bad scan-shift-top reset-x-top \
+	spare-map ndr-check ndr-check-bad) ctrl-spare-map-bad
+# The flat timing shows the top sign-off's reference registers, so make signoff starts it
+# once that run has timed the top.
+CTRL_TOP_LATE_CHECKS := $(addprefix ctrl-top-check-,flat-timing-signoff flat-timing-bad)
+
+.PHONY: $(filter ctrl-top-check-%,$(CTRL_TOP_CHECKS)) $(CTRL_TOP_LATE_CHECKS)
+$(filter ctrl-top-check-%,$(CTRL_TOP_CHECKS)) $(CTRL_TOP_LATE_CHECKS): ctrl-top-check-%:
+	$(MAKE) --no-print-directory $* $(CTRL_CHECK_SETTINGS)
+
+# The spare map must fail when the list of used spares names one that is still tied off.
+ctrl-spare-map-bad:
+	@mkdir -p $(CTRL_HOME)/spare_map/bad
+	test -s $(CTRL_USED) || { echo "ctrl-spare-map-bad: no list of used spares $(CTRL_USED)"; exit 1; }
+	unused="$$($(spare_map) check $(CTRL_TOP_ODB) --list $(CTRL_HOME)/spare_map/bad/spares.txt --used $(CTRL_USED) \
+	  > $(CTRL_HOME)/spare_map/bad/used.log 2>&1; awk '!/^#/ && $$NF ~ /=(one|zero)$$/ { print $$1; exit }' \
+	  $(CTRL_HOME)/spare_map/bad/spares.txt)"; \
+	[ -n "$$unused" ] || { echo "ctrl-spare-map-bad: no tied spare found"; exit 1; }; \
+	{ cat $(CTRL_USED); echo "$$unused"; } > $(CTRL_HOME)/spare_map/bad/used_bad.txt; \
+	if $(spare_map) check $(CTRL_TOP_ODB) --list $(CTRL_HOME)/spare_map/bad/spares_bad.txt --used \
+	    $(CTRL_HOME)/spare_map/bad/used_bad.txt > $(CTRL_HOME)/spare_map/bad/used_bad.log 2>&1; then \
+	  echo "ctrl-spare-map-bad: the map passed $$unused named as used"; exit 1; fi; \
+	grep "^FAIL used" $(CTRL_HOME)/spare_map/bad/used_bad.log
+	@echo "ctrl-spare-map-bad: the map failed a tied spare named as used, as it must"
+
+# Every check of the top of release 1.3, one after another, without the sign-off run
+ctrl-checks:
+	failed=""; for step in $(CTRL_TOP_CHECKS) $(CTRL_TOP_LATE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ctrl-checks: failed:$$failed"; exit 1; fi
+	@echo "ctrl-checks: every step passed"
+
+# Hand-off of release 1.3: the top with the CTRL wait and the partition of release 1.2 with
+# its views and the constraints that its sign-off reads, and the flat timing of the 1.3 top,
+# checked against the sign-off records of the partition and of the 1.3 top
+CTRL_HANDOFF_DIR := $(FLOW_ROOT)/build/handoff_1.3
+CTRL_HANDOFF_TOP_INPUTS := $(filter-out row_updater.odb=% row_updater.gds=%,$(SPARES_HANDOFF_TOP_INPUTS)) \
+	row_updater.odb=build/flow/row_updater/results/asap7/row_updater/ctrl_wait/6_final.odb \
+	row_updater.gds=build/flow/row_updater/results/asap7/row_updater/ctrl_wait/6_final.gds
+
+.PHONY: handoff-ctrl
+handoff-ctrl:
+	$(MAKE) --no-print-directory handoff TOP_SIGNOFF_VARIANT=ctrl_wait HANDOFF_DIR=$(CTRL_HANDOFF_DIR) \
+	  PARTITION_VIEWS=$(SPARES_VIEWS) HANDOFF_ODB_update_partition=$(SPARES_PARTITION_ODB) \
+	  HANDOFF_GDS_update_partition=$(call SPARES_RESULTS,update_partition)/6_final.gds \
+	  HANDOFF_TOP_RECORD=$(FLOW_ROOT)/build/signoff/row_updater_ctrl_wait/report.json \
+	  HANDOFF_PARTITION_RECORD=$(FLOW_ROOT)/build/signoff/update_partition_spares/report.json \
+	  FLAT_HOME=$(CTRL_HOME)/flat 'HANDOFF_TOP_INPUTS=$(CTRL_HANDOFF_TOP_INPUTS)' \
+	  'HANDOFF_PARTITION_INPUTS=$(SPARES_HANDOFF_PARTITION_INPUTS)' 'HANDOFF_FILES=$(ECO_HANDOFF_FILES)'

@@ -233,9 +233,10 @@ HANDOFF_GDS_row_updater ?= $(HANDOFF_RESULTS_row_updater)/6_final.gds
 .PHONY: handoff handoff-check handoff-bad
 handoff handoff-check handoff-bad: SHELL := /bin/bash
 # The ECO's top (variant ahb_error) is built by handoff-eco's own prerequisite, eco-top, and
-# the levels of release 1.2 (variant spares, with their own views) by make release.
-handoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,$(if $(filter ahb_error spares,$(TOP_SIGNOFF_VARIANT)),,top-final)) \
-	$(if $(filter spares,$(TOP_SIGNOFF_VARIANT)),,partition-abstract)
+# the levels of releases 1.2 and 1.3 (variants spares and ctrl_wait, with the partition's own
+# views) by make release.
+handoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,$(if $(filter ahb_error spares ctrl_wait,$(TOP_SIGNOFF_VARIANT)),,top-final)) \
+	$(if $(filter spares ctrl_wait,$(TOP_SIGNOFF_VARIANT)),,partition-abstract)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(foreach level,update_partition row_updater, \
 	  $(call flow_script,$(level),$(FLOW_ROOT)/flow/scripts/write_handoff.tcl,handoff, \

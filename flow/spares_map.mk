@@ -5,6 +5,9 @@
 SPARE_MAP_ODB ?=
 SPARE_MAP_OUT ?=
 SPARE_MAP_BOUND_UM ?= 25
+# Spares that an ECO has joined to the logic, one name a line: they must be joined, and the
+# distances are measured to the other spares only.
+SPARE_MAP_USED ?=
 spare_map = openroad -python -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/scripts/spare_map.py
 spare_map_settings = [ -n "$(SPARE_MAP_ODB)" ] || { echo "$@: SPARE_MAP_ODB is empty"; exit 1; }; \
 	[ -n "$(SPARE_MAP_OUT)" ] || { echo "$@: SPARE_MAP_OUT is empty"; exit 1; }; \
@@ -17,7 +20,7 @@ spare-map spare-map-bad spare-pictures: SHELL := /bin/bash
 spare-map:
 	@$(spare_map_settings)
 	$(spare_map) check $(SPARE_MAP_ODB) --list $(SPARE_MAP_OUT)/spares.txt --bound $(SPARE_MAP_BOUND_UM) \
-	  2>&1 | tee $(SPARE_MAP_OUT)/spare_map.log; exit $${PIPESTATUS[0]}
+	  $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) 2>&1 | tee $(SPARE_MAP_OUT)/spare_map.log; exit $${PIPESTATUS[0]}
 	@echo "spare-map: $(SPARE_MAP_OUT)/spares.txt and $(SPARE_MAP_OUT)/spare_map.log"
 
 # Planted faults, each with the checks that must fail on it. The hole takes out the cluster

@@ -209,8 +209,9 @@ modes = ["shift"]
 reason = "in shift mode test_mode bypasses the reset synchronizers, so the tester drives the registers' resets directly and holds them inactive while it shifts"
 
 # Targets of the stage, set from the change before its run: no cell added, removed, moved or
-# resized; the nets of the new logic, the spares' tie nets that it frees and the net whose
-# sink moves routed, and no other net.
+# resized; the four nets of the new logic, the five nets that gain or lose a load (the idle
+# state, pending, seen, holding-valid and core-ready) and at most the two tie nets of the
+# cluster routed, and no other net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -229,4 +230,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 11

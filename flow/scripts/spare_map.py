@@ -79,6 +79,7 @@ class Level:
         self.cells = []
         self.unparsed = []
         self.unplaced_cells = []
+        self.used = set()
         for inst in block.getInsts():
             name = inst.getName()
             if name.startswith("spare_"):
@@ -247,6 +248,8 @@ def check_inputs(level, checks):
     problems = []
     count = 0
     for spare in level.spares:
+        if spare.name in level.used:
+            continue
         own = (spare.cluster + "_one", spare.cluster + "_zero")
         for iterm in signal_pins(spare.inst, ("INPUT", "INOUT")):
             count += 1
@@ -257,7 +260,7 @@ def check_inputs(level, checks):
                 problems.append("%s/%s is on %s" % (spare.name, iterm.getMTerm().getName(), net.getName()))
     if count == 0:
         problems.append("no spare input found")
-    checks.report("inputs", problems, "%d inputs, each on its own cluster's one or zero net" % count)
+    checks.report("inputs", problems, "%d inputs of unused spares, each on its own cluster's one or zero net" % count)
 
 
 def check_loads(level, checks):
@@ -277,13 +280,38 @@ def check_outputs(level, checks):
     problems = []
     count = 0
     for spare in level.spares:
-        if spare.kind in ("tiehi", "tielo"):
+        if spare.kind in ("tiehi", "tielo") or spare.name in level.used:
             continue
         for iterm in signal_pins(spare.inst, ("OUTPUT",)):
             count += 1
             if iterm.getNet() is not None:
                 problems.append("%s/%s is on %s" % (spare.name, iterm.getMTerm().getName(), iterm.getNet().getName()))
-    checks.report("outputs", problems, "%d outputs other than the ties', all open" % count)
+    checks.report("outputs", problems, "%d outputs of unused spares other than the ties', all open" % count)
+
+
+def check_used(level, checks):
+    # A spare that an ECO names as used must be joined to the logic: no input open or on a
+    # tie net of its cluster, and an output with a load.
+    problems = []
+    spares = {spare.name: spare for spare in level.spares}
+    for name in sorted(level.used):
+        spare = spares.get(name)
+        if spare is None:
+            problems.append("%s is named as used but is no spare" % name)
+            continue
+        own = (spare.cluster + "_one", spare.cluster + "_zero")
+        for iterm in signal_pins(spare.inst, ("INPUT", "INOUT")):
+            net = iterm.getNet()
+            if net is None:
+                problems.append("%s/%s is open" % (name, iterm.getMTerm().getName()))
+            elif net.getName() in own:
+                problems.append("%s/%s is still on %s" % (name, iterm.getMTerm().getName(), net.getName()))
+        for iterm in signal_pins(spare.inst, ("OUTPUT",)):
+            net = iterm.getNet()
+            loads = [other for other in (net.getITerms() if net else []) if other.getMTerm().getIoType() != "OUTPUT"]
+            if net is None or not (loads or list(net.getBTerms())):
+                problems.append("%s/%s drives no load" % (name, iterm.getMTerm().getName()))
+    checks.report("used", problems, "%d spares used by an ECO, each joined to the logic" % len(level.used))
 
 
 def check_dont_touch(level, checks):
@@ -361,7 +389,7 @@ def check_distance(level, checks, bound):
     print("%-7s %6s %9s  %-30s %s" % ("kind", "spares", "worst_um", "at cell", "nearest spare"))
     results = []
     for kind in KINDS:
-        spares = [spare for spare in level.spares if spare.kind == kind]
+        spares = [spare for spare in level.spares if spare.kind == kind and spare.name not in level.used]
         if not spares:
             results.append((kind, "no %s spare" % kind, None))
             print("%-7s %6d %9s" % (kind, 0, "-"))
@@ -392,6 +420,10 @@ def check(arguments):
     level = Level(block)
     say("level %s: %d spares in %d clusters, %d standard cells"
         % (level.name, len(level.spares), len(level.clusters), len(level.cells)))
+    if arguments.used:
+        with open(arguments.used) as stream:
+            level.used = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+        say("%d spares named as used in %s" % (len(level.used), arguments.used))
     checks = Checks()
 
     # Find the spares by name
@@ -414,6 +446,8 @@ def check(arguments):
     check_inputs(level, checks)
     check_loads(level, checks)
     check_outputs(level, checks)
+    if arguments.used:
+        check_used(level, checks)
     check_dont_touch(level, checks)
     check_supplies(level, checks)
     check_placement(level, checks)
@@ -596,6 +630,7 @@ def main():
     checking.add_argument("database")
     checking.add_argument("--list", required=True, help="list of spares to write")
     checking.add_argument("--bound", type=float, default=25.0, help="worst distance to a spare of each kind, um")
+    checking.add_argument("--used", help="list of spares that an ECO has joined to the logic, one name a line")
     planting = commands.add_parser("plant", help="write a copy of the database with a planted fault")
     planting.add_argument("fault", choices=FAULTS)
     planting.add_argument("database")
