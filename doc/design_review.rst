@@ -434,3 +434,34 @@ shows the result.
        beyond the taper, are waived by name with their reason (flow/ndr_waivers_*.txt).
      - runs/ndr_spacing.rst, on both released databases and both 1.2 databases, each with
        its planted copy
+
+H1 was found after release 1.2 by working the commit rule of the interface description
+cycle by cycle through the register slave and the configuration crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 26 22 17
+
+   * - ID
+     - Failing case
+     - Cause as found
+     - Fix
+     - Covered by
+   * - H1
+     - Two ``CTRL`` writes with no cycle between their data phases, the first with
+       ``FLUSH``: the second completes with no wait state and overwrites the holding set
+       before the request has risen, so the core captures only the second set and the flush
+       is lost. Rows staged before the flush then leave with hit = 1. A commit written in the
+       cycle in which ``CORE_READY`` rises with the holding set valid, or in the next one,
+       also completes at once.
+     - The slave holds a ``CTRL`` write while the sender is not idle. A commit sets the
+       pending flag, but the sender leaves idle only at the next edge, so for one cycle
+       ``BUSY`` is 1 and the transfer counts as not busy. The resend after a core reset has
+       the same gap.
+     - A set that waits to be sent to a ready core counts as a busy transfer, from the
+       cycle in which ``CORE_READY`` rises with the holding set valid. A commit while the
+       core is in reset still completes without wait states. Release 1.3 makes the change
+       in metal from the spare cells of release 1.2 (README, Release 1.3).
+     - ``test=commits`` in the patched copy (four ``FLUSH`` pairs, commits at -3 to +3
+       cycles from the rise of ``CORE_READY``), which fails on the crossing of release 1.2
+       (``make test-ctrl-bad``)

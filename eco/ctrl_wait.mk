@@ -83,7 +83,7 @@ ctrl-edit:
 # Route the touched nets alone, time the result on its extraction, and finish it as the flow
 # variant ctrl_wait. No cell is added, so nothing is repaired: a miss stops the stage. It runs
 # again only when the released database or a script of the ECO changes.
-ctrl-top: ctrl-edit spares-views
+ctrl-top: ctrl-edit ctrl-synth spares-views
 	source="$$(cat $(CTRL_RELEASED_ODB) $(CTRL_SCRIPTS) | sha256sum) $(CTRL_ROUTE_ROUNDS) $(CTRL_ROUTE_CORES)"; \
 	if [ -f $(CTRL_RESULTS)/6_final.gds ] && [ "$$source" = "$$(cat $(CTRL_RESULTS)/source.sha256 2>/dev/null)" ]; then \
 	  echo "ctrl-top: up to date"; exit 0; fi; \
