@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::eco_touched {}
 set ::eco_used {}
+set ::eco_ties {}
 
 proc one_inst {pattern} {
   global block
@@ -114,7 +115,7 @@ proc nearest_cluster {point kinds} {
 }
 
 # Take a free spare of a kind from a cluster: free its inputs from the cluster's tie nets and
-# lift its dont_touch for the change (set again at the end).
+# lift the dont_touch of the spare and of those tie nets for the change (set again at the end).
 proc take_spare {cluster kind} {
   global block
   set taken ""
@@ -132,7 +133,12 @@ proc take_spare {cluster kind} {
   $taken setDoNotTouch 0
   foreach iterm [$taken getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend ::eco_touched [[$iterm getNet] getName]
+      set tie [$iterm getNet]
+      if {[$tie isDoNotTouch]} {
+        $tie setDoNotTouch 0
+        lappend ::eco_ties [$tie getName]
+      }
+      lappend ::eco_touched [$tie getName]
       $iterm disconnect
     }
   }
@@ -295,9 +301,12 @@ foreach iterm $moved {
   $iterm connect $net_idle
 }
 
-# Keep the spares as they were: dont_touch
+# Keep the spares and their tie nets as they were: dont_touch
 foreach name $::eco_used {
   [$block findInst $name] setDoNotTouch 1
+}
+foreach name [lsort -unique $::eco_ties] {
+  [$block findNet $name] setDoNotTouch 1
 }
 
 # Take the wires off every touched net, so that only they are routed again
