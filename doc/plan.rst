@@ -480,7 +480,7 @@ hits, ``d`` = 1 (same slot)            0                       20.0
 hits, ``d`` = 2                        2 of 2                  35.75
 hits, ``d`` = 3                        1 of 3                  25.25
 hits, ``d`` = 4, 6 or 8                ``d`` / 2 of ``d``      28.1
-hits, ``d`` = 5                        2 of 5                  26.1
+hits, ``d`` = 5                        2 of 5                  26.3
 hits, ``d`` = 7                        3 of 7                  26.9
 misses only (``d`` of 9 or more)       4 of 8                  28.1
 ====================================  ======================  ==========================
