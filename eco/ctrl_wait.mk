@@ -127,7 +127,7 @@ CTRL_TOP_ODB := $(CTRL_RESULTS)/6_final.odb
 CTRL_USED := $(CTRL_WORK)/used.txt
 CTRL_CHECK_SETTINGS = SKIP_PARTITION=1 TOP_SIGNOFF_VARIANT=ctrl_wait PARTITION_VIEWS=$(SPARES_VIEWS) \
 	TARGETS_HOME=$(CTRL_HOME)/targets TARGETS_PARTITION_ODB=$(SPARES_PARTITION_ODB) \
-	TARGETS_TOP_ODB=$(CTRL_TOP_ODB) TARGETS_PARTITION_SUMMARY=$(CTRL_HOME)/targets/targets_partition.txt \
+	TARGETS_TOP_ODB=$(CTRL_TOP_ODB) TARGETS_PARTITION_SUMMARY=$(SPARES_HOME)/targets/targets_partition.txt \
 	NETLIST_BUILD=$(CTRL_HOME)/netlist_sims SCAN_SPARES='$(SPARES_SCAN_FLOPS)' \
 	PARTITION_NETLIST=$(call SPARES_RESULTS,update_partition)/6_final.v TOP_NETLIST=$(CTRL_RESULTS)/6_final.v \
 	FLAT_HOME=$(CTRL_HOME)/flat_bad FLAT_SIGNOFF_HOME=$(CTRL_HOME)/flat \
@@ -187,3 +187,26 @@ handoff-ctrl:
 	  HANDOFF_PARTITION_RECORD=$(FLOW_ROOT)/build/signoff/update_partition_spares/report.json \
 	  FLAT_HOME=$(CTRL_HOME)/flat 'HANDOFF_TOP_INPUTS=$(CTRL_HANDOFF_TOP_INPUTS)' \
 	  'HANDOFF_PARTITION_INPUTS=$(SPARES_HANDOFF_PARTITION_INPUTS)' 'HANDOFF_FILES=$(ECO_HANDOFF_FILES)'
+
+# Layout pictures of the change: the spare cluster and the touched nets on the top of
+# release 1.2 and of release 1.3, with the four spares that the ECO uses marked
+CTRL_PICTURE_WINDOW ?= 150,120,186,152
+CTRL_PICTURE_DIR ?= $(CTRL_HOME)/pictures
+.PHONY: ctrl-pictures
+ctrl-pictures: SHELL := /bin/bash
+ctrl-pictures:
+	@mkdir -p $(CTRL_PICTURE_DIR)
+	test -s $(CTRL_USED) && test -s $(CTRL_WORK)/touched.txt || { echo "ctrl-pictures: no ECO lists in $(CTRL_WORK)"; exit 1; }
+	cells="$$(grep -v '^#' $(CTRL_USED) | tr '\n' ' ')"; nets="$$(tr '\n' ' ' < $(CTRL_WORK)/touched.txt)"; \
+	for stage in before after; do \
+	  database=$$([ $$stage = before ] && echo $(CTRL_RELEASED_ODB) || echo $(CTRL_TOP_ODB)); \
+	  LAYOUT_ODB=$$database LAYOUT_DUMP=$(CTRL_PICTURE_DIR)/ctrl_wait_$$stage.layout \
+	    LAYOUT_HIGHLIGHT="$$cells" LAYOUT_NETS="$$nets" \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_ROOT)/flow/scripts/dump_layout.tcl \
+	    > $(CTRL_PICTURE_DIR)/ctrl_wait_$$stage.log 2>&1 || { tail -5 $(CTRL_PICTURE_DIR)/ctrl_wait_$$stage.log; exit 1; }; \
+	  grep -q "^highlight " $(CTRL_PICTURE_DIR)/ctrl_wait_$$stage.layout || { echo "ctrl-pictures: no used spare in the $$stage dump"; exit 1; }; \
+	  $(PYTHON_EXE) $(FLOW_ROOT)/flow/save_layout.py $(CTRL_PICTURE_DIR)/ctrl_wait_$$stage.layout \
+	    $(CTRL_PICTURE_DIR)/ctrl_wait_$$stage.png --window $(CTRL_PICTURE_WINDOW) \
+	    --without strap_M5,strap_M6,strap_M7,strap_M8,strap_M9 || exit 1; \
+	done
+	@echo "ctrl-pictures: $(CTRL_PICTURE_DIR)/ctrl_wait_before.png $(CTRL_PICTURE_DIR)/ctrl_wait_after.png"
