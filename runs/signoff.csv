@@ -14,6 +14,21 @@ row_updater,setup_slack_ns,0.027589
 row_updater,synth_cells,40729
 row_updater,timed_endpoints,70220
 row_updater,wire_length_um,499511
+row_updater_ctrl_wait,bench_latency_cycles,30
+row_updater_ctrl_wait,bench_row_interval_cycles,32
+row_updater_ctrl_wait,cell_area_um2,8623.79
+row_updater_ctrl_wait,core_area_um2,96741
+row_updater_ctrl_wait,die_area_um2,99450.3
+row_updater_ctrl_wait,excepted_endpoints,36900
+row_updater_ctrl_wait,exceptions,16
+row_updater_ctrl_wait,hold_slack_ns,0.003687
+row_updater_ctrl_wait,max_delays_ns,13.111
+row_updater_ctrl_wait,period_ns,1.111
+row_updater_ctrl_wait,power_mw,297.313
+row_updater_ctrl_wait,setup_slack_ns,0.035594
+row_updater_ctrl_wait,synth_cells,40722
+row_updater_ctrl_wait,timed_endpoints,70232
+row_updater_ctrl_wait,wire_length_um,501718
 row_updater_eco,bench_latency_cycles,30
 row_updater_eco,bench_row_interval_cycles,32
 row_updater_eco,cell_area_um2,8483.82
