@@ -210,3 +210,22 @@ ctrl-pictures:
 	    --without strap_M5,strap_M6,strap_M7,strap_M8,strap_M9 || exit 1; \
 	done
 	@echo "ctrl-pictures: $(CTRL_PICTURE_DIR)/ctrl_wait_before.png $(CTRL_PICTURE_DIR)/ctrl_wait_after.png"
+
+# Worst setup and hold at every fabric read data port and at the responses, on the top of
+# release 1.2 and of release 1.3, each with the flow's extraction: CTRL_PORTS_DIR/ports.txt
+# gives corner, check, port, release 1.2, release 1.3 and the change in ps
+CTRL_PORTS_DIR ?= $(CTRL_HOME)/ports
+ctrl_port_slack = $(call ctrl_script,report_port_slack.tcl,ports_$(1),PORTS_ODB=$(2) PORTS_SPEF=$(3) \
+	PORTS_SDC=$(FLOW_ROOT)/constraints/row_updater.func.sdc PORTS_OUT=$(CTRL_PORTS_DIR)/$(1).txt) \
+	> $(CTRL_PORTS_DIR)/$(1).log 2>&1 || { tail -5 $(CTRL_PORTS_DIR)/$(1).log; exit 1; }
+.PHONY: ctrl-ports
+ctrl-ports: SHELL := /bin/bash
+ctrl-ports:
+	@mkdir -p $(CTRL_PORTS_DIR)
+	$(call ctrl_port_slack,released,$(CTRL_RELEASED_ODB),$(dir $(CTRL_RELEASED_ODB))6_final.spef)
+	$(call ctrl_port_slack,ctrl_wait,$(CTRL_TOP_ODB),$(CTRL_RESULTS)/6_final.spef)
+	paste $(CTRL_PORTS_DIR)/released.txt $(CTRL_PORTS_DIR)/ctrl_wait.txt | awk '{ \
+	  if ($$1 != $$5 || $$2 != $$6 || $$3 != $$7) { print "ctrl-ports: the reports differ in order"; exit 1 } \
+	  change = ($$4 == "none" || $$8 == "none") ? "-" : sprintf("%+.2f", $$8 - $$4); \
+	  print $$1, $$2, $$3, $$4, $$8, change }' > $(CTRL_PORTS_DIR)/ports.txt
+	@echo "ctrl-ports: $(CTRL_PORTS_DIR)/ports.txt (corner, check, port, release 1.2, release 1.3, change in ps)"
