@@ -464,4 +464,5 @@ cycle by cycle through the register slave and the configuration crossing.
        in metal from the spare cells of release 1.2 (README, Release 1.3).
      - ``test=commits`` in the patched copy (four ``FLUSH`` pairs, commits at -3 to +3
        cycles from the rise of ``CORE_READY``), which fails on the crossing of release 1.2
-       (``make test-ctrl-bad``)
+       (``make test-ctrl-bad``); the top of release 1.3, run ctrl-top-1, SIGNOFF PASS with
+       signoff/row_updater_ctrl_wait.toml (runs/ctrl_wait.rst)

@@ -10,7 +10,18 @@ description gives what you see at the ports and registers, and the plan gives th
 and the derivation of the floorplan, clock tree and grid. These notes give what you need to
 place, clock, supply, constrain and test the block.
 
-Release 1.2 is the release to integrate. Its release run, release-1.2 at commit 8795823,
+Release 1.3 is the release to integrate. It is the top of release 1.2 with one change made
+in metal from its spare cells, so that a ``CTRL`` write waits while a set waits to be sent
+to a ready core (the interface description, Registers and commits), and it holds the
+partition of release 1.2. Its top is run ctrl-top-1 (runs/ctrl_wait.rst): no cell is added,
+removed, moved or resized, 11 nets are routed again, and every pin, the clock tree and the
+base layers are those of release 1.2. Every figure of these notes that was read on release
+1.2 or 1.1 holds for release 1.3 but the top's hold at SS and TT, which sign-off now counts
+from another reference register of the core clock (+7.9 ps at both, against +9.3 and +8.8
+ps; runs/ctrl_wait.rst, Sign-off). Release 1.3 was signed off on the build folder in which it
+was developed, and no release run has yet rebuilt it from an empty build folder.
+
+Release 1.2's release run, release-1.2 at commit 8795823,
 rebuilds from an empty build folder the partition and the top of release 1.0, the ECO of
 release 1.1 and the spare stages of both levels, and signs both levels off with
 ``--release``. Its levels are the layouts of the runs spares-partition-1 and spares-top-1
@@ -63,6 +74,10 @@ Instantiation
 the partition's default), and every netlist and view of the hand-off holds that build.
 Another lane count needs both levels built again. Connect every port of the interface
 description, Ports. In functional operation tie ``scan_en`` and ``test_mode`` to 0.
+
+``make handoff-ctrl`` writes the hand-off of release 1.3 into build/handoff_1.3: the same
+files as below, from the top of the flow variant ``ctrl_wait`` and the partition of release
+1.2, with the partition's sign-off constraints.
 
 ``make handoff-spares`` writes the hand-off of release 1.2 into build/handoff_1.2: the same
 files as below, from the top of the flow variant ``spares`` and the partition of the same
@@ -617,7 +632,10 @@ placement of the spares keeps at least one M2 track over every pin free of other
 the released layout, and its two tie nets are short. To use a spare, take its inputs off the
 tie net, connect them and its output to the design's nets, and route those nets alone, as
 ``make eco-top`` does for the ECO of release 1.1 (flow/scripts/route_touched.tcl). A tie
-net that keeps no load can stay. A sign-off configuration for the change keeps
+net that keeps no load can stay. The tie nets are ``dont_touch``, so lift that while their
+pins are taken off and set it again. Release 1.3 is such a change: ``make ctrl-top`` joins a
+NAND2, a NAND2, an INV and an AOI21 of one cluster to the configuration crossing and routes
+the 11 nets that it touches (flow/scripts/eco_ctrl_wait.tcl, runs/ctrl_wait.rst). A sign-off configuration for the change keeps
 ``base_layers`` under ``[frozen]`` and lists the used spares under ``except`` only if their
 connections must be excepted.
 

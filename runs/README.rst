@@ -453,6 +453,17 @@ decided something.
      - 0
      - 8,624
      - release12.rst
+   * - ``ctrl-top-1`` (8), at commit c009ed5, development
+     - release 1.3's top: the CTRL wait in metal on the top of release 1.2 from four spares of
+       one cluster, 11 nets routed again in one round; SIGNOFF PASS (``--record``,
+       signoff/row_updater_ctrl_wait.toml, 30)
+     - 0 (+0.0356)
+     - 0
+     - +0.0037 at FF
+     - not read
+     - 0
+     - 8,624
+     - ctrl_wait.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.
