@@ -864,10 +864,12 @@ pending list or among the open items of the README, Status.
        off both levels of release 1.2 with ``--release``, ran the project's scripts on them and
        wrote the hand-off, and every step passed with none run again. Release 1.1 was made
        by run release-1.1b, whose ``--release`` runs and one ``--record`` run were run after
-       its first invocation.
+       its first invocation. Release 1.3 was signed off with ``--release`` by ``make release``
+       on its development build folder (run release-1.3-dev, every step passed in 37 min),
+       and no release run has rebuilt it from an empty build folder.
      - one run
-     - met
-     - release-1.2
+     - met for release 1.2; open for release 1.3
+     - release-1.2, release-1.3-dev
    * - Mutant survivors of the ECO
      - survivors 0 and 4 (``u_ahb_slave.scan_en`` stuck at 0 at the ``scan_en`` pins of
        ``u_config_crossing`` and ``u_north_output_0``) and 5 (``config_valid`` stuck at 1 at

@@ -464,6 +464,18 @@ decided something.
      - 0
      - 8,624
      - ctrl_wait.rst
+   * - ``release-1.3-dev`` (8), at commit 4b9b943
+     - ``make release`` on the development build folder, every earlier database up to date by
+       its stamps, every step passed in 36 min 40 s: ``--release`` SIGNOFF PASS at the 1.2
+       partition (30) and the 1.3 top (31), the project's scripts, ``make handoff-ctrl``
+       matches all 14 compared files
+     - 0 (+0.0356, top)
+     - 0
+     - +0.0037 at FF
+     - not read
+     - 0
+     - 8,624
+     - ctrl_wait.rst
 
 The sign-off figures of the whole runs are in runs/signoff.csv, written by
 ``signoff run --record``.

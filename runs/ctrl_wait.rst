@@ -188,3 +188,16 @@ tied spare named as used fails, and the non-default spacing check (0 violations,
 waived) with its planted copy. The target checks first failed the core clock's insertion and
 skew, because they read a partition summary from the 1.3 folder that no step writes; they
 now read that of the release 1.2 partition, which release 1.3 holds, and pass.
+
+Release
+-------
+
+Run ``release-1.3-dev`` is ``make release`` at commit 4b9b943 on the development build
+folder. Every database of releases 1.0 to 1.3 was up to date by its content stamps, so the
+run signed off the partition of release 1.2 and the top of release 1.3 with ``--release``
+(SIGNOFF PASS, 30 and 31 checks, the record checks finding the figures of the ``--record``
+runs), ran the project's scripts on both levels and wrote the hand-off under
+build/handoff_1.3, whose 14 compared files match the two sign-off records. Every step passed
+in 36 min 40 s. The partition's draw caught 28 of 30 mutants (2 others proved equivalent by
+sign-off, survivors 6 and 10 with their reasons in signoff/pending) and 20 of 20. No run has
+rebuilt release 1.3 from an empty build folder.

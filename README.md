@@ -11,14 +11,65 @@ AHB-Lite slave holds the rates, decays, epsilon and step. The block is built in 
 
 ![Top level of release 1.2 (run release-1.2, the layout of run spares-top-1, drawn by make spare-pictures): the white marks are the spare clusters on the spine's grid and along the channel](runs/images/spares_top.png)
 
-Release 1.2, the release to integrate, adds spare cells to the base layers of the partition
-and the top, so that a later fix can be made in metal alone (Release 1.2 below). The top of
-release 1.1 is drawn in runs/images/release11b_top.png.
+Release 1.3, the release to integrate, is the top of release 1.2 with the register slave's
+`CTRL` wait made in metal from four of its spare cells (Release 1.3 below), and holds the
+partition of release 1.2, whose spare cells let a later fix be made in metal alone. The
+layout of release 1.3 differs from the picture above only in 11 routed nets
+(runs/images/ctrl_wait_after.png). The top of release 1.1 is drawn in
+runs/images/release11b_top.png.
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst,
 doc/integration.rst gives what a chip team needs to place, clock, supply and test the
 block, doc/budgets.rst the partition budgets, and doc/design_review.rst keeps the review
 findings with the test or run that covers each.
+
+## Release 1.3
+
+In release 1.2 a `CTRL` write in the AHB cycle right after a commit completes with no wait
+state and overwrites the holding set before the core has captured it, so two commits written
+back to back reach the core as one and a flush with the first is lost. The same holds in the
+cycle in which `CORE_READY` rises with the holding set valid and in the next one
+(doc/design_review.rst, H1). Release 1.3 counts a set that waits to be sent to a ready core
+as a busy transfer, so such a write waits (doc/interface.rst, Registers and commits). The
+frozen RTL stays as it is: the change is eco/ctrl_wait.patch, which `make ctrl-src` applies
+after the ERROR response patch to a copy of the sources, and `make ctrl-top` makes it on the
+top of release 1.2 in metal alone, from a NAND2, a NAND2, an INV and an AOI21 of the nearest
+spare cluster (flow/scripts/eco_ctrl_wait.tcl). Its sign-off configuration,
+signoff/row_updater_ctrl_wait.toml, has the top's locked limits, keeps `base_layers`, the
+clock tree, pins, pin order and outline under `[frozen]`, and allows no cell added, removed,
+moved or resized and at most 11 nets routed again. The partition is that of release 1.2.
+
+The bench run `commits` of the patched copy fails on the crossing of release 1.2 and passes
+with the change at one and two lanes (`make test-ctrl-bad`, `make test-ctrl`, both in CI),
+and the configuration's coverage and mutants pass (runs/ctrl_wait.rst).
+
+The top of release 1.3 is run `ctrl-top-1` (runs/ctrl_wait.rst), built by `make ctrl-top`
+with the scripts of commit c009ed5 on the development build folder in 7 minutes. The edit
+took its four spares from cluster `spare_x174_y141`, 11.5 um from the sender's idle gate,
+and routed the 11 nets that it touches in one round, with every other net's wires
+unchanged. `signoff run signoff/row_updater_ctrl_wait.toml --record` passed (SIGNOFF PASS, 30
+checks): `equiv` proves the routed netlist against the synthesis of the patched copy,
+`frozen` finds no change of base layers, clock tree, pins, pin order or outline, and every
+target is met (0 cells added, removed, moved or resized, 11 nets routed again). Setup is
+release 1.2's (+35.6 ps at SS, `ahb_hrdata[7]`), and the hold at FF too (+3.7 ps). The hold
+at SS and TT reads +7.9 ps, 1.4 and 0.9 ps less than release 1.2, on a path whose cells and
+wires are unchanged: sign-off now counts the core clock's port budgets from another
+reference register, whose early arrival is 1.4 ps earlier. The project's scripts pass on the
+1.3 top (`make ctrl-checks`): target checks, flat timing with the partition budgets of release
+1.1 (setup +35.6 ps at SS, hold +3.7 ps at FF), scan shift through all 12 chains, four-state
+reset, the spare map with the four used spares, and the non-default spacing check, each with
+its planted fault. On the flow's extraction every AHB read data port and both responses keep
+their release 1.2 slack within -0.11 and +0.48 ps (`make ctrl-ports`). The partition of
+release 1.2 passed its sign-off again on the same build folder (SIGNOFF PASS, 29 checks,
+`--record`, its figures equal to those of runs/signoff.csv).
+
+Release 1.3 was then made by run `release-1.3-dev`: `make release` at commit 4b9b943 on the
+development build folder, in which every earlier database was up to date by its content
+stamps. In 36 min 40 s it signed off the partition (SIGNOFF PASS, 30 checks) and the 1.3 top
+(31) with `--release`, whose record checks find the figures that the `--record` runs wrote,
+ran the project's scripts on both levels and wrote the hand-off under build/handoff_1.3, whose
+14 compared files match the two sign-off records. Every step passed. No release run has
+rebuilt release 1.3 from an empty build folder (Status).
 
 ## Release 1.2
 
@@ -133,12 +184,14 @@ unchanged by their content stamps.
 
 ## Targets and results
 
-These are the figures of release 1.2, commit 8795823, from the reports of run `release-1.2`
-(its two `--release` sign-off runs and the project's scripts on the 1.2 databases): the
-partition with its spares (variant `spares`, the layout of `spares-partition-1`) and the top
-with its spares (variant `spares`, the layout of `spares-top-1`). runs/spares.rst compares
-each with release 1.1, and runs/release.rst gives release 1.0's figures.
-Sign-off is the machine's `signoff` command.
+These are the figures of release 1.3. The top's come from run `ctrl-top-1`: its sign-off
+with `--record` and the project's scripts on it (runs/ctrl_wait.rst). The partition is that
+of release 1.2, and its figures come from run `release-1.2` (its `--release` sign-off and the
+project's scripts), which the partition's sign-off on the 1.3 build folder repeats. The
+figures are those of commit 4b9b943. runs/ctrl_wait.rst compares the top with release 1.2,
+runs/spares.rst compares release 1.2 with release 1.1, and runs/release.rst gives release
+1.0's figures. Where a row names `release-1.2` for a figure of the top, the figure was read
+again on `ctrl-top-1` and is the same. Sign-off is the machine's `signoff` command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -147,10 +200,10 @@ Sign-off is the machine's `signoff` command.
 | Setup, partition, routed, SS / TT / FF | at least 0 | +0.0369 / +0.120 / +0.147 ns | `release-1.2`, sign-off with the budgets of release 1.1 |
 | Hold, partition, routed, SS / TT / FF | at least 0 | +0.0203 / +0.0147 / +0.0066 ns | `release-1.2`, sign-off |
 | Slew, partition | 0.32 ns | no pin over, worst 0.2815 ns | `release-1.2`, sign-off |
-| Setup, top, routed, SS / TT / FF | at least 0 | +0.0356 / +0.189 / +0.265 ns (`ahb_hrdata[7]` at SS; release 1.1 +0.0349 ns, release 1.0 +0.0276 ns) | `release-1.2`, sign-off |
-| Hold, top, routed, SS / TT / FF | at least 0 | +0.0093 / +0.0088 / +0.0037 ns (release 1.1 +0.0093 / +0.0079 / +0.0046 ns) | `release-1.2`, sign-off |
-| Slew, top | 0.32 ns | no pin over, worst 0.2744 ns | `release-1.2`, sign-off |
-| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +35.6 ps at SS, hold +3.7 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `release-1.2`, `make flat-timing-signoff` |
+| Setup, top, routed, SS / TT / FF | at least 0 | +0.0356 / +0.188 / +0.265 ns (`ahb_hrdata[7]` at SS; release 1.2 +0.0356 ns, release 1.1 +0.0349 ns, release 1.0 +0.0276 ns) | `ctrl-top-1`, sign-off |
+| Hold, top, routed, SS / TT / FF | at least 0 | +0.0079 / +0.0079 / +0.0037 ns (release 1.2 +0.0093 / +0.0088 / +0.0037 ns, another reference register of the core clock's port budgets) | `ctrl-top-1`, sign-off |
+| Slew, top | 0.32 ns | no pin over, worst 0.2744 ns | `ctrl-top-1`, sign-off |
+| Flat timing over both levels, setup and hold at SS and FF, both modes | at least 0 | setup +35.6 ps at SS, hold +3.7 ps at FF, with the partition budgets of release 1.1; every unannotated driver drives no load | `ctrl-top-1`, `make ctrl-checks` |
 | Partition budgets | every side within its share | met but the spine's update-out hold at FF, 2.1 ps short with its reason | doc/budgets.rst (from `spares-top-1`), `make flat-budgets-signoff` |
 | Partition utilization | 53% | 53.9% of the scan netlist, taps, macros and spares (53.2% without the spares; 57.6% final) | `release-1.2`, target checks |
 | Outline (frozen) | aspect 1 to 1.5, channels at most 12 um | partition 128.412 x 142.83 um (1.11), die 331.236 x 300.24 um, channel 10.0 um | `release-1.2`, sign-off `frozen` |
@@ -164,10 +217,11 @@ Sign-off is the machine's `signoff` command.
 | Static IR drop | 3% per rail, 2% of it at the top | partition 0.41%; top 1.19% VDD, 1.03% VSS | `release-1.2`, sign-off |
 | DRC, LVS | clean | both levels pass sign-off's drc and lvs | `release-1.2` |
 | Spares, frozen and targets | pins, pin order, outline, placement kept; cells added equal to the plan's count, none removed or moved, nets rerouted at most the plan's count | kept; partition 1,152 added, 0 removed, 0 moved, 183 rerouted; top 1,200 added, 0 removed, 0 moved, 177 rerouted | `release-1.2`, sign-off `frozen` and `goals` |
-| Spare map | every standard cell within 25 um of a spare of each kind | worst 24.25 um in the partition, 23.62 um at the top | `release-1.2`, `make spare-map` |
+| CTRL wait ECO, frozen and targets | base layers, clock tree, pins, pin order and outline kept; no cell added, removed, moved or resized; at most 11 nets rerouted | kept; 0 added, 0 removed, 0 moved, 0 resized, 11 rerouted | `ctrl-top-1`, sign-off `frozen` and `goals` |
+| Spare map | every standard cell within 25 um of a spare of each kind | worst 24.25 um in the partition, 23.62 um at the top; on the 1.3 top the four used spares are joined to the logic and every other one is tied off | `release-1.2`, `make spare-map` |
 | RTL coverage | 90% of lines and branches | 100% and 100% on both levels and on the patched RTL, exclusions in signoff/ | sign-off `coverage` |
-| Mutants caught | the bars of `signoff` | pass on both 1.2 configurations (partition 27 of 30 caught (1 proved equivalent), control 20 of 20 caught, top 27 of 30 caught, control 20 of 20 caught); survivors listed in signoff/pending | `release-1.2`, sign-off `mutants` |
-| Gate-level runs | every bench run on both netlists | 22 of 22 on the 1.2 partition, 24 of 24 on the 1.2 top (with ahb_error) | `release-1.2`, sign-off `gatesim` |
+| Mutants caught | the bars of `signoff` | pass on the partition (28 of 30 caught, 2 others proved equivalent by sign-off, control 20 of 20) and on the 1.3 top (27 of 30, control 20 of 20, drawn from the configuration crossing, the register slave and the top's glue); survivors listed in signoff/pending | the partition's `--release` sign-off on the 1.3 build folder, `ctrl-top-1`, sign-off `mutants` |
+| Gate-level runs | every bench run on both netlists | 22 of 22 on the 1.2 partition, 24 of 24 on the 1.3 top (with ahb_error and the new `commits` phases) | `release-1.2` and `ctrl-top-1`, sign-off `gatesim` |
 | Scan shift, four-state reset | every chain shifts; no control output unknown | pass on the final netlists of both levels (top: 12 chains, 47,207 scan flops, spare flops left out) | `release-1.2`, tests/netlist |
 
 Cell counts at synthesis are off their estimates. With `LANES` at 1, the smallest value
@@ -242,8 +296,26 @@ Closed:
   build inputs of 1ddded3) on an empty build folder, in which every step passed and none was
   run again: the build, `--release` sign-off of both 1.2 levels, the project's scripts on them
   and `make handoff-spares` (run `release-1.2`, runs/release12.rst; review finding G1).
+- The `CTRL` wait of release 1.3 (review finding H1): the RTL and bench patch with its
+  failing run on release 1.2 (`make test-ctrl-bad`), the change in metal on the top of
+  release 1.2 (`make ctrl-top`, run `ctrl-top-1`), its sign-off configuration with
+  `[frozen]` and targets (SIGNOFF PASS with `--record`), the project's scripts on it
+  (`make ctrl-checks`), the partition's sign-off again on the same build folder, and the
+  hand-off (`make handoff-ctrl`).
+- Documents: the two-lane worst rates and the port rules that the design meets, with the
+  rates measured over whole rotations (runs/tests.rst, Two lanes).
 
 Open (each listed in signoff/pending with its figure, or here):
+- Release 1.3 has not been rebuilt by a release run from an empty build folder in a fresh
+  clone. Such a run of `make release` rebuilds every released database first and takes
+  about six hours (6 h 02 min for release 1.2), to which `make ctrl-top` adds about 7
+  minutes. Release 1.3 was signed off on its development build folder (run
+  `release-1.3-dev`), in which the same scripts had rebuilt the databases of releases 1.0 to
+  1.2 the same day from an empty folder, with the slack figures of runs/signoff.csv.
+- The top's hold at SS and TT is 1.4 and 0.9 ps less in release 1.3 than in release 1.2,
+  on paths whose cells and wires are unchanged, because sign-off takes another register as
+  the reference of the core clock's port budgets. Why the choice moved was not traced
+  (runs/ctrl_wait.rst, Sign-off).
 - The release run `release-1.2` took 6 h 02 min 24 s, over the six hours within which the
   release of 1.2 was to end. Its critical path is the top's chain: the partition (57 min),
   the top of release 1.0 to GDS (1 h 49 min), the ECO of release 1.0 with its full detailed
@@ -289,7 +361,7 @@ pytest, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the bench of the ECO's and of both 1.2 configurations on the patched copy, the vectors against the model, the model's unit tests, every bench run at two lanes, the mutant equivalence proofs (`make test-proofs`, about 30 s), the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
+| `make test` | CI: the sign-off bench on both levels and RTL coverage at the top, the bench of the ECO's and of both 1.2 configurations on the patched copy, the bench of the 1.3 configuration on its patched copy and its failure on the crossing of release 1.2 (`make test-ctrl`, `make test-ctrl-bad`), the vectors against the model, the model's unit tests, every bench run at two lanes, the mutant equivalence proofs (`make test-proofs`, about 30 s), the partition through global placement with the floorplan check (and its failure on a bad database), the early sign-off of both levels, the scan shift and four-state reset simulations on the placed partition (and their failures on broken copies), and mutants |
 | `make model` | Murphi models with rumur (about five minutes) |
 | `make test-long-count`, `make latency-trace` | the event counter past 65,536 events (5 minutes) and the edge-by-edge latency trace; outside CI |
 | `make partition-final` | partition from RTL to GDS, restarting at the first step whose inputs changed |
@@ -298,11 +370,15 @@ pytest, and rumur for `make model`.
 | `make top-eco` | the ECO on the routed top (flow/scripts/eco.tcl), as the flow variant `eco`; `ECO_ROUTE_ALL=1` routes every net again from its guide |
 | `make targets-top`, `make targets-bad` | the project's target checks (tap spread, H-tree layers, hold-buffer and SLVT shares, insertion delay, skew, outline) and their failures on planted faults |
 | `make flat-timing`, `make flat-budgets` | flat timing of both levels at SS and FF in both modes, and the partition budget tables |
-| `make signoff` | every level to GDS, the ERROR response ECO of release 1.1 and the spares of release 1.2, `signoff run --record` on both 1.2 levels, and the project's scripts on their databases (target checks, flat timing with the budgets of release 1.1, scan shift, four-state reset, the spare map and the non-default spacing check, each with its planted fault); the partition's chain runs while the top is built, at a lower priority, and one top-level sign-off runs at a time, on 12 cores. Before release 1.2 it also signed off the earlier releases: 5 h 02 min for release 1.1 (run `release-1.1b`), 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine |
-| `make release` | the release in one invocation: the chain of `make signoff` with `--release` at both 1.2 levels, then `make handoff-spares`; 6 h 02 min for release 1.2 from an empty build folder (run `release-1.2`), with no other run on the machine, its largest process at 25.2 GB and 41.5 GB in use at most |
-| `make signoff-1.0`, `make signoff-1.1`, `make checks-1.0` | sign-off of release 1.0's partition and top and of release 1.1's top on the same build folder, and release 1.0's scripts (release 1.1's are `make eco-checks`). A top's sign-off reads the report of the partition's: start it only once no sign-off of that partition is running, since a run empties its folder first |
+| `make signoff` | every level to GDS, the ERROR response ECO of release 1.1, the spares of release 1.2 and the CTRL wait of release 1.3, `signoff run --record` on the 1.2 partition and the 1.3 top, and the project's scripts on their databases (target checks, flat timing with the budgets of release 1.1, scan shift, four-state reset, the spare map and the non-default spacing check, each with its planted fault); the partition's chain runs while the top is built, at a lower priority, and one top-level sign-off runs at a time, on 12 cores. Before release 1.2 it also signed off the earlier releases: 5 h 02 min for release 1.1 (run `release-1.1b`), 26 GB at most. A top-level sign-off run takes up to about 21 GB, so run at most two beside each other on a 47 GB machine |
+| `make release` | the release in one invocation: the chain of `make signoff` with `--release` at the partition and the 1.3 top, then `make handoff-ctrl`; 6 h 02 min for release 1.2 from an empty build folder (run `release-1.2`), with no other run on the machine, its largest process at 25.2 GB and 41.5 GB in use at most |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make checks-1.0` | sign-off of release 1.0's partition and top, of release 1.1's top and of release 1.2's top on the same build folder, and release 1.0's scripts (release 1.1's are `make eco-checks`). A top's sign-off reads the report of the partition's: start it only once no sign-off of that partition is running, since a run empties its folder first |
 | `make spares-partition`, `make spares-views`, `make spares-top` | the spare stage on the partition of release 1.0, its views, and the stage on the top of release 1.1 with the partition of release 1.2, each as the flow variant `spares` (eco/spares.mk) |
 | `make signoff-spares-partition`, `make signoff-spares-top`, `make spares-checks`, `make handoff-spares` | sign-off of the 1.2 levels, the project's scripts on them, and the hand-off of release 1.2 under build/handoff_1.2 |
+| `make ctrl-src`, `make ctrl-synth`, `make test-ctrl`, `make test-ctrl-bad` | the copy of the sources with the ERROR response and CTRL wait patches under build/ctrl_wait/src, its synthesis, the lock, design and bench of signoff/row_updater_ctrl_wait.toml on it, and the `commits` run on the crossing of release 1.2, which must fail |
+| `make ctrl-top` | the CTRL wait in metal on the top of release 1.2, as the flow variant `ctrl_wait`: the edit from four spares (flow/scripts/eco_ctrl_wait.tcl), routing of the touched nets alone, timing on the flow's extraction (a miss stops the stage), and the finishing steps (about 7 minutes on 8 threads) |
+| `make signoff-ctrl-top`, `make ctrl-checks`, `make handoff-ctrl` | sign-off of the 1.3 top (signoff/row_updater_ctrl_wait.toml), the project's scripts on it with their planted faults, and the hand-off of release 1.3 under build/handoff_1.3 |
+| `make ctrl-ports`, `make ctrl-pictures` | every AHB read data port's and both responses' worst setup and hold on the tops of release 1.2 and 1.3, and the layout pictures of the change (runs/images/ctrl_wait_before.png, ctrl_wait_after.png) |
 | `make spare-map`, `make spare-map-bad`, `make spare-pictures` | the list of every spare with its place and tie nets and the worst distance from a cell to each kind (bound 25 um), its 13 planted faults, and the layout picture with the spares marked, on the database SPARE_MAP_ODB |
 | `make ndr-check`, `make ndr-check-bad` | the clock trees' non-default spacing over every rule net of the database NDR_ODB, with the pairs that NDR_WAIVERS names (flow/ndr_waivers_partition.txt, flow/ndr_waivers_top.txt) counted apart, and its failure on planted wires (runs/ndr_spacing.rst) |
 | `make handoff` | both levels' database, DEF, GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty under build/handoff, with a manifest checked against the sign-off records |
