@@ -175,9 +175,11 @@ nearest the mean, and that register is now ``u_config_crossing.set1_q[725]`` in 
 ``u_south_input_0.beat_data[242]``. The new reference's early arrival at SS is 1.4 ps
 earlier (0.3960 against 0.3974 ns), so every core clock input reads that much less hold, and
 its late arrival 1.4 ps later, so the TT setup of ``rout0_ready`` to the skid clock gate of
-``u_north_output_0`` (C6) falls by 0.9 ps. Why the mean moved across the two registers was
-not traced. The FF hold, ``rin2_valid`` at +3.69 ps, and the fabric clock's ports are
-unchanged.
+``u_north_output_0`` (C6) falls by 0.9 ps. Sign-off's timing tables give both registers the
+same arrival to within 4 fs at SS (0.429718 ns for the old reference and 0.429722 ns for the
+new one), and the old one arrives 1 fs later on the 1.3 top, so the choice of the nearest
+register moved on a difference far below any timing effect. The FF hold, ``rin2_valid`` at
++3.69 ps, and the fabric clock's ports are unchanged.
 
 The project's scripts passed on ``ctrl-top-1`` (``make ctrl-checks``): target checks and
 their planted faults, flat timing with the partition budgets of release 1.1 at SS and FF in

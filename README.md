@@ -314,8 +314,9 @@ Open (each listed in signoff/pending with its figure, or here):
   1.2 the same day from an empty folder, with the slack figures of runs/signoff.csv.
 - The top's hold at SS and TT is 1.4 and 0.9 ps less in release 1.3 than in release 1.2,
   on paths whose cells and wires are unchanged, because sign-off takes another register as
-  the reference of the core clock's port budgets. Why the choice moved was not traced
-  (runs/ctrl_wait.rst, Sign-off).
+  the reference of the core clock's port budgets. The two registers' arrivals at SS differ by
+  4 fs, and a change of 1 fs moved the choice (runs/ctrl_wait.rst, Sign-off). The figures
+  stand as signed off.
 - The release run `release-1.2` took 6 h 02 min 24 s, over the six hours within which the
   release of 1.2 was to end. Its critical path is the top's chain: the partition (57 min),
   the top of release 1.0 to GDS (1 h 49 min), the ECO of release 1.0 with its full detailed
