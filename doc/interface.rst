@@ -75,9 +75,21 @@ other access ends with OKAY, a read of ``CTRL`` among them, which returns 0.
 
 ``ROWS<c>`` and ``HITS<c>`` count headers sent to the partition and wrap at 2^32. They are
 cleared by core reset and reach the registers by the status transfer, which the core repeats
-continuously. A read of ``ROWS<c>``, ``HITS<c>`` or ``CONFIG_VALID`` returns the core's value
-from at most 10 ``core_clk`` cycles plus 12 ``fabric_clk`` cycles before the edge that ends
-its data phase. After a fabric reset they read 0 until the next status transfer.
+continuously. Outside the windows after a reset given below, a read of ``ROWS<c>``,
+``HITS<c>`` or ``CONFIG_VALID`` returns the core's value from at most 10 ``core_clk`` cycles
+plus 12 ``fabric_clk`` cycles before the edge that ends its data phase.
+
+* Core reset: from the fall of ``core_rst_n`` until at most 5 ``core_clk`` cycles plus 4
+  ``fabric_clk`` cycles after its rise, they return a value that the core held before the
+  reset, from at most 10 ``core_clk`` cycles plus 12 ``fabric_clk`` cycles before
+  ``core_rst_n`` fell. A read whose data phase ends later returns the counts since the reset
+  within the bound above. These figures hold while ``fabric_clk`` is at most four times
+  slower than ``core_clk``, as at the clocks given under Ports (the specification,
+  Configuration).
+* Fabric reset: they read 0 until the next status transfer, which carries the core's value
+  from at most 10 ``core_clk`` cycles plus 8 ``fabric_clk`` cycles before ``fabric_rst_n``
+  fell. The bound above holds again for a read whose data phase ends more than 9
+  ``core_clk`` cycles plus 14 ``fabric_clk`` cycles after ``fabric_rst_n`` rises.
 
 ``BUSY`` is 1 from a commit until the core has captured its set, a core reset between them
 included, and, while ``HOLDING_VALID`` is 1, from each rise of ``CORE_READY`` until the
@@ -279,7 +291,8 @@ Resets
        edges after ``fabric_rst_n`` rises. The access then completes normally, with OKAY or,
        for an access of the ERROR kind, with the two cycles of the ERROR response. A write
        takes effect, and a read returns the value after reset. The software registers read 0, and
-       ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` read 0 until the next status transfer.
+       ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` read 0 until the next status transfer (see
+       Registers).
        ``CORE_READY`` reads 0 until the core's ready level has passed its synchronizer again,
        two ``fabric_clk`` edges after the release. In the first cycle after the release
        ``BUSY`` reads 1 and a ``CTRL`` write waits, while the sender checks that the
@@ -298,8 +311,8 @@ Resets
      - The slave is in the fabric domain and completes the access without extra wait
        states, with OKAY or ERROR as in any other cycle. ``CORE_READY`` reads 1 again from
        at most 12 ``core_clk`` cycles plus 3 ``fabric_clk`` cycles after ``core_rst_n``
-       rises (see Registers). ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` keep their last values
-       until the first status transfer after the reset.
+       rises (see Registers). ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` return values from
+       before the reset for the time that Registers gives.
    * - Row beat offered in the first cycle after core reset
      - It is not taken. ``rin<c>_ready`` stays low until the core has captured its first
        set, which the fabric side sends once it sees ``CORE_READY``. If no commit has been
@@ -316,18 +329,25 @@ Resets
        set. A commit that was waiting for the transfer completes when the request is
        dropped.
    * - Core reset during a status transfer
-     - The core waits for the fabric side's acknowledge to fall and then starts a new
-       transfer. Until it lands the registers keep the last snapshot. After it they show the
-       counters from 0.
+     - The core's request falls at the first ``core_clk`` edge of the reset, and its
+       synchronized copy of the acknowledge is cleared. At the second ``core_clk`` edge after
+       its reset has been released the core takes a new snapshot and requests again. At the
+       clocks given under Ports the fabric side has seen the request fall and dropped its
+       acknowledge by then, because a core reset lasts at least 16 ``core_clk`` cycles, so
+       that transfer lands and carries the counts since the reset. Until it lands the
+       registers keep the last snapshot that the fabric side captured, or one whose request
+       was already on its way (see Registers).
    * - Fabric reset during a commit transfer
      - The request falls with the reset, and the software registers and ``HOLDING_VALID``
        clear. The core has either captured the holding set or not. Because the holding set
        is not reset, a capture always takes the complete set. Which of the two sets the core
        keeps is free, and rows keep flowing with it.
    * - Fabric reset during a status transfer
-     - The fabric side answers the core's request, which is still high, once its own reset
-       has been released. ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` read 0 until that
-       transfer lands.
+     - The core's request stays high through the reset, or, if the core had already seen
+       the acknowledge, rises again once the core sees the acknowledge cleared by the reset.
+       The fabric side answers it once its own reset has been released. ``ROWS<c>``, ``HITS<c>`` and ``CONFIG_VALID`` read 0 until that
+       transfer lands. It can carry a snapshot taken before the reset, and the transfer after
+       it a fresh one (see Registers).
    * - Both resets together
      - Each side behaves as for its own reset. ``HOLDING_VALID`` is 0 afterwards, so
        ``rin<c>_ready`` stays low until software commits.

@@ -384,7 +384,62 @@ sets of the global values.
 
 Status and counters return to the fabric side by a second four-phase transfer, which the
 core repeats continuously. Each transfer carries a snapshot of the counters and of the
-configuration-valid flag.
+configuration-valid flag. The core loads the snapshot, with the values of the cycle before,
+at the edge that raises its request. The fabric side captures it, and raises the
+acknowledge, at the edge after its synchronized request has risen. The core drops the
+request when it sees the acknowledge, and loads the next snapshot one cycle after it has
+seen the acknowledge fall.
+
+The interface description (Registers) bounds the age of the values that a read returns. Its
+figures count edges: a two-flop synchronizer passes a change at the second or third edge of
+its clock after the change, a register that acts on the synchronized level does so at the
+edge after that, and a reset synchronizer releases at the second or third edge after its
+reset input rises. A read returns the snapshot captured before the edge that ends its data
+phase, so the oldest read ends at the capture edge of the next snapshot.
+
+==================================================  ============  ==============
+Step of the status transfer, at most                ``core_clk``  ``fabric_clk``
+==================================================  ============  ==============
+Values of the cycle before the snapshot edge        1
+Request rises to its capture, with the acknowledge                4
+Acknowledge rises to the request falling            4
+Request falls to the acknowledge falling                          4
+Acknowledge falls to the next snapshot and request  5
+Next request rises to its capture                                 4
+Oldest read outside a reset                         10            12
+==================================================  ============  ==============
+
+The core's side of the transfer is cleared by core reset: its request falls at the first
+edge of the reset, and its acknowledge synchronizer reads low. Its reset is released at most
+3 ``core_clk`` cycles after ``core_rst_n`` rises. The sender enters its load state at the
+next edge and loads a snapshot of the counts since the reset at the edge after that, at most
+5 ``core_clk`` cycles after the rise, and the capture follows within 4 ``fabric_clk``
+cycles. Until then the registers keep the last snapshot that the fabric side captured, or
+one whose request was on its way when the reset fell, so a value from at most 10
+``core_clk`` plus 12 ``fabric_clk`` cycles before the fall. This needs the fabric side's
+acknowledge of the earlier request to be low when the core first samples it, at its first
+edge after the release. That edge comes at least 17 ``core_clk`` cycles after the request
+fell, since a core reset lasts at least 16, and the acknowledge falls at most 4
+``fabric_clk`` cycles after the request, so it holds while ``fabric_clk`` is at most 4.25
+times slower than ``core_clk``. At the clocks of this block it is 1.8 times slower. With a
+slower fabric clock the core could end its first request on the earlier acknowledge, so that
+the update comes later than the figure, and from 6 times slower the fabric side could
+capture on the earlier request at the edge at which the core loads its new snapshot, and
+take bits of both.
+
+The fabric side of the transfer is cleared by fabric reset and released at most 3
+``fabric_clk`` cycles after ``fabric_rst_n`` rises. The core keeps its request and snapshot
+through the reset, or, if the acknowledge had risen before the reset, drops the request and
+loads a new snapshot once the cleared acknowledge has reached it. One turn of the transfer,
+from a snapshot to the next, takes at most 9 ``core_clk`` plus 8 ``fabric_clk`` cycles (the
+table's steps without the first and the last), so the snapshot that the core holds when the
+reset falls carries values from at most 10 ``core_clk`` plus 8 ``fabric_clk`` cycles before
+the fall, and the first transfer after the reset carries that snapshot or a newer one. If
+the request is high at the first edge after the release, that transfer lands 3
+``fabric_clk`` cycles after the release, at most 6 after the rise, and the next one, with a
+fresh snapshot, at most 9 ``core_clk`` plus 8 ``fabric_clk`` cycles after it: 9 ``core_clk``
+plus 14 ``fabric_clk`` cycles after the rise. If the request rises later, its snapshot was
+loaded after the release and meets the bound from the start.
 
 Resets
 ------
@@ -422,8 +477,12 @@ both together.
 * A synchronized core-ready level tells the fabric side whether the core is in reset. While
   it is low the fabric side drops a pending request. When it rises again and the holding set
   is valid, the fabric side sends the holding set again. After its own reset the receiving
-  side of either transfer answers a request that is already high, and only the sender waits
-  for the acknowledge to fall.
+  side of either transfer answers a request that is already high. The sender starts from
+  its wait for a low acknowledge, but its acknowledge synchronizer is cleared by the same
+  reset, so the wait ends at the first edge after the release. The core's status sender
+  relies on the length of a core reset for the fabric side to have dropped its acknowledge
+  by then (see Configuration). The fabric's configuration sender sends nothing before the
+  next commit, since fabric reset clears the holding-valid flag.
 
 Latency and throughput
 ----------------------
@@ -1258,7 +1317,9 @@ The request, acknowledge and core-ready level each cross through a two-flop sync
 The holding set and the status snapshot stay unchanged from before their request rises
 until the acknowledge, so their paths are bounded at one period of the receiving clock
 (1.111 ns into the core, 2.000 ns into the fabric side). Every bit has then settled before
-the receiver can see the synchronized request.
+the receiver can see the synchronized request. After a core reset the status snapshot keeps
+this only while ``fabric_clk`` is less than 6 times slower than ``core_clk`` (see
+Configuration), and at the clocks of this block it is 1.8 times slower.
 
 Spare cells
 -----------
