@@ -358,9 +358,10 @@ Fabric clock
 ``fabric_clk`` is an M4 pin on the west edge at y = 153.228 um, inside the channel. It
 clocks only the AHB slave, the software registers and the fabric side of the two crossings,
 1,793 registers in run top-error-11 (target checks), on a tree of its own from its pin, and
-it has no latency target. It is asynchronous to ``core_clk``, and you need no timing
-relation between the two. The block bounds each crossing path to one ``core_clk`` period and
-orders the data by a four-phase handshake.
+it has no latency target. It is asynchronous to ``core_clk`` and needs no phase relation to
+it, but the ratio of the two periods must stay within the limit that the interface
+description gives under Ports. The block bounds each crossing path to one ``core_clk``
+period and orders the data by a four-phase handshake.
 
 Power
 -----

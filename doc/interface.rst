@@ -38,6 +38,14 @@ Port                       Dir    Clock     Function
 ``scan_out[11:0]``         out    both      scan chain outputs
 =========================  =====  ========  =========================================
 
+The two clocks are asynchronous and need no phase relation, but the ratio of their periods
+must stay within this limit: ``fabric_clk`` at most 4 times slower than ``core_clk``, and
+``core_clk`` less than 2.5 times slower than ``fabric_clk``. The frequencies above keep it,
+with ``fabric_clk`` 1.8 times slower. The crossings rely on the limit in the cycles after a
+reset (the specification, Configuration). With a slower ``fabric_clk`` the figures for
+status reads after a core reset (see Registers) no longer hold, and with a slower
+``core_clk`` a commit written right after a fabric reset can be lost.
+
 Registers
 ---------
 
@@ -83,9 +91,7 @@ plus 12 ``fabric_clk`` cycles before the edge that ends its data phase.
   ``fabric_clk`` cycles after its rise, they return a value that the core held before the
   reset, from at most 10 ``core_clk`` cycles plus 12 ``fabric_clk`` cycles before
   ``core_rst_n`` fell. A read whose data phase ends later returns the counts since the reset
-  within the bound above. These figures hold while ``fabric_clk`` is at most four times
-  slower than ``core_clk``, as at the clocks given under Ports (the specification,
-  Configuration).
+  within the bound above.
 * Fabric reset: they read 0 until the next status transfer, which carries the core's value
   from at most 10 ``core_clk`` cycles plus 8 ``fabric_clk`` cycles before ``fabric_rst_n``
   fell. The bound above holds again for a read whose data phase ends more than 9
@@ -331,17 +337,18 @@ Resets
    * - Core reset during a status transfer
      - The core's request falls at the first ``core_clk`` edge of the reset, and its
        synchronized copy of the acknowledge is cleared. At the second ``core_clk`` edge after
-       its reset has been released the core takes a new snapshot and requests again. At the
-       clocks given under Ports the fabric side has seen the request fall and dropped its
-       acknowledge by then, because a core reset lasts at least 16 ``core_clk`` cycles, so
-       that transfer lands and carries the counts since the reset. Until it lands the
-       registers keep the last snapshot that the fabric side captured, or one whose request
-       was already on its way (see Registers).
+       its reset has been released the core takes a new snapshot and requests again. Within
+       the limit on the clocks given under Ports the fabric side has seen the request fall
+       and dropped its acknowledge by then, because a core reset lasts at least 16
+       ``core_clk`` cycles, so that transfer lands and carries the counts since the reset.
+       Until it lands the registers keep the last snapshot that the fabric side captured, or
+       one whose request was already on its way (see Registers).
    * - Fabric reset during a commit transfer
      - The request falls with the reset, and the software registers and ``HOLDING_VALID``
        clear. The core has either captured the holding set or not. Because the holding set
        is not reset, a capture always takes the complete set. Which of the two sets the core
-       keeps is free, and rows keep flowing with it.
+       keeps is free, and rows keep flowing with it. The core captures the set of the
+       next commit.
    * - Fabric reset during a status transfer
      - The core's request stays high through the reset, or, if the core had already seen
        the acknowledge, rises again once the core sees the acknowledge cleared by the reset.

@@ -421,11 +421,10 @@ acknowledge of the earlier request to be low when the core first samples it, at 
 edge after the release. That edge comes at least 17 ``core_clk`` cycles after the request
 fell, since a core reset lasts at least 16, and the acknowledge falls at most 4
 ``fabric_clk`` cycles after the request, so it holds while ``fabric_clk`` is at most 4.25
-times slower than ``core_clk``. At the clocks of this block it is 1.8 times slower. With a
-slower fabric clock the core could end its first request on the earlier acknowledge, so that
-the update comes later than the figure, and from 6 times slower the fabric side could
-capture on the earlier request at the edge at which the core loads its new snapshot, and
-take bits of both.
+times slower than ``core_clk``. With a slower fabric clock the core could end its first
+request on the earlier acknowledge, so that the update comes later than the figure, and
+from 6 times slower the fabric side could capture on the earlier request at the edge at
+which the core loads its new snapshot, and take bits of both.
 
 The fabric side of the transfer is cleared by fabric reset and released at most 3
 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. The core keeps its request and snapshot
@@ -440,6 +439,30 @@ the request is high at the first edge after the release, that transfer lands 3
 fresh snapshot, at most 9 ``core_clk`` plus 8 ``fabric_clk`` cycles after it: 9 ``core_clk``
 plus 14 ``fabric_clk`` cycles after the rise. If the request rises later, its snapshot was
 loaded after the release and meets the bound from the start.
+
+The configuration transfer after a fabric reset bounds the other ratio. The fabric side's
+request falls at the first ``fabric_clk`` edge of the reset. The core sees the fall at the
+second or third of its edges after it and drops its acknowledge at the edge after that, at
+most 4 ``core_clk`` cycles after the first edge of the reset. The sender's acknowledge
+synchronizer is cleared by the same reset, so the sender leaves its wait for a low
+acknowledge at the first edge after the release without seeing the core's acknowledge. A
+fabric reset lasts at least 8 ``fabric_clk`` cycles and is released at the second edge after
+its rise at the earliest, so the first edge after the release comes at least 10
+``fabric_clk`` cycles after the first edge of the reset. A ``CTRL`` write waits in the cycle
+before that edge and completes at the edge after it at the earliest. The request rises one
+edge later, and at the edge after that the sender takes the acknowledge from its
+synchronizer. The synchronizer reads low there if the core's acknowledge fell before the
+sender left its wait, because a change passes at the latest at the third edge after it. A
+commit made right after a fabric reset therefore reaches the core while 4 ``core_clk``
+cycles are shorter than 10 ``fabric_clk`` cycles, so while ``core_clk`` is less than 2.5
+times slower than ``fabric_clk``. With a slower core clock the sender could take the
+acknowledge of the transfer that the reset cut for its new request and drop the request
+before the core has seen it. The commit would then be lost, and ``BUSY`` would fall without
+a capture.
+
+The two ratios give the limit on the clocks that the interface description states under
+Ports, with the first rounded down to 4. At the clocks of this block ``fabric_clk`` is 1.8
+times slower than ``core_clk``.
 
 Resets
 ------
@@ -481,8 +504,10 @@ both together.
   its wait for a low acknowledge, but its acknowledge synchronizer is cleared by the same
   reset, so the wait ends at the first edge after the release. The core's status sender
   relies on the length of a core reset for the fabric side to have dropped its acknowledge
-  by then (see Configuration). The fabric's configuration sender sends nothing before the
-  next commit, since fabric reset clears the holding-valid flag.
+  by then, and the fabric's configuration sender relies on the length of a fabric reset for
+  the core to have dropped its acknowledge before the request of the next commit (see
+  Configuration). The configuration sender sends nothing before that commit, since fabric
+  reset clears the holding-valid flag.
 
 Latency and throughput
 ----------------------
@@ -1318,8 +1343,8 @@ The holding set and the status snapshot stay unchanged from before their request
 until the acknowledge, so their paths are bounded at one period of the receiving clock
 (1.111 ns into the core, 2.000 ns into the fabric side). Every bit has then settled before
 the receiver can see the synchronized request. After a core reset the status snapshot keeps
-this only while ``fabric_clk`` is less than 6 times slower than ``core_clk`` (see
-Configuration), and at the clocks of this block it is 1.8 times slower.
+this while ``fabric_clk`` is less than 6 times slower than ``core_clk``, which the limit on
+the clocks covers (see Configuration).
 
 Spare cells
 -----------

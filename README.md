@@ -307,6 +307,11 @@ Closed:
 - Documents: how old a read of `ROWS<c>`, `HITS<c>` or `CONFIG_VALID` can be in the windows
   after each reset, counted edge by edge on the status transfer (doc/interface.rst,
   Registers and Resets; doc/plan.rst, Configuration). The design is unchanged.
+- Documents: the limit on the ratio of the two clocks, `fabric_clk` at most 4 times slower
+  than `core_clk` and `core_clk` less than 2.5 times slower than `fabric_clk` (the interface
+  description, Ports), derived edge by edge on both transfers after a reset (the
+  specification, Configuration). The limit follows from counting edges, and the bench runs
+  only the block's clocks. The design is unchanged.
 
 Open (each listed in signoff/pending with its figure, or here):
 - Release 1.3 has not been rebuilt by a release run from an empty build folder in a fresh
@@ -355,14 +360,6 @@ Open (each listed in signoff/pending with its figure, or here):
 - Fed from 45 um bumps in place of its M9 pins, the top's grid reads 3.1% of drop in a
   scratch analysis on `top-route-2` (doc/plan.rst, Power grid); the package is not known.
 - The project checks `rebuilt` and `faults` have no entries.
-- The figures for status reads after a core reset need `fabric_clk` at most 4.25 times
-  slower than `core_clk`, and the status snapshot is captured whole after a core reset only
-  while `fabric_clk` is less than 6 times slower: the core's acknowledge synchronizer is
-  cleared by the reset, so the core requests again two edges after the release whether or
-  not the fabric side has dropped the acknowledge of the request before the reset. At the
-  block's clocks `fabric_clk` is 1.8 times slower. This follows from counting edges
-  (doc/plan.rst, Configuration); the bench runs only the block's clocks, and no run covers
-  other ratios.
 
 ## Use
 
